@@ -58,6 +58,15 @@ Ring reset alone
    ``cfg_out_valid`` is low. Traffic on the data ports goes on, stored packets
    are kept, and the banks then move frames towards the default split.
 
+Slice pins
+----------
+
+Every slice port is on the south edge. The data lanes come first from the west
+corner, in the order ``wr_data[63:0]``, ``rd_data[63:0]``, ``wr_data[127:64]``,
+``rd_data[127:64]`` and so on up to ``rd_data[511:448]``. The other ports follow
+to the east in the order of the tables below: write control, read control,
+queue manager, scheduler, ring, scan, then clocks and resets.
+
 Write interface
 ---------------
 
@@ -278,7 +287,7 @@ low for at least one cycle between frames.
    * - byte
      - content
    * - 0
-     - node index; every node forwards it decremented by one, and the node that receives 0 is addressed
+     - node index; every node forwards it decremented by one, modulo 256, and the node that receives 0 is addressed
    * - 1
      - bit 7 write, bits ``[6:0]`` register address
    * - 2
@@ -640,8 +649,9 @@ messages of different rows never meet.
 
 Because a read waits ``3 - r`` cycles and a write does not, a write launched at
 edge L meets, in the bank of row ``r``, the read launched at edge
-``L - 3 + r``. The allocator compares each word of a cell against those reads
-in the read schedule and in the last three launched reads. A read and a write
+``L - 3 + r``. The allocator compares each word of a cell against those reads, which are
+in the read schedule or among the launched reads that can still reach the
+bank's SRAMs while the cell is written. A read and a write
 never reach one SRAM in the same cycle. Should they, the write is done and the
 read data is undefined; a testbench assertion checks that this never happens.
 

@@ -1,0 +1,151 @@
+Kelantan-PB design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirement and the plan. They worked concrete cases
+through it step by step, recomputed its budgets and reported only the faults
+that they could show with a failing case. Every later change of the
+architecture gets the same review.
+
+Each fault is listed below with the fix that went into the plan and the test
+or run that covers it. A run named ``+test=NAME`` is a run of the slice
+testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The link walk advanced one cell per round trip of 8 to 13 cycles,
+       while a large cell is read in four. A sustained mix of fifteen 64-byte
+       packets and one 9,216-byte packet was read at about 57% of the word
+       rate.
+     - serious
+     - The four link slots of a large cell hold the pointers of the next four
+       cells, and a packet of one or two cells needs no link read.
+     - ``+test=workload``
+   * - The latency table left out the down-bus return register in the top, so
+       a read took 15 cycles instead of 14 and no cycle was left in reserve.
+     - moderate
+     - The return register is removed, and the station of row 0 feeds the
+       column merge directly.
+     - ``+test=latency``, and a flat netlist simulation of each bank's latency
+       (not yet run)
+   * - Only the word that resumed a paused large cell was checked against the
+       read schedule. A later word of the same cell could then meet a read on a
+       single-port SRAM.
+     - moderate
+     - Superseded by the fix of the third case of the second review. The
+       ingress collects the words of a large cell and writes them back to
+       back, so no cell pauses.
+     - ``+test=pauses``, with the RTL assertion that no SRAM sees a read and
+       a write in one cycle
+   * - An offered address could never be taken back, so its frame never
+       changed pool. With only 64-byte traffic, 4 to 8 KB that the borrow
+       limits allow stayed unusable.
+     - moderate
+     - The allocator hands an unused offer back to its bank when the bank's
+       other pool is empty and the lend flag of its latest offer is set.
+     - Murphi model of cell ownership, ``+test=pools``
+   * - A core reset alone cleared the core's copy of the ring settings, so the
+       configured pool split was lost while a ring read still returned it.
+     - serious
+     - The core-side copies are reset only by the ring reset, synchronized
+       into ``clk``.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - Pool settings that left fewer large frames than the longest packet
+       needs stopped the write port for good, because the open packet could be
+       neither read nor discarded.
+     - moderate
+     - The ring node clamps the settings so that every bank keeps at least
+       eight large frames and one small frame.
+     - ``+test=pools``
+   * - The platform's SRAM simulation models OR new data into a word, and the
+       1R1W model has the wrong ports and no write mask, so no packet written
+       into a netlist read back correctly.
+     - minor
+     - The wrappers come with the project's own behavioural models, which
+       have the macros' pin lists.
+     - The testbench on RTL, and gate-level simulation by the sign-off
+       command (not yet run on a netlist)
+   * - The top logic estimate of 2,000 um2 left about 0.044 um2 for each of
+       the 12,000 cells that are not scan flops, the area of the smallest
+       inverter.
+     - minor
+     - 2,900 um2 is planned for the top logic.
+     - Cell area of the top at first synthesis, recorded in runs/
+
+Second review
+-------------
+
+The second review examined the plan as fixed after the first. Each of its four
+cases held against the plan, and each led to a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - Link reads and scheduled data reads shared the single read command of
+       the up bus. With every long packet in one column, 18 commands were
+       needed in 16 cycles, and moving a scheduled read to make room could
+       put a read and a write on one SRAM.
+     - moderate
+     - Link reads, frees of walked cells and hand-backs have their own link
+       command field of 13 bits on each up bus, and a scheduled read never
+       moves.
+     - ``+test=workload``, and a run with every long packet in one column
+       (planned)
+   * - After a core reset with a configured split, the allocator's free
+       counts and the banks' pools could start from different splits. The
+       allocator then never saw a pool go empty, and a large cell could wait
+       forever.
+     - serious
+     - Both sides start from the fixed split of 32 small and 32 large frames
+       at a core reset. A bank reaches its configured split only through frame
+       moves that it reports.
+     - Murphi model of cell ownership, ``+test=core_reset``
+   * - A large cell paused after its first word in a bank that was then read
+       144 times in a row. The cell held ``wr_ready`` low for over a hundred
+       cycles.
+     - moderate
+     - The ingress collects each large cell until its fourth word or the
+       packet's last word, and then writes it back to back.
+     - ``+test=pauses``, and a run that reads one bank heavily while cells are
+       written (planned)
+   * - A scan chain that changes between ``clk`` and ``cfg_clk`` flops loses a
+       bit when the two clock ports arrive with skew in shift mode. Neither
+       hold sign-off nor a shift simulation with aligned clocks shows it.
+     - moderate
+     - Chains are grouped by clock within every level, with a lock-up latch
+       at each change of clock, bank boundaries included.
+     - Not built yet. Scan stitching and a shift simulation with the clocks
+       skewed both ways belong to the layout flow.
+
+Figures found sound
+-------------------
+
+The reviewers recomputed these figures and found no fault in them:
+
+- the bank outline and SRAM row fit, 9,601 um2 in 18,900 um2
+- the M5 track use of the bus feedthrough, about 39%
+- the pin count of the slice's south edge
+- the one-cycle reach of the up bus to row 3, about 580 ps (estimate)
+- the bank pick loop, about 540 ps (estimate)
+- the port budgets
+- the split of the IR-drop limit, 2% in the top and 1% in the bank
+- the SRAM read with ECC correction, estimated at 880 ps with fast XOR trees
+  and about 980 ps with the smallest cells, which is why the read latency
+  keeps a cycle in reserve
+
+The SRAM figures are estimates, because the SRAM timing view exists for the
+typical corner only.

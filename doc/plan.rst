@@ -1,0 +1,562 @@
+Kelantan-PB design plan
+=======================
+
+Kelantan-PB is one slice of the shared packet buffer of a data-center switch.
+It stores the packets of one 400G port group in 128 KB of SRAM and returns them
+in the order that the scheduler asks for. One 512-bit word goes in and one
+comes out in every cycle of the 1.06 GHz core clock, which is 543 Gb/s each
+way. The switch carries sixteen slices. The slice is built in ASAP7 as a top
+level with eight instances of one hardened bank, placed in two columns of four
+above a strip of top logic on the south edge.
+
+Every port, bus field, timing edge and register that you can observe is
+specified in *Kelantan-PB interfaces*. This plan explains how the design meets
+that specification and derives its main sizes and margins. Every figure marked
+as an estimate rests on cell counts that synthesis has not yet measured or on
+the SRAM timing views, which exist for the typical corner only.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - top level
+     - ``pb_slice``
+     - one instance in each slice position of the chip
+   * - bank partition
+     - ``pb_bank``
+     - hardened once, instances ``u_bank_0`` to ``u_bank_7``
+   * - core clock
+     - ``clk``
+     - 0.943 ns in mode ``func``
+   * - ring clock
+     - ``cfg_clk``
+     - 8.0 ns in mode ``func``, asynchronous to ``clk``
+   * - shift clock
+     - both clock ports
+     - 10.0 ns in mode ``shift``
+   * - core reset
+     - ``rst_n``
+     - active low, asynchronous at the pin
+   * - ring reset
+     - ``cfg_rst_n``
+     - active low, asynchronous at the pin
+   * - modes
+     - ``func``, ``shift``
+     - full scan and clock gating
+
+Bank ``n`` sits in column ``n / 4`` (0 is west) and row ``n % 4`` (0 is
+south). The bank count is the parameter ``BANKS`` of ``pb_slice``. It is 8,
+which gives about 200,000 placed cells (estimate, eight banks of 23,000 cells
+and 16,000 in the top), and 6 is accepted if the measured count calls for it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - top
+     - ingress
+     - write input register, classifier, cell split, and a buffer that holds a
+       large cell until its fourth word or the packet's last word has arrived
+   * - top
+     - allocator
+     - queues of offered cells and exact free counts for both pools of every
+       bank, the bank pick, hand-back of unused offers
+   * - top
+     - chain builder
+     - link writes, four-entry descriptor queue to the queue manager
+   * - top
+     - read sequencer
+     - request register, 16 chain contexts, link walk, five-stage read
+       schedule, frees
+   * - top
+     - column bus
+     - launch registers of the up bus of each column
+   * - top
+     - egress
+     - column merge and the output register of the read interface
+   * - top
+     - top node
+     - ring node with the allocator's free counts and the slice's ECC counts
+   * - top
+     - reset synchronizers
+     - core reset on ``clk``, ring reset on ``cfg_clk``, and the ring reset on
+       ``clk`` for the core-side copies of the settings
+   * - bank
+     - command
+     - up-bus capture for its own row, and the row delay of reads, link writes
+       and link commands
+   * - bank
+     - ECC
+     - encode on write, correct and flag on read
+   * - bank
+     - free list
+     - bitmaps in flops, pool state, frame moves, offers
+   * - bank
+     - link
+     - link memory access and return
+   * - bank
+     - down station
+     - one register that merges the bank's read data, link return and offer
+       into the down bus
+   * - bank
+     - bank node
+     - ring node with the pool settings, ECC injection and status registers
+
+SRAMs, clock gates and synchronizers are used only through wrappers. The SRAMs
+are the platform's ``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeregfile_128x64``. Their simulation models do not behave as the macros
+should, so the project keeps its own behavioural models with the macros' pin
+lists.
+
+Data organization
+-----------------
+
+A bank holds 256 words. Each word is 512 data bits and 64 check bits, stored
+as eight (72,64) SEC-DED codes across four 256x128 SRAMs and one 256x64 SRAM
+that are always accessed together. Four words with the same upper six address
+bits form a frame, so a bank has 64 frames.
+
+Packets of up to 128 bytes take one or two small cells of one word each.
+Longer packets take large cells, each one frame of four words in one bank,
+and the last large cell can be partly filled. Every frame belongs to the small
+pool or the large pool, and a frame changes pool only when it is wholly free.
+A cell pointer is 11 bits, the bank number and the word address, and a large
+cell is named by its first word.
+
+The 128x64 1R1W memory of each bank holds a 32-bit link slot for each word
+address, two slots to a memory word. The four slots of a large cell hold the
+pointers of the next four cells of its packet. A packet of one or two cells
+needs no link, because its descriptor carries both cells. The slot layout is
+given in *Kelantan-PB interfaces*, section Link slots.
+
+The free bitmaps live in the banks. Each bank offers up to four free cells of
+each pool to the allocator over the down bus, and the allocator keeps an exact
+free count of each pool of each bank. Frame moves between the pools, the lend
+flag and the hand-back of unused offers are specified in
+*Kelantan-PB interfaces*, section Pools and frame moves. Their message
+exchange is model-checked in Murphi.
+
+Buses between top and banks
+---------------------------
+
+Each column has one up bus of 571 bits and one down bus of 552 bits. A bank
+takes the up bus at its south edge and passes it on, unregistered, at its
+north edge. It takes the down bus at its north edge and drives it on at its
+south edge after its own station register. The pins of both buses stand at
+the same x positions on both edges, so one bank master serves every row.
+
+The up bus has four independent fields, a data write, a link write, a data
+read and a link command (link read, free or hand-back), each with its own
+valid bit and row. Link reads, frees of walked cells and hand-backs therefore
+never compete with scheduled reads, and a scheduled read never moves. The
+down bus carries read data, a link return, and an offer or frame move. Offers
+travel in fixed slots, as every bank loads its offer into its station when the
+common two-bit phase is 0, so messages of different rows never meet.
+
+Write path
+----------
+
+The ingress registers ``wr_*`` at the port and takes the cell kind from
+``wr_len`` at the first word. A small cell goes on at once. A large cell waits
+in the ingress buffer until its fourth word or the packet's last word has
+arrived, so that its words are then written in consecutive cycles and a write
+never waits inside a cell.
+
+The allocator picks a bank for the first word of each cell in a single-cycle
+loop. Among the banks that have an offered cell of the needed pool and whose
+SRAMs are not read in any cycle in which one of the cell's words is written, it
+picks the bank with the most free cells of that pool. The pick is registered,
+and the cell's words leave the launch register in the following cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - L - 1
+     - bank pick registered
+   * - L to L + 3
+     - the cell's words in the launch register of the bank's column, one a
+       cycle (only L for a small cell)
+   * - L + 1
+     - first word in the command register of the bank in row ``r``
+   * - L + 2
+     - first word ECC encoded and written into the SRAMs
+
+While the words of a cell are written, the chain builder writes the cell's
+pointer into a link slot of an earlier cell of the packet, one masked link
+write for each cell. A link write waits ``3 - r`` cycles in the bank like a
+read. The descriptor leaves the four-entry descriptor queue only after the
+packet's last data and link writes have left the top, so the scheduler can
+return it in the next cycle.
+
+Read path
+---------
+
+The read sequencer takes a dequeue request into one of 16 chain contexts and
+fixes each read in the read schedule, five cycles before the read leaves the
+top. The first two cells come from the request. The later cells come from the
+link walk, which reads the link slots of each large cell with two link
+commands. Each cell is freed with its last read. A discard frees the cells of
+a packet with link commands, after the links stored in them have been read.
+
+Row ``r`` holds a read command for ``3 - r`` cycles before the SRAMs take it,
+and its data then passes the stations of the ``r`` rows below. Every row
+therefore delivers in the same cycle, and two reads of different rows never
+meet on the down bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+     - cycles
+   * - request accepted into the request register
+     - E0
+     - 0
+   * - read schedule, stages 1 to 5
+     - E1 to E5
+     - 5
+   * - up-bus launch register
+     - E6
+     - 1
+   * - bank command register
+     - E7
+     - 1
+   * - row delay
+     - E8 to E10 - r
+     - 3 - r
+   * - SRAM takes the address
+     - E11 - r
+     - 1
+   * - SRAM read and ECC correction into the bank's station
+     - E12 - r
+     - 1
+   * - stations of the rows below
+     - E12
+     - r
+   * - egress output register
+     - E13
+     - 1
+   * - the egress takes the word
+     - E14
+     - 1
+   * - total
+     -
+     - 14
+
+The register list and its edges are specified in *Kelantan-PB interfaces*,
+section Read latency.
+
+Read latency
+~~~~~~~~~~~~
+
+For row ``r`` the count is seven cycles up to the bank's command register,
+``3 - r`` cycles of row delay, one cycle for the SRAM to take the address, one
+for the read and ECC correction, ``r`` stations below and two cycles through
+the egress. This is 14 cycles for every row and so for every bank, and the
+requirement allows 15. The spare cycle is kept for the SRAM read and ECC
+correction, which share one cycle and form the bank's longest path. That path
+is estimated at 880 ps with fast XOR trees and about 980 ps with the smallest
+cells, against 915 ps after the 28 ps setup uncertainty, so the XOR trees
+must be built from fast cells. Both figures are estimates, since the SRAM
+timing view exists for the typical corner only. If the path cannot close, the
+stage is split into two registers and the latency becomes 15 cycles for every
+bank.
+
+Read-schedule lead
+~~~~~~~~~~~~~~~~~~
+
+A write launched at edge L meets, in the bank of row ``r``, the read launched
+at edge ``L - 3 + r``, because the read waits ``3 - r`` cycles and the write
+does not. The last word of a large cell is launched at L + 3 and can meet, in
+row 3, the read launched at L + 3. The pick that chooses the bank for that cell
+is registered at L - 1, so it is computed from registers loaded at L - 2. A read
+launched at L + 3 must already be fixed at L - 2, which is five cycles before
+its launch. The read schedule therefore has five stages. The earliest read that
+can meet the cell, in row 0 with the first word, was launched at L - 3 and has
+already left the schedule, so the allocator also compares against the last
+launched reads.
+
+Link walk rate
+~~~~~~~~~~~~~~
+
+A link read leaves the launch register at L, reaches the link memory at
+L + 5 - r and returns to the sequencer's link-return register at L + 7. The
+sequencer then sends the next link read of the chain, and a round trip takes
+about eight cycles (estimate). Two link reads of one large cell give the next
+four cells, which are 16 words when they are large cells. The walk of one
+chain therefore runs at about two words per cycle, twice the read rate. Under
+sustained load the words of a packet follow each other without gaps. After an
+idle period the third and later cells of a packet can follow the first two
+after a few idle cycles, while their links are still being read.
+
+Offer bandwidth
+~~~~~~~~~~~~~~~
+
+Every bank sends one offer or frame move every four cycles. Eight banks give
+two messages per cycle, while the write stream takes at most one cell per
+cycle. A queue of four offers per pool lets the allocator pick the same bank
+for four cells in a row before its next offer arrives.
+
+Floorplan
+---------
+
+The eight banks are placed in two columns of four above the top strip on the
+south edge, all in the same orientation, with channels of at most 10 um
+between them. The channel width is set by the slice pitch, so the buses to the
+upper rows cross the banks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - bank outline
+     - 140 x 135 um
+   * - slice outline
+     - 300 x 620 um
+   * - top strip
+     - 300 x 50 um
+   * - channels between banks
+     - 10 um
+   * - routing layers, bank
+     - M1 to M6, signals on M2 to M6
+   * - routing layers, top
+     - signals up to M7, power on M8 and M9
+
+Slice pins
+~~~~~~~~~~
+
+Every slice port is on the south edge, in the pin order of the ingress and
+egress block. The data lanes come first from the west corner, 64 bits each,
+with the write and read lanes interleaved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position from the west corner
+     - pins
+   * - 1
+     - ``wr_data[63:0]``
+   * - 2
+     - ``rd_data[63:0]``
+   * - 3
+     - ``wr_data[127:64]``
+   * - 4
+     - ``rd_data[127:64]``
+   * - 5 to 16
+     - the same pattern up to ``rd_data[511:448]``
+   * - then, to the east
+     - write control, read control, queue manager, scheduler, ring, scan,
+       clocks and resets
+
+The south edge holds 1,197 pins on 300 um, one pin for every five M5 track
+pitches on average.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The SRAMs stand along the north edge of the bank in three pairs. The west
+SRAM of each pair is mirrored so that the pin edges of both face a shared
+channel, which holds the ECC slice and registers of that pair. The remaining
+logic lies along the south edge. The SRAMs block M1 to M4 only, so the bus
+feedthrough runs on M5 over them. Bus pins are on M5 at equal x on the south
+and north edges, and supply pins are on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - west SRAM (mirrored)
+     - east SRAM
+   * - 1
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - ``fakeram_256x128``, 16.72 x 84 um
+   * - 2
+     - ``fakeram_256x128``, 16.72 x 84 um
+     - ``fakeram_256x128``, 16.72 x 84 um
+   * - 3
+     - ``fakeram_256x64``, 16.72 x 42 um
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
+
+Bank outline
+~~~~~~~~~~~~
+
+The six SRAMs cover 6,601 um2. The bank logic is estimated at 23,000 cells in
+3,000 um2, so the bank holds 9,601 um2 and needs about 19,200 um2 at the
+starting utilization of 50%. The SRAM row is 91.96 um wide, and three pin
+channels of 16 um give a width of 140 um. The outline is 140 x 135 um, or
+18,900 um2, which starts the bank at 51%, within the accuracy of the logic
+estimate. The 84 um SRAMs leave 51 um along the south edge for the logic.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Two bank columns and one channel are 2 x 140 + 10 = 290 um wide, and the slice
+is 300 um with 5 um at the east and west edges. Four rows and three channels
+are 4 x 135 + 3 x 10 = 570 um high, and the top strip adds 50 um, for 620 um.
+The top logic is estimated at 16,000 cells in 2,900 um2, about a fifth of the
+strip. The strip height is set mainly by the buses that cross between the
+columns. Each column's launch register needs all eight write lanes, and each
+read lane takes data from both columns. Half of the write and half of the read
+lanes lie under the other column, so about 1,024 bits cross the middle of the
+strip on M4 and M6. A 50 um strip has about 1,820 tracks on those two
+layers, of which the crossing uses about 56% (estimate).
+
+The strip holds the ingress registers beside their lanes, the launch
+registers at the foot of each column and the egress registers beside their
+lanes. The ring and scan returns from the top of each column run on M7 over
+the banks.
+
+Feedthrough tracks
+~~~~~~~~~~~~~~~~~~
+
+A bank passes its column's up bus (571 bits) and down bus (552 bits) from its
+south to its north edge on M5. The bank is 140 um wide, which gives 2,916 M5
+tracks at the 48 nm pitch, so the buses use 1,123 tracks, about 39% before the
+bank's own power straps.
+
+Up-bus reach
+~~~~~~~~~~~~
+
+The up bus is not registered in the banks. It leaves the launch register in
+the strip and must reach the command register of row 3 in one cycle, about
+0.47 mm away, through one repeater stage in each bank that it crosses. This
+path is estimated at about 580 ps of the 943 ps cycle.
+
+Bank pick loop
+~~~~~~~~~~~~~~
+
+The bank pick compares the free counts of all eight banks, qualified by their
+offers and the read schedule, and updates the counts for the next pick in the
+same cycle. It is estimated at about 540 ps.
+
+Clocking
+--------
+
+The top builds one ``clk`` tree for its own registers and the eight bank clock
+pins, balanced against the clock insertion delay that the bank's timing view
+gives. The ``cfg_clk`` tree is built in the same way. The two clocks are
+asynchronous. A ring setting that the core uses crosses to ``clk`` through a
+request and acknowledge handshake with two-stage synchronizers, and every
+crossing is bounded to one ``clk`` period in the constraints.
+
+In mode ``shift`` both clock ports carry the 10 ns shift clock. Clock gates use
+the platform's ICG cell through a wrapper, with its test enable on
+``scan_en``, so every register shifts.
+
+Resets
+------
+
+Both resets are synchronized once in the top and reach every bank as
+synchronous resets in the same cycle. The ring reset is also synchronized into
+``clk`` and resets the core-side copies of the ring settings, so a core reset
+alone keeps the configuration. What each reset alone does, and the first
+transfer after it, are specified in *Kelantan-PB interfaces*, section Clocks and
+resets.
+
+Power
+-----
+
+M8 and M9 carry the top's power mesh, fed from bumps on M9. The top delivers
+the supply to the M6 supply pins of each bank, and the bank delivers it to its
+cells and macros. The static IR drop limit of 3% is shared between the two
+levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the drop
+     - at the 0.7 V typical supply
+   * - top, bumps to the bank's M6 pins
+     - 2%
+     - 14 mV
+   * - bank, M6 pins to cells and macros
+     - 1%
+     - 7 mV
+
+The top gets the larger share because its mesh carries the current of the
+whole slice from the bumps, while each bank spreads only its own current over
+its outline. For the analysis every SRAM counts as active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power
+     - per bank
+   * - ``fakeram_256x128``
+     - 6 mW
+     - 24 mW
+   * - ``fakeram_256x64``
+     - 4 mW
+     - 4 mW
+   * - ``fakeregfile_128x64``
+     - 3 mW
+     - 3 mW
+   * - total
+     -
+     - 31 mW, 248 mW for eight banks
+
+Scan
+----
+
+The slice has 16 scan chains. Each bank has eight chains, in at its south edge
+and out at its north edge. Slice chain ``i`` runs through a segment of top
+registers and then through chain ``i % 8`` of the four banks of column
+``i / 8``.
+
+The two clock ports can arrive with skew in shift mode, since each has its own
+tree. Within every level the chains are therefore grouped by clock, and a
+lock-up latch is placed at each change of clock domain along a chain,
+including the changes at bank boundaries. The chains are stitched by the
+layout flow, so in the RTL ``scan_out`` is driven low.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - basis
+   * - read latency, every bank
+     - 14 of 15 cycles
+     - register list
+   * - SRAM read and ECC correction
+     - 880 ps, about 980 ps with the smallest cells
+     - estimate, typical-only SRAM model
+   * - up bus to row 3
+     - about 580 ps
+     - estimate
+   * - bank pick loop
+     - about 540 ps
+     - estimate
+   * - bank utilization at start
+     - 51%
+     - estimate of the logic area
+   * - M5 use of the feedthrough
+     - about 39%
+     - bus widths and track pitch
+   * - crossing tracks in the top strip
+     - about 56%
+     - estimate
+   * - offers against demand
+     - two messages per cycle for one cell per cycle
+     - offer slots
+   * - link walk against reads
+     - 16 words per round trip of about eight cycles
+     - estimate of the round trip

@@ -55,7 +55,8 @@ Core reset alone
 Ring reset alone
    Every configuration register returns to its default, on the ring side and
    on the core side. A frame on the ring during the reset is lost, and
-   ``cfg_out_valid`` is low. Traffic on the data ports goes on, stored packets
+   ``cfg_out_valid`` is low. A frame that is still arriving when the reset ends
+   is dropped up to the next gap. Traffic on the data ports goes on, stored packets
    are kept, and the banks then move frames towards the default split.
 
 Slice pins
@@ -279,7 +280,8 @@ The ring runs on ``cfg_clk`` through nine nodes: the top node (index 0), then
 ``u_bank_0`` to ``u_bank_7`` (index 1 to 8). Each node delays the ring by one
 cycle, so a byte leaves ``cfg_out`` nine cycles after it entered ``cfg_in``.
 A frame is four bytes in consecutive cycles with valid high, and valid must be
-low for at least one cycle between frames.
+low for at least one cycle between frames. Bytes after the fourth of a run of valid bytes are
+dropped.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +371,8 @@ the small pool of a bank holds between 1 and 56 frames, so every bank keeps at
 least eight large frames and the longest packet (64 large cells) fits into an
 empty buffer. The counters ``CORRECTED`` and ``UNCORRECTABLE`` are cleared by
 the ring reset and kept by a core reset. A status register reads 0 until its
-first copy after a reset arrives.
+first copy after a ring reset arrives, and a core reset alone leaves the last
+copy in place until the next one.
 
 Top node registers
 ~~~~~~~~~~~~~~~~~~

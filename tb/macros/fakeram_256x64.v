@@ -1,0 +1,24 @@
+// Check-bit SRAM model, 256 x 64
+
+module fakeram_256x64 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  // Read the old word, then overwrite
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

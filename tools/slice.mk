@@ -1,0 +1,62 @@
+# Slice tool calls, after tools.mk
+
+SLICE_RTL ?= $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v))
+SLICE_SDC ?= constraints/pb_slice_func.sdc
+SLICE_BUILD ?= build/pb_slice
+SLICE_BANK_VIEWS ?= $(SLICE_BUILD)/bank
+SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/pb_slice/base
+SLICE_VIEW_FILES = $(SLICE_BANK_VIEWS)/pb_bank.lef $(SLICE_BANK_VIEWS)/pb_bank_slow.lib $(SLICE_BANK_VIEWS)/pb_bank_fast.lib
+
+# Bank views from the bank's clock-tree database, or its placed one before that, each corner in a
+# session of its own
+SLICE_BANK_DB ?= $(firstword $(wildcard $(BANK_RESULTS)/4_cts.odb) $(BANK_RESULTS)/3_place.odb)
+SLICE_VIEW = BANK_VIEW_DB=$(SLICE_BANK_DB) BANK_VIEW_SDC=$(BANK_SDC) $(LAYPNR) -exit -threads 4 flow/pb_slice/bank_views.tcl
+
+$(SLICE_BANK_VIEWS)/pb_bank.lef: $(SLICE_BANK_DB) flow/pb_slice/bank_views.tcl
+	mkdir -p $(SLICE_BANK_VIEWS)
+	BANK_VIEW=lef BANK_VIEW_OUT=$@ $(SLICE_VIEW) 2>&1 | tee $(SLICE_BANK_VIEWS)/lef.log
+	test -s $@
+
+$(SLICE_BANK_VIEWS)/pb_bank_%.lib: $(SLICE_BANK_DB) $(BANK_SDC) flow/pb_slice/bank_views.tcl
+	mkdir -p $(SLICE_BANK_VIEWS)
+	BANK_VIEW=$* BANK_VIEW_OUT=$@ $(SLICE_VIEW) 2>&1 | tee $(SLICE_BANK_VIEWS)/$*.log
+	test -s $@
+
+.PHONY: pb_slice_bank_views
+pb_slice_bank_views: $(SLICE_VIEW_FILES)
+
+# Slice synthesis, with the banks as black boxes from their slow view
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_BANK_VIEWS)/pb_bank_slow.lib tools/slice_synth.tcl tools/synth.tcl
+	mkdir -p $(SLICE_BUILD)
+	SLICE_BANK_LIB=$(SLICE_BANK_VIEWS)/pb_bank_slow.lib $(GATESYN) --run-record $(SLICE_BUILD)/synth.json \
+		tools/slice_synth.tcl pb_slice $(SLICE_SDC) $@.new $(SLICE_BUILD)/stages $(SLICE_RTL) 2>&1 | tee $(SLICE_BUILD)/synth.log
+	mv $@.new $@
+
+.PHONY: pb_slice_synth
+pb_slice_synth: $(SLICE_BUILD)/synth.v
+
+# Slice layout on the router's stock flow, which takes the netlist as it stands
+SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_slice/config.mk \
+	WORK_HOME=$(abspath $(SLICE_BUILD)) SYNTH_NETLIST_FILES=$(abspath $(SLICE_BUILD)/synth.v) \
+	SDC_FILE=$(abspath $(SLICE_SDC)) SLICE_BANK_VIEWS=$(abspath $(SLICE_BANK_VIEWS)) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
+SLICE_KEEP = -o $(abspath $(SLICE_RESULTS)/1_2_yosys.v) -o $(abspath $(SLICE_RESULTS)/1_2_yosys.sdc)
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_VIEW_FILES)
+	rm -rf $(SLICE_BUILD)/results $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/objects
+	$(SLICE_FLOW) do-yosys
+
+.PHONY: pb_slice_floorplan pb_slice_place pb_slice_placed
+pb_slice_floorplan: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) $(SLICE_KEEP) floorplan
+
+pb_slice_place: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) $(SLICE_KEEP) place
+
+# Timing, area, channels and picture of the placed slice
+pb_slice_placed: pb_slice_place
+	SLICE_RESULTS=$(SLICE_RESULTS) SLICE_BANK_VIEWS=$(SLICE_BANK_VIEWS) SLICE_SDC=$(SLICE_SDC) \
+		SLICE_DEF=$(SLICE_BUILD)/placed.def \
+		$(LAYPNR) -exit -threads 4 flow/pb_slice/report_place.tcl 2>&1 | tee $(SLICE_BUILD)/placed.log
+	SLICE_DEF=$(SLICE_BUILD)/placed.def SLICE_BANK_VIEWS=$(SLICE_BANK_VIEWS) SLICE_IMAGE=$(SLICE_BUILD)/placed.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/pb_slice/image.tcl 2>&1 | tee $(SLICE_BUILD)/image.log

@@ -1,0 +1,53 @@
+# Bank partition flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = pb_bank
+export DESIGN_NICKNAME = pb_bank
+BANK_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BANK_ROOT := $(abspath $(BANK_FLOW)/../..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BANK_ROOT)/build/pb_bank/synth.v
+export SDC_FILE = $(BANK_ROOT)/constraints/pb_bank_func.sdc
+export BANK_SDC = $(SDC_FILE)
+
+# Cells
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Bar the four-drive flop, which has no scan twin. The platform sets this list later with a plain
+# assignment, which override keeps from replacing ours.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Memories, which have one timing view for both corners
+BANK_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(LIB_DIR)/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan, wide enough for three pin channels of 16 um beside the memories
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 0.84
+export CORE_MARGIN = 1
+export IO_CONSTRAINTS = $(BANK_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BANK_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
+export TAPCELL_TCL = $(BANK_FLOW)/tapcell.tcl
+export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Clock tree and repair, with the budgets taken again once the tree stands
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 15

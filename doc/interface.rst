@@ -65,8 +65,10 @@ Slice pins
 Every slice port is on the south edge. The data lanes come first from the west
 corner, in the order ``wr_data[63:0]``, ``rd_data[63:0]``, ``wr_data[127:64]``,
 ``rd_data[127:64]`` and so on up to ``rd_data[511:448]``. The other ports follow
-to the east in the order of the tables below: write control, read control,
-queue manager, scheduler, ring, scan, then clocks and resets.
+to the east in the order of the tables below (write control, read control,
+queue manager, scheduler, ring, then ``scan_en``, ``scan_in`` and
+``scan_out``), and last ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` in
+that order.
 
 Write interface
 ---------------

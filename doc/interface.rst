@@ -20,12 +20,12 @@ Clocks and resets
    * - ``clk``
      - in
      - core clock, 0.943 ns (1.06 GHz)
-   * - ``cfg_clk``
-     - in
-     - configuration ring clock, 8.0 ns, asynchronous to ``clk``
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous at the pin
+   * - ``cfg_clk``
+     - in
+     - configuration ring clock, 8.0 ns, asynchronous to ``clk``
    * - ``cfg_rst_n``
      - in
      - ring reset, active low, asynchronous at the pin

@@ -82,3 +82,17 @@ pb_bank_equiv: $(BANK_BUILD)/synth.v
 		"report_json: report.json" \
 		> $(BANK_EQUIV)/job.yaml
 	cd $$(realpath $(BANK_EQUIV)) && $(EQCHECK) --config job.yaml
+
+# Bank equivalence of the placed netlist, scan flops held in functional mode
+BANK_EQUIV_PLACED = $(BANK_BUILD)/equiv_placed
+.PHONY: pb_bank_equiv_placed
+pb_bank_equiv_placed: pb_bank_equiv
+	rm -rf $(BANK_EQUIV_PLACED)
+	mkdir -p $(BANK_EQUIV_PLACED)/in
+	printf '%s\n' "read_db $(abspath $(BANK_RESULTS))/3_place.odb" \
+		"write_verilog $(abspath $(BANK_EQUIV_PLACED))/in/net.v" > $(BANK_EQUIV_PLACED)/netlist.tcl
+	$(LAYPNR) -exit $(BANK_EQUIV_PLACED)/netlist.tcl > $(BANK_EQUIV_PLACED)/netlist.log 2>&1
+	cp $(BANK_EQUIV)/in/ref.v $(BANK_EQUIV)/in/ref.v.boxes $(BANK_EQUIV_PLACED)/in/
+	sed -e '/^hints:/d' $(BANK_EQUIV)/job.yaml > $(BANK_EQUIV_PLACED)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(BANK_EQUIV_PLACED)/job.yaml
+	cd $$(realpath $(BANK_EQUIV_PLACED)) && $(EQCHECK) --config job.yaml

@@ -3,7 +3,8 @@
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-scratch=${CHECK_SCRATCH:-/var/cache/kelantan-pb/checks}
+scratch=${CHECK_SCRATCH:-$root/build/checks}
+cases=" ${CHECK_CASES:-bank slice} "
 openroad=${OPENROAD:-openroad}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 bank_def=${BANK_DEF:-$root/build/pb_bank/placed.def}
@@ -88,7 +89,9 @@ lower_bank() {
 }
 
 # Bank cases
-if [ -r "$bank_def" ]; then
+if [[ $cases != *" bank "* ]]; then
+  echo "case: bank cases left out by CHECK_CASES"
+elif [ -r "$bank_def" ]; then
   echo "check: good bank layout $bank_def"
   run_check pb_bank "$bank_def" "$scratch/bank_good.log"
   echo "check: exit $?, $(tail -n 1 "$scratch/bank_good.log")"
@@ -113,7 +116,9 @@ else
 fi
 
 # Slice case
-if [ -r "$slice_def" ] && [ -r "$slice_bank_lef" ]; then
+if [[ $cases != *" slice "* ]]; then
+  echo "case: slice case left out by CHECK_CASES"
+elif [ -r "$slice_def" ] && [ -r "$slice_bank_lef" ]; then
   echo "check: good slice layout $slice_def"
   run_check pb_slice "$slice_def" "$scratch/slice_good.log"
   echo "check: exit $?, $(tail -n 1 "$scratch/slice_good.log")"

@@ -1,0 +1,73 @@
+# Kelantan-PB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+
+include tools/tools.mk
+include tools/slice.mk
+
+.PHONY: help
+help:
+	@echo "make function     lock, design and bench checks of both levels, with mutants"
+	@echo "make bank         bank synthesis, floorplan and placement, with its reports"
+	@echo "make bank-equiv   equivalence of the placed bank netlist with the RTL"
+	@echo "make slice        bank views, slice synthesis, floorplan and placement"
+	@echo "make early        early sign-off of both levels"
+	@echo "make floorplan    floorplan and scan target check of the placed levels"
+	@echo "make ci           what continuous integration runs"
+	@echo "make model        protocol model checks (outside continuous integration)"
+
+# Function checks on the RTL
+.PHONY: function function-slice function-bank
+function: function-slice function-bank
+
+function-slice:
+	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pb_slice.function
+
+function-bank:
+	$(SIGNOFF) run signoff/pb_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pb_bank.function
+
+# Bank to placement
+.PHONY: bank bank-equiv
+bank: pb_bank_placed
+
+bank-equiv: pb_bank_equiv_placed
+
+# Slice to placement
+.PHONY: slice
+slice: pb_slice_placed
+
+# Early sign-off: the bank on its placed layout, the slice on its netlist
+.PHONY: early early-bank early-slice
+early: early-bank early-slice
+
+early-bank:
+	$(SIGNOFF) run signoff/pb_bank.toml --early build/pb_bank/placed.def --out $(SIGNOFF_OUT)/pb_bank.early
+
+early-slice:
+	$(SIGNOFF) run signoff/pb_slice.toml --early build/pb_slice/synth.v --out $(SIGNOFF_OUT)/pb_slice.early
+
+# Floorplan and scan targets of the placed bank, and the check's own fault cases
+.PHONY: floorplan
+floorplan:
+	CHECK_LEVEL=pb_bank $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+	CHECK_CASES=bank scripts/check_floorplan_bad.sh
+
+# Continuous integration
+.PHONY: ci
+ci:
+	$(SIGNOFF) lock
+	$(MAKE) function
+	$(MAKE) bank
+	$(MAKE) bank-equiv
+	$(MAKE) pb_slice_synth
+	$(MAKE) early
+	$(MAKE) floorplan
+
+# Protocol models
+.PHONY: model
+model:
+	model/protocol/run.sh

@@ -469,26 +469,39 @@ every bank at a core reset, so the two sides never disagree on the split. A
 bank then reaches its configured split only through frame moves that it
 reports to the allocator. With ``S = SMALL_FRAMES``, ``SB = SMALL_BORROW`` and
 ``LB = LARGE_BORROW``, the small pool may hold from ``S - LB`` to ``S + SB``
-frames.
+frames, so the large pool from ``64 - S - SB`` to ``64 - S + LB``. At a core
+reset frames 0 to 31 are small and frames 32 to 63 are large.
 
-In each of its offer slots a bank sends at most one message, chosen in this
-order:
+In each of its offer slots a bank sends at most one message. It takes the
+first of these that applies:
 
 1. A move towards ``S``, while the bank is settling or its small pool lies
    outside its bounds. The bank is settling from a core reset, and from each
-   change of ``S``, until its small pool holds ``S`` frames.
+   write that changes ``S``, until its small pool holds ``S`` frames.
 2. A move into a pool that has no free cell left that is not offered, when
-   the other pool may lend a frame within its bound.
-3. An offer of the lowest free cell that is not yet offered, of a pool that
+   the other pool may lend a frame within its bound. A frame that this rule
+   has moved cannot be moved by it again until one of its cells has been
+   offered, because two pools that both run dry would otherwise pass one
+   frame to and fro for good.
+3. A lend update for a pool that has four offers out and whose lend flag
+   differs from the one last sent for it, because such a pool sends no offer
+   that could carry the new flag.
+4. An offer of the lowest free cell that is not yet offered, of a pool that
    has fewer than four offers out, taking the pools in turn.
 
-The frame moved is the lowest one that qualifies. Each offer carries a lend
-flag: the offered pool is above its lower bound and holds a frame whose cells
-are all free, offered or not. The allocator hands an offered cell back to its
-bank, with a link command that reads nothing, when that bank's other pool has
-a free count of zero and the latest offer of the cell's pool had its lend flag
-set. The bank then treats the cell as free and not offered, which can make its
-frame movable.
+A rule applies only if it has a frame or cell to send, so a bank that is
+settling but has no movable frame still sends offers. The frame moved is the
+lowest one that qualifies. Each offer and lend update carries the lend flag
+of its pool: the pool is above its lower bound and holds a frame whose cells
+are all free, offered or not.
+
+The allocator hands the oldest offered cell of a queue back to its bank, with
+a link command that reads nothing, when that bank's other pool has a free
+count of zero and the latest lend flag of the queue's pool is set. It hands
+back no cell of a queue in a cycle in which it takes a cell from that queue,
+and only in a cycle in which the read sequencer leaves the link command field
+of that column free. The bank then treats the cell as free and not offered,
+which can make its frame movable.
 
 Bank partition
 --------------
@@ -591,7 +604,7 @@ Up bus fields (571 bits). Each group is for one row, named in its row field.
      - 8
      - for a link read the even slot of a pair, otherwise the cell
 
-Down bus fields (552 bits).
+Down bus fields (553 bits).
 
 .. list-table::
    :header-rows: 1
@@ -617,18 +630,18 @@ Down bus fields (552 bits).
    * - ``of_valid``, ``of_row[1:0]``
      - 3
      - offer or frame move from the bank in that row
-   * - ``of_move``
-     - 1
-     - 1 for a frame move, 0 for an offer
+   * - ``of_kind[1:0]``
+     - 2
+     - 0 offer, 1 frame move, 2 lend update
    * - ``of_pool``
      - 1
-     - offer: its pool; move: the pool that receives the frame (0 small, 1 large)
+     - offer and lend update: its pool; move: the pool that receives the frame (0 small, 1 large)
    * - ``of_lend``
      - 1
-     - offer: the lend flag
+     - offer and lend update: the lend flag of the pool
    * - ``of_addr[7:0]``
      - 8
-     - offer: the cell; move: the frame's first word
+     - offer: the cell; move: the frame's first word; lend update: zero
 
 Bank timing
 ~~~~~~~~~~~
@@ -644,8 +657,7 @@ register at the edge after it leaves the top's launch register (edge L + 1).
   bank's station register at edge L + 6 - r, and reach the top's egress or
   link-return register at edge L + 7 for every row.
 - A free, with a read or as a link command, and a hand-back update the bitmap
-  at edge L + 5 - r. The freed cell can be offered from the bank's next offer
-  slot on.
+  at edge L + 5 - r. The freed cell can be offered in a later offer slot.
 
 All banks count the same two-bit phase from the core reset, and every bank
 puts its offer or move into its own station register when the phase is 0. A

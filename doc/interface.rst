@@ -478,11 +478,12 @@ first of these that applies:
 1. A move towards ``S``, while the bank is settling or its small pool lies
    outside its bounds. The bank is settling from a core reset, and from each
    write that changes ``S``, until its small pool holds ``S`` frames.
-2. A move into a pool that has no free cell left that is not offered, when
-   the other pool may lend a frame within its bound. A frame that this rule
-   has moved cannot be moved by it again until one of its cells has been
-   offered, because two pools that both run dry would otherwise pass one
-   frame to and fro for good.
+2. A move into a pool that has fewer than four offers out and no free cell
+   left that is not offered, when the bank is neither settling nor outside
+   its bounds and the other pool may lend a frame within its bound. A frame
+   that this rule has moved cannot be moved by it again until one of its
+   cells has been offered, because two pools that both run dry would
+   otherwise pass one frame to and fro for good.
 3. A lend update for a pool that has four offers out and whose lend flag
    differs from the one last sent for it, because such a pool sends no offer
    that could carry the new flag.
@@ -638,7 +639,7 @@ Down bus fields (553 bits).
      - offer and lend update: its pool; move: the pool that receives the frame (0 small, 1 large)
    * - ``of_lend``
      - 1
-     - offer and lend update: the lend flag of the pool
+     - offer and lend update: the lend flag of the pool; zero in a move
    * - ``of_addr[7:0]``
      - 8
      - offer: the cell; move: the frame's first word; lend update: zero
@@ -694,4 +695,6 @@ data bits ``[64i+63:64i]`` with check bits ``[8i+7:8i]``. The four 256x128
 SRAMs hold data bits ``[127:0]`` to ``[511:384]`` and the 256x64 SRAM holds the
 64 check bits. A read with one error in a code returns corrected data and
 sets ``rd_corr``. A read with two errors in one code sets ``rd_uncorr``, which
-drives ``rd_err`` for that word.
+drives ``rd_err`` for that word. Both flags can be set for one word (a single
+error in one code and a double error in another), and the word then counts in
+both counters. Three or more errors in one code are not always detected.

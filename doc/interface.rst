@@ -36,7 +36,7 @@ Clocks and resets
 Both resets are synchronized in the top level, which asserts them at once and
 releases them through two register stages. The core registers are reset at
 every rising edge of ``clk`` from the first one after ``rst_n`` falls to the
-second one after it rises. ``wr_ready`` and ``sch_ready`` can be high from the
+second one after it rises. ``wr_ready`` and ``sch_ready`` are high from the
 third rising edge after ``rst_n`` rises, so the earliest transfer is taken on
 the fourth. The ring reset behaves the same way on ``cfg_clk``, and the first
 ring byte is taken on the third rising edge of ``cfg_clk`` after ``cfg_rst_n``
@@ -106,7 +106,8 @@ position of ``wr_eop`` and with ``wr_empty``. The slice takes the cell kind from
 ``wr_len`` at the first word, and if the two disagree the stored packet is
 undefined, although no other packet is affected. ``wr_ready`` can fall at any
 word, including inside a packet, when the ingress buffer is full or no bank can
-take the next cell. ``wr_ready`` is a register output. With ``wr_ready`` and
+take the next cell. ``wr_ready`` is a register output. Once ``wr_valid`` is high,
+it and the other ``wr_*`` inputs must hold until the word is taken. With ``wr_ready`` and
 ``wr_valid`` high in every cycle, the slice takes one word per cycle,
 543 Gb/s at 1.06 GHz.
 
@@ -179,9 +180,10 @@ Scheduler interface
 
 Each descriptor must be returned exactly once, unchanged, either as a read or
 as a discard. A request that names cells of no stored packet corrupts the free
-lists. ``sch_ready`` is low while all 16 chain contexts are in use, and a
-request then waits on the port until a context ends. A context ends when its
-last read or free has left the top level.
+lists. ``sch_ready`` is high while a chain context is free and low while all
+16 are in use, and a request then waits on the port, with ``sch_valid`` and
+``sch_req`` held, until a context ends. A context ends within two cycles of
+the last read or free of its packet leaving the top level.
 
 A discard frees the packet's cells and drives nothing on the read interface.
 The cells of a discarded packet are freed only after the links stored in them
@@ -295,7 +297,7 @@ dropped.
    * - 1
      - bit 7 write, bits ``[6:0]`` register address
    * - 2
-     - data: write data, or on a read the addressed node replaces it with the register value
+     - data: write data, passed on unchanged, or on a read the addressed node replaces it with the register value
    * - 3
      - status: the addressed node sets bit 0; other bits pass unchanged
 
@@ -367,7 +369,8 @@ Bank node registers
      - 0
      - frames now in the small pool
 
-The clamps apply at every write. A write of ``SMALL_FRAMES`` also lowers
+Register bits that the tables do not name read 0, and writes to them are
+ignored. The clamps apply at every write. A write of ``SMALL_FRAMES`` also lowers
 ``SMALL_BORROW`` and ``LARGE_BORROW`` to their new bounds. With these bounds
 the small pool of a bank holds between 1 and 56 frames, so every bank keeps at
 least eight large frames and the longest packet (64 large cells) fits into an
@@ -484,25 +487,26 @@ first of these that applies:
    that this rule has moved cannot be moved by it again until one of its
    cells has been offered, because two pools that both run dry would
    otherwise pass one frame to and fro for good.
-3. A lend update for a pool that has four offers out and whose lend flag
-   differs from the one last sent for it, because such a pool sends no offer
-   that could carry the new flag.
+3. A lend update for a pool whose lend flag differs from the one last sent
+   for it, because an offer, which also carries the flag, may not come soon.
 4. An offer of the lowest free cell that is not yet offered, of a pool that
    has fewer than four offers out, taking the pools in turn.
 
 A rule applies only if it has a frame or cell to send, so a bank that is
 settling but has no movable frame still sends offers. The frame moved is the
 lowest one that qualifies. Each offer and lend update carries the lend flag
-of its pool: the pool is above its lower bound and holds a frame whose cells
-are all free, offered or not.
+of its pool. The flag is set while the pool holds a frame whose cells are all
+free and at least one of them offered, such that rule 1 or rule 2 would move
+the frame out of the pool if none of its cells were offered.
 
-The allocator hands the oldest offered cell of a queue back to its bank, with
-a link command that reads nothing, when that bank's other pool has a free
-count of zero and the latest lend flag of the queue's pool is set. It hands
-back no cell of a queue in a cycle in which it takes a cell from that queue,
-and only in a cycle in which the read sequencer leaves the link command field
-of that column free. The bank then treats the cell as free and not offered,
-which can make its frame movable.
+While the latest lend flag of a pool of a bank is set, the allocator hands the
+oldest offered cell of that queue back to the bank, with a link command that
+reads nothing. It hands back no cell of a queue in a cycle in which it takes a
+cell from that queue, and only in a cycle in which the read sequencer leaves
+the link command field of that column free. The bank then treats the cell as
+free and not offered, which makes its frame movable once all its offered cells
+are back. Without hand-backs, offers that are never taken would keep their
+frames out of a move for good, and a pool could stay outside its bounds.
 
 Bank partition
 --------------

@@ -1,0 +1,34 @@
+# Kelantan-PB slice, as built
+include = "signoff/pb_slice.limits.toml"
+design = "designs/pb_slice.json"
+patience = 3
+
+[files]
+synth = "build/pb_slice/synth.v"
+def = "build/pb_slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pb_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pb_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains after placement"

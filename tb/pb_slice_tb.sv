@@ -1,0 +1,957 @@
+// Slice testbench
+module pb_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import pb_model_pkg::*;
+  import pb_bench_pkg::*;
+
+  // Clocks, resets and scan
+  logic clk = 0;
+  logic cfg_clk = 0;
+  logic rst_n = 1;
+  logic cfg_rst_n = 1;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // Write port
+  logic wr_valid = 0;
+  wire wr_ready;
+  logic [511:0] wr_data = '0;
+  logic wr_sop = 0;
+  logic wr_eop = 0;
+  logic [5:0] wr_empty = '0;
+  logic [13:0] wr_len = '0;
+
+  // Queue manager and scheduler ports
+  wire qm_valid;
+  logic qm_ready = 0;
+  wire [39:0] qm_desc;
+  logic sch_valid = 0;
+  wire sch_ready;
+  logic [39:0] sch_req = '0;
+
+  // Read port
+  wire rd_valid;
+  wire [511:0] rd_data;
+  wire rd_sop;
+  wire rd_eop;
+  wire [5:0] rd_empty;
+  wire rd_err;
+
+  // Ring ports
+  logic cfg_in_valid = 0;
+  logic [7:0] cfg_in_data = '0;
+  wire cfg_out_valid;
+  wire [7:0] cfg_out_data;
+
+  pb_slice dut (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_data(wr_data),
+    .wr_sop(wr_sop),
+    .wr_eop(wr_eop),
+    .wr_empty(wr_empty),
+    .wr_len(wr_len),
+    .qm_valid(qm_valid),
+    .qm_ready(qm_ready),
+    .qm_desc(qm_desc),
+    .sch_valid(sch_valid),
+    .sch_ready(sch_ready),
+    .sch_req(sch_req),
+    .rd_valid(rd_valid),
+    .rd_data(rd_data),
+    .rd_sop(rd_sop),
+    .rd_eop(rd_eop),
+    .rd_empty(rd_empty),
+    .rd_err(rd_err),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data)
+  );
+
+  int protocol_errors;
+
+  pb_slice_checker protocol (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .qm_valid(qm_valid),
+    .qm_ready(qm_ready),
+    .qm_desc(qm_desc),
+    .sch_valid(sch_valid),
+    .sch_ready(sch_ready),
+    .rd_valid(rd_valid),
+    .rd_data(rd_data),
+    .rd_sop(rd_sop),
+    .rd_eop(rd_eop),
+    .rd_empty(rd_empty),
+    .rd_err(rd_err),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .errors(protocol_errors)
+  );
+
+  // Run state
+  pb_bench bench;
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.943;
+  int clk_high_ps = 472;
+  int clk_low_ps = 471;
+  bit running = 0;
+  bit finished = 0;
+
+  // Generate the clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    clk_high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 1ps);
+      clk = 1;
+      #(clk_high_ps * 1ps);
+      clk = 0;
+    end
+  end
+
+  // Run the ring clock at 8.0 ns, offset from clk
+  initial begin
+    #1.7ns;
+    forever begin
+      cfg_clk = 1;
+      #4ns;
+      cfg_clk = 0;
+      #4ns;
+    end
+  end
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (bench.summary(protocol_errors))
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Note a fault that ends the run at the next edge
+  function automatic void fatal(string message);
+    bench.fatal(message);
+  endfunction
+
+  // Sample and drive the clk-side ports
+  always @(posedge clk)
+    if (running && !finished) begin
+      bench.sample_core(rst_n, wr_ready, qm_valid, qm_desc, sch_ready, rd_valid, rd_data, rd_sop, rd_eop, rd_empty, rd_err, $realtime);
+      if (bench.stop)
+        finish_run();
+    end
+
+  always @(negedge clk)
+    if (running && !finished) begin
+      bench.drive_core();
+      wr_valid = bench.wr_valid;
+      wr_data = bench.wr_data;
+      wr_sop = bench.wr_sop;
+      wr_eop = bench.wr_eop;
+      wr_empty = bench.wr_empty;
+      wr_len = bench.wr_len;
+      qm_ready = bench.qm_ready;
+      sch_valid = bench.sch_valid;
+      sch_req = bench.sch_req;
+    end
+
+  // Sample and drive the ring ports
+  always @(posedge cfg_clk)
+    if (running && !finished)
+      bench.sample_ring(cfg_rst_n, cfg_out_valid, cfg_out_data);
+
+  always @(negedge cfg_clk)
+    if (running && !finished) begin
+      bench.drive_ring(cfg_rst_n);
+      cfg_in_valid = bench.cfg_in_valid;
+      cfg_in_data = bench.cfg_in_data;
+    end
+
+  // Wait helpers
+  task automatic step(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(clk_high_ps * 1ps / 2);
+    end
+  endtask
+
+  task automatic ring_step(int count = 1);
+    repeat (count)
+      @(posedge cfg_clk);
+    step();
+  endtask
+
+  task automatic wait_until(int condition, longint target, string what, longint limit = 40000);
+    longint deadline;
+    deadline = bench.cycle + limit;
+    while (!bench.condition_met(condition, target)) begin
+      step();
+      if (bench.cycle > deadline)
+        fatal($sformatf("%s: timed out (%s, wr_ready %b, sch_ready %b)", what, bench.state_text(), wr_ready, sch_ready));
+    end
+  endtask
+
+  task automatic drain(string what);
+    bench.sched_auto = 1;
+    bench.sched_started = 1;
+    wait_until(IDLE, 0, what, 60000);
+    step(40);
+  endtask
+
+  // Ring access
+  task automatic ring_collect(int tag, output int value);
+    wait_until(RING_BACK, tag, "ring frame", 20000);
+    value = bench.ring_take(tag);
+  endtask
+
+  task automatic ring_read(int node, int addr, output int value);
+    ring_collect(bench.ring_post(node, 0, addr, 0), value);
+  endtask
+
+  // Write a register and wait until the core uses it
+  task automatic ring_write(int node, int addr, int data);
+    int value;
+    ring_collect(bench.ring_post(node, 1, addr, data), value);
+    ring_step(6);
+  endtask
+
+  task automatic read_bank_register(int addr, output int values[BANKS]);
+    int tags[BANKS];
+    for (int bank = 0; bank < BANKS; bank++)
+      tags[bank] = bench.ring_post(bank + 1, 0, addr, 0);
+    for (int bank = 0; bank < BANKS; bank++)
+      ring_collect(tags[bank], values[bank]);
+  endtask
+
+  // Read back the settings of every bank, checked as they return
+  task automatic read_settings(string what);
+    int tag;
+    int value;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int addr = REG_SMALL_FRAMES; addr <= REG_ECC_INJECT; addr++)
+        tag = bench.ring_post(bank + 1, 0, addr, 0);
+    ring_collect(tag, value);
+    $display("cycle %0d: %s: settings of every bank read back", bench.cycle, what);
+  endtask
+
+  // Long routines, each called from one place
+  localparam int CHECK_IDLE = 1;
+  localparam int SET_POOLS = 2;
+  localparam int WAIT_POOLS = 3;
+  localparam int FILL = 4;
+  localparam int WRITE_BANKS = 5;
+
+  int service_kind = 0;
+  string service_what = "";
+  int service_first = 0;
+  int service_second = 0;
+  int service_third = 0;
+
+  task automatic service(int kind, string what, int first = 0, int second = 0, int third = 0);
+    longint deadline;
+    service_what = what;
+    service_first = first;
+    service_second = second;
+    service_third = third;
+    service_kind = kind;
+    deadline = bench.cycle + 200000;
+    while (service_kind != 0) begin
+      step();
+      if (bench.cycle > deadline)
+        fatal($sformatf("%s: timed out", what));
+    end
+  endtask
+
+  task automatic write_banks(int addr, int data);
+    int tags[BANKS];
+    int value;
+    for (int bank = 0; bank < BANKS; bank++)
+      tags[bank] = bench.ring_post(bank + 1, 1, addr, data);
+    for (int bank = 0; bank < BANKS; bank++)
+      ring_collect(tags[bank], value);
+    ring_step(6);
+  endtask
+
+  // Set the pool registers of every bank
+  task automatic set_pools(int small_frames, int small_borrow, int large_borrow);
+    write_banks(REG_SMALL_FRAMES, small_frames);
+    write_banks(REG_SMALL_BORROW, small_borrow);
+    write_banks(REG_LARGE_BORROW, large_borrow);
+    $display("cycle %0d: pools set to %0d small frames, small borrow %0d, large borrow %0d", bench.cycle,
+             bench.model.settings.small_frames[0], bench.model.settings.small_borrow[0], bench.model.settings.large_borrow[0]);
+  endtask
+
+  // Poll POOL_SMALL until every bank holds its configured split
+  // A split that is not reached is an error, but the run goes on, so that the later steps still report.
+  task automatic wait_pools(string what);
+    int pool[BANKS];
+    bit settled;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_step(10);
+      read_bank_register(REG_POOL_SMALL, pool);
+      settled = 1;
+      for (int bank = 0; bank < BANKS; bank++)
+        settled &= pool[bank] == bench.model.settings.small_frames[bank];
+      if (settled) begin
+        $display("cycle %0d: %s: every bank holds its configured small frames", bench.cycle, what);
+        return;
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++)
+      if (pool[bank] != bench.model.settings.small_frames[bank])
+        bench.fail($sformatf("%s: POOL_SMALL of bank %0d reads %0d after 40 polls, configured %0d", what, bank, pool[bank],
+                             bench.model.settings.small_frames[bank]));
+  endtask
+
+  // Read the free and ECC counts of an idle slice and check them
+  task automatic check_idle(string what, bit settled);
+    int pool[BANKS];
+    int small_low[BANKS];
+    int small_high[BANKS];
+    int free_large[BANKS];
+    int corrected[BANKS];
+    int uncorrectable[BANKS];
+    int free_small[BANKS];
+    int top[6];
+    int tags[BANKS * 6 + 6];
+    int top_small;
+    int top_large;
+    step(200);
+    ring_step(12);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int addr = REG_CORRECTED; addr <= REG_POOL_SMALL; addr++)
+        tags[bank * 6 + addr - REG_CORRECTED] = bench.ring_post(bank + 1, 0, addr, 0);
+    for (int addr = 0; addr < 6; addr++)
+      tags[BANKS * 6 + addr] = bench.ring_post(0, 0, addr, 0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ring_collect(tags[bank * 6], corrected[bank]);
+      ring_collect(tags[bank * 6 + 1], uncorrectable[bank]);
+      ring_collect(tags[bank * 6 + 2], small_low[bank]);
+      ring_collect(tags[bank * 6 + 3], small_high[bank]);
+      ring_collect(tags[bank * 6 + 4], free_large[bank]);
+      ring_collect(tags[bank * 6 + 5], pool[bank]);
+    end
+    for (int addr = 0; addr < 6; addr++)
+      ring_collect(tags[BANKS * 6 + addr], top[addr]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (small_high[bank] > 1)
+        bench.fail($sformatf("%s: bank %0d FREE_SMALL_HIGH reads %h", what, bank, small_high[bank]));
+      free_small[bank] = small_low[bank] + 256 * (small_high[bank] & 1);
+    end
+    if (top[TOP_FREE_SMALL_HIGH] > 8'h0F || top[TOP_FREE_LARGE_HIGH] > 8'h03)
+      bench.fail($sformatf("%s: top FREE_SMALL_HIGH %h, FREE_LARGE_HIGH %h", what, top[TOP_FREE_SMALL_HIGH],
+                           top[TOP_FREE_LARGE_HIGH]));
+    top_small = top[TOP_FREE_SMALL_LOW] + 256 * (top[TOP_FREE_SMALL_HIGH] & 15);
+    top_large = top[TOP_FREE_LARGE_LOW] + 256 * (top[TOP_FREE_LARGE_HIGH] & 3);
+    $display("cycle %0d: %s: idle, %0d free small and %0d free large cells, %0d corrected and %0d uncorrectable reads",
+             bench.cycle, what, top_small, top_large, top[TOP_CORRECTED], top[TOP_UNCORRECTABLE]);
+    bench.model.check_idle_counts(pool, free_small, free_large, top_small, top_large, settled);
+    bench.model.check_ecc_counts(corrected, uncorrectable, top[TOP_CORRECTED], top[TOP_UNCORRECTABLE]);
+  endtask
+
+  // Write until the pool limit stops the slice
+  task automatic fill_until_stall(string what, int length, int expected);
+    int unsigned base;
+    int unsigned seen;
+    longint quiet_since;
+    longint deadline;
+    base = bench.model.descriptors;
+    seen = base;
+    bench.sched_auto = 0;
+    repeat (expected + 64)
+      void'(bench.queue_packet(length));
+    quiet_since = bench.cycle;
+    deadline = bench.cycle + 8 * expected + 20000;
+    while (bench.cycle - quiet_since < 400) begin
+      step();
+      if (bench.model.descriptors != seen) begin
+        seen = bench.model.descriptors;
+        quiet_since = bench.cycle;
+      end
+      if (bench.condition_met(WRITES_DONE, 0))
+        fatal($sformatf("%s: the slice took every word of %0d packets, past the limit of %0d", what, expected + 64, expected));
+      if (bench.cycle > deadline)
+        fatal($sformatf("%s: no stall after %0d packets", what, bench.model.descriptors - base));
+    end
+    $display("cycle %0d: %s: the slice stopped after %0d packets of %0d bytes, where the pools hold %0d", bench.cycle, what,
+             bench.model.descriptors - base, length, expected);
+    if (bench.model.descriptors - base != expected)
+      bench.fail($sformatf("%s: %0d packets of %0d bytes stored at the limit, expected %0d", what, bench.model.descriptors - base,
+                           length, expected));
+    if (wr_ready !== 1'b0)
+      bench.fail($sformatf("%s: wr_ready %b at the pool limit", what, wr_ready));
+  endtask
+
+  // Serve the long routines from one process
+  initial begin
+    forever begin
+      step();
+      if (service_kind != 0) begin
+        case (service_kind)
+          CHECK_IDLE: check_idle(service_what, service_first != 0);
+          SET_POOLS: set_pools(service_first, service_second, service_third);
+          WAIT_POOLS: wait_pools(service_what);
+          FILL: fill_until_stall(service_what, service_first, service_second);
+          default: write_banks(service_first, service_second);
+        endcase
+        service_kind = 0;
+      end
+    end
+  end
+
+  // Reset both domains
+  task automatic start_run();
+    $display("%s: seed %0d, clk period %0d ps", test_name, seed, clk_high_ps + clk_low_ps);
+
+    // Pull the resets low after time 0, so that their falling edges assert them at once.
+    #0.1ns;
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (3)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    step(4);
+    rst_n = 1;
+    step(4);
+    ring_step(3);
+  endtask
+
+  task automatic end_run(bit settled);
+    drain("end");
+    service(CHECK_IDLE, "end", settled);
+  endtask
+
+  // Workload: sustained mixed traffic at full rate
+  task automatic test_workload();
+    int lengths[10] = '{64, 128, 192, 256, 512, 1024, 1536, 2048, 4096, 9216};
+    int words;
+    int group;
+    real elapsed;
+    words = 0;
+    group = 0;
+    bench.watchdog_cycles = 20000;
+    while (words < 3300) begin
+      if (group % 2 == 0) begin
+        repeat (15)
+          words += bench.queue_packet(64);
+        words += bench.queue_packet(9216);
+      end
+      else
+        repeat (8)
+          words += bench.queue_packet(lengths[bench.random.range(0, 9)]);
+      group++;
+    end
+    $display("cycle %0d: workload of %0d packets, %0d words queued", bench.cycle, bench.queued_packets(), words);
+    bench.measure = 1;
+    bench.sched_auto = 1;
+    bench.hold_words = 320;
+    while (bench.window_end < 0 || bench.cycle <= bench.window_end) begin
+      step();
+      if (bench.cycle > 8000)
+        fatal($sformatf("workload: the window did not close (%s)", bench.state_text()));
+    end
+    elapsed = bench.window_end_time - bench.window_start_time;
+    $display("cycle %0d: window from cycle %0d to %0d, %.3f ns, %0d idle write cycles, %0d idle read cycles", bench.cycle,
+             bench.window_start, bench.window_end, elapsed, bench.window_wr_idle, bench.window_rd_idle);
+    $display("FIGURE write_gbps %.2f", bench.window_wr_bytes * 8.0 / elapsed);
+    $display("FIGURE read_gbps %.2f", bench.window_rd_bytes * 8.0 / elapsed);
+    $display("FIGURE window_start_ns %.3f", bench.window_start_time);
+    $display("FIGURE window_end_ns %.3f", bench.window_end_time);
+    end_run(0);
+  endtask
+
+  // Latency: one packet in each bank, read alone
+  task automatic test_latency();
+    bit [35:0] first[BANKS];
+    bit seen[BANKS];
+    int banks_seen;
+    longint latency[BANKS];
+    longint longest;
+    longint shortest;
+    bit [35:0] desc;
+    bench.watchdog_cycles = 20000;
+    banks_seen = 0;
+    foreach (seen[bank])
+      seen[bank] = 0;
+    service(CHECK_IDLE, "start", 1);
+
+    // Write single-cell packets until every bank holds one
+    while (banks_seen < BANKS && bench.queued_packets() < 64) begin
+      void'(bench.queue_packet(64));
+      wait_until(DESCRIPTORS, bench.queued_packets(), "latency");
+      desc = bench.available[bench.available.size() - 1];
+      if (bench.queued_packets() <= BANKS && desc[10:8] != bench.queued_packets() - 1)
+        bench.fail($sformatf("latency: packet %0d went to bank %0d; an idle slice with equal free counts picks bank %0d",
+                             bench.queued_packets(), desc[10:8], bench.queued_packets() - 1));
+      if (!seen[desc[10:8]]) begin
+        seen[desc[10:8]] = 1;
+        first[desc[10:8]] = desc;
+        banks_seen++;
+      end
+    end
+    if (banks_seen < BANKS)
+      fatal($sformatf("latency: only %0d banks seen in %0d packets", banks_seen, bench.queued_packets()));
+    $display("cycle %0d: a packet in every bank after %0d packets", bench.cycle, bench.queued_packets());
+
+    // Read each alone
+    for (int bank = 0; bank < BANKS; bank++) begin
+      step(40);
+      for (int index = 0; index < bench.available.size(); index++)
+        if (bench.available[index] == first[bank]) begin
+          bench.request(index, 0);
+          break;
+        end
+      wait_until(READS_DONE, 0, "latency");
+      if (bench.model.last_latency_bank != bank)
+        bench.fail($sformatf("latency: read of bank %0d came from bank %0d", bank, bench.model.last_latency_bank));
+      latency[bank] = bench.model.last_latency;
+      $display("cycle %0d: bank %0d read latency %0d cycles", bench.cycle, bank, latency[bank]);
+      if (latency[bank] != READ_LATENCY)
+        bench.fail($sformatf("latency: bank %0d took %0d cycles, expected %0d", bank, latency[bank], READ_LATENCY));
+    end
+    longest = latency[0];
+    shortest = latency[0];
+    foreach (latency[bank]) begin
+      if (latency[bank] > longest)
+        longest = latency[bank];
+      if (latency[bank] < shortest)
+        shortest = latency[bank];
+    end
+    $display("FIGURE read_latency_max_cycles %0d", longest);
+    $display("FIGURE read_latency_spread_cycles %0d", longest - shortest);
+    end_run(1);
+  endtask
+
+  // Lengths: every cell boundary, read back
+  task automatic test_lengths();
+    int lengths[21] = '{1, 64, 65, 128, 129, 256, 257, 16383, 2, 63, 127, 130, 192, 255, 258, 511, 512, 513, 1023, 1025, 9216};
+    bench.watchdog_cycles = 30000;
+    bench.sched_auto = 1;
+    foreach (lengths[index]) begin
+      void'(bench.queue_packet(lengths[index]));
+      drain("one length");
+    end
+    $display("cycle %0d: each length read back alone", bench.cycle);
+    foreach (lengths[index])
+      void'(bench.queue_packet(lengths[index]));
+    drain("back to back");
+    $display("cycle %0d: lengths read back to back", bench.cycle);
+    bench.sched_auto = 0;
+    foreach (lengths[index])
+      void'(bench.queue_packet(lengths[index]));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "stored lengths");
+    bench.random_order = 1;
+    $display("cycle %0d: lengths stored, reading in random order", bench.cycle);
+    end_run(0);
+  endtask
+
+  // Pauses: wr_valid pauses inside large cells under full read traffic
+  task automatic test_pauses();
+    bench.watchdog_cycles = 30000;
+    bench.noise = 1;
+    repeat (12)
+      void'(bench.queue_packet(bench.random.range(1024, 4096)));
+    bench.sched_auto = 1;
+    bench.hold_words = 700;
+    wait_until(WRITES_DONE, 0, "preload");
+    $display("cycle %0d: backlog stored, pauses on", bench.cycle);
+    bench.pause_percent = 30;
+    bench.pause_longest = 5;
+    void'(bench.queue_mixed(60, 20, 9216));
+    wait_until(WRITES_DONE, 0, "pauses");
+    end_run(0);
+  endtask
+
+  // Contexts: more than 16 requests, scheduler pauses
+  task automatic test_contexts();
+    bench.watchdog_cycles = 30000;
+    for (int index = 0; index < 24; index++)
+      void'(bench.queue_packet(index < 20 ? 2048 : 64));
+    wait_until(DESCRIPTORS, 24, "contexts");
+    $display("cycle %0d: 24 packets stored, offering every request", bench.cycle);
+    drain("all requests at once");
+    $display("cycle %0d: sch_ready held requests back for %0d cycles", bench.cycle, bench.sch_blocked);
+    if (bench.sch_blocked == 0)
+      bench.fail("contexts: sch_ready never fell with 24 requests offered");
+    bench.model.check_contexts();
+    if (bench.model.busy_peak < CONTEXTS)
+      bench.fail($sformatf("contexts: at most %0d reads were seen in flight, the slice has %0d contexts", bench.model.busy_peak,
+                           CONTEXTS));
+
+    // Mix pauses, random order and discards
+    bench.qm_percent = 70;
+    bench.sched_pause_percent = 30;
+    bench.discard_percent = 15;
+    bench.random_order = 1;
+    void'(bench.queue_mixed(80, 50, 4096));
+    wait_until(WRITES_DONE, 0, "mixed contexts");
+    end_run(0);
+  endtask
+
+  // Discard: discards mixed with reads, freed space reused
+  task automatic test_discard();
+    int lengths[7] = '{9216, 64, 4096, 100, 2048, 64, 1024};
+    int pick;
+    bit [35:0] desc;
+    bench.watchdog_cycles = 40000;
+    service(SET_POOLS, "discard", 56, 0, 0);
+    service(WAIT_POOLS, "discard");
+
+    // Fill the large pool, then discard and read in turn
+    for (int round = 0; round < 5; round++) begin
+      foreach (lengths[index])
+        void'(bench.queue_packet(lengths[index]));
+      wait_until(DESCRIPTORS, bench.queued_packets(), "discard round");
+      while (bench.available.size() > 0) begin
+        pick = bench.random.range(0, bench.available.size() - 1);
+        desc = bench.available[pick];
+        bench.request(pick, desc[35:22] == 9216 || desc[35:22] == 2048 || bench.random.chance(40));
+      end
+      wait_until(READS_DONE, 0, "discard round");
+      $display("cycle %0d: discard round %0d done, %0d discarded so far", bench.cycle, round, bench.model.discards);
+    end
+
+    // Discard under concurrent traffic
+    bench.sched_auto = 1;
+    bench.sched_started = 1;
+    bench.discard_percent = 50;
+    bench.random_order = 1;
+    void'(bench.queue_mixed(40, 40, 9216));
+    wait_until(WRITES_DONE, 0, "concurrent discards");
+    end_run(1);
+  endtask
+
+  // Pools: clamps, borrow limits and the longest packet
+  task automatic test_pools();
+    int writes[8] = '{0, 200, 255, 10, 255, 255, 4, 57};
+    int addrs[8] = '{REG_SMALL_FRAMES, REG_SMALL_FRAMES, REG_SMALL_BORROW, REG_SMALL_FRAMES, REG_SMALL_BORROW, REG_LARGE_BORROW,
+                     REG_SMALL_FRAMES, REG_SMALL_FRAMES};
+    bit read_after[8] = '{1, 0, 1, 0, 0, 1, 1, 1};
+    int tag;
+    int value;
+    bench.watchdog_cycles = 60000;
+
+    // Check the clamps of every bank, read back after the marked writes
+    foreach (writes[index]) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        tag = bench.ring_post(bank + 1, 1, addrs[index], writes[index]);
+      if (read_after[index])
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int addr = REG_SMALL_FRAMES; addr <= REG_LARGE_BORROW; addr++)
+            tag = bench.ring_post(bank + 1, 0, addr, 0);
+    end
+    ring_collect(tag, value);
+
+    // Check ignored writes and missing addresses
+    ring_write(5, REG_CORRECTED, 8'h55);
+    ring_read(5, REG_CORRECTED, value);
+    if (value != 0)
+      bench.fail($sformatf("pools: CORRECTED of bank 4 reads %0d after a write", value));
+    ring_write(5, 8'h7F, 8'hA5);
+    ring_read(5, 8'h7F, value);
+    ring_read(0, 8'h40, value);
+    ring_write(0, TOP_CORRECTED, 8'h33);
+    ring_read(0, TOP_CORRECTED, value);
+    if (value != 0)
+      bench.fail($sformatf("pools: top CORRECTED reads %0d after a write", value));
+    ring_read(20, REG_SMALL_FRAMES, value);
+    ring_write(12, REG_SMALL_FRAMES, 9);
+    ring_read(4, REG_SMALL_FRAMES, value);
+    $display("cycle %0d: register clamps checked", bench.cycle);
+
+    // Fill small cells with borrowing off
+    service(SET_POOLS, "no borrow", 10, 0, 0);
+    service(WAIT_POOLS, "no borrow");
+    repeat (24)
+      void'(bench.queue_packet(1024));
+    drain("large first");
+    service(FILL, "no borrow", 64, BANKS * 4 * 10);
+    drain("no borrow");
+
+    // Fill small cells with the most small borrowing
+    service(SET_POOLS, "small borrow", 10, 46, 0);
+    repeat (24)
+      void'(bench.queue_packet(1024));
+    drain("large first");
+    service(FILL, "small borrow", 64, BANKS * 4 * 56);
+    drain("small borrow");
+
+    // Leave offers in frames that held small cells, then settle to one small frame under large writes
+    bench.sched_auto = 0;
+    repeat (2 * BANKS)
+      void'(bench.queue_packet(64));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "stale lend flag");
+    drain("stale lend flag");
+    service(SET_POOLS, "stale lend flag", 1, 0, 0);
+    repeat (16)
+      void'(bench.queue_packet(1024));
+    drain("stale lend flag");
+    service(WAIT_POOLS, "stale lend flag");
+
+    // Fill large cells at the default settings, where the large pool may borrow the most
+    service(SET_POOLS, "large borrow", 32, 24, 31);
+    repeat (40)
+      void'(bench.queue_packet(64));
+    drain("small first");
+    service(FILL, "large borrow", 256, BANKS * (FRAMES - 1));
+    drain("large borrow");
+
+    // Store the longest packet with the fewest large frames
+    service(SET_POOLS, "longest", 56, 0, 0);
+    service(WAIT_POOLS, "longest");
+    void'(bench.queue_packet(MAX_LENGTH));
+    drain("longest");
+    $display("cycle %0d: %0d-byte packet read back with eight large frames a bank", bench.cycle, MAX_LENGTH);
+    end_run(1);
+  endtask
+
+  // ECC: injected single and double errors
+  task automatic test_ecc();
+    int lengths[4] = '{64, 128, 256, 512};
+    bench.watchdog_cycles = 40000;
+
+    // Inject single errors in every bank
+    service(WRITE_BANKS, "inject", REG_ECC_INJECT, 1);
+    repeat (6)
+      foreach (lengths[index])
+        void'(bench.queue_packet(lengths[index]));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "single errors");
+    service(WRITE_BANKS, "inject off", REG_ECC_INJECT, 0);
+    drain("single errors");
+    service(CHECK_IDLE, "single errors", 1);
+
+    // Inject single errors in bit 1 of one bank
+    ring_write(4, REG_ECC_INJECT, 2);
+    repeat (24)
+      void'(bench.queue_packet(bench.random.chance(50) ? 64 : 512));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "one bank");
+    ring_write(4, REG_ECC_INJECT, 0);
+    drain("one bank");
+    service(CHECK_IDLE, "one bank", 1);
+
+    // Inject double errors in every bank
+    service(WRITE_BANKS, "inject", REG_ECC_INJECT, 3);
+    repeat (8)
+      void'(bench.queue_packet(64));
+    void'(bench.queue_packet(512));
+    void'(bench.queue_packet(2048));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "double errors");
+    service(WRITE_BANKS, "inject off", REG_ECC_INJECT, 0);
+    drain("double errors");
+    service(CHECK_IDLE, "double errors", 1);
+
+    // Keep the counts through a core reset
+    rst_n = 0;
+    step(10);
+    rst_n = 1;
+    step(10);
+    service(CHECK_IDLE, "after core reset", 1);
+
+    // Clear the counts with a ring reset
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    ring_step(4);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    ring_step(3);
+    end_run(1);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int tag;
+    int value;
+    bench.watchdog_cycles = 40000;
+    service(SET_POOLS, "core reset", 8, 0, 0);
+    service(WAIT_POOLS, "core reset");
+
+    // Run mixed traffic, then reset the core during a ring read
+    bench.sched_auto = 1;
+    bench.hold_words = 200;
+    bench.noise = 1;
+    void'(bench.queue_mixed(60, 50, 4096));
+    step(700);
+    $display("cycle %0d: resetting the core with %0d words written and %0d read", bench.cycle, bench.words_written,
+             bench.model.words_read);
+    tag = bench.ring_post(4, 0, REG_SMALL_FRAMES, 0);
+    ring_step(2);
+    rst_n = 0;
+    bench.write_queue.delete();
+    step();
+    void'(bench.queue_packet(1024));
+    bench.expect_write_at_release = 1;
+    bench.expect_quick_request = 1;
+    ring_collect(tag, value);
+    $display("cycle %0d: ring read during the core reset returned %0d", bench.cycle, value);
+    step(5);
+    rst_n = 1;
+    drain("first packet after reset");
+    if (bench.expect_write_at_release || bench.expect_quick_request)
+      bench.fail("core reset: the first write or request after the reset was not seen");
+
+    // Check the settings and the split they give
+    read_settings("after core reset");
+    service(WAIT_POOLS, "after core reset");
+    service(FILL, "after core reset", 64, BANKS * 4 * 8);
+    end_run(1);
+  endtask
+
+  // Ring reset alone in mid-traffic
+  task automatic test_ring_reset();
+    int tag;
+    int value;
+    longint words_before;
+    longint read_before;
+    bench.watchdog_cycles = 40000;
+    ring_write(3, REG_SMALL_FRAMES, 20);
+    ring_write(3, REG_SMALL_BORROW, 5);
+    ring_write(3, REG_LARGE_BORROW, 3);
+    ring_write(6, REG_SMALL_FRAMES, 40);
+    service(WAIT_POOLS, "ring reset");
+
+    // Run traffic through the ring reset
+    bench.sched_auto = 1;
+    bench.hold_words = 300;
+    void'(bench.queue_mixed(80, 50, 4096));
+    step(600);
+    words_before = bench.words_written;
+    read_before = bench.model.words_read;
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    $display("cycle %0d: ring reset with %0d words written and %0d read", bench.cycle, words_before, read_before);
+    ring_step(2);
+
+    // Send a frame that the reset must lose
+    bench.ring_post_lost(2, REG_SMALL_FRAMES, 5);
+    ring_step(8);
+    tag = bench.ring_post(3, 0, REG_SMALL_FRAMES, 0);
+    bench.expect_ring_at_release = 1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    ring_collect(tag, value);
+    if (bench.expect_ring_at_release)
+      bench.fail("ring reset: the first frame was not sent");
+    if (bench.words_written == words_before || bench.model.words_read == read_before)
+      bench.fail($sformatf("ring reset: traffic stopped (%0d words written, %0d read during the reset)",
+                           bench.words_written - words_before, bench.model.words_read - read_before));
+    $display("cycle %0d: traffic went on, %0d words written and %0d read since the reset", bench.cycle,
+             bench.words_written - words_before, bench.model.words_read - read_before);
+
+    // Check that every setting is back at its default
+    read_settings("after ring reset");
+    wait_until(WRITES_DONE, 0, "ring reset");
+    service(WAIT_POOLS, "after ring reset");
+    end_run(1);
+  endtask
+
+  // Banks: one bank holds most large cells while the others take writes
+  task automatic test_banks();
+    bit [35:0] desc;
+    bench.watchdog_cycles = 40000;
+    service(SET_POOLS, "banks", 56, 0, 0);
+    ring_write(4, REG_SMALL_FRAMES, 1);
+    service(WAIT_POOLS, "banks");
+
+    // Store two long packets, which start in the bank with the most large frames
+    repeat (2)
+      void'(bench.queue_packet(9216));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "banks");
+    desc = bench.available[0];
+    $display("cycle %0d: first long packet starts at cell %h, then %h", bench.cycle, desc[10:0], desc[21:11]);
+    if (desc[10:8] != 3 || desc[21:19] != 3)
+      bench.fail($sformatf("banks: first long packet at cells %h and %h, expected both in bank 3, which has 63 large frames",
+                           desc[10:0], desc[21:11]));
+
+    // Read them at full rate under mixed writes with pauses
+    bench.sched_auto = 1;
+    bench.sched_started = 1;
+    bench.pause_percent = 20;
+    void'(bench.queue_mixed(60, 40, 9216));
+    wait_until(WRITES_DONE, 0, "banks");
+    end_run(1);
+  endtask
+
+  // Random traffic from the seed
+  task automatic test_random();
+    longint words_then;
+    bench.watchdog_cycles = 60000;
+    bench.noise = 1;
+    bench.pause_percent = bench.random.range(0, 30);
+    bench.qm_percent = bench.random.range(60, 100);
+    bench.sched_pause_percent = bench.random.range(0, 40);
+    bench.discard_percent = bench.random.range(0, 30);
+    bench.random_order = bench.random.chance(50);
+    bench.hold_words = bench.random.range(0, 500);
+    bench.sched_auto = 1;
+    $display("cycle %0d: pauses %0d%%, qm_ready %0d%%, scheduler pauses %0d%%, discards %0d%%, random order %b, backlog %0d words",
+             bench.cycle, bench.pause_percent, bench.qm_percent, bench.sched_pause_percent, bench.discard_percent,
+             bench.random_order, bench.hold_words);
+    void'(bench.queue_mixed(70, 40, 2048));
+    void'(bench.queue_mixed(30, 0, 9216));
+    wait_until(WRITES_DONE, 0, "random");
+
+    // Hold qm_ready low under short packets
+    bench.qm_hold = 1;
+    repeat (40)
+      void'(bench.queue_packet(64));
+    step(100);
+    words_then = bench.words_written;
+    step(200);
+    if (bench.words_written != words_then)
+      bench.fail($sformatf("random: %0d words taken with qm_ready low for 100 to 300 cycles", bench.words_written - words_then));
+    $display("cycle %0d: writes stopped with qm_ready low after %0d descriptors", bench.cycle, bench.model.descriptors);
+    bench.qm_hold = 0;
+    wait_until(WRITES_DONE, 0, "random");
+    end_run(0);
+  endtask
+
+  // Select and run the test
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    bench = new(test_name, seed);
+    running = 1;
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "lengths": test_lengths();
+      "pauses": test_pauses();
+      "contexts": test_contexts();
+      "discard": test_discard();
+      "pools": test_pools();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "banks": test_banks();
+      "random": test_random();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -5,7 +5,8 @@ SLICE_SDC ?= constraints/pb_slice_func.sdc
 SLICE_BUILD ?= build/pb_slice
 SLICE_BANK_VIEWS ?= $(SLICE_BUILD)/bank
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/pb_slice/base
-SLICE_VIEW_FILES = $(SLICE_BANK_VIEWS)/pb_bank.lef $(SLICE_BANK_VIEWS)/pb_bank_slow.lib $(SLICE_BANK_VIEWS)/pb_bank_fast.lib
+SLICE_VIEW_FILES = $(SLICE_BANK_VIEWS)/pb_bank.lef \
+	$(foreach corner,slow typical fast,$(SLICE_BANK_VIEWS)/pb_bank_$(corner).lib)
 
 # Bank views from the bank's clock-tree database, or its placed one before that, each corner in a
 # session of its own
@@ -35,8 +36,9 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SLICE_BANK_VIEWS)/pb_bank_sl
 .PHONY: pb_slice_synth
 pb_slice_synth: $(SLICE_BUILD)/synth.v
 
-# Slice layout on the router's stock flow, which takes the netlist as it stands
-SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_slice/config.mk \
+# Slice layout on the router's stock flow, which takes the netlist as it stands. The flow copies the
+# netlist with its date, which would leave the copy older than the bank views: date it anew.
+SLICE_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_slice/config.mk \
 	WORK_HOME=$(abspath $(SLICE_BUILD)) SYNTH_NETLIST_FILES=$(abspath $(SLICE_BUILD)/synth.v) \
 	SDC_FILE=$(abspath $(SLICE_SDC)) SLICE_BANK_VIEWS=$(abspath $(SLICE_BANK_VIEWS)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
@@ -44,14 +46,15 @@ SLICE_KEEP = -o $(abspath $(SLICE_RESULTS)/1_2_yosys.v) -o $(abspath $(SLICE_RES
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_VIEW_FILES)
 	rm -rf $(SLICE_BUILD)/results $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/objects
-	$(SLICE_FLOW) do-yosys
+	$(SLICE_LAYOUT) do-yosys
+	touch $@
 
 .PHONY: pb_slice_floorplan pb_slice_place pb_slice_placed
 pb_slice_floorplan: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) $(SLICE_KEEP) floorplan
+	$(SLICE_LAYOUT) $(SLICE_KEEP) floorplan
 
 pb_slice_place: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_FLOW) $(SLICE_KEEP) place
+	$(SLICE_LAYOUT) $(SLICE_KEEP) place
 
 # Timing, area, channels and picture of the placed slice
 pb_slice_placed: pb_slice_place

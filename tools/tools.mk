@@ -33,6 +33,7 @@ BANK_KEEP = -o $(abspath $(BANK_RESULTS)/1_2_yosys.v) -o $(abspath $(BANK_RESULT
 $(BANK_RESULTS)/1_2_yosys.v: $(BANK_BUILD)/synth.v $(BANK_SDC)
 	rm -rf $(BANK_BUILD)/results $(BANK_BUILD)/logs $(BANK_BUILD)/reports $(BANK_BUILD)/objects
 	$(BANK_FLOW) do-yosys
+	touch $@
 
 .PHONY: pb_bank_floorplan pb_bank_place pb_bank_placed
 pb_bank_floorplan: $(BANK_RESULTS)/1_2_yosys.v

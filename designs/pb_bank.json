@@ -47,9 +47,41 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pb_slice_tb",
+    "files": [
+      "rtl/common/pb_reset_sync.v",
+      "rtl/common/pb_top_node.v",
+      "rtl/top/*.v",
+      "tb/macros/fakeram_256x128.v",
+      "tb/macros/fakeram_256x64.v",
+      "tb/macros/fakeregfile_128x64.v",
+      "model/pb_model_pkg.sv",
+      "tb/pb_bench_pkg.sv",
+      "tb/pb_slice_checker.sv",
+      "tb/pb_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=lengths",
+      "+test=pauses",
+      "+test=contexts",
+      "+test=discard",
+      "+test=pools",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=banks",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/pb_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

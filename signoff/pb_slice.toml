@@ -27,6 +27,11 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+[[macro]]
+name = "pb_bank"
+lef = "build/pb_slice/bank/pb_bank.lef"
+lib = { slow = "build/pb_slice/bank/pb_bank_slow.lib", typical = "build/pb_slice/bank/pb_bank_typical.lib", fast = "build/pb_slice/bank/pb_bank_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,57 @@
+# Slice flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = pb_slice
+export DESIGN_NICKNAME = pb_slice
+SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SLICE_ROOT := $(abspath $(SLICE_FLOW)/../..)
+
+# Netlist and constraints
+SLICE_BUILD ?= $(SLICE_ROOT)/build/pb_slice
+export SYNTH_NETLIST_FILES ?= $(SLICE_BUILD)/synth.v
+export SDC_FILE ?= $(SLICE_ROOT)/constraints/pb_slice_func.sdc
+
+# Cells, with the four-drive flop barred because it has no scan twin
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Bank views, one timing view for each corner
+SLICE_BANK_VIEWS ?= $(SLICE_BUILD)/bank
+export ADDITIONAL_LEFS = $(SLICE_BANK_VIEWS)/pb_bank.lef
+export ADDITIONAL_LIBS = $(SLICE_BANK_VIEWS)/pb_bank_slow.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_BANK_VIEWS)/pb_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_BANK_VIEWS)/pb_bank_fast.lib
+
+# Floorplan from the bank's size, with the strip, the channels between banks and a margin above the
+# top banks
+export SLICE_STRIP_HEIGHT = 54.0
+export SLICE_ROW_CHANNEL = 5.4
+export SLICE_COLUMN_CHANNEL = 5.4
+export SLICE_NORTH_MARGIN = 2.7
+SLICE_OUTLINE := $(if $(wildcard $(ADDITIONAL_LEFS)),$(shell tclsh $(SLICE_FLOW)/outline.tcl $(ADDITIONAL_LEFS) \
+	$(SLICE_STRIP_HEIGHT) $(SLICE_ROW_CHANNEL) $(SLICE_COLUMN_CHANNEL) $(SLICE_NORTH_MARGIN)))
+export DIE_AREA = $(wordlist 1,4,$(SLICE_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(SLICE_OUTLINE))
+export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
+
+# Scan flops, swapped in by the bank's script
+export POST_FLOORPLAN_TCL = $(SLICE_ROOT)/flow/pb_bank/scan_swap.tcl
+
+# Banks, taps and power grid
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement, with halos that keep the global placer out of the channels between banks, and timing
+# repair once the cells stand
+export MACRO_PLACE_HALO = 3 3
+export PLACE_DENSITY = 0.65
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl

@@ -188,6 +188,11 @@ lists. ``sch_ready`` is high while a chain context is free and low while all
 ``sch_req`` held, until a context ends. A context ends within two cycles of
 the last read or free of its packet leaving the top level.
 
+A cell is freed with its last read, except a cell whose link slots are still
+to be read, which is freed by a free command once its link reads have
+returned and its last read has left the top level. A link read is sent only
+for a pair of slots that names a cell of the packet.
+
 A discard frees the packet's cells and drives nothing on the read interface.
 The cells of a discarded packet are freed only after the links stored in them
 have been read, so a cell is never reused while the walk of its chain still
@@ -222,8 +227,11 @@ Read interface
      - the word had an uncorrectable ECC error, and its data is undefined
 
 Packets leave in the order of their read requests, and discards take no place
-in that order. Under sustained load the words of a packet and the packets
-follow each other without gaps. After an idle period, the third and later
+in that order. Under sustained load, once read requests wait ahead of the
+reads, the words of a packet and the packets follow each other without gaps.
+A packet of three or more cells that is requested less than about 13 cycles
+before its third cell is due waits for its link read, as after an idle
+period. After an idle period, the third and later
 cells of a packet can follow the first two after a few idle cycles, because
 the links that name them are still being read.
 

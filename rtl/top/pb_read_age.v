@@ -1,0 +1,51 @@
+// Context age order
+
+module pb_read_age #(
+  parameter CONTEXTS = 16,
+  parameter VECTORS = 4
+) (
+  input clk,
+  input [CONTEXTS-1:0] alloc_select,
+  input [VECTORS*CONTEXTS-1:0] request,
+  output [VECTORS*CONTEXTS-1:0] grant
+);
+
+  // Bit j of older_than[i] is set while context j is older than context i.
+  wire [CONTEXTS-1:0] older_than [0:CONTEXTS-1];
+
+  genvar i;
+  genvar j;
+  genvar v;
+
+  // Keep one bit for each pair
+  generate
+    for (i = 0; i < CONTEXTS; i = i + 1) begin : gen_row
+      assign older_than[i][i] = 1'b0;
+      for (j = i + 1; j < CONTEXTS; j = j + 1) begin : gen_pair
+        reg first_older;
+
+        // Make a new context youngest
+        always @(posedge clk) begin
+          if (alloc_select[j])
+            first_older <= 1'b1;
+          else if (alloc_select[i])
+            first_older <= 1'b0;
+        end
+
+        assign older_than[j][i] = first_older;
+        assign older_than[i][j] = !first_older;
+      end
+    end
+  endgenerate
+
+  // Grant the oldest request
+  generate
+    for (v = 0; v < VECTORS; v = v + 1) begin : gen_vector
+      wire [CONTEXTS-1:0] vector_request = request[v*CONTEXTS +: CONTEXTS];
+      for (i = 0; i < CONTEXTS; i = i + 1) begin : gen_grant
+        assign grant[v*CONTEXTS + i] = vector_request[i] && !(|(vector_request & older_than[i]));
+      end
+    end
+  endgenerate
+
+endmodule

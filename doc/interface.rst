@@ -107,7 +107,9 @@ Write interface
 A packet is ``ceil(len / 64)`` words, and ``wr_len`` must agree with the
 position of ``wr_eop`` and with ``wr_empty``. The slice takes the cell kind from
 ``wr_len`` at the first word, and if the two disagree the stored packet is
-undefined, although no other packet is affected. ``wr_ready`` can fall at any
+undefined, although no other packet is affected. Its descriptor then carries
+a length that names exactly the cells written, and any further cells stay
+allocated. ``wr_ready`` can fall at any
 word, including inside a packet, when the ingress buffer is full or no bank can
 take the next cell. ``wr_ready`` is a register output. Once ``wr_valid`` is high,
 it and the other ``wr_*`` inputs must hold until the word is taken. With ``wr_ready`` and

@@ -507,7 +507,9 @@ first of these that applies:
 
 A rule applies only if it has a frame or cell to send, so a bank that is
 settling but has no movable frame still sends offers. The frame moved is the
-lowest one that qualifies. Each offer and lend update carries the lend flag
+lowest one that qualifies. The bank takes the conditions of rules 1 and 2 and
+the lend flag from its bitmaps as they stood in the cycle before its offer
+slot. Each offer and lend update carries the lend flag
 of its pool. The flag is set while the pool holds a frame whose cells are all
 free and at least one of them offered, such that rule 1 or rule 2 would move
 the frame out of the pool if none of its cells were offered.

@@ -64,7 +64,7 @@ module pb_bank (
   input  [10:0]  dn_in_lr_ptr1,
   input          dn_in_of_valid,
   input  [1:0]   dn_in_of_row,
-  input          dn_in_of_move,
+  input  [1:0]   dn_in_of_kind,
   input          dn_in_of_pool,
   input          dn_in_of_lend,
   input  [7:0]   dn_in_of_addr,
@@ -78,7 +78,7 @@ module pb_bank (
   output [10:0]  dn_out_lr_ptr1,
   output         dn_out_of_valid,
   output [1:0]   dn_out_of_row,
-  output         dn_out_of_move,
+  output [1:0]   dn_out_of_kind,
   output         dn_out_of_pool,
   output         dn_out_of_lend,
   output [7:0]   dn_out_of_addr
@@ -123,7 +123,7 @@ module pb_bank (
   wire [10:0]  lr_ptr1;
   wire         offer_slot;
   wire         message_valid;
-  wire         message_move;
+  wire [1:0]   message_kind;
   wire         message_pool;
   wire         message_lend;
   wire [7:0]   message_addr;
@@ -272,7 +272,7 @@ module pb_bank (
     .lc_op         (lc_op),
     .lc_addr       (lc_addr),
     .message_valid (message_valid),
-    .message_move  (message_move),
+    .message_kind  (message_kind),
     .message_pool  (message_pool),
     .message_lend  (message_lend),
     .message_addr  (message_addr),
@@ -310,7 +310,7 @@ module pb_bank (
     .lr_ptr0          (lr_ptr0),
     .lr_ptr1          (lr_ptr1),
     .message_valid    (message_valid),
-    .message_move     (message_move),
+    .message_kind     (message_kind),
     .message_pool     (message_pool),
     .message_lend     (message_lend),
     .message_addr     (message_addr),
@@ -326,7 +326,7 @@ module pb_bank (
     .dn_in_lr_ptr1    (dn_in_lr_ptr1),
     .dn_in_of_valid   (dn_in_of_valid),
     .dn_in_of_row     (dn_in_of_row),
-    .dn_in_of_move    (dn_in_of_move),
+    .dn_in_of_kind    (dn_in_of_kind),
     .dn_in_of_pool    (dn_in_of_pool),
     .dn_in_of_lend    (dn_in_of_lend),
     .dn_in_of_addr    (dn_in_of_addr),
@@ -339,7 +339,7 @@ module pb_bank (
     .dn_out_lr_ptr1   (dn_out_lr_ptr1),
     .dn_out_of_valid  (dn_out_of_valid),
     .dn_out_of_row    (dn_out_of_row),
-    .dn_out_of_move   (dn_out_of_move),
+    .dn_out_of_kind   (dn_out_of_kind),
     .dn_out_of_pool   (dn_out_of_pool),
     .dn_out_of_lend   (dn_out_of_lend),
     .dn_out_of_addr   (dn_out_of_addr)

@@ -18,7 +18,7 @@ module pb_bank_free_list (
   input      [7:0] lc_addr,
 
   output           message_valid,
-  output           message_move,
+  output     [1:0] message_kind,
   output           message_pool,
   output           message_lend,
   output     [7:0] message_addr,
@@ -30,10 +30,16 @@ module pb_bank_free_list (
 
   localparam logic [1:0] OP_FREE = 2'd1;
   localparam logic [1:0] OP_HAND_BACK = 2'd2;
+  localparam logic [1:0] KIND_OFFER = 2'd0;
+  localparam logic [1:0] KIND_MOVE = 2'd1;
+  localparam logic [1:0] KIND_LEND = 2'd2;
 
   reg  [255:0] cell_free;
   reg  [255:0] cell_offered;
   reg  [63:0]  frame_large;
+  reg  [63:0]  demand_moved;
+  reg          small_lend_sent;
+  reg          large_lend_sent;
   reg  [2:0]   small_offers;
   reg  [2:0]   large_offers;
   reg          prefer_large;
@@ -47,12 +53,14 @@ module pb_bank_free_list (
 
   reg  [7:0]   small_candidate;
   reg  [5:0]   large_candidate;
-  reg  [5:0]   movable_candidate;
+  reg  [5:0]   move_candidate;
   reg          small_candidate_valid;
   reg          large_candidate_valid;
-  reg          movable_candidate_valid;
-  reg          small_whole_frame;
-  reg          large_whole_frame;
+  reg          move;
+  reg          move_large;
+  reg          move_on_demand;
+  reg          small_lend;
+  reg          large_lend;
 
   wire [255:0] small_open_cells;
   wire [63:0]  frame_free;
@@ -60,16 +68,27 @@ module pb_bank_free_list (
   wire [63:0]  small_open_frames;
   wire [63:0]  large_open_frames;
   wire [63:0]  small_movable_frames;
+  wire [63:0]  small_lendable_frames;
+  wire [63:0]  large_lendable_frames;
+  wire [63:0]  demand_ready;
+  wire [63:0]  small_move_frames;
+  wire [63:0]  large_move_frames;
   wire [127:0] small_open_words;
+  wire         small_open_any;
+  wire         large_open_any;
 
   wire         toward_target;
   wire         target_into_small;
   wire         target_into_large;
   wire         demand_into_small;
   wire         demand_into_large;
+  wire         small_lend_now;
+  wire         large_lend_now;
   wire         move_into_small;
   wire         move_into_large;
-  wire         move;
+  wire         update_small;
+  wire         update_large;
+  wire         update;
   wire         can_offer_small;
   wire         can_offer_large;
   wire         offer;
@@ -79,6 +98,8 @@ module pb_bank_free_list (
   wire         moved_into_large;
   wire         offered_small;
   wire         offered_large;
+  wire         sent_small_flag;
+  wire         sent_large_flag;
   wire         lc_free;
   wire         lc_hand_back;
   wire         alloc_in_large;
@@ -97,6 +118,7 @@ module pb_bank_free_list (
   wire [255:0] hand_back_cells;
   wire [255:0] offer_cells;
   wire [63:0]  moved_frames;
+  wire [63:0]  offered_frames;
   reg  [7:0]   counted_events;
   wire         counted_small_release;
   wire         counted_small_lc_free;
@@ -190,44 +212,68 @@ module pb_bank_free_list (
 
   assign large_open_frames = frame_large & frame_open;
   assign small_movable_frames = ~frame_large & frame_open;
+  assign small_lendable_frames = ~frame_large & frame_free & ~frame_open;
+  assign large_lendable_frames = frame_large & frame_free & ~frame_open;
+  assign small_open_any = |small_open_frames;
+  assign large_open_any = |large_open_frames;
 
-  // Register the lowest candidates
+  // Choose a move towards the target, else a move on demand
+  // A frame that a demand move brought into its pool is kept out of demand
+  // moves until one of its cells is offered, or two pools that both run dry
+  // would pass it to and fro.
+  assign toward_target = settling | out_of_bounds;
+  assign demand_ready = ~demand_moved | {64{toward_target}};
+  assign small_move_frames = small_movable_frames & demand_ready;
+  assign large_move_frames = large_open_frames & demand_ready;
+
+  assign target_into_small = toward_target & below_target & |large_move_frames;
+  assign target_into_large = toward_target & above_target & |small_move_frames;
+  assign demand_into_small = ~toward_target & ~small_open_any & ~small_offers[2] & large_may_lend & |large_move_frames;
+  assign demand_into_large = ~toward_target & ~large_open_any & ~large_offers[2] & small_may_lend & |small_move_frames;
+
+  // Flag a pool that would lend a frame but for its offered cells
+  assign small_lend_now = |small_lendable_frames
+                        & (toward_target ? above_target : ~large_open_any & ~large_offers[2] & small_may_lend);
+  assign large_lend_now = |large_lendable_frames
+                        & (toward_target ? below_target : ~small_open_any & ~small_offers[2] & large_may_lend);
+
+  // Register the slot's candidates one cycle ahead
   // A free cell that is not offered, and a frame that is wholly free and not
   // offered, stay so until this bank offers or moves them, so a candidate one
   // cycle old is still good in the offer slot.
   always @(posedge clk) begin
     small_candidate <= first_cell(small_open_frames, small_open_words);
     large_candidate <= first_of_64(large_open_frames);
-    movable_candidate <= first_of_64(small_movable_frames);
-    small_candidate_valid <= |small_open_frames;
-    large_candidate_valid <= |large_open_frames;
-    movable_candidate_valid <= |small_movable_frames;
-    small_whole_frame <= |(~frame_large & frame_free);
-    large_whole_frame <= |(frame_large & frame_free);
+    move_candidate <= target_into_small | demand_into_small ? first_of_64(large_move_frames) : first_of_64(small_move_frames);
+    small_candidate_valid <= small_open_any;
+    large_candidate_valid <= large_open_any;
+    move <= target_into_small | target_into_large | demand_into_small | demand_into_large;
+    move_large <= ~(target_into_small | demand_into_small);
+    move_on_demand <= ~toward_target;
+    small_lend <= small_lend_now;
+    large_lend <= large_lend_now;
   end
 
-  // Choose a move towards the target, then a move on demand, then an offer
-  assign toward_target = settling | out_of_bounds;
-  assign target_into_small = toward_target & below_target & large_candidate_valid;
-  assign target_into_large = toward_target & above_target & movable_candidate_valid;
-  assign demand_into_small = ~small_candidate_valid & large_may_lend & large_candidate_valid;
-  assign demand_into_large = ~large_candidate_valid & small_may_lend & movable_candidate_valid;
+  // Choose a move, then a lend update, then an offer
+  assign move_into_small = move & ~move_large;
+  assign move_into_large = move & move_large;
 
-  assign move_into_small = target_into_small | (~target_into_large & demand_into_small);
-  assign move_into_large = target_into_large | (~target_into_small & demand_into_large);
-  assign move = move_into_small | move_into_large;
+  assign update_small = small_lend != small_lend_sent;
+  assign update_large = large_lend != large_lend_sent;
+  assign update = ~move & (update_small | update_large);
 
   assign can_offer_small = small_candidate_valid & ~small_offers[2];
   assign can_offer_large = large_candidate_valid & ~large_offers[2];
   assign offer_large = can_offer_large & (prefer_large | ~can_offer_small);
-  assign offer = ~move & (can_offer_small | can_offer_large);
+  assign offer = ~move & ~update & (can_offer_small | can_offer_large);
 
-  assign message_valid = move | offer;
-  assign message_move = move;
-  assign message_pool = move ? move_into_large : offer_large;
-  assign message_lend = offer & (offer_large ? large_may_lend & large_whole_frame : small_may_lend & small_whole_frame);
-  assign message_addr = move_into_small || (offer && offer_large) ? {large_candidate, 2'b00}
-                      : move_into_large ? {movable_candidate, 2'b00}
+  assign message_valid = move | update | offer;
+  assign message_kind = move ? KIND_MOVE : update ? KIND_LEND : KIND_OFFER;
+  assign message_pool = move ? move_large : update ? ~update_small : offer_large;
+  assign message_lend = move ? 1'b0 : (update ? ~update_small : offer_large) ? large_lend : small_lend;
+  assign message_addr = move ? {move_candidate, 2'b00}
+                      : update ? 8'd0
+                      : offer_large ? {large_candidate, 2'b00}
                       : small_candidate;
 
   // Decode this slot's message
@@ -235,9 +281,12 @@ module pb_bank_free_list (
   assign moved_into_large = offer_slot & move_into_large;
   assign offered_small = offer_slot & offer & ~offer_large;
   assign offered_large = offer_slot & offer & offer_large;
+  assign sent_small_flag = offer_slot & ((offer & ~offer_large) | (update & update_small));
+  assign sent_large_flag = offer_slot & ((offer & offer_large) | (update & ~update_small));
 
   assign offer_cells = cells_named(offered_small | offered_large, message_addr, offered_large);
   assign moved_frames = frame_named(moved_into_small | moved_into_large, message_addr[7:2]);
+  assign offered_frames = frame_named(offered_small | offered_large, message_addr[7:2]);
 
   // Decode the commands
   assign lc_free = lc_valid & (lc_op == OP_FREE);
@@ -272,6 +321,27 @@ module pb_bank_free_list (
       cell_free <= (cell_free & ~alloc_cells) | release_cells;
       cell_offered <= (cell_offered & ~alloc_cells & ~hand_back_cells) | offer_cells;
       frame_large <= frame_large ^ moved_frames;
+    end
+  end
+
+  // Mark the frames of demand moves until their next offer
+  always @(posedge clk) begin
+    if (!rst_n)
+      demand_moved <= 64'd0;
+    else
+      demand_moved <= (demand_moved & ~offered_frames) | (moved_frames & {64{move_on_demand}});
+  end
+
+  // Keep the lend flag last sent for each pool
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      small_lend_sent <= 1'b0;
+      large_lend_sent <= 1'b0;
+    end else begin
+      if (sent_small_flag)
+        small_lend_sent <= small_lend;
+      if (sent_large_flag)
+        large_lend_sent <= large_lend;
     end
   end
 
@@ -347,5 +417,8 @@ module pb_bank_free_list (
 
   // Check that every offer names a free cell
   assert property (@(posedge clk) disable iff (!rst_n) !(offer_slot && offer) || cell_free[message_addr]);
+
+  // Check that a moved frame is wholly free and holds no offered cell
+  assert property (@(posedge clk) disable iff (!rst_n) !(offer_slot && move) || |(moved_frames & frame_open));
 
 endmodule

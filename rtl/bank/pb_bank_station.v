@@ -14,7 +14,7 @@ module pb_bank_station (
   input      [10:0]  lr_ptr0,
   input      [10:0]  lr_ptr1,
   input              message_valid,
-  input              message_move,
+  input      [1:0]   message_kind,
   input              message_pool,
   input              message_lend,
   input      [7:0]   message_addr,
@@ -31,7 +31,7 @@ module pb_bank_station (
   input      [10:0]  dn_in_lr_ptr1,
   input              dn_in_of_valid,
   input      [1:0]   dn_in_of_row,
-  input              dn_in_of_move,
+  input      [1:0]   dn_in_of_kind,
   input              dn_in_of_pool,
   input              dn_in_of_lend,
   input      [7:0]   dn_in_of_addr,
@@ -45,7 +45,7 @@ module pb_bank_station (
   output reg [10:0]  dn_out_lr_ptr1,
   output reg         dn_out_of_valid,
   output reg [1:0]   dn_out_of_row,
-  output reg         dn_out_of_move,
+  output reg [1:0]   dn_out_of_kind,
   output reg         dn_out_of_pool,
   output reg         dn_out_of_lend,
   output reg [7:0]   dn_out_of_addr
@@ -99,7 +99,7 @@ module pb_bank_station (
     dn_out_lr_ptr0 <= lr_valid ? lr_ptr0 : dn_in_lr_ptr0;
     dn_out_lr_ptr1 <= lr_valid ? lr_ptr1 : dn_in_lr_ptr1;
     dn_out_of_row <= of_own ? bank_row : dn_in_of_row;
-    dn_out_of_move <= of_own ? message_move : dn_in_of_move;
+    dn_out_of_kind <= of_own ? message_kind : dn_in_of_kind;
     dn_out_of_pool <= of_own ? message_pool : dn_in_of_pool;
     dn_out_of_lend <= of_own ? message_lend : dn_in_of_lend;
     dn_out_of_addr <= of_own ? message_addr : dn_in_of_addr;

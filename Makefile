@@ -47,7 +47,7 @@ early: early-bank early-slice
 early-bank:
 	$(SIGNOFF) run signoff/pb_bank.toml --early build/pb_bank/placed.def --out $(SIGNOFF_OUT)/pb_bank.early
 
-early-slice:
+early-slice: pb_slice_bank_views
 	$(SIGNOFF) run signoff/pb_slice.toml --early build/pb_slice/synth.v --out $(SIGNOFF_OUT)/pb_slice.early
 
 # Floorplan and scan targets of the placed bank, and the check's own fault cases

@@ -7,6 +7,12 @@ patience = 3
 synth = "build/pb_slice/synth.v"
 def = "build/pb_slice/placed.def"
 
+# scan inputs in functional mode, where only the first scan flops' test pins see them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pb_slice_func.sdc"]

@@ -4,7 +4,7 @@ Kelantan-PB integration notes
 The slice ``pb_slice`` is a hard block that you place sixteen times, once for
 each 400G port group of the switch. Each slice stores 128 KB of packets and
 moves one 512-bit word in and one out in every cycle of its 1.06 GHz core
-clock. Its planned outline is 300 x 620 um, and every port is on the south
+clock. Its outline is about 293 x 557 um, set by the bank's, and every port is on the south
 edge. The behaviour at the ports is specified in *Kelantan-PB interfaces*.
 
 Ports and lane order

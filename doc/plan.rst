@@ -50,9 +50,10 @@ Levels, clocks and modes
      - full scan and clock gating
 
 Bank ``n`` sits in column ``n / 4`` (0 is west) and row ``n % 4`` (0 is
-south). The bank count is the parameter ``BANKS`` of ``pb_slice``. It is 8,
-which gives about 200,000 placed cells (estimate, eight banks of 23,000 cells
-and 16,000 in the top), and 6 is accepted if the measured count calls for it.
+south). The bank count is the parameter ``BANKS`` of ``pb_slice``. It is 8, the
+value that comes nearest to 200,000 placed cells. The placed bank holds
+17,079 cells and the placed top 43,435, so eight banks give about 180,000
+placed cells and six about 146,000 (see *Kelantan-PB runs*).
 
 Units
 -----
@@ -323,13 +324,13 @@ upper rows cross the banks below.
    * - item
      - size
    * - bank outline
-     - 140 x 135 um
+     - 143.8 x 121.1 um
    * - slice outline
-     - 300 x 620 um
+     - 293 x 557 um
    * - top strip
-     - 300 x 50 um
+     - 293 x 54 um
    * - channels between banks
-     - 10 um
+     - 5.4 um, at most 10 um
    * - routing layers, bank
      - M1 to M6, signals on M2 to M6
    * - routing layers, top
@@ -361,7 +362,7 @@ with the write and read lanes interleaved.
      - write control, read control, queue manager, scheduler, ring, scan,
        clocks and resets
 
-The south edge holds 1,197 pins on 300 um, one pin for every five M5 track
+The south edge holds 1,197 pins on 293 um, one pin for every five M5 track
 pitches on average.
 
 Bank floorplan
@@ -393,26 +394,31 @@ and north edges, and supply pins are on M6.
 Bank outline
 ~~~~~~~~~~~~
 
-The six SRAMs cover 6,601 um2. The bank logic is estimated at 23,000 cells in
-3,000 um2, so the bank holds 9,601 um2 and needs about 19,200 um2 at the
-starting utilization of 50%. The SRAM row is 91.96 um wide, and three pin
-channels of 16 um give a width of 140 um. The outline is 140 x 135 um, or
-18,900 um2, which starts the bank at 51%, within the accuracy of the logic
-estimate. The 84 um SRAMs leave 51 um along the south edge for the logic.
+The six SRAMs cover 6,601 um2. The bank logic was first estimated at 23,000
+cells, but it synthesizes to 14,329 cells (2,150 of them flops) in 1,714 um2
+and places as 17,079 cells with taps, buffers and scan flops. The bank
+therefore holds about 8,800 um2, and at the starting utilization of 50% the
+flow sizes the outline to 143.8 x 121.1 um with an aspect ratio of 0.84. The
+SRAM row is 91.96 um wide, which leaves three pin channels of about 17 um
+beside the memories. The 84 um SRAMs leave about 37 um along the south edge
+for the logic, where the command, ECC and station registers meet the buses.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-Two bank columns and one channel are 2 x 140 + 10 = 290 um wide, and the slice
-is 300 um with 5 um at the east and west edges. Four rows and three channels
-are 4 x 135 + 3 x 10 = 570 um high, and the top strip adds 50 um, for 620 um.
-The top logic is estimated at 16,000 cells in 2,900 um2, about a fifth of the
+Two bank columns and one channel of 5.4 um are 2 x 143.8 + 5.4 = 293 um
+wide. Four rows and three channels of 5.4 um are 4 x 121.1 + 3 x 5.4 = 500.6 um
+high, and the top strip of 54 um and a north margin of 2.7 um make the slice
+557 um high. Both channels stay well inside the 10 um limit. The top logic
+was first estimated at 16,000 cells, but it places as 43,435 cells, of which
+10,627 are flops, mostly the ingress, launch and egress registers of the
+512-bit buses and the allocator's offer queues. It fills about 41% of the
 strip. The strip height is set mainly by the buses that cross between the
 columns. Each column's launch register needs all eight write lanes, and each
 read lane takes data from both columns. Half of the write and half of the read
 lanes lie under the other column, so about 1,024 bits cross the middle of the
-strip on M4 and M6. A 50 um strip has about 1,820 tracks on those two
-layers, of which the crossing uses about 56% (estimate).
+strip on M4 and M6. A 54 um strip has about 1,960 tracks on those two
+layers, of which the crossing uses about 52% (estimate).
 
 The strip holds the ingress registers beside their lanes, the launch
 registers at the foot of each column and the egress registers beside their
@@ -423,8 +429,8 @@ Feedthrough tracks
 ~~~~~~~~~~~~~~~~~~
 
 A bank passes its column's up bus (571 bits) and down bus (552 bits) from its
-south to its north edge on M5. The bank is 140 um wide, which gives 2,916 M5
-tracks at the 48 nm pitch, so the buses use 1,123 tracks, about 39% before the
+south to its north edge on M5. The bank is 143.8 um wide, which gives 2,995 M5
+tracks at the 48 nm pitch, so the buses use 1,123 tracks, about 37% before the
 bank's own power straps.
 
 Up-bus reach

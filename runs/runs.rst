@@ -27,6 +27,15 @@ clock tree, overflow and DRC counts are not measured.
      - not run
      - not run
      - 16,044 cells, 2,098.5 um2 of cells, 53% utilization
+   * - bank placement
+     - 465a5a0
+     - detailed placement
+     - +2.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,079 cells, 2,226.0 um2 of cells, 53% utilization
    * - slice trial placement
      - working tree before 04020ff
      - detailed placement
@@ -47,6 +56,17 @@ all on the 150 ps bound of the up-bus feedthrough (``up_out_wr_data[146]`` at
 166 ps), which the placement estimate prices at average wire resistance
 rather than M5's. The bank synthesized to 13,376 cells against the plan's
 23,000, and no logic was added to close the gap.
+
+Bank placement on the committed RTL
+-----------------------------------
+
+The bank was placed again on the RTL with the free-list and allocator fixes.
+It synthesized to 14,329 cells (2,150 flops), 953 more than the trial, and
+placed as 17,079 cells with 9.6% of them SLVT. Every endpoint is met at the
+slow corner with ideal clocks. The worst endpoint is still on the up-bus
+feedthrough, which failed the trial and now meets its 150 ps bound
+(``up_out_wr_data[195]`` at 147.5 ps, +2.5 ps). The worst register path runs
+from the command's read stage to the free bitmap (+5.7 ps in synthesis).
 
 Slice trial placement
 ---------------------

@@ -11,7 +11,7 @@ include tools/slice.mk
 
 .PHONY: help
 help:
-	@echo "make function     lock, design and bench checks of both levels, with mutants"
+	@echo "make function     lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make bank         bank synthesis, floorplan and placement, with its reports"
 	@echo "make bank-equiv   equivalence of the placed bank netlist with the RTL"
 	@echo "make slice        bank views, slice synthesis, floorplan and placement"
@@ -25,10 +25,10 @@ help:
 function: function-slice function-bank
 
 function-slice:
-	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pb_slice.function
+	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/pb_slice.function
 
 function-bank:
-	$(SIGNOFF) run signoff/pb_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/pb_bank.function
+	$(SIGNOFF) run signoff/pb_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/pb_bank.function
 
 # Bank to placement
 .PHONY: bank bank-equiv

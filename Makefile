@@ -8,6 +8,7 @@ SIGNOFF_OUT = build/signoff
 
 include tools/tools.mk
 include tools/slice.mk
+include tools/netlist_sim.mk
 
 .PHONY: help
 help:
@@ -17,6 +18,7 @@ help:
 	@echo "make slice        bank views, slice synthesis, floorplan and placement"
 	@echo "make early        early sign-off of both levels"
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
+	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        protocol model checks (outside continuous integration)"
 

@@ -255,6 +255,9 @@ module pb_slice_tb;
     $display("cycle %0d: %s: settings of every bank read back", bench.cycle, what);
   endtask
 
+  // Longest wait of a large write for a cell that the pools allow
+  localparam int WAIT_LIMIT = 64;
+
   // Long routines, each called from one place
   localparam int CHECK_IDLE = 1;
   localparam int SET_POOLS = 2;
@@ -651,7 +654,8 @@ module pb_slice_tb;
     bit read_after[8] = '{1, 0, 1, 0, 0, 1, 1, 1};
     int tag;
     int value;
-    bench.watchdog_cycles = 60000;
+    bench.watchdog_cycles = 80000;
+    stranded_frame();
 
     // Check the clamps of every bank, read back after the marked writes
     foreach (writes[index]) begin
@@ -690,6 +694,16 @@ module pb_slice_tb;
     service(FILL, "no borrow", 64, BANKS * 4 * 10);
     drain("no borrow");
 
+    // Store a cell in every large frame, then fill small cells, which may borrow but find no wholly free large frame
+    service(SET_POOLS, "no free frame", 10, 46, 0);
+    bench.sched_auto = 0;
+    repeat (BANKS * (FRAMES - 10))
+      void'(bench.queue_packet(256));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "no free frame");
+    service(FILL, "no free frame", 64, BANKS * 4 * 10);
+    drain("no free frame");
+    service(CHECK_IDLE, "no free frame", 0);
+
     // Fill small cells with the most small borrowing
     service(SET_POOLS, "small borrow", 10, 46, 0);
     repeat (24)
@@ -725,6 +739,108 @@ module pb_slice_tb;
     drain("longest");
     $display("cycle %0d: %0d-byte packet read back with eight large frames a bank", bench.cycle, MAX_LENGTH);
     end_run(1);
+  endtask
+
+  // Move a large frame into the small pool on demand, leave it unoffered, then fill the large pool
+  // Most banks keep two small frames with a stored packet, so a third small frame, which a demand move brought in, is the
+  // only frame that the large pool can borrow. The reads are requested four cycles ahead of the small writes that dry the
+  // small pools, so their frees reach some banks between the move and the next small offer, and those banks offer freed
+  // cells below the moved frame instead of its own. The lead was tuned on the pipeline, and other leads miss the window.
+  task automatic stranded_frame();
+    int pool[BANKS];
+    int held[BANKS];
+    bit [63:0] frames[BANKS];
+    bit kept[BANKS];
+    bit [35:0] reads[$];
+    bit [35:0] desc;
+    int expected;
+    int fewest;
+    int most;
+    int unsigned base;
+    longint progress;
+    longint written;
+    bit stuck;
+
+    // Set the pools and take the first four small cells of every bank
+    service(SET_POOLS, "stranded frame", 2, 1, 1);
+    service(WAIT_POOLS, "stranded frame");
+    bench.sched_auto = 0;
+    repeat (4 * BANKS)
+      void'(bench.queue_packet(64));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "stranded frame");
+    step(50);
+
+    // Read all but the oldest packet of each bank, bank by bank, while more small writes dry the pools
+    foreach (kept[bank])
+      kept[bank] = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      foreach (bench.available[index]) begin
+        desc = bench.available[index];
+        if (desc[10:8] == bank && kept[bank])
+          reads.push_back(desc);
+        if (desc[10:8] == bank)
+          kept[bank] = 1;
+      end
+    foreach (reads[order])
+      foreach (bench.available[index])
+        if (bench.available[index] == reads[order]) begin
+          bench.request(index, 0);
+          break;
+        end
+    step(4);
+    repeat (BANKS)
+      void'(bench.queue_packet(64));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "stranded frame");
+    wait_until(READS_DONE, 0, "stranded frame");
+    step(100);
+
+    // Allow every large frame, and every wholly free small frame down to the lower bound
+    ring_step(12);
+    read_bank_register(REG_POOL_SMALL, pool);
+    foreach (frames[bank])
+      frames[bank] = '0;
+    foreach (bench.available[index]) begin
+      desc = bench.available[index];
+      frames[desc[10:8]][desc[7:2]] = 1;
+    end
+    expected = 0;
+    fewest = FRAMES;
+    most = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      held[bank] = $countones(frames[bank]);
+      expected += FRAMES - pool[bank] + clamp(pool[bank] - held[bank], 0, pool[bank] - bench.model.settings.small_low(bank));
+      fewest = pool[bank] < fewest ? pool[bank] : fewest;
+      most = pool[bank] > most ? pool[bank] : most;
+    end
+    $display("cycle %0d: stranded frame: small pools of %0d to %0d frames, %0d large cells may be stored", bench.cycle, fewest,
+             most, expected);
+
+    // Every large cell must be taken within the limit
+    // A bank sends one message every four cycles. A lend update, a hand-back, the move and the offer of the moved frame
+    // take four slots, and with the down bus, the pick and the ingress a cell should come within about 25 cycles.
+    base = bench.model.descriptors;
+    repeat (expected)
+      void'(bench.queue_packet(256));
+    progress = bench.cycle;
+    written = bench.words_written;
+    stuck = 0;
+    while (!bench.condition_met(WRITES_DONE, 0) && !stuck) begin
+      step();
+      if (bench.words_written != written) begin
+        written = bench.words_written;
+        progress = bench.cycle;
+      end
+      else if (bench.cycle - progress > WAIT_LIMIT) begin
+        bench.fail($sformatf("stranded frame: large packet %0d of %0d waited %0d cycles for a cell that the pools allow",
+                             bench.model.descriptors - base + 1, expected, WAIT_LIMIT));
+        stuck = 1;
+      end
+    end
+    if (!stuck)
+      $display("cycle %0d: stranded frame: %0d large packets stored, none waited over %0d cycles", bench.cycle, expected,
+               WAIT_LIMIT);
+    drain("stranded frame");
+    service(CHECK_IDLE, "stranded frame", 0);
   endtask
 
   // ECC: injected single and double errors
@@ -866,15 +982,16 @@ module pb_slice_tb;
     end_run(1);
   endtask
 
-  // Banks: one bank holds most large cells while the others take writes
+  // Banks: small offers held through link traffic, one bank with most large cells, and one column for long packets
   task automatic test_banks();
     bit [35:0] desc;
     bench.watchdog_cycles = 40000;
+    hold_small_offers();
+
+    // Store two long packets, which start in the bank with the most large frames
     service(SET_POOLS, "banks", 56, 0, 0);
     ring_write(4, REG_SMALL_FRAMES, 1);
     service(WAIT_POOLS, "banks");
-
-    // Store two long packets, which start in the bank with the most large frames
     repeat (2)
       void'(bench.queue_packet(9216));
     wait_until(DESCRIPTORS, bench.queued_packets(), "banks");
@@ -890,7 +1007,139 @@ module pb_slice_tb;
     bench.pause_percent = 20;
     void'(bench.queue_mixed(60, 40, 9216));
     wait_until(WRITES_DONE, 0, "banks");
+    drain("banks");
+    bench.pause_percent = 0;
+    east_column();
     end_run(1);
+  endtask
+
+  // Leave small offers in every bank while long packets walk their links, then take them
+  // Five small packets a bank leave the bank's next four free cells offered. Link commands of the long packets pass every
+  // bank of their column, and must not change which cells the bank has offered, so the small packets written afterwards
+  // must each get a cell of their own.
+  task automatic hold_small_offers();
+    int first;
+    repeat (5 * BANKS)
+      void'(bench.queue_packet(64));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "held offers");
+    first = bench.available.size();
+    repeat (4)
+      void'(bench.queue_packet(2048));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "held offers");
+    for (int index = bench.available.size() - 1; index >= first; index--)
+      bench.request(index, 0);
+    wait_until(READS_DONE, 0, "held offers");
+    $display("cycle %0d: long packets read past %0d small offers held in every bank", bench.cycle, 4);
+    repeat (5 * BANKS)
+      void'(bench.queue_packet(64));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "held offers");
+    drain("held offers");
+    $display("cycle %0d: %0d small packets written into the held offers and read back", bench.cycle, 5 * BANKS);
+  endtask
+
+  // Fill the west column with waiting packets, then write and read long packets through the east column at full rate
+  // The west banks keep eight large frames, and one-cell large packets fill them. The east banks then move to 63 large
+  // frames, so every long packet is written into the column that it is read from, and the pick must avoid the read banks.
+  task automatic east_column();
+    bit [35:0] waiting[$];
+    bit [35:0] desc;
+    int unsigned seen;
+    longint window_start;
+    longint window_end;
+    longint read_before;
+    longint written_before;
+    longint read_idle;
+    longint write_idle;
+    longint words;
+    longint phase_start;
+    int east_packets;
+    longint deadline;
+
+    // Fill every large cell, then read the east half
+    service(SET_POOLS, "east column", 56, 0, 0);
+    service(WAIT_POOLS, "east column");
+    bench.sched_auto = 0;
+    repeat (BANKS * (FRAMES - MAX_SMALL_FRAMES))
+      void'(bench.queue_packet(256));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "east column");
+    for (int index = bench.available.size() - 1; index >= 0; index--) begin
+      desc = bench.available[index];
+      if (desc[10:8] >= BANKS / 2)
+        bench.request(index, 0);
+    end
+    wait_until(READS_DONE, 0, "east column");
+    while (bench.available.size() > 0)
+      waiting.push_back(bench.take_available(0));
+    if (waiting.size() != BANKS / 2 * (FRAMES - MAX_SMALL_FRAMES))
+      bench.fail($sformatf("east column: %0d packets wait in the west column, which has %0d large cells", waiting.size(),
+                           BANKS / 2 * (FRAMES - MAX_SMALL_FRAMES)));
+    for (int bank = BANKS / 2; bank < BANKS; bank++)
+      ring_write(bank + 1, REG_SMALL_FRAMES, 1);
+    service(WAIT_POOLS, "east column");
+    $display("cycle %0d: %0d packets wait in the west column, the east banks hold 63 large frames each", bench.cycle,
+             waiting.size());
+
+    // Write long packets at full rate, and read them once a backlog is stored
+    repeat (14)
+      void'(bench.queue_packet(9216));
+    bench.hold_words = 400;
+    bench.sched_started = 0;
+    bench.sched_auto = 1;
+    seen = bench.model.descriptors;
+    window_start = -1;
+    window_end = -1;
+    read_idle = 0;
+    write_idle = 0;
+    east_packets = 0;
+    phase_start = bench.model.words_read;
+    deadline = bench.cycle + 20000;
+    while (window_end < 0 || bench.cycle < window_end || east_packets < 14) begin
+      read_before = bench.model.words_read;
+      written_before = bench.words_written;
+      step();
+      if (bench.model.descriptors != seen) begin
+        seen = bench.model.descriptors;
+        desc = bench.available.size() > 0 ? bench.available[bench.available.size() - 1] : '0;
+        if (bench.available.size() == 0 || desc[10:8] < BANKS / 2 || desc[21:19] < BANKS / 2)
+          bench.fail($sformatf("east column: packet %0d stored at cells %h and %h, outside the east column", seen, desc[10:0],
+                               desc[21:11]));
+        east_packets++;
+      end
+      if (window_start < 0 && bench.model.words_read > phase_start) begin
+        if (bench.model.last_latency != READ_LATENCY)
+          bench.fail($sformatf("east column: first packet read after %0d cycles with no other read in flight, expected %0d",
+                               bench.model.last_latency, READ_LATENCY));
+        window_start = bench.cycle + 64;
+        window_end = window_start + 1024;
+      end
+      if (window_start >= 0 && bench.cycle > window_start && bench.cycle <= window_end) begin
+        if (bench.model.words_read == read_before)
+          read_idle++;
+        if (bench.words_written == written_before)
+          write_idle++;
+      end
+      if (bench.cycle > deadline)
+        fatal($sformatf("east column: %0d of 14 long packets stored, the window did not close", east_packets));
+    end
+    words = 1024 - read_idle;
+    $display("cycle %0d: east column: %0d words read and %0d written in %0d cycles, %0d idle read and %0d idle write cycles",
+             bench.cycle, words, 1024 - write_idle, 1024, read_idle, write_idle);
+    $display("cycle %0d: east column read rate %.2f Gb/s, %.3f words a cycle", bench.cycle, words * 512.0 / (1024 * period_ns),
+             words / 1024.0);
+    if (read_idle != 0)
+      bench.fail($sformatf("east column: %0d idle read cycles with reads waiting, so a scheduled read moved or waited", read_idle));
+    if (write_idle != 0)
+      bench.fail($sformatf("east column: %0d idle write cycles with long packets queued", write_idle));
+
+    // Read the rest, then the west column
+    wait_until(WRITES_DONE, 0, "east column");
+    wait_until(READS_DONE, 0, "east column");
+    if (east_packets != 14)
+      bench.fail($sformatf("east column: %0d of 14 long packets seen", east_packets));
+    foreach (waiting[index]) begin
+      bench.available.push_back(waiting[index]);
+      bench.available_words += words_of(waiting[index][35:22]);
+    end
   endtask
 
   // Random traffic from the seed

@@ -8,9 +8,9 @@ SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/pb_slice/base
 SLICE_VIEW_FILES = $(SLICE_BANK_VIEWS)/pb_bank.lef \
 	$(foreach corner,slow typical fast,$(SLICE_BANK_VIEWS)/pb_bank_$(corner).lib)
 
-# Bank views from the bank's clock-tree database, or its placed one before that, each corner in a
-# session of its own
-SLICE_BANK_DB ?= $(firstword $(wildcard $(BANK_RESULTS)/4_cts.odb) $(BANK_RESULTS)/3_place.odb)
+# Bank views from the bank's final database, or its clock-tree or placed one before that, each corner
+# in a session of its own
+SLICE_BANK_DB ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/4_cts.odb) $(BANK_RESULTS)/3_place.odb)
 SLICE_VIEW = BANK_VIEW_DB=$(SLICE_BANK_DB) BANK_VIEW_SDC=$(BANK_SDC) $(LAYPNR) -exit -threads 4 flow/pb_slice/bank_views.tcl
 
 $(SLICE_BANK_VIEWS)/pb_bank.lef: $(SLICE_BANK_DB) flow/pb_slice/bank_views.tcl

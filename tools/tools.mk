@@ -30,7 +30,7 @@ BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_ban
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
 BANK_KEEP = -o $(abspath $(BANK_RESULTS)/1_2_yosys.v) -o $(abspath $(BANK_RESULTS)/1_2_yosys.sdc)
 
-$(BANK_RESULTS)/1_2_yosys.v: $(BANK_BUILD)/synth.v $(BANK_SDC)
+$(BANK_RESULTS)/1_2_yosys.v: $(BANK_BUILD)/synth.v $(BANK_SDC) flow/pb_bank/flow.sdc
 	rm -rf $(BANK_BUILD)/results $(BANK_BUILD)/logs $(BANK_BUILD)/reports $(BANK_BUILD)/objects
 	$(BANK_FLOW) do-yosys
 	touch $@
@@ -41,6 +41,29 @@ pb_bank_floorplan: $(BANK_RESULTS)/1_2_yosys.v
 
 pb_bank_place: $(BANK_RESULTS)/1_2_yosys.v
 	$(BANK_FLOW) $(BANK_KEEP) place
+
+# Clock tree, global route, detailed route and the final stage with its GDS
+.PHONY: pb_bank_cts pb_bank_grt pb_bank_route pb_bank_final
+pb_bank_cts: $(BANK_RESULTS)/1_2_yosys.v
+	$(BANK_FLOW) $(BANK_KEEP) cts
+
+pb_bank_grt: $(BANK_RESULTS)/1_2_yosys.v
+	$(BANK_FLOW) $(BANK_KEEP) grt
+
+pb_bank_route: $(BANK_RESULTS)/1_2_yosys.v
+	$(BANK_FLOW) $(BANK_KEEP) route
+
+pb_bank_final: $(BANK_RESULTS)/1_2_yosys.v
+	$(BANK_FLOW) $(BANK_KEEP) finish
+
+# Cells and timing of one stage at the slow and fast corners, each corner in a session of its own
+BANK_STAGE ?= 6_final
+.PHONY: pb_bank_report
+pb_bank_report:
+	for corner in slow fast; do \
+		BANK_REPORT_DB=$(BANK_RESULTS)/$(BANK_STAGE).odb BANK_REPORT_CORNER=$$corner BANK_SDC=$(BANK_SDC) \
+			$(LAYPNR) -exit -threads 4 flow/pb_bank/report_stage.tcl 2>&1 | tee $(BANK_BUILD)/$(BANK_STAGE)_$$corner.log || exit 1; \
+	done
 
 # Timing, area and picture of the placed bank
 pb_bank_placed: pb_bank_place
@@ -84,16 +107,17 @@ pb_bank_equiv: $(BANK_BUILD)/synth.v
 		> $(BANK_EQUIV)/job.yaml
 	cd $$(realpath $(BANK_EQUIV)) && $(EQCHECK) --config job.yaml
 
-# Bank equivalence of the placed netlist, scan flops held in functional mode
+# Bank equivalence of the placed netlist, scan flops held in functional mode. The stitched chains drive
+# the scan outputs, which the RTL ties low, so both sides leave those ports out.
 BANK_EQUIV_PLACED = $(BANK_BUILD)/equiv_placed
 .PHONY: pb_bank_equiv_placed
 pb_bank_equiv_placed: pb_bank_equiv
 	rm -rf $(BANK_EQUIV_PLACED)
 	mkdir -p $(BANK_EQUIV_PLACED)/in
-	printf '%s\n' "read_db $(abspath $(BANK_RESULTS))/3_place.odb" \
-		"write_verilog $(abspath $(BANK_EQUIV_PLACED))/in/net.v" > $(BANK_EQUIV_PLACED)/netlist.tcl
-	$(LAYPNR) -exit $(BANK_EQUIV_PLACED)/netlist.tcl > $(BANK_EQUIV_PLACED)/netlist.log 2>&1
-	cp $(BANK_EQUIV)/in/ref.v $(BANK_EQUIV)/in/ref.v.boxes $(BANK_EQUIV_PLACED)/in/
+	BANK_NETLIST_DB=$(BANK_RESULTS)/3_place.odb BANK_NETLIST_OUT=$(BANK_EQUIV_PLACED)/in/net.v \
+		$(LAYPNR) -exit tools/bank_netlist.tcl > $(BANK_EQUIV_PLACED)/netlist.log 2>&1
+	$(GATESYN) ref --top pb_bank $(addprefix --lib ,$(BANK_LIBS) $(BANK_MACRO_LIBS)) --remove-port scan_out \
+		-o $(BANK_EQUIV_PLACED)/in/ref.v $(BANK_RTL)
 	sed -e '/^hints:/d' $(BANK_EQUIV)/job.yaml > $(BANK_EQUIV_PLACED)/job.yaml
 	echo "constants: {scan_en: 0}" >> $(BANK_EQUIV_PLACED)/job.yaml
 	cd $$(realpath $(BANK_EQUIV_PLACED)) && $(EQCHECK) --config job.yaml

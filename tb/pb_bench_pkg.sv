@@ -205,8 +205,9 @@ package pb_bench_pkg;
       if (cycle > watchdog_cycles)
         fatal($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
 
-      // Take a read word
-      if (rd_valid === 1'b1) begin
+      // Take a read word. The first edge of a run shows the power-up state, which gate-level runs
+      // start at random, so nothing is taken there, as the checker exempts that edge too.
+      if (rd_valid === 1'b1 && cycle > 1) begin
         model.read_word(rd_data, rd_sop === 1'b1, rd_eop === 1'b1, rd_empty, rd_err === 1'b1);
         if (first_read_cycle < 0)
           first_read_cycle = cycle;

@@ -15,6 +15,9 @@ help:
 	@echo "make function     lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make bank         bank synthesis, floorplan and placement, with its reports"
 	@echo "make bank-equiv   equivalence of the placed bank netlist with the RTL"
+	@echo "make bank-route   bank clock tree, routing, final stage and GDS, with the scan check"
+	@echo "make bank-views   bank abstract and timing views from its final database"
+	@echo "make bank-signoff full sign-off of the routed bank (about ten minutes)"
 	@echo "make slice        bank views, slice synthesis, floorplan and placement"
 	@echo "make early        early sign-off of both levels"
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
@@ -37,6 +40,16 @@ function-bank:
 bank: pb_bank_placed
 
 bank-equiv: pb_bank_equiv_placed
+
+# Bank from placement to GDS, its views and its sign-off
+.PHONY: bank-route bank-views bank-signoff
+bank-route: pb_bank_final
+	CHECK_LEVEL=pb_bank CHECK_DEF=$(BANK_RESULTS)/6_final.def $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+bank-views: pb_slice_bank_views
+
+bank-signoff:
+	$(SIGNOFF) run signoff/pb_bank.toml -j 4 --record --out $(SIGNOFF_OUT)/pb_bank.full
 
 # Slice to placement
 .PHONY: slice

@@ -148,3 +148,27 @@ with ideal clocks, scan flops and 5% derates.
 The feedthrough misses its bound by 16 ps at placement, where the estimate
 prices the wire over the memories at the resistance of an average layer rather
 than that of M5. The repair after the clock tree closed it in a trial run.
+
+After routing
+-------------
+
+These figures come from the sign-off of the routed bank at the slow corner,
+with extracted wires and the clock trees as built. The registers see ``clk``
+246 ps after the port on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - reached
+   * - ``up_in_*`` to ``up_out_*``
+     - 150
+     - 124.9 (``up_in_rd_addr[3]``)
+   * - ``up_in_wr_row[0]`` to the enable of the write clock gate
+     - setup of the gate
+     - met by 36.9
+
+The write clock gate sees the clock 162 ps before the registers. Its enable
+meets setup because the flow swaps both clock gates for their SLVT twins,
+whose setup time is about 25 ps shorter.

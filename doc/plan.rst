@@ -530,6 +530,18 @@ lock-up latch is placed at each change of clock domain along a chain,
 including the changes at bank boundaries. The chains are stitched by the
 layout flow, so in the RTL ``scan_out`` is driven low.
 
+In the bank, the flow stitches the chains after the first global placement.
+The ``clk`` registers and the ``cfg_clk`` registers are each cut into eight
+strips from west to east, and chain ``i`` takes the ``i``-th strip of each,
+ordered from south to north. A ``DLLx1`` lock-up latch follows each strip,
+clocked by the clock of the register before it and transparent while that
+clock is low. Every chain therefore ends on a ``cfg_clk`` latch, which
+tolerates skew against the ``clk`` registers at the head of the next bank's
+chain. A synchronizer's first stage is never the last register of a strip.
+The scan flops have an inverting output only, so the data inverts at every
+register of a chain. The eight chains differ in length by two registers at
+most, and the flow prints their lengths as it stitches them.
+
 Main figures
 ------------
 

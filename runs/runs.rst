@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named. Slack is at the slow
-corner with ideal clocks and the SRAMs' typical-only timing view, so every
-figure here is an estimate. Nothing has been routed yet, so hold after a
-clock tree, overflow and DRC counts are not measured.
+Each row is one run of the flow on the commit named. Placement rows give slack
+at the slow corner with ideal clocks and the SRAMs' typical-only timing view,
+so their figures are estimates. Clock tree rows give the flow's own figures
+over both corners. Routed rows give the sign-off figures where sign-off ran,
+and the flow's where it stopped short. Each run has a record of its own, named
+in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,7 @@ clock tree, overflow and DRC counts are not measured.
      - overflow
      - DRC
      - cells and area
+     - record
    * - bank trial placement
      - working tree before a0a6fba
      - detailed placement
@@ -27,6 +30,7 @@ clock tree, overflow and DRC counts are not measured.
      - not run
      - not run
      - 16,044 cells, 2,098.5 um2 of cells, 53% utilization
+     - below
    * - bank placement
      - 465a5a0
      - detailed placement
@@ -36,6 +40,7 @@ clock tree, overflow and DRC counts are not measured.
      - not run
      - not run
      - 17,079 cells, 2,226.0 um2 of cells, 53% utilization
+     - below
    * - slice trial placement
      - working tree before 04020ff
      - detailed placement
@@ -45,6 +50,57 @@ clock tree, overflow and DRC counts are not measured.
      - not run
      - not run
      - 43,435 top cells, strip 41.1% utilization
+     - below
+   * - bank clock tree, memories on a leaf
+     - working tree on 465a5a0
+     - clock tree
+     - -6.8
+     - -6.8
+     - -128.8 ps, hold repair stopped at 3,942 buffers
+     - not run
+     - not run
+     - not counted
+     - ``bank_clock_tree.rst``
+   * - bank clock tree, memory buffers, SLVT clock gates
+     - working tree on 465a5a0
+     - clock tree
+     - +10.6
+     - 0
+     - +20.0 ps, 2,431 hold buffers
+     - not run
+     - not run
+     - not counted
+     - ``bank_clock_tree.rst``
+   * - bank first route
+     - working tree on 465a5a0
+     - GDS and sign-off
+     - setup met
+     - 0
+     - -49.3 ps in mode ``shift``
+     - none, 1 edge over its adjusted capacity with free tracks
+     - 0
+     - 23,240 cells with taps, 54.4% utilization
+     - ``bank_first_route.rst``
+   * - bank second route
+     - working tree on 465a5a0
+     - GDS and sign-off
+     - setup met
+     - 0
+     - met
+     - none, 2 edges over their adjusted capacity with free tracks
+     - 0
+     - 23,592 cells with taps, 54.7% utilization
+     - ``bank_first_route.rst``
+   * - bank route
+     - working tree on 465a5a0
+     - GDS and sign-off
+     - +25.1
+     - 0
+     - +8.4 ps, fast corner
+     - none, 2 edges over their adjusted capacity with free tracks
+     - 0
+     - 21,058 cells, 2,534.6 um2, 54.7% utilization
+     - ``bank_route.rst``
 
 Bank trial placement
 --------------------

@@ -283,11 +283,13 @@ proc net_source {net} {
   return [list none "" $inversions]
 }
 
-# Find the scan inputs that a net reaches through buffers, inverters and lock-up latches, nearest first
+# Find the scan inputs that a net reaches through buffers, inverters and lock-up latches, nearest first.
+# Hold repair can put several delay cells on one shift path, so the search goes as deep as the trace
+# of the scan enables.
 proc scan_targets {net self} {
   set frontier [list $net]
   set seen [dict create]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set targets {}
     set next {}
     foreach net $frontier {
@@ -487,12 +489,14 @@ proc check_bank {root tables} {
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  # Measure utilization at placement, taps included as in the flow's own report
+  # Measure utilization, taps included as in the flow's own report. Fill and decap cells are left
+  # out, since on a routed layout they fill every free site.
   set cell_area 0.0
   set macros {}
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
       lappend macros $inst

@@ -68,6 +68,19 @@ move_pin_south() {
   ' "$2" > "$3"
 }
 
+# Take the scan input of the first scan flop off its net, which breaks the chain through it
+cut_scan_input() {
+  local flop
+  flop=$(awk '$1 == "-" && $3 ~ /^SDFH/ { print $2; exit }' "$1")
+  FLOP=$flop awk '
+    BEGIN { token = "( " ENVIRON["FLOP"] " SI )" }
+    $1 == "NETS" { nets = 1 }
+    $1 == "END" && $2 == "NETS" { nets = 0 }
+    nets { at = index($0, token); if (at) $0 = substr($0, 1, at - 1) substr($0, at + length(token) + 1) }
+    { print }
+  ' "$1" > "$2"
+}
+
 # Give a component another orientation in place
 orient_component() {
   awk -v name="$1" -v orientation="$2" '
@@ -104,12 +117,15 @@ elif [ -r "$bank_def" ]; then
   expect_failure bank_macro_r0 pb_bank "$scratch/bank_good.log" PASS "$scratch/bank_macro_r0.def" \
     "memory pairs" "u_data_0.u_macro is R0, not MY"
 
-  # Require the chains of a layout that is not stitched yet
+  # Require the chains of a layout that is not stitched yet, and break a stitched one
   if grep -q "^UNMET scan chains " "$scratch/bank_good.log"; then
     expect_failure bank_chains_required pb_bank "$scratch/bank_good.log" UNMET "$bank_def" \
       "scan chains" "not stitched" CHECK_CHAINS=required
   else
     echo "case: bank_chains_required left out, the bank layout is stitched"
+    cut_scan_input "$bank_def" "$scratch/bank_chain_cut.def"
+    expect_failure bank_chain_cut pb_bank "$scratch/bank_good.log" PASS "$scratch/bank_chain_cut.def" \
+      "scan chains" "stops after"
   fi
 else
   fail "bank cases: no placed bank layout $bank_def"

@@ -2,9 +2,11 @@
 include = "signoff/pb_bank.limits.toml"
 design = "designs/pb_bank.json"
 
+# the routed bank's final database, written as DEF, and its GDS
 [files]
 synth = "build/pb_bank/synth.v"
-def = "build/pb_bank/placed.def"
+def = "build/pb_bank/results/asap7/pb_bank/base/6_final.def"
+gds = "build/pb_bank/results/asap7/pb_bank/base/6_final.gds"
 
 # virtual clock of the up bus feedthrough
 [[timing.clock]]
@@ -105,6 +107,38 @@ model = ["tb/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, at each change of clock and ahead of each scan output"
+
+# request and acknowledge toggles of the ring node's two handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.settings_req", "u_node.settings_ack", "u_node.status_req", "u_node.status_ack"]
+reason = "each toggle is held until the other side's acknowledge returns"
+
+# settings and status words, loaded on the synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.settings_hold"]
+to = ["u_node.settings_core"]
+reason = "held in cfg_clk from the request toggle until its acknowledge, and taken in clk when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.status_hold"]
+to = ["u_node.status_cfg"]
+reason = "held in clk from the request toggle until its acknowledge, and taken in cfg_clk when the synchronized request differs from the acknowledge"
+
+# the last lock-up latch of each chain, on cfg_clk, drives its scan output, which is timed on clk
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_lockup_*"]
+to = ["scan_out"]
+reason = "scan outputs carry data only in mode shift, where one clock drives both clock ports"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -6,18 +6,22 @@ export DESIGN_NICKNAME = pb_bank
 BANK_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BANK_ROOT := $(abspath $(BANK_FLOW)/../..)
 
-# Netlist and constraints
+# Netlist and constraints. The flow reads the functional constraints with scan_en left free.
 export SYNTH_NETLIST_FILES = $(BANK_ROOT)/build/pb_bank/synth.v
-export SDC_FILE = $(BANK_ROOT)/constraints/pb_bank_func.sdc
-export BANK_SDC = $(SDC_FILE)
+export BANK_SDC = $(BANK_ROOT)/constraints/pb_bank_func.sdc
+export BANK_FLOW_SDC = $(BANK_FLOW)/flow.sdc
+export SDC_FILE = $(BANK_FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Cells
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # Bar the four-drive flop, which has no scan twin. The platform sets this list later with a plain
-# assignment, which override keeps from replacing ours.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# assignment, which override keeps from replacing ours. The platform's *xp* pattern is spelled out
+# without the HB delay cells, which hold repair needs on the scan shift paths.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* \
+	INVxp*_ASAP7* MAJIxp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Memories, which have one timing view for both corners
 BANK_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
@@ -44,10 +48,20 @@ export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Placement
+# Placement, with the scan chains stitched once the cells have places
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 
-# Clock tree and repair, with the budgets taken again once the tree stands
+# Clock tree and repair, with the budgets taken again once the tree stands. The skew bound keeps the
+# builder from spending skew on timing, since the slice balances its tree against the bank's view.
+export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# Hold margin over the fast corner, for the 4 to 6 ps that the bank loses inside the slice
+export HOLD_SLACK_MARGIN = 20
+
+# Global routing, with design repair after the hold buffers
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt_post.tcl

@@ -37,8 +37,9 @@ puts $copy [join $kept "\n"]
 close $copy
 puts "bank views: [expr {[llength $lines] - [llength $kept]}] driving-cell lines left out"
 
-# Time the clocks through the tree once it is built
-if {[string match *cts* [file tail $database]]} {
+# Time the clocks through the tree once it is built, from the clock tree stage on
+set stage [lindex [regexp -inline {^([0-9])_} [file tail $database]] 1]
+if {$stage ne "" && $stage >= 4} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -46,9 +47,14 @@ if {[string match *cts* [file tail $database]]} {
   read_sdc $sdc
 }
 
-# Estimate the wires from the placement and write the view
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Extract a routed bank, estimate the wires of a placed one, and write the view
+if {$stage ne "" && $stage >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name pb_bank_$view -cell_name pb_bank $output

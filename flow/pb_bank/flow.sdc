@@ -1,0 +1,15 @@
+# Bank constraints for the layout flow
+
+# Take the functional constraints, then free scan_en again. The flow then times the shift paths
+# between neighbouring scan flops and repairs their hold, which sign-off checks in mode shift.
+source $::env(BANK_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Leave scan_en itself untimed. It is static in both modes, and sign-off holds it by case analysis,
+# but as a free input the repair took it for a hold path and strung delay cells along its tree.
+set_false_path -from [get_ports scan_en]
+
+# Time hold between the two clocks as well. In mode shift both ports carry one clock, so the
+# crossings need the hold that the functional constraints leave out.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

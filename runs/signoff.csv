@@ -1,0 +1,20 @@
+name,figure,value
+pb_bank,bench_read_gbps,542.95
+pb_bank,bench_read_latency_max_cycles,14
+pb_bank,bench_read_latency_spread_cycles,0
+pb_bank,bench_window_end_ns,2661.62
+pb_bank,bench_window_start_ns,730.353
+pb_bank,bench_write_gbps,542.95
+pb_bank,cell_area_um2,2534.63
+pb_bank,core_area_um2,16846.3
+pb_bank,die_area_um2,17424.8
+pb_bank,excepted_endpoints,1293
+pb_bank,exceptions,8
+pb_bank,hold_slack_ns,0.008354
+pb_bank,max_delays_ns,1.093
+pb_bank,period_ns,0.943
+pb_bank,power_mw,55.8968
+pb_bank,setup_slack_ns,0.025118
+pb_bank,synth_cells,14323
+pb_bank,timed_endpoints,12374
+pb_bank,wire_length_um,242951

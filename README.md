@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_placed.png" width="200" alt="placed slice">
 
-**Status: not signed off.** The RTL, testbench and both levels are at placement. Clock trees, routing, GDS and full sign-off have not been run.
+**Status: not signed off.** The bank is routed to GDS and has had a full sign-off, in which every check passed but the mutant score, which stays open. The slice is at placement, and its clock trees, routing and sign-off have not been run.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -13,6 +13,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 | read latency | at most 15 cycles | 14 cycles, every bank | `+test=latency`, same |
 | latency spread | 0 | 0 | same |
 | placed slack, bank | within -47 ps (this milestone) | -16.3 ps (estimate) | runs/runs.rst, bank trial |
+| routed slack, bank | met at every corner | +25.1 ps setup, +8.4 ps hold | runs/bank_route.rst |
 | placed slack, slice | within -47 ps (this milestone) | +20.7 ps (estimate) | runs/runs.rst, slice trial |
 | SLVT share | at most 35% | 12.5% bank, 2.4% top | same runs |
 | channels | at most 10 um | 5.4 and 5.7 um | floorplan check |

@@ -22,6 +22,7 @@ help:
 	@echo "make early        early sign-off of both levels"
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
+	@echo "make flat-timing  setup and hold across the bank boundary, from both levels' sign-off"
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        protocol model checks (outside continuous integration)"
 
@@ -48,8 +49,10 @@ bank-route: pb_bank_final
 
 bank-views: pb_slice_bank_views
 
+# Give SIGNOFF_RECORD=--record to renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_RECORD ?=
 bank-signoff:
-	$(SIGNOFF) run signoff/pb_bank.toml -j 4 --record --out $(SIGNOFF_OUT)/pb_bank.full
+	$(SIGNOFF) run signoff/pb_bank.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_bank.full
 
 # Slice to placement
 .PHONY: slice
@@ -70,6 +73,27 @@ early-slice: pb_slice_bank_views
 floorplan:
 	CHECK_LEVEL=pb_bank $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 	CHECK_CASES=bank scripts/check_floorplan_bad.sh
+
+# Flat timing of the slice with its eight banks, from the netlists and parasitics that the full
+# sign-off of each level writes
+FLAT_SLICE_OUT ?= $(SIGNOFF_OUT)/pb_slice.full
+FLAT_BANK_OUT ?= $(SIGNOFF_OUT)/pb_bank.full
+FLAT_OUT ?= build/flat_timing
+flat_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	set -e; for corner in SS FF; do for mode in func shift; do \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/pb_slice_$$mode.sdc \
+		FLAT_SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v FLAT_BANK_NETLIST=$(FLAT_BANK_OUT)/layout/final.v \
+		FLAT_SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef FLAT_BANK_SPEF=$(FLAT_BANK_OUT)/parasitics/$$corner.spef \
+		FLAT_LIBRARIES="$$(if [ $$corner = SS ]; then echo '$(call flat_libraries,SS)'; else echo '$(call flat_libraries,FF)'; fi)" \
+		FLAT_REPORT=$(FLAT_OUT)/$$mode.$$corner.txt \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/$$mode.$$corner.log; \
+		test $${PIPESTATUS[0]} -eq 0; done; done
 
 # Continuous integration
 .PHONY: ci

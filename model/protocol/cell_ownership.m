@@ -10,6 +10,11 @@ const
   PACKET_CELLS: 2;
   RAW_MAX: 3;
   RING_WRITES: 1;
+  SMALL_WRITES: true;
+  LARGE_WRITES: true;
+  FREE_DELAY: true;
+  MOVED_FIRST: true;
+  HOLD_LENDING: true;
 
 type
   signed_t: -16..16;
@@ -18,14 +23,16 @@ type
   word_t: 0..WORDS-1;
   frames_t: 0..FRAMES;
   count_t: 0..WORDS;
+  owners_t: array [word_t] of 0..15;
   slot_t: 0..OFFERS-1;
   fill_t: 0..OFFERS;
   pool_t: enum { SMALL, LARGE };
+  kind_t: enum { OFFER, MOVE, LEND };
   reg_t: enum { REG_S, REG_SB, REG_LB };
 
   message_t: record
     valid: boolean;
-    move: boolean;
+    kind: kind_t;
     pool: pool_t;
     addr: word_t;
     lend: boolean;
@@ -35,6 +42,8 @@ type
     pool: array [frame_t] of pool_t;
     free: array [word_t] of boolean;
     offered: array [word_t] of boolean;
+    demand_moved: array [frame_t] of boolean;
+    sent_lend: array [pool_t] of boolean;
     settling: boolean;
     turn: pool_t;
     s: 1..SMALL_MAX;
@@ -75,6 +84,7 @@ var
   open: array [bank_t] of array [word_t] of boolean;
   stored: array [bank_t] of array [word_t] of boolean;
   ring_writes: 0..RING_WRITES;
+  reads_stopped: boolean;
 
 -- Pool helpers
 
@@ -144,10 +154,15 @@ begin
   return true;
 end;
 
-function idle_frame_in(b: bank_t; p: pool_t): boolean;
+function movable(b: bank_t; f: frame_t; p: pool_t; demand: boolean): boolean;
+begin
+  return bank[b].pool[f] = p & frame_idle(b, f) & !(demand & bank[b].demand_moved[f]);
+end;
+
+function idle_frame_in(b: bank_t; p: pool_t; demand: boolean): boolean;
 begin
   for f: frame_t do
-    if bank[b].pool[f] = p & frame_idle(b, f) then return true; endif;
+    if movable(b, f, p, demand) then return true; endif;
   endfor;
   return false;
 end;
@@ -174,23 +189,6 @@ begin
   return n;
 end;
 
-function lend_flag(b: bank_t; p: pool_t): boolean;
-var any: boolean;
-begin
-  any := false;
-  for f: frame_t do
-    if bank[b].pool[f] = p & frame_all_free(b, f) then any := true; endif;
-  endfor;
-  return frames_in(b, p) > lower_bound(b, p) & any;
-end;
-
-function can_offer(b: bank_t; p: pool_t): boolean;
-begin
-  return offers_out(b, p) < OFFERS & has_unoffered(b, p);
-end;
-
--- Slot choice, 0 none, 1 move, 2 offer
-
 function toward_target(b: bank_t): boolean;
 var small: frames_t;
 begin
@@ -203,65 +201,133 @@ begin
   if frames_in(b, SMALL) < bank[b].s then return SMALL; else return LARGE; endif;
 end;
 
+-- Rule 1 or rule 2 would move a wholly free, unoffered frame out of p
+function lend_wanted(b: bank_t; p: pool_t): boolean;
+begin
+  if toward_target(b) then
+    return frames_in(b, SMALL) != bank[b].s & move_target(b) = other(p);
+  else
+    return offers_out(b, other(p)) < OFFERS & !has_unoffered(b, other(p))
+         & frames_in(b, p) - 1 >= lower_bound(b, p);
+  endif;
+end;
+
+-- A frame that waits for hand-backs before it can be moved
+function lendable(b: bank_t; f: frame_t): boolean;
+begin
+  return frame_all_free(b, f) & !frame_idle(b, f);
+end;
+
+function lend_flag(b: bank_t; p: pool_t): boolean;
+var any: boolean;
+begin
+  any := false;
+  for f: frame_t do
+    if bank[b].pool[f] = p & lendable(b, f) then any := true; endif;
+  endfor;
+  return any & lend_wanted(b, p);
+end;
+
+-- Rule 4 candidates
+-- With HOLD_LENDING a cell of a frame that sets the lend flag is not offered
+-- again, so that its hand-backs converge. With MOVED_FIRST a frame moved on
+-- demand goes first, so that its demand-move mark ends.
+function offerable(b: bank_t; w: word_t): boolean;
+var p: pool_t;
+begin
+  if !is_cell(b, w) then return false; endif;
+  if !bank[b].free[w] | bank[b].offered[w] then return false; endif;
+  p := pool_of(b, w);
+  return !(HOLD_LENDING & lendable(b, w / CELLS) & lend_wanted(b, p));
+end;
+
+function offer_choice(b: bank_t; p: pool_t): -1..WORDS-1;
+begin
+  if MOVED_FIRST then
+    for w: word_t do
+      if offerable(b, w) then
+        if pool_of(b, w) = p & bank[b].demand_moved[w / CELLS] then return w; endif;
+      endif;
+    endfor;
+  endif;
+  for w: word_t do
+    if offerable(b, w) then
+      if pool_of(b, w) = p then return w; endif;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function can_offer(b: bank_t; p: pool_t): boolean;
+begin
+  return offers_out(b, p) < OFFERS & offer_choice(b, p) >= 0;
+end;
+
+-- Slot rules in their order
+
 function rule1_ready(b: bank_t): boolean;
 var dest: pool_t;
 begin
   if !toward_target(b) | frames_in(b, SMALL) = bank[b].s then return false; endif;
   dest := move_target(b);
-  return idle_frame_in(b, other(dest));
+  return idle_frame_in(b, other(dest), false);
 end;
 
 function rule2_ready(b: bank_t; dest: pool_t): boolean;
 var from: pool_t;
 begin
   from := other(dest);
-  return !has_unoffered(b, dest)
+  return !toward_target(b)
+       & offers_out(b, dest) < OFFERS & !has_unoffered(b, dest)
        & frames_in(b, from) - 1 >= lower_bound(b, from)
-       & idle_frame_in(b, from);
+       & idle_frame_in(b, from, true);
 end;
 
-function slot_choice(b: bank_t): 0..2;
+function rule3_ready(b: bank_t; p: pool_t): boolean;
 begin
-  if rule1_ready(b) | rule2_ready(b, SMALL) | rule2_ready(b, LARGE) then return 1; endif;
-  if can_offer(b, SMALL) | can_offer(b, LARGE) then return 2; endif;
-  return 0;
+  return lend_flag(b, p) != bank[b].sent_lend[p];
+end;
+
+function slot_busy(b: bank_t): boolean;
+begin
+  return rule1_ready(b) | rule2_ready(b, SMALL) | rule2_ready(b, LARGE)
+       | rule3_ready(b, SMALL) | rule3_ready(b, LARGE)
+       | can_offer(b, SMALL) | can_offer(b, LARGE);
 end;
 
 -- Ownership counts
 
-function in_queue(b: bank_t; w: word_t): count_t;
-var n: count_t;
+function owner_counts(b: bank_t; offers_only: boolean): owners_t;
+var n: owners_t; w: word_t;
 begin
-  n := 0;
+  for v: word_t do
+    n[v] := 0;
+    if up[b].hand_back[v] then n[v] := n[v] + 1; endif;
+    if offers_only then
+      if up[b].wr[v] then n[v] := n[v] + 1; endif;
+    else
+      if is_cell(b, v) then
+        if bank[b].free[v] & !bank[b].offered[v] then n[v] := n[v] + 1; endif;
+      endif;
+      if up[b].free[v] then n[v] := n[v] + 1; endif;
+      if open[b][v] then n[v] := n[v] + 1; endif;
+      if stored[b][v] then n[v] := n[v] + 1; endif;
+    endif;
+  endfor;
+
+  -- Add the queued cells and the offer in flight
   for p: pool_t do
     for i: slot_t do
       if i < alloc.queue[b][p].fill then
-        if alloc.queue[b][p].addr[i] = w then n := n + 1; endif;
+        w := alloc.queue[b][p].addr[i];
+        n[w] := n[w] + 1;
       endif;
     endfor;
   endfor;
-  return n;
-end;
-
-function in_down(b: bank_t; w: word_t): boolean;
-begin
-  if !down[b].valid then return false; endif;
-  return !down[b].move & down[b].addr = w;
-end;
-
-function tally(b: bank_t; w: word_t; offers_only: boolean): count_t;
-var n: count_t;
-begin
-  n := in_queue(b, w);
-  if in_down(b, w) then n := n + 1; endif;
-  if up[b].hand_back[w] then n := n + 1; endif;
-  if offers_only then
-    if up[b].wr[w] then n := n + 1; endif;
-  else
-    if bank[b].free[w] & !bank[b].offered[w] then n := n + 1; endif;
-    if up[b].free[w] then n := n + 1; endif;
-    if open[b][w] then n := n + 1; endif;
-    if stored[b][w] then n := n + 1; endif;
+  if down[b].valid then
+    if down[b].kind = OFFER then
+      n[down[b].addr] := n[down[b].addr] + 1;
+    endif;
   endif;
   return n;
 end;
@@ -281,7 +347,7 @@ end;
 function pending_move(b: bank_t; p: pool_t): signed_t;
 begin
   if !down[b].valid then return 0; endif;
-  if !down[b].move then return 0; endif;
+  if down[b].kind != MOVE then return 0; endif;
   if down[b].pool = p then
     return cells_per_frame(p);
   else
@@ -321,15 +387,19 @@ begin
   return true;
 end;
 
+-- A bank has room for a cell of pool p if it has an unused cell of p, or an
+-- unused frame of the other pool that rule 1 or rule 2 may move to p.
 function room_for(p: pool_t): boolean;
-var q: pool_t;
+var q: pool_t; small: frames_t;
 begin
   q := other(p);
   for b: bank_t do
     if free_cells(b, p) > 0 then return true; endif;
+    small := frames_in(b, SMALL);
     for f: frame_t do
-      if bank[b].pool[f] = q & frames_in(b, q) - 1 >= lower_bound(b, q) & frame_unused(b, f) then
-        return true;
+      if bank[b].pool[f] = q & frame_unused(b, f) then
+        if !toward_target(b) & frames_in(b, q) - 1 >= lower_bound(b, q) then return true; endif;
+        if toward_target(b) & small != bank[b].s & move_target(b) = p then return true; endif;
       endif;
     endfor;
   endfor;
@@ -337,10 +407,12 @@ begin
 end;
 
 function frame_owned_by_bank(b: bank_t; f: frame_t): boolean;
+var n: owners_t;
 begin
+  n := owner_counts(b, false);
   for w: word_t do
     if w / CELLS = f & is_cell(b, w) then
-      if tally(b, w, false) != 1 | !bank[b].free[w] | bank[b].offered[w] then return false; endif;
+      if n[w] != 1 | !bank[b].free[w] | bank[b].offered[w] then return false; endif;
     endif;
   endfor;
   return true;
@@ -348,12 +420,12 @@ end;
 
 -- Frame move and offer
 
-procedure move_frame(b: bank_t; dest: pool_t);
+procedure move_frame(b: bank_t; dest: pool_t; demand: boolean);
 var f: frame_t; found: boolean; before: frames_t; after: frames_t; s: signed_t;
 begin
   found := false;
   for g: frame_t do
-    if !found & bank[b].pool[g] = other(dest) & frame_idle(b, g) then
+    if !found & movable(b, g, other(dest), demand) then
       f := g;
       found := true;
     endif;
@@ -370,6 +442,7 @@ begin
 
   -- Rebuild the bitmap of the frame
   bank[b].pool[f] := dest;
+  if demand then bank[b].demand_moved[f] := true; endif;
   for w: word_t do
     if w / CELLS = f then
       if is_cell(b, w) then
@@ -384,30 +457,36 @@ begin
   if bank[b].settling & after = s then bank[b].settling := false; endif;
 
   down[b].valid := true;
-  down[b].move := true;
+  down[b].kind := MOVE;
   down[b].pool := dest;
   down[b].addr := f * CELLS;
   undefine down[b].lend;
 end;
 
 procedure offer_cell(b: bank_t; p: pool_t);
-var found: boolean;
+var w: word_t; flag: boolean;
 begin
-  found := false;
-  for w: word_t do
-    if !found & is_cell(b, w) then
-      if pool_of(b, w) = p & bank[b].free[w] & !bank[b].offered[w] then
-        found := true;
-        bank[b].offered[w] := true;
-        down[b].valid := true;
-        down[b].move := false;
-        down[b].pool := p;
-        down[b].addr := w;
-        down[b].lend := lend_flag(b, p);
-      endif;
-    endif;
-  endfor;
+  w := offer_choice(b, p);
+  flag := lend_flag(b, p);
+  bank[b].offered[w] := true;
+  bank[b].demand_moved[w / CELLS] := false;
+  down[b].valid := true;
+  down[b].kind := OFFER;
+  down[b].pool := p;
+  down[b].addr := w;
+  down[b].lend := flag;
+  bank[b].sent_lend[p] := flag;
   bank[b].turn := other(p);
+end;
+
+procedure send_lend(b: bank_t; p: pool_t);
+begin
+  down[b].valid := true;
+  down[b].kind := LEND;
+  down[b].pool := p;
+  undefine down[b].addr;
+  down[b].lend := lend_flag(b, p);
+  bank[b].sent_lend[p] := down[b].lend;
 end;
 
 -- Queue helpers
@@ -460,6 +539,12 @@ startstate "core reset"
     bank[b].lb := FRAMES / 2 - 1;
     bank[b].settling := false;
     bank[b].turn := SMALL;
+    for f: frame_t do
+      bank[b].demand_moved[f] := false;
+    endfor;
+    for p: pool_t do
+      bank[b].sent_lend[p] := false;
+    endfor;
 
     undefine down[b];
     down[b].valid := false;
@@ -475,13 +560,14 @@ startstate "core reset"
   undefine writer;
   writer.active := false;
   ring_writes := RING_WRITES;
+  reads_stopped := false;
 endstartstate;
 
 -- Write stream
 
 ruleset p: pool_t; n: 1..PACKET_CELLS do
   rule "writer starts a packet"
-    !writer.active
+    !writer.active & (p = SMALL -> SMALL_WRITES) & (p = LARGE -> LARGE_WRITES)
   ==>
     writer.active := true;
     writer.kind := p;
@@ -527,7 +613,7 @@ endruleset;
 
 ruleset b: bank_t; p: pool_t do
   rule "allocator hands a cell back"
-    alloc.queue[b][p].fill > 0 & alloc.count[b][other(p)] = 0 & alloc.lend[b][p]
+    alloc.queue[b][p].fill > 0 & alloc.lend[b][p]
   ==>
   var w: word_t;
   begin
@@ -537,7 +623,7 @@ ruleset b: bank_t; p: pool_t do
   endrule;
 endruleset;
 
--- Allocator receives an offer or move
+-- Allocator receives a bank message
 
 ruleset b: bank_t do
   rule "allocator receives a bank message"
@@ -546,16 +632,18 @@ ruleset b: bank_t do
   var p: pool_t; q: pool_t; n: fill_t;
   begin
     p := down[b].pool;
-    if down[b].move then
+    if down[b].kind = MOVE then
       q := other(p);
       assert alloc.count[b][q] >= cells_per_frame(q) "frame move of cells the allocator counts as taken";
       alloc.count[b][q] := alloc.count[b][q] - cells_per_frame(q);
       alloc.count[b][p] := alloc.count[b][p] + cells_per_frame(p);
-    else
+    elsif down[b].kind = OFFER then
       n := alloc.queue[b][p].fill;
       assert n < OFFERS "offer queue overflow";
       alloc.queue[b][p].addr[n] := down[b].addr;
       alloc.queue[b][p].fill := n + 1;
+      alloc.lend[b][p] := down[b].lend;
+    else
       alloc.lend[b][p] := down[b].lend;
     endif;
     undefine down[b];
@@ -566,17 +654,30 @@ endruleset;
 -- Read stream frees a stored cell
 
 ruleset b: bank_t; w: word_t do
+  -- Without the free delay the bank takes the free in the same step, once the
+  -- write has reached it
   rule "read sequencer frees a cell"
-    stored[b][w]
+    stored[b][w] & !reads_stopped & (FREE_DELAY | !up[b].wr[w])
   ==>
   var p: pool_t;
   begin
     p := pool_of(b, w);
     stored[b][w] := false;
     alloc.count[b][p] := alloc.count[b][p] + 1;
-    up[b].free[w] := true;
+    if FREE_DELAY then
+      up[b].free[w] := true;
+    else
+      bank[b].free[w] := true;
+    endif;
   endrule;
 endruleset;
+
+-- The scheduler may stop sending requests for good
+rule "reads stop"
+  !reads_stopped
+==>
+  reads_stopped := true;
+endrule;
 
 -- Bank takes up-bus commands
 
@@ -615,14 +716,18 @@ endruleset;
 
 ruleset b: bank_t do
   rule "bank sends in its slot"
-    !down[b].valid & slot_choice(b) != 0
+    !down[b].valid & slot_busy(b)
   ==>
     if rule1_ready(b) then
-      move_frame(b, move_target(b));
+      move_frame(b, move_target(b), false);
     elsif rule2_ready(b, SMALL) then
-      move_frame(b, SMALL);
+      move_frame(b, SMALL, true);
     elsif rule2_ready(b, LARGE) then
-      move_frame(b, LARGE);
+      move_frame(b, LARGE, true);
+    elsif rule3_ready(b, SMALL) then
+      send_lend(b, SMALL);
+    elsif rule3_ready(b, LARGE) then
+      send_lend(b, LARGE);
     elsif can_offer(b, bank[b].turn) then
       offer_cell(b, bank[b].turn);
     else
@@ -673,28 +778,29 @@ endruleset;
 -- Ownership
 
 function owners_ok(b: bank_t; least: 0..1; most: 1..WORDS): boolean;
-var n: count_t;
+var n: owners_t;
 begin
+  n := owner_counts(b, false);
   for w: word_t do
     if is_cell(b, w) then
-      n := tally(b, w, false);
-      if n < least | n > most then return false; endif;
+      if n[w] < least | n[w] > most then return false; endif;
     endif;
   endfor;
   return true;
 end;
 
 function bank_view_ok(b: bank_t): boolean;
+var n: owners_t;
 begin
+  n := owner_counts(b, true);
   for w: word_t do
     if is_cell(b, w) then
-      if bank[b].offered[w] != (tally(b, w, true) > 0) then return false; endif;
+      if bank[b].offered[w] != (n[w] > 0) then return false; endif;
       if (open[b][w] | stored[b][w] | up[b].free[w]) & !up[b].wr[w] & bank[b].free[w] then
         return false;
       endif;
     else
-      if up[b].wr[w] | up[b].free[w] | up[b].hand_back[w] | open[b][w] | stored[b][w]
-         | in_queue(b, w) > 0 | in_down(b, w) then
+      if n[w] > 0 | up[b].free[w] | open[b][w] | stored[b][w] then
         return false;
       endif;
     endif;
@@ -714,7 +820,7 @@ begin
       endif;
     endfor;
   endfor;
-  if down[b].valid & !down[b].move then
+  if down[b].valid & down[b].kind = OFFER then
     w := down[b].addr;
     if !is_cell(b, w) then return false; endif;
     if pool_of(b, w) != down[b].pool then return false; endif;
@@ -746,5 +852,24 @@ invariant "allocator count is exact up to a move in flight"
 liveness "a cell of a guaranteed kind is always reached"
   !(writer.active & no_stored() & (writer.kind = SMALL | large_guaranteed()));
 
+-- Once reads stop, a waiting cell that has room must still get a bank
 liveness "a cell within the pool limits is always reached"
-  !(writer.active & no_stored() & room_for(writer.kind));
+  !(writer.active & reads_stopped & room_for(writer.kind));
+
+-- Reached states that the properties depend on
+
+cover "a frame moved into the small pool on demand"
+  exists b: bank_t do exists f: frame_t do
+    bank[b].pool[f] = SMALL & bank[b].demand_moved[f]
+  endexists endexists;
+
+cover "a frame moved into the large pool on demand"
+  exists b: bank_t do exists f: frame_t do
+    bank[b].pool[f] = LARGE & bank[b].demand_moved[f]
+  endexists endexists;
+
+cover "a hand-back on its way"
+  exists b: bank_t do exists w: word_t do up[b].hand_back[w] endexists endexists;
+
+cover "a cell with room waits after reads stop"
+  writer.active & reads_stopped & room_for(writer.kind);

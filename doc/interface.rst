@@ -502,8 +502,14 @@ first of these that applies:
    otherwise pass one frame to and fro for good.
 3. A lend update for a pool whose lend flag differs from the one last sent
    for it, because an offer, which also carries the flag, may not come soon.
-4. An offer of the lowest free cell that is not yet offered, of a pool that
-   has fewer than four offers out, taking the pools in turn.
+4. An offer of a free cell that is not yet offered, of a pool that has
+   fewer than four offers out, taking the pools in turn. The cell is the
+   lowest one in a frame that rule 2 has moved and that has had no cell
+   offered since, and otherwise the lowest one. Lower cells could otherwise
+   hold the offer limit and keep the moved frame out of rule 2 for good. The
+   cells of a frame that sets the pool's lend flag are skipped. If they were
+   offered again as they come back, the frame could keep one cell offered in
+   every slot and never become movable.
 
 A rule applies only if it has a frame or cell to send, so a bank that is
 settling but has no movable frame still sends offers. The frame moved is the
@@ -520,8 +526,10 @@ reads nothing. It hands back no cell of a queue in a cycle in which it takes a
 cell from that queue, and only in a cycle in which the read sequencer leaves
 the link command field of that column free. The bank then treats the cell as
 free and not offered, which makes its frame movable once all its offered cells
-are back. Without hand-backs, offers that are never taken would keep their
-frames out of a move for good, and a pool could stay outside its bounds.
+are back. Because rule 4 does not offer such a frame's cells again, that
+takes at most four hand-backs from the queue. Without hand-backs, offers that
+are never taken would keep their frames out of a move for good, and a pool
+could stay outside its bounds.
 
 Bank partition
 --------------

@@ -73,6 +73,9 @@ module pb_bank_free_list (
   wire [63:0]  demand_ready;
   wire [63:0]  small_move_frames;
   wire [63:0]  large_move_frames;
+  wire [63:0]  small_offer_frames;
+  wire [63:0]  small_moved_frames;
+  wire [63:0]  large_moved_frames;
   wire [127:0] small_open_words;
   wire         small_open_any;
   wire         large_open_any;
@@ -82,6 +85,8 @@ module pb_bank_free_list (
   wire         target_into_large;
   wire         demand_into_small;
   wire         demand_into_large;
+  wire         small_wanted;
+  wire         large_wanted;
   wire         small_lend_now;
   wire         large_lend_now;
   wire         move_into_small;
@@ -232,20 +237,33 @@ module pb_bank_free_list (
   assign demand_into_large = ~toward_target & ~large_open_any & ~large_offers[2] & small_may_lend & |small_move_frames;
 
   // Flag a pool that would lend a frame but for its offered cells
-  assign small_lend_now = |small_lendable_frames
-                        & (toward_target ? above_target : ~large_open_any & ~large_offers[2] & small_may_lend);
-  assign large_lend_now = |large_lendable_frames
-                        & (toward_target ? below_target : ~small_open_any & ~small_offers[2] & large_may_lend);
+  assign small_wanted = toward_target ? above_target : ~large_open_any & ~large_offers[2] & small_may_lend;
+  assign large_wanted = toward_target ? below_target : ~small_open_any & ~small_offers[2] & large_may_lend;
+  assign small_lend_now = |small_lendable_frames & small_wanted;
+  assign large_lend_now = |large_lendable_frames & large_wanted;
+
+  // Hold back the cells of a frame that sets the lend flag
+  // A handed-back cell of such a frame is not offered again, or the frame
+  // could keep one cell offered at every slot and never become movable.
+  // A large frame has only one cell, so it needs no such mask.
+  assign small_offer_frames = small_open_frames & ~(small_lendable_frames & {64{small_wanted}});
+
+  // Offer a frame of a demand move first
+  // Until one of its cells is offered the frame cannot move again, and lower
+  // cells could otherwise hold the offer limit for good.
+  assign small_moved_frames = small_offer_frames & demand_moved;
+  assign large_moved_frames = large_open_frames & demand_moved;
 
   // Register the slot's candidates one cycle ahead
   // A free cell that is not offered, and a frame that is wholly free and not
   // offered, stay so until this bank offers or moves them, so a candidate one
   // cycle old is still good in the offer slot.
   always @(posedge clk) begin
-    small_candidate <= first_cell(small_open_frames, small_open_words);
-    large_candidate <= first_of_64(large_open_frames);
+    small_candidate <= |small_moved_frames ? first_cell(small_moved_frames, small_open_words)
+                                           : first_cell(small_offer_frames, small_open_words);
+    large_candidate <= |large_moved_frames ? first_of_64(large_moved_frames) : first_of_64(large_open_frames);
     move_candidate <= target_into_small | demand_into_small ? first_of_64(large_move_frames) : first_of_64(small_move_frames);
-    small_candidate_valid <= small_open_any;
+    small_candidate_valid <= |small_offer_frames;
     large_candidate_valid <= large_open_any;
     move <= target_into_small | target_into_large | demand_into_small | demand_into_large;
     move_large <= ~(target_into_small | demand_into_small);

@@ -52,6 +52,8 @@ set_output_delay {*}$ring -min 0 [get_ports {cfg_out_valid cfg_out_data*}]
 # Leave the chain ports untimed in this mode, since they carry data only in shift mode.
 set_input_delay {*}$core -max 471 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 471 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 

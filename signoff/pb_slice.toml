@@ -13,6 +13,11 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.471]
 
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.471]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pb_slice_func.sdc"]

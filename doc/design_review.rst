@@ -103,8 +103,8 @@ cases held against the plan, and each led to a fix.
      - Link reads, frees of walked cells and hand-backs have their own link
        command field of 13 bits on each up bus, and a scheduled read never
        moves.
-     - ``+test=workload``, and a run with every long packet in one column
-       (planned)
+     - ``+test=workload``, and the east-column case of ``+test=banks``, which
+       writes and reads every long packet in one column without an idle cycle
    * - After a core reset with a configured split, the allocator's free
        counts and the banks' pools could start from different splits. The
        allocator then never saw a pool go empty, and a large cell could wait
@@ -120,24 +120,27 @@ cases held against the plan, and each led to a fix.
      - moderate
      - The ingress collects each large cell until its fourth word or the
        packet's last word, and then writes it back to back.
-     - ``+test=pauses``, and a run that reads one bank heavily while cells are
-       written (planned)
+     - ``+test=pauses``, and the east-column case of ``+test=banks``, which
+       writes long packets at full rate into the column being read
    * - A scan chain that changes between ``clk`` and ``cfg_clk`` flops loses a
        bit when the two clock ports arrive with skew in shift mode. Neither
        hold sign-off nor a shift simulation with aligned clocks shows it.
      - moderate
      - Chains are grouped by clock within every level, with a lock-up latch
        at each change of clock, bank boundaries included.
-     - Not built yet. Scan stitching and a shift simulation with the clocks
-       skewed both ways belong to the layout flow.
+     - The netlist simulations shift every chain of both levels with
+       ``cfg_clk`` 300 ps early and late against ``clk``, and fail when a
+       lock-up latch is bypassed
 
 Figures found sound
 -------------------
 
 The reviewers recomputed these figures and found no fault in them:
 
-- the bank outline and SRAM row fit, 9,601 um2 in 18,900 um2
-- the M5 track use of the bus feedthrough, about 39%
+- the bank outline and SRAM row fit, 9,601 um2 in 18,900 um2 (the measured
+  bank is smaller, see *Kelantan-PB design plan*, section Bank outline)
+- the M5 track use of the bus feedthrough, about 39% (37% at the measured
+  outline)
 - the pin count of the slice's south edge
 - the one-cycle reach of the up bus to row 3, about 580 ps (estimate)
 - the bank pick loop, about 540 ps (estimate)

@@ -335,8 +335,9 @@ Decisions
 
 These points are not fixed by the interface and were decided for the models.
 
-* A move towards S that finds no movable frame gives way to the later rules
-  in the same slot.
+* A move towards S that finds no movable frame gives way to rules 3 and 4
+  in the same slot. Rule 2 still waits until the bank is neither settling
+  nor outside its bounds.
 * A pool is above its lower bound when it holds more frames than the bound.
 * The lend flag looks at the bank's bitmap, so a cell whose free has not
   arrived counts as taken.

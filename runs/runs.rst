@@ -101,6 +101,26 @@ in the last column.
      - 0
      - 21,058 cells, 2,534.6 um2, 54.7% utilization
      - ``bank_route.rst``
+   * - bank route, free-list fix
+     - 2a7488f
+     - detailed route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 2 edges over their adjusted capacity with free tracks
+     - 214
+     - 15,225 synthesized cells
+     - ``bank_pin_access.rst``
+   * - bank route, memories on track
+     - 0f2d7ac
+     - GDS and sign-off
+     - +18.4
+     - 0
+     - +12.9 ps, fast corner
+     - 3 edges over their adjusted capacity with free tracks
+     - 0
+     - 22,461 cells with taps, 2,641.7 um2, 54.4% utilization
+     - ``bank_pin_access.rst``
 
 Bank trial placement
 --------------------

@@ -2,15 +2,17 @@
 
 SLICE_RTL ?= $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v))
 SLICE_SDC ?= constraints/pb_slice_func.sdc
+SLICE_FLOW_SDC = flow/pb_slice/flow.sdc
 SLICE_BUILD ?= build/pb_slice
 SLICE_BANK_VIEWS ?= $(SLICE_BUILD)/bank
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/pb_slice/base
 SLICE_VIEW_FILES = $(SLICE_BANK_VIEWS)/pb_bank.lef \
 	$(foreach corner,slow typical fast,$(SLICE_BANK_VIEWS)/pb_bank_$(corner).lib)
 
-# Bank views from the bank's final database, or its clock-tree or placed one before that, each corner
-# in a session of its own
+# Bank views from the bank's final database, its clock-tree one, or its placed one before these, each
+# corner in a session of its own
 SLICE_BANK_DB ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/4_cts.odb) $(BANK_RESULTS)/3_place.odb)
+SLICE_BANK_GDS ?= $(dir $(SLICE_BANK_DB))6_final.gds
 SLICE_VIEW = BANK_VIEW_DB=$(SLICE_BANK_DB) BANK_VIEW_SDC=$(BANK_SDC) $(LAYPNR) -exit -threads 4 flow/pb_slice/bank_views.tcl
 
 $(SLICE_BANK_VIEWS)/pb_bank.lef: $(SLICE_BANK_DB) flow/pb_slice/bank_views.tcl
@@ -40,11 +42,11 @@ pb_slice_synth: $(SLICE_BUILD)/synth.v
 # netlist with its date, which would leave the copy older than the bank views: date it anew.
 SLICE_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_slice/config.mk \
 	WORK_HOME=$(abspath $(SLICE_BUILD)) SYNTH_NETLIST_FILES=$(abspath $(SLICE_BUILD)/synth.v) \
-	SDC_FILE=$(abspath $(SLICE_SDC)) SLICE_BANK_VIEWS=$(abspath $(SLICE_BANK_VIEWS)) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
+	SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_BANK_VIEWS=$(abspath $(SLICE_BANK_VIEWS)) \
+	PRE_GLOBAL_ROUTE_TCL=$(abspath tools/slice_grt_pre.tcl) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
 SLICE_KEEP = -o $(abspath $(SLICE_RESULTS)/1_2_yosys.v) -o $(abspath $(SLICE_RESULTS)/1_2_yosys.sdc)
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_VIEW_FILES)
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_FLOW_SDC) $(SLICE_VIEW_FILES)
 	rm -rf $(SLICE_BUILD)/results $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/objects
 	$(SLICE_LAYOUT) do-yosys
 	touch $@
@@ -55,6 +57,32 @@ pb_slice_floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 
 pb_slice_place: $(SLICE_RESULTS)/1_2_yosys.v
 	$(SLICE_LAYOUT) $(SLICE_KEEP) place
+
+# Clock trees, global route, detailed route, and the final stage with the bank's GDS merged in
+.PHONY: pb_slice_cts pb_slice_grt pb_slice_route pb_slice_final
+pb_slice_cts: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_LAYOUT) $(SLICE_KEEP) cts
+
+pb_slice_grt: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_LAYOUT) $(SLICE_KEEP) grt
+
+pb_slice_route: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_LAYOUT) $(SLICE_KEEP) route
+
+pb_slice_final: $(SLICE_RESULTS)/1_2_yosys.v
+	test -s $(SLICE_BANK_GDS)
+	$(SLICE_LAYOUT) $(SLICE_KEEP) SLICE_BANK_GDS=$(abspath $(SLICE_BANK_GDS)) finish
+
+# Timing at both corners, clock trees, cell counts and picture of a later stage
+SLICE_STAGE ?= 5_1_grt
+.PHONY: pb_slice_report
+pb_slice_report:
+	set -o pipefail; SLICE_RESULTS=$(SLICE_RESULTS) SLICE_BANK_VIEWS=$(SLICE_BANK_VIEWS) SLICE_STAGE=$(SLICE_STAGE) \
+		SLICE_DEF=$(SLICE_BUILD)/$(SLICE_STAGE).def \
+		$(LAYPNR) -exit -threads 4 flow/pb_slice/report_stage.tcl 2>&1 | tee $(SLICE_BUILD)/$(SLICE_STAGE).log
+	set -o pipefail; SLICE_DEF=$(SLICE_BUILD)/$(SLICE_STAGE).def SLICE_BANK_VIEWS=$(SLICE_BANK_VIEWS) \
+		SLICE_IMAGE=$(SLICE_BUILD)/$(SLICE_STAGE).png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/pb_slice/image.tcl 2>&1 | tee $(SLICE_BUILD)/$(SLICE_STAGE)_image.log
 
 # Timing, area, channels and picture of the placed slice
 pb_slice_placed: pb_slice_place

@@ -19,6 +19,7 @@ help:
 	@echo "make bank-views   bank abstract and timing views from its final database"
 	@echo "make bank-signoff full sign-off of the routed bank (about ten minutes)"
 	@echo "make slice        bank views, slice synthesis, floorplan and placement"
+	@echo "make slice-route  slice clock trees, routing and GDS with the bank's GDS merged in"
 	@echo "make early        early sign-off of both levels"
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
@@ -54,9 +55,14 @@ SIGNOFF_RECORD ?=
 bank-signoff:
 	$(SIGNOFF) run signoff/pb_bank.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_bank.full
 
-# Slice to placement
-.PHONY: slice
+# Slice to placement, and on to routing and GDS
+.PHONY: slice slice-route
 slice: pb_slice_placed
+
+slice-route: pb_slice_final
+	$(MAKE) pb_slice_report SLICE_STAGE=6_final
+	CHECK_LEVEL=pb_slice CHECK_CHAINS=required CHECK_DEF=build/pb_slice/6_final.def \
+		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 # Early sign-off: the bank on its placed layout, the slice on its netlist
 .PHONY: early early-bank early-slice
@@ -68,11 +74,13 @@ early-bank:
 early-slice: pb_slice_bank_views
 	$(SIGNOFF) run signoff/pb_slice.toml --early build/pb_slice/synth.v --out $(SIGNOFF_OUT)/pb_slice.early
 
-# Floorplan and scan targets of the placed bank, and the check's own fault cases
+# Floorplan and scan targets of both placed levels, and the check's own fault cases. The slice's flow
+# stitches its chains, so they must be there.
 .PHONY: floorplan
 floorplan:
 	CHECK_LEVEL=pb_bank $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
-	CHECK_CASES=bank scripts/check_floorplan_bad.sh
+	CHECK_LEVEL=pb_slice CHECK_CHAINS=required $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+	CHECK_CASES="bank slice" scripts/check_floorplan_bad.sh
 
 # Flat timing of the slice with its eight banks, from the netlists and parasitics that the full
 # sign-off of each level writes
@@ -102,7 +110,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) bank
 	$(MAKE) bank-equiv
-	$(MAKE) pb_slice_synth
+	$(MAKE) slice
 	$(MAKE) early
 	$(MAKE) floorplan
 

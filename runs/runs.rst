@@ -5,8 +5,10 @@ Each row is one run of the flow on the commit named. Placement rows give slack
 at the slow corner with ideal clocks and the SRAMs' typical-only timing view,
 so their figures are estimates. Clock tree rows give the flow's own figures
 over both corners. Routed rows give the sign-off figures where sign-off ran,
-and the flow's where it stopped short. Each run has a record of its own, named
-in the last column.
+and the flow's where it stopped short. The slice's routed runs read the bank
+through the timing views of a routed bank database. Overflow is the global
+router's count of tracks over its derated capacity. Each run has a record of
+its own, named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +123,146 @@ in the last column.
      - 0
      - 22,461 cells with taps, 2,641.7 um2, 54.4% utilization
      - ``bank_pin_access.rst``
+   * - slice, first tree
+     - working tree after 465a5a0
+     - clock trees
+     - -63.8
+     - -1,011.6
+     - -52.6 (8,721 hold buffers, the limit)
+     - not run
+     - not run
+     - bank views from the placed bank
+     - ``pb_slice_layout.rst``
+   * - slice, crosstalk cures
+     - working tree after 465a5a0
+     - global route, stopped (GRT-0232)
+     - -3.6
+     - -4.1
+     - met
+     - 24,534 after 14,411 cure buffers
+     - not run
+     - bank views from the routed bank, as in every later run
+     - ``pb_slice_layout.rst``
+   * - slice, first route
+     - working tree after 465a5a0
+     - GDS
+     - +0.3, shift -510
+     - 0
+     - +0.2, shift -171
+     - 120 in the run before, with the same constraints
+     - 0
+     - 57,929 top cells, IR drop 2.0% (78% in the south row before its rows went)
+     - ``pb_slice_layout.rst``
+   * - slice, hold margin 20 ps
+     - working tree after 465a5a0
+     - GDS, sign-off not run
+     - -89.6 (the flow's own return bound)
+     - -851.2
+     - met
+     - 1,547
+     - 0
+     - 7,769 hold buffers at global route, against 5,395 with 15 ps
+     - ``pb_slice_layout.rst``
+   * - slice, scan ports timed
+     - working tree after 465a5a0
+     - GDS
+     - +2.9
+     - 0
+     - +6.9, shift -86
+     - 929
+     - 0
+     - hold margin 15 ps, return bound 800 ps
+     - ``pb_slice_layout.rst``
+   * - slice, crossings timed
+     - working tree after 465a5a0
+     - GDS
+     - +19.2
+     - 0
+     - +7.8, shift -13
+     - 1,074
+     - 0
+     - 57,184 top cells
+     - ``pb_slice_layout.rst``
+   * - slice, scan inputs held 30 ps
+     - working tree after 465a5a0
+     - GDS
+     - +20.5
+     - 0
+     - +11.5
+     - 796
+     - 0
+     - passed only with a shift-mode exception on the resets, since withdrawn
+     - ``pb_slice_layout.rst``
+   * - slice, resets timed
+     - working tree after 465a5a0
+     - GDS
+     - +10.7
+     - 0
+     - shift removal -27
+     - not kept
+     - 0
+     - removal at the ``rst_n`` synchronizer
+     - ``pb_slice_layout.rst``
+   * - slice, resets held 30 ps
+     - working tree after 465a5a0
+     - GDS
+     - -0.6
+     - -0.6
+     - +13.1
+     - not kept
+     - 0
+     - one input path, ``sch_req[29]``
+     - ``pb_slice_layout.rst``
+   * - slice, setup margin 20 ps
+     - working tree after 465a5a0
+     - GDS
+     - +17.4
+     - 0
+     - shift -0.3
+     - not kept
+     - 0
+     - one scan input
+     - ``pb_slice_layout.rst``
+   * - slice, scan inputs and resets held 50 ps
+     - working tree after 465a5a0
+     - GDS
+     - +31.5
+     - 0
+     - +8.4
+     - 386
+     - 0
+     - 58,108 top cells, strip 42.0% at placement, IR drop 2.2% (flow estimate)
+     - ``pb_slice_layout.rst``
+   * - slice, new bank database
+     - working tree after 465a5a0
+     - GDS
+     - -71.3 (recovery of ``cfg_rst_n``)
+     - -244.4
+     - +4.4
+     - 182
+     - 0
+     - 55,296 top cells, bank insertion 325 ps
+     - ``pb_slice_layout.rst``
+   * - slice, reset delays replaced
+     - working tree after 465a5a0
+     - GDS
+     - -19.9
+     - -34.5
+     - +12.0
+     - not kept
+     - 0
+     - 55,021 top cells, ``qm_ready`` paths
+     - ``pb_slice_layout.rst``
+   * - slice, setup margin 30 ps
+     - working tree after 465a5a0
+     - GDS
+     - -3.4
+     - -3.4
+     - -1.7 (SS), +0.1 (FF)
+     - 63
+     - 0
+     - 55,075 top cells, strip 41.9% at placement, IR drop 1.8% (flow estimate)
+     - ``pb_slice_layout.rst``
 
 Bank trial placement
 --------------------
@@ -155,3 +297,10 @@ cells and a top of 43,435 the slice holds about 172,000 placed cells, against
 140,000 with 6 banks, so ``BANKS`` stays 8, the value nearest to 200,000.
 Both trial runs predate the protocol fixes in the free list and allocator and
 must be repeated on the committed RTL.
+
+Slice layout
+------------
+
+The runs of the slice from placement to GDS are described in *Slice clock
+trees and routing*, and the scan-enable fault of the trial placement in
+*Slice scan enables*.

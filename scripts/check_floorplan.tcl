@@ -254,7 +254,8 @@ proc is_synchronizer {inst_name names} {
   return 0
 }
 
-# Follow a net back through buffers and inverters to the port or cell that drives it
+# Follow a net back through buffers and inverters to the port or cell that drives it. Repairs use the
+# clock inverters (CKINVDC) in pairs as data buffers too.
 proc net_source {net} {
   set inversions 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -269,10 +270,10 @@ proc net_source {net} {
     }
     if {$driver eq ""} break
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       return [list cell $driver $inversions]
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     }
     set net "NULL"
@@ -284,12 +285,12 @@ proc net_source {net} {
 }
 
 # Find the scan inputs that a net reaches through buffers, inverters and lock-up latches, nearest first.
-# Hold repair can put several delay cells on one shift path, so the search goes as deep as the trace
-# of the scan enables.
+# Hold repair can put several delay cells on one shift path, and a return from the top of a column
+# to the south edge takes a dozen repeaters or so.
 proc scan_targets {net self} {
   set frontier [list $net]
   set seen [dict create]
-  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set targets {}
     set next {}
     foreach net $frontier {
@@ -309,7 +310,7 @@ proc scan_targets {net self} {
           lappend targets [list flop $inst]
         } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
           lappend targets [list block $inst $index]
-        } elseif {[regexp {^(BUF|HB|INV)} $master] || ([regexp {^(DHL|DLL)} $master] && $pin eq "D")} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([regexp {^(DHL|DLL)} $master] && $pin eq "D")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} { lappend next [$output getNet] }
           }
@@ -335,13 +336,13 @@ proc output_net {inst} {
 proc walk_chain {port} {
   set net [[$::block findBTerm $port] getNet]
   set self ""
+  set last $port
   set flops {}
   set blocks {}
   set seen [dict create]
   while {1} {
     set targets [scan_targets $net $self]
     if {[llength $targets] == 0} {
-      set last [expr {$self eq "" ? $port : [$self getName]}]
       return [list end "" flops $flops blocks $blocks error "stops after $last"]
     }
     if {[llength $targets] > 1} {
@@ -356,6 +357,7 @@ proc walk_chain {port} {
       return [list end "" flops $flops blocks $blocks error "loops at $key"]
     }
     dict set seen $key 1
+    set last $key
     if {$kind eq "flop"} {
       lappend flops [$object getName]
       set net [output_net $object]
@@ -391,26 +393,32 @@ proc check_scan {chain_count synchronizer_names expected_blocks} {
   check "scan flops" [expr {[llength $scan] > 0}] \
     "[llength $scan] scan, [llength $plain] plain, $excepted plain in synchronizers" [lmap name $plain { string cat "plain " $name }]
 
-  # Trace each scan enable back to the scan_en port
+  # Trace each scan enable back to the scan_en port, naming the cell where a trace stops
   set enables [dict create]
   set stray {}
   foreach inst $scan {
     set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL"} {
-      lappend stray [$inst getName]
+      lappend stray "[$inst getName] off scan_en, open"
       continue
     }
     set name [$net getName]
     if {![dict exists $enables $name]} {
       lassign [net_source $net] kind source inversions
-      dict set enables $name [expr {$kind eq "port" && $source eq "scan_en" && $inversions % 2 == 0}]
+      if {$kind eq "port" && $source eq "scan_en" && $inversions % 2 == 0} {
+        dict set enables $name ""
+      } elseif {$kind eq "cell"} {
+        dict set enables $name "at [$source getName] ([[$source getMaster] getName])"
+      } else {
+        dict set enables $name "at [expr {$kind eq "port" ? "port $source" : "no driver"}], $inversions inversions"
+      }
     }
-    if {![dict get $enables $name]} {
-      lappend stray [$inst getName]
+    if {[dict get $enables $name] ne ""} {
+      lappend stray "[$inst getName] off scan_en [dict get $enables $name]"
     }
   }
   check "scan enables" [expr {[llength $scan] > 0}] \
-    "[expr {[llength $scan] - [llength $stray]}] of [llength $scan] driven from scan_en" [lmap name $stray { string cat $name " off scan_en" }]
+    "[expr {[llength $scan] - [llength $stray]}] of [llength $scan] driven from scan_en" $stray
 
   # Tell an unstitched layout from a broken one, since the swap loops every flop onto itself
   set looped 0

@@ -101,6 +101,22 @@ lower_bank() {
   ' "$def" "$def" > "$out"
 }
 
+# Move the scan enable of the first scan flop onto the net of the first tie-low cell
+tie_scan_enable() {
+  awk '
+    NR == FNR {
+      if ($1 == "-" && $3 ~ /^SDFH/ && flop == "") flop = $2
+      if ($1 == "-" && $3 ~ /^TIELO/ && tie == "") tie = $2
+      next
+    }
+    FNR == 1 { pin = "( " flop " SE )" }
+    $1 == "NETS" { nets = 1 }
+    nets && (at = index($0, pin)) > 0 { $0 = substr($0, 1, at - 1) substr($0, at + length(pin) + 1) }
+    nets && $1 == "-" && index($0, "( " tie " L )") > 0 { sub(/\( /, pin " ( ") }
+    { print }
+  ' "$1" "$1" > "$2"
+}
+
 # Bank cases
 if [[ $cases != *" bank "* ]]; then
   echo "case: bank cases left out by CHECK_CASES"
@@ -142,6 +158,10 @@ elif [ -r "$slice_def" ] && [ -r "$slice_bank_lef" ]; then
   lower_bank u_bank_0 u_bank_1 12 "$slice_def" "$scratch/slice_channel_12.def"
   expect_failure slice_channel_12 pb_slice "$scratch/slice_good.log" PASS "$scratch/slice_channel_12.def" \
     "bank channels" "u_bank_0-u_bank_1 12.000 um"
+
+  tie_scan_enable "$slice_def" "$scratch/slice_enable_tied.def"
+  expect_failure slice_enable_tied pb_slice "$scratch/slice_good.log" PASS "$scratch/slice_enable_tied.def" \
+    "scan enables" "off scan_en at"
 else
   fail "slice case: no placed slice layout $slice_def or bank abstract $slice_bank_lef"
 fi

@@ -5,7 +5,8 @@ patience = 3
 
 [files]
 synth = "build/pb_slice/synth.v"
-def = "build/pb_slice/placed.def"
+def = "build/pb_slice/results/asap7/pb_slice/base/6_final.def"
+gds = "build/pb_slice/results/asap7/pb_slice/base/6_final.gds"
 
 # scan inputs in functional mode, where only the first scan flops' test pins see them
 [[timing.port]]
@@ -13,6 +14,7 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.471]
 
+# scan outputs in functional mode, which only the top banks' lock-up latches drive
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
@@ -42,6 +44,11 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "pb_bank"
 lef = "build/pb_slice/bank/pb_bank.lef"
 lib = { slow = "build/pb_slice/bank/pb_bank_slow.lib", typical = "build/pb_slice/bank/pb_bank_typical.lib", fast = "build/pb_slice/bank/pb_bank_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout puts a lock-up latch behind each chain's clk segment and ahead of each column's first bank"
 
 [[inserted]]
 hold = { scan_en = 0 }

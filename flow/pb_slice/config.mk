@@ -6,10 +6,13 @@ export DESIGN_NICKNAME = pb_slice
 SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SLICE_ROOT := $(abspath $(SLICE_FLOW)/../..)
 
-# Netlist and constraints
+# Netlist and constraints. The flow reads its own constraints, which add to the functional ones what
+# mode shift checks, and the repair after the clock trees reads them again under a name of its own.
 SLICE_BUILD ?= $(SLICE_ROOT)/build/pb_slice
 export SYNTH_NETLIST_FILES ?= $(SLICE_BUILD)/synth.v
-export SDC_FILE ?= $(SLICE_ROOT)/constraints/pb_slice_func.sdc
+export SLICE_SDC ?= $(SLICE_ROOT)/constraints/pb_slice_func.sdc
+export SLICE_FLOW_SDC = $(SLICE_FLOW)/flow.sdc
+export SDC_FILE = $(SLICE_FLOW_SDC)
 
 # Cells, with the four-drive flop barred because it has no scan twin
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -55,3 +58,22 @@ export MAX_ROUTING_LAYER = M7
 export MACRO_PLACE_HALO = 3 3
 export PLACE_DENSITY = 0.65
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
+
+# Scan chains, stitched by location once the global placement stands
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+
+# Clock trees, with the budgets taken again once they stand and hold repaired at the fast corner. The
+# trunks climb 480 um to the top banks, and the strong buffers take about 100 ps off their insertion.
+# The setup margin covers what extraction takes from the global routes' estimate.
+export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
+export CTS_ARGS = -max_skew 60 -root_buf BUFx24_ASAP7_75t_R \
+	-buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
+
+# Final stage, with the bank's GDS merged in and the memories inside it left empty as in the bank
+export ADDITIONAL_GDS = $(SLICE_BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_pre.tcl

@@ -32,3 +32,21 @@ if {$widest > 10.0} {
   error "macros: a channel of [format %.3f $widest] um is wider than 10 um"
 }
 
+
+# Keep the global placer out of the channels between rows and above the top banks with soft
+# blockages. Without them it left launch registers and their buffers in the channel above row 0,
+# whose few horizontal tracks then overflowed. Repairs and the clock trees may still use the rows there.
+set die [$block getDieArea]
+set spans {}
+for {set row 0} {$row < 4} {incr row} {
+  set bottom [[[dict get $banks $row] getBBox] yMax]
+  if {$row < 3} {
+    set top [[[dict get $banks [expr {$row + 1}]] getBBox] yMin]
+  } else {
+    set top [$die yMax]
+  }
+  lappend spans [list $bottom $top]
+  set blockage [odb::dbBlockage_create $block [$die xMin] $bottom [$die xMax] $top]
+  $blockage setSoft
+}
+puts "macros: soft blockages over [llength $spans] channels above the bank rows"

@@ -20,6 +20,7 @@ help:
 	@echo "make bank-signoff full sign-off of the routed bank (about ten minutes)"
 	@echo "make slice        bank views, slice synthesis, floorplan and placement"
 	@echo "make slice-route  slice clock trees, routing and GDS with the bank's GDS merged in"
+	@echo "make slice-signoff full sign-off of the routed slice, after bank-signoff"
 	@echo "make early        early sign-off of both levels"
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
@@ -56,13 +57,21 @@ bank-signoff:
 	$(SIGNOFF) run signoff/pb_bank.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_bank.full
 
 # Slice to placement, and on to routing and GDS
-.PHONY: slice slice-route
+.PHONY: slice slice-route slice-signoff
 slice: pb_slice_placed
 
 slice-route: pb_slice_final
 	$(MAKE) pb_slice_report SLICE_STAGE=6_final
 	CHECK_LEVEL=pb_slice CHECK_CHAINS=required CHECK_DEF=build/pb_slice/6_final.def \
 		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+slice-signoff:
+	$(SIGNOFF) run signoff/pb_slice.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_slice.full
+
+# Bump feed points of the slice's supplies, from its final layout
+.PHONY: bumps
+bumps:
+	python3 scripts/bump_sources.py build/pb_slice/6_final.def --out signoff/pb_slice_bumps.toml
 
 # Early sign-off: the bank on its placed layout, the slice on its netlist
 .PHONY: early early-bank early-slice

@@ -1,5 +1,5 @@
 # Kelantan-PB slice, as built
-include = "signoff/pb_slice.limits.toml"
+include = ["signoff/pb_slice.limits.toml", "signoff/pb_slice_bumps.toml"]
 design = "designs/pb_slice.json"
 patience = 3
 
@@ -43,6 +43,8 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "pb_bank"
 lef = "build/pb_slice/bank/pb_bank.lef"
+gds = "build/pb_bank/results/asap7/pb_bank/base/6_final.gds"
+report = "build/signoff/pb_bank.full/report.json"
 lib = { slow = "build/pb_slice/bank/pb_bank_slow.lib", typical = "build/pb_slice/bank/pb_bank_typical.lib", fast = "build/pb_slice/bank/pb_bank_fast.lib" }
 
 [[allow]]

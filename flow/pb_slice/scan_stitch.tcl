@@ -116,9 +116,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
+  # Name each new net apart from its driver, since a netlist writer renames a net that shares an
+  # instance's name and its parasitics are then lost
   set name scan_in_buffer_$chain
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set start [odb::dbNet_create $block $name]
+  set start [odb::dbNet_create $block ${name}_y]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $start
   foreach bpin [$port getBPins] {
@@ -204,7 +206,7 @@ foreach entry [lsort -integer -index 0 $chains] {
     set latch [odb::dbInst_create $block $lockup_master $name]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_q]
     [$latch findITerm Q] connect $output
     stitch_place $latch {*}[stitch_centre [$last getBBox]]
     set previous $output
@@ -282,7 +284,7 @@ foreach tile [stitch_tiles $loads [ord::microns_to_dbu 14.0]] {
     set cluster [lrange $tile $start [expr {$start + $leaf_size - 1}]]
     set name scan_en_leaf_[llength $leaves]
     set buffer [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm Y] connect $net
     foreach load $cluster {
       [lindex $load 0] connect $net
@@ -294,7 +296,7 @@ foreach tile [stitch_tiles $loads [ord::microns_to_dbu 14.0]] {
 }
 
 # Drive the leaves from trunks in tiles of about 56 um, and the trunks from a root beside the port
-set root_net [odb::dbNet_create $block scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root_y]
 set root [odb::dbInst_create $block $root_master scan_en_root]
 [$root findITerm A] connect $enable
 [$root findITerm Y] connect $root_net
@@ -306,7 +308,7 @@ set trunks {}
 foreach tile [stitch_tiles $leaves [ord::microns_to_dbu 56.0]] {
   set name scan_en_trunk_[llength $trunks]
   set buffer [odb::dbInst_create $block $trunk_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
   foreach leaf $tile {

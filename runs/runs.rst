@@ -263,6 +263,26 @@ its own, named in the last column.
      - 0
      - 55,075 top cells, strip 41.9% at placement, IR drop 1.8% (flow estimate)
      - ``pb_slice_layout.rst``
+   * - slice on the signed-off bank, bumps as sources
+     - 6e86f9d
+     - GDS and sign-off, stopped
+     - met
+     - 0
+     - met, 543 nets without parasitics
+     - not counted
+     - not run
+     - 58,173 top cells with taps
+     - ``pb_slice_signoff.rst``
+   * - slice, scan nets renamed
+     - b67d758
+     - GDS and sign-off, stopped before DRC
+     - met
+     - 0
+     - met
+     - not counted
+     - not run
+     - 58,173 top cells with taps, IR drop 3.52% VDD and 4.71% VSS
+     - ``pb_slice_signoff.rst``
 
 Bank trial placement
 --------------------

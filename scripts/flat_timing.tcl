@@ -34,7 +34,11 @@ read_verilog $slice_netlist
 link_design pb_slice
 
 # Find the banks
-set banks [lsort [get_full_name [get_cells -filter "ref_name == pb_bank" *]]]
+set banks {}
+foreach cell [get_cells -filter "ref_name == pb_bank" *] {
+  lappend banks [get_full_name $cell]
+}
+set banks [lsort $banks]
 puts "flat timing: [llength $banks] bank instances"
 if {[llength $banks] != 8} {
   puts "flat timing: FAIL, expected 8 bank instances"
@@ -52,27 +56,22 @@ report_parasitic_annotation
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Collect the pins on the bank boundary, clocks aside
-set boundary {}
-foreach bank $banks {
-  foreach pin [get_pins $bank/*] {
-    if {![string match *clk [get_full_name $pin]]} {
-      lappend boundary $pin
-    }
-  }
-}
-puts "flat timing: [llength $boundary] boundary pins"
+# Collect the registers on each side of the bank boundary
+set top_registers [get_cells -filter "is_sequential == 1" *]
+set bank_registers [get_cells -filter "is_sequential == 1" [lmap bank $banks { string cat $bank /* }]]
+puts "flat timing: [llength $top_registers] top registers, [llength $bank_registers] bank registers"
 
 # Report the worst paths through the boundary and inside the levels
 set failed 0
 set file [open $report w]
 foreach check {max min} {
   set label [expr {$check eq "max" ? "setup" : "hold"}]
-  set across [find_timing_paths -through $boundary -path_delay $check -group_path_count 1 -sort_by_slack]
+  set into [find_timing_paths -from $top_registers -to $bank_registers -path_delay $check -group_path_count 1 -sort_by_slack]
+  set out_of [find_timing_paths -from $bank_registers -to $top_registers -path_delay $check -group_path_count 1 -sort_by_slack]
   set all [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack]
-  foreach {scope paths} [list across $across all $all] {
+  foreach {scope paths} [list "top to bank" $into "bank to top" $out_of all $all] {
     if {[llength $paths] == 0} {
-      puts "flat timing: FAIL, no $label path found $scope"
+      puts "flat timing: FAIL, no $label path found, $scope"
       set failed 1
       continue
     }
@@ -84,15 +83,15 @@ foreach check {max min} {
     if {$slack < 0} {
       set failed 1
     }
-    puts [format "flat timing: %s %s worst slack %.1f ps, %s, %s to %s" $label $scope $slack $verdict $start $end]
-    puts $file [format "%s %s %s %s %.1f %s %s" $mode $corner $label $scope $slack $start $end]
+    puts [format "flat timing: %s, %s, worst slack %.1f ps, %s, %s to %s" $label $scope $slack $verdict $start $end]
+    puts $file [format "%s %s %s %s %.1f %s %s" $mode $corner $label [string map {" " _} $scope] $slack $start $end]
   }
 }
 close $file
 
 # Show the worst crossing paths in full
-report_checks -through $boundary -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -through $boundary -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -from $top_registers -to $bank_registers -path_delay min_max -format full_clock_expanded -digits 1
+report_checks -from $bank_registers -to $top_registers -path_delay min_max -format full_clock_expanded -digits 1
 
 if {$failed} {
   puts "flat timing: FAIL"

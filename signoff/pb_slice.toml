@@ -57,3 +57,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_empty", "sch_req[37]", "sch_req[38]", "sch_req[39]"]
+reason = "the slice sizes a packet from wr_len at its first word, and bits 39:37 of a dequeue request are ignored, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["qm_desc[36]", "qm_desc[37]", "qm_desc[38]", "qm_desc[39]"]
+reason = "reserved descriptor bits, zero in every descriptor"
+
+# ring status toggles between the top node's two clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_node.status_req", "u_top_node.status_ack"]
+reason = "each toggle is held until the other side's acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_node.status_hold"]
+to = ["u_top_node.status_cfg"]
+reason = "held in clk from the request toggle until its acknowledge, and taken in cfg_clk when the synchronized request differs from the acknowledge"
+
+# resets, each synchronized once in the top
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_1", "u_core_reset.stage_2"]
+reason = "the core reset is asserted at once and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_ring_reset.stage_1", "u_ring_reset.stage_2", "u_ring_core_reset.stage_1", "u_ring_core_reset.stage_2"]
+reason = "the ring reset is released through a synchronizer in each of the two clock domains"
+
+# scan paths between the clock domains, through lock-up latches and the banks' chains
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_lockup_*", "u_bank_*.scan_out"]
+to = ["u_bank_*.scan_in", "scan_out"]
+reason = "scan chains carry data only in mode shift, where one clock drives both clock ports, and the lock-up latches cover skew between the ports"

@@ -90,6 +90,26 @@ Not run
 
 DRC, mutants and levels did not finish in this run. The mutants pass in the
 function checks. The flat timing script across both levels crashed in the
-timing analyzer when given the 18,304 bank pins as through points, and its
-rewritten form, from register to register, had not finished when the results
-were recorded.
+timing analyzer when given the 18,304 bank pins as through points. Its
+rewritten form, from the 10,628 top registers to the 17,376 bank registers
+and back, read both netlists and all parasitics and then crashed in the same
+path search, so no flat figure exists yet.
+
+Checks on the committed configuration
+-------------------------------------
+
+The slice was routed once more on 29cecc6, with the entries above, and the
+checks that those entries and the layout touch were run alone
+(``--only structure,crossings,parasitics,slack,electrical,ir``).
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  crossings    7 of 7 items passed, 53 s
+   PASS  parasitics   3 of 3 items passed, 309 s
+   PASS  slack        45 of 45 items passed, 310 s
+   OPEN  electrical   slew up to 2.267 ns at scan_en_trunk_11/A (at most 0.32)
+   OPEN  ir           drop/VDD 3.5223 %, drop/VSS 4.7077 % (at most 2)
+
+Setup slack is +24.5 ps at the slow corner in mode ``func`` and hold slack
++12.2 ps at the fast corner, with the banks timed through their views.

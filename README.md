@@ -16,7 +16,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 | bank timing, routed | met at every corner and mode | setup +18.4 ps, hold +12.9 ps | bank sign-off on 0f2d7ac, runs/bank_pin_access.rst |
 | bank IR drop | at most 1% (the bank's share) | 0.95% | same |
 | bank DRC and LVS | no class of error beyond a stock block's | pass | same |
-| slice timing, routed | met at every corner and mode | every slack item passes | slice sign-off on b67d758, runs/pb_slice_signoff.rst |
+| slice timing, routed | met at every corner and mode | setup +24.5 ps, hold +12.2 ps, banks by their views | slice sign-off checks on 29cecc6, runs/pb_slice_signoff.rst |
 | slice IR drop | at most 2% (the top's share) | 3.52% VDD, 4.71% VSS, open | same |
 | SLVT share | at most 35% of cells | bank 14.7%, top 5.5% | final layouts of both levels |
 | channels between banks | at most 10 um | 5.4 um | floorplan check |

@@ -57,8 +57,15 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Collect the registers on each side of the bank boundary
-set top_registers [get_cells -filter "is_sequential == 1" *]
-set bank_registers [get_cells -filter "is_sequential == 1" [lmap bank $banks { string cat $bank /* }]]
+set top_registers {}
+set bank_registers {}
+foreach register [all_registers -cells] {
+  if {[string match u_bank_*/* [get_full_name $register]]} {
+    lappend bank_registers $register
+  } else {
+    lappend top_registers $register
+  }
+}
 puts "flat timing: [llength $top_registers] top registers, [llength $bank_registers] bank registers"
 
 # Report the worst paths through the boundary and inside the levels

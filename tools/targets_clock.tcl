@@ -1,0 +1,132 @@
+# Clock arrivals of a final layout
+
+# Read the settings
+set level $::env(TARGETS_LEVEL)
+set corner $::env(TARGETS_CORNER)
+set out $::env(TARGETS_OUT)
+set codes {slow SS fast FF}
+if {$level ni {pb_bank pb_slice flat} || ![dict exists $codes $corner]} {
+  error "clock: level '$level' or corner '$corner' unknown"
+}
+puts "clock: $level at the $corner corner, parasitics from $::env(TARGETS_SPEF)"
+
+# Read the corner's cells and the level's macros
+set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. flow pb_slice libraries.tcl]
+slice_read_cells [dict get $codes $corner]
+if {$level eq "pb_slice"} {
+  read_liberty $::env(TARGETS_BANK_VIEWS)/pb_bank_$corner.lib
+} else {
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Read the layout and its extracted wires, or for the flat slice both netlists with each bank's wires
+# under its instance
+if {$level eq "flat"} {
+  read_verilog $::env(TARGETS_BANK_NETLIST)
+  read_verilog $::env(TARGETS_SLICE_NETLIST)
+  link_design pb_slice
+  read_spef $::env(TARGETS_SPEF)
+  foreach cell [get_cells -filter "ref_name == pb_bank" *] {
+    read_spef -path [get_full_name $cell] $::env(TARGETS_BANK_SPEF)
+  }
+} else {
+  foreach lef $::env(TARGETS_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(TARGETS_DEF)
+  read_spef $::env(TARGETS_SPEF)
+}
+
+report_parasitic_annotation
+
+# Read the functional constraints with the trees as built
+set ::clock_tree_built 1
+read_sdc $::env(TARGETS_SDC)
+set_propagated_clock [get_clocks {clk cfg_clk}]
+
+# Take each clock pin midway between its early and late arrival, as the port budgets do
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Find the registers at the ports, from every input but the clocks and the scan enable
+set at_ports [dict create]
+if {$level ne "flat"} {
+  set inputs [get_ports -filter "direction == input" *]
+  set inputs [lsearch -all -inline -not -regexp [lmap port $inputs { get_full_name $port }] {^(clk|cfg_clk|scan_en)$}]
+  foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set at_ports [get_full_name $cell] 1
+  }
+}
+
+# Measure each tree at its registers, leaving out macros, banks and clock gates, which are no sinks.
+# In the flat slice the registers of each bank are kept apart from the top's.
+set result [open $out.new w]
+foreach clock {clk cfg_clk} {
+  set all {}
+  set ports {}
+  set in_banks [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(pb_bank|fakeram|fakeregfile|ICG)} [get_property $cell ref_name]]} continue
+    set time [arrival $pin]
+    if {$time eq ""} continue
+    set name [get_full_name $pin]
+    if {$level eq "flat" && [regexp {^(u_bank_[0-9]+)/} $name -> bank]} {
+      dict lappend in_banks $bank $time
+      continue
+    }
+    lappend all $time
+    if {[dict exists $at_ports [get_full_name $cell]]} {
+      lappend ports [list $name $time]
+    }
+  }
+  if {[llength $all] == 0} {
+    puts "clock: $clock reaches no register"
+    continue
+  }
+  set top_mean [mean $all]
+  puts $result "$clock port [arrival [get_ports $clock]]"
+  puts $result "$clock registers [llength $all] mean [format %.2f $top_mean]"
+  puts [format "clock: %s at %d registers, mean %.1f ps" $clock [llength $all] $top_mean]
+
+  # Give the registers at the ports and the one farthest from the mean
+  if {[llength $ports] > 0} {
+    set times [lsort -real [lmap item $ports { lindex $item 1 }]]
+    set worst [lindex [lsort -real -decreasing -index 1 [lmap item $ports {
+      list [lindex $item 0] [expr {abs([lindex $item 1] - $top_mean)}]
+    }]] 0]
+    puts $result "$clock port_registers [llength $ports] min [format %.2f [lindex $times 0]] max [format %.2f [lindex $times end]]\
+      worst [format %.2f [lindex $worst 1]] at [lindex $worst 0]"
+    puts [format "clock: %s at %d port registers, %.1f to %.1f ps, worst %.1f ps off the mean at %s" \
+      $clock [llength $ports] [lindex $times 0] [lindex $times end] [lindex $worst 1] [lindex $worst 0]]
+  }
+
+  # Give the slice's arrival at each bank's clock pin, and in the flat slice at each bank's registers
+  foreach pin [get_pins -quiet u_bank_*/$clock] {
+    set time [arrival $pin]
+    puts $result "$clock bank [get_full_name [get_cells -of_objects $pin]] $time"
+    puts [format "clock: %s at %s %s ps" $clock [get_full_name $pin] [expr {$time eq "" ? "none" : [format %.1f $time]}]]
+  }
+  foreach bank [lsort -dictionary [dict keys $in_banks]] {
+    set times [dict get $in_banks $bank]
+    puts $result "$clock bank_registers $bank [llength $times] mean [format %.2f [mean $times]]"
+    puts [format "clock: %s at %d registers of %s, mean %.1f ps" $clock [llength $times] $bank [mean $times]]
+  }
+}
+close $result
+file rename -force $out.new $out
+puts "clock: written to $out"

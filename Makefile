@@ -9,6 +9,7 @@ SIGNOFF_OUT = build/signoff
 include tools/tools.mk
 include tools/slice.mk
 include tools/netlist_sim.mk
+include tools/targets.mk
 
 .PHONY: help
 help:
@@ -25,6 +26,7 @@ help:
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
 	@echo "make flat-timing  setup and hold across the bank boundary, from both levels' sign-off"
+	@echo "make targets      the targets that sign-off does not measure, on both levels' final layouts"
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        protocol model checks (outside continuous integration)"
 
@@ -111,6 +113,26 @@ flat-timing:
 		FLAT_REPORT=$(FLAT_OUT)/$$mode.$$corner.txt \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/$$mode.$$corner.log; \
 		test $${PIPESTATUS[0]} -eq 0; done; done
+
+# Targets that sign-off does not measure, on the final layouts that the full sign-off of each level
+# writes, with the read latency from the log of latency-flat. Every step runs past a failure, so that
+# the table shows each figure, and a figure that could not be measured fails.
+TARGETS_LATENCY_LOG ?= $(NETSIM_BUILD)/latency/latency.log
+TARGETS_CHECK = --limits signoff/pb_slice.limits.toml --bank-def $(TARGETS_BANK_DEF) --slice-def $(TARGETS_SLICE_DEF) \
+	$(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb_bank.lef) --floorplan-log $(TARGETS_BUILD)/floorplan.log \
+	--clock-dir $(TARGETS_BUILD) --latency-log $(TARGETS_LATENCY_LOG)
+
+.PHONY: targets
+targets:
+	mkdir -p $(TARGETS_BUILD)
+	rm -f $(TARGETS_BUILD)/floorplan.log $(TARGETS_BUILD)/targets.txt
+	-CHECK_LEVEL=pb_slice CHECK_DEF=$(TARGETS_SLICE_DEF) CHECK_LEFS="$(TARGETS_SLICE_LEFS)" \
+		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl > $(TARGETS_BUILD)/floorplan.log 2>&1
+	-$(MAKE) --no-print-directory targets-clock
+	-$(MAKE) --no-print-directory targets-clock-fault
+	status=0; python3 scripts/check_targets.py $(TARGETS_CHECK) | tee $(TARGETS_BUILD)/targets.txt || status=1; \
+		TARGETS_GOOD=$(TARGETS_BUILD)/targets.txt TARGETS_SCRATCH=$(TARGETS_FAULTS) \
+		scripts/check_targets_bad.sh $(TARGETS_CHECK) || status=1; exit $$status
 
 # Continuous integration
 .PHONY: ci

@@ -283,6 +283,16 @@ its own, named in the last column.
      - not run
      - 58,173 top cells with taps, IR drop 3.52% VDD and 4.71% VSS
      - ``pb_slice_signoff.rst``
+   * - target check of both levels
+     - working tree on 72545d0
+     - checks of the final layouts, no new layout
+     - not timed, ``clk`` of the banks' registers +64.9 ps from the top's (flat, slow)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 235,899 cells with 8 banks, 11.8% SLVT, slice utilization 50.1%
+     - ``targets.rst``
 
 Bank trial placement
 --------------------

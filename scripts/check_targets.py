@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+# Targets beyond the sign-off command
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+SLVT_MAX_PCT = 35.0
+UTILIZATION_PCT = (45.0, 60.0)
+SKEW_SHARE = 0.05
+SKEW_FLOOR_PS = 30.0
+CORNERS = ("slow", "fast")
+CLOCKS = ("clk", "cfg_clk")
+
+rows = []
+
+
+def record(target, limit, measured, passed):
+    state = "PASS" if passed else "FAIL"
+    rows.append((target, limit, measured, state))
+    print(f"targets: {state} {target}: {measured}")
+
+
+def unmeasured(target, limit, reason):
+    record(target, limit, f"not measured, {reason}", False)
+
+
+def read_lefs(paths):
+    masters = {}
+    site = None
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                    name = words[1]
+                    if words[0] == "MACRO":
+                        masters.setdefault(name, {"class": "", "area": 0.0})
+                elif words[0] == "CLASS" and name in masters:
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE" and name is not None and len(words) >= 4:
+                    width, height = float(words[1]), float(words[3])
+                    if name in masters:
+                        masters[name]["area"] = width * height
+                    elif site is None:
+                        site = (width, height)
+    return masters, site
+
+
+def read_def(path, masters, site):
+    units = None
+    rows_box = None
+    counts = {}
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "ROW":
+                x, y, count_x, count_y, step_x = (float(words[3]), float(words[4]), int(words[7]), int(words[9]), float(words[11]))
+                right = x + max(count_x - 1, 0) * step_x + site[0] * units
+                top = y + count_y * site[1] * units
+                box = (x, y, right, top)
+                rows_box = box if rows_box is None else (min(rows_box[0], x), min(rows_box[1], y), max(rows_box[2], right), max(rows_box[3], top))
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif words[0] == "END" and words[1:2] == ["COMPONENTS"]:
+                break
+            elif in_components and words[0] == "-" and len(words) > 2:
+                counts[words[2]] = counts.get(words[2], 0) + 1
+    if units is None or rows_box is None:
+        raise ValueError(f"{path} has no units or rows")
+    missing = sorted(name for name in counts if name not in masters)
+    if missing:
+        raise ValueError(f"{path} uses masters that no LEF gives, such as {', '.join(missing[:3])}")
+    core = (rows_box[2] - rows_box[0]) * (rows_box[3] - rows_box[1]) / units / units
+    return counts, core
+
+
+def sort_cells(counts, masters):
+    layout = {"logic": 0, "slvt": 0, "cell_area": 0.0, "macro_area": 0.0, "blocks": {}}
+    for name, count in counts.items():
+        kind = masters[name]["class"]
+        area = masters[name]["area"] * count
+        if kind.startswith("CORE SPACER"):
+            continue
+        if kind.startswith("BLOCK"):
+            layout["macro_area"] += area
+            layout["blocks"][name] = layout["blocks"].get(name, 0) + count
+            continue
+        layout["cell_area"] += area
+        if kind.startswith("CORE WELLTAP"):
+            continue
+        layout["logic"] += count
+        if name.endswith("_SL"):
+            layout["slvt"] += count
+    return layout
+
+
+def check_layouts(args):
+    slvt_limit = f"at most {SLVT_MAX_PCT:.0f}% of cells"
+    use_limit = f"{UTILIZATION_PCT[0]:.0f} to {UTILIZATION_PCT[1]:.0f}%"
+    levels = {}
+    try:
+        masters, site = read_lefs(args.lef)
+        if site is None:
+            raise ValueError("no LEF gives the row site")
+        for level, path in (("bank", args.bank_def), ("slice", args.slice_def)):
+            print(f"targets: reading {path}")
+            counts, core = read_def(path, masters, site)
+            levels[level] = sort_cells(counts, masters)
+            levels[level]["core"] = core
+    except (OSError, ValueError, IndexError) as error:
+        for target in ("SLVT share, bank", "SLVT share, slice top", "SLVT share, chip"):
+            unmeasured(target, slvt_limit, error)
+        for target in ("utilization, bank", "utilization, slice"):
+            unmeasured(target, use_limit, error)
+        return
+
+    bank, top = levels["bank"], levels["slice"]
+    copies = top["blocks"].get("pb_bank", 0)
+    for target, layout in (("SLVT share, bank", bank), ("SLVT share, slice top", top)):
+        share = 100.0 * layout["slvt"] / layout["logic"] if layout["logic"] else 100.0
+        record(target, slvt_limit, f"{share:.1f}% ({layout['slvt']:,} of {layout['logic']:,})",
+               layout["logic"] > 0 and share <= SLVT_MAX_PCT)
+
+    # Count each bank by its contents
+    slvt = top["slvt"] + copies * bank["slvt"]
+    logic = top["logic"] + copies * bank["logic"]
+    share = 100.0 * slvt / logic if logic else 100.0
+    record("SLVT share, chip", slvt_limit, f"{share:.1f}% ({slvt:,} of {logic:,}, {copies} banks)",
+           copies > 0 and share <= SLVT_MAX_PCT)
+
+    used = 100.0 * (bank["cell_area"] + bank["macro_area"]) / bank["core"]
+    record("utilization, bank", use_limit,
+           f"{used:.1f}% ({bank['cell_area']:,.0f} um2 of cells and {bank['macro_area']:,.0f} of SRAMs in {bank['core']:,.0f})",
+           UTILIZATION_PCT[0] <= used <= UTILIZATION_PCT[1])
+
+    contents = top["cell_area"] + copies * (bank["cell_area"] + bank["macro_area"])
+    used = 100.0 * contents / top["core"]
+    record("utilization, slice", use_limit,
+           f"{used:.1f}% ({contents:,.0f} um2 with {copies} banks by their contents, in {top['core']:,.0f})",
+           copies > 0 and UTILIZATION_PCT[0] <= used <= UTILIZATION_PCT[1])
+
+
+def check_floorplan(args):
+    items = {"bank channels": "channels between banks", "port edges": "slice pins on the south edge",
+             "port order": "south-edge pin order"}
+    limits = {"bank channels": "at most 10 um", "port edges": "every signal port",
+              "port order": "lanes interleaved from the west, then the interface tables"}
+    found = {}
+    try:
+        with open(args.floorplan_log) as handle:
+            for line in handle:
+                match = re.match(r"^(PASS|FAIL)\s+(bank channels|port edges|port order)\s+(.*)$", line.rstrip())
+                if match:
+                    found[match.group(2)] = (match.group(1), match.group(3))
+    except OSError as error:
+        found = {}
+        reason = str(error)
+    else:
+        reason = f"no result in {args.floorplan_log}"
+    for item, target in items.items():
+        if item not in found:
+            unmeasured(target, limits[item], reason)
+        else:
+            state, value = found[item]
+            record(target, limits[item], value, state == "PASS")
+
+
+def read_clock(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) < 3 or words[0] not in CLOCKS:
+                continue
+            clock, kind = words[0], words[1]
+            entry = figures.setdefault(clock, {"banks": {}})
+            if kind == "port":
+                entry["port"] = float(words[2])
+            elif kind == "registers" and len(words) >= 5:
+                entry["count"] = int(words[2])
+                entry["mean"] = float(words[4])
+            elif kind == "port_registers" and len(words) >= 11:
+                entry["ports"] = int(words[2])
+                entry["min"], entry["max"], entry["worst"] = float(words[4]), float(words[6]), float(words[8])
+                entry["worst_pin"] = words[10]
+            elif kind == "bank":
+                entry["banks"][words[2]] = float(words[3]) if len(words) >= 4 else None
+            elif kind == "bank_registers" and len(words) >= 6:
+                entry.setdefault("bank_means", {})[words[2]] = float(words[5])
+    return figures
+
+
+def skew_limit(period):
+    return max(SKEW_SHARE * period, SKEW_FLOOR_PS)
+
+
+def check_clocks(args, periods):
+    figures = {}
+    for level in ("pb_bank", "pb_slice", "flat"):
+        for corner in CORNERS:
+            path = os.path.join(args.clock_dir, f"{level}_{corner}.txt")
+            try:
+                figures[level, corner] = read_clock(path)
+            except (OSError, ValueError, IndexError) as error:
+                figures[level, corner] = {"error": f"{path}: {error}"}
+
+    # Port registers at each level, against the mean of the level's registers
+    for level in ("pb_bank", "pb_slice"):
+        for corner in CORNERS:
+            for clock in CLOCKS:
+                limit_ps = skew_limit(periods[clock])
+                target = f"{clock} port registers, {level}, {corner}"
+                limit = f"within {limit_ps:.1f} ps of the mean"
+                entry = figures[level, corner].get(clock, {})
+                if "worst" not in entry or "mean" not in entry:
+                    unmeasured(target, limit, figures[level, corner].get("error", "no arrivals in the clock report"))
+                    continue
+                record(target, limit,
+                       f"{entry['worst']:.1f} ps off a mean insertion of {entry['mean']:.1f} ps "
+                       f"({entry['ports']:,} of {entry['count']:,} registers)",
+                       entry["worst"] <= limit_ps)
+
+    # Bank registers of every copy against the top's, by the slice's arrival at the pin and the bank's insertion
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            limit_ps = skew_limit(periods[clock])
+            target = f"{clock} top to bank registers, {corner}, pin and insertion"
+            limit = f"within {limit_ps:.1f} ps"
+            top = figures["pb_slice", corner].get(clock, {})
+            bank = figures["pb_bank", corner].get(clock, {})
+            if "mean" not in top or "mean" not in bank or "port" not in bank or not top.get("banks"):
+                unmeasured(target, limit, "no arrivals at both levels")
+                continue
+            if None in top["banks"].values():
+                unmeasured(target, limit, "no arrival at " + ", ".join(name for name, pin in top["banks"].items() if pin is None))
+                continue
+            insertion = bank["mean"] - bank["port"]
+            offsets = {name: pin + insertion - top["mean"] for name, pin in top["banks"].items()}
+            worst = max(offsets, key=lambda name: abs(offsets[name]))
+            pins = sorted(top["banks"].values())
+            record(target, limit,
+                   f"{worst} {offsets[worst]:+.1f} ps ({len(offsets)} banks: pins at {pins[0]:.1f} to {pins[-1]:.1f}, "
+                   f"bank insertion {insertion:.1f}, top mean {top['mean']:.1f})",
+                   len(offsets) > 0 and abs(offsets[worst]) <= limit_ps)
+
+    # The same from the flat slice, where each bank's wires are read under its instance
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            limit_ps = skew_limit(periods[clock])
+            target = f"{clock} top to bank registers, {corner}, flat"
+            limit = f"within {limit_ps:.1f} ps"
+            flat = figures["flat", corner].get(clock, {})
+            if "mean" not in flat or not flat.get("bank_means"):
+                unmeasured(target, limit, figures["flat", corner].get("error", "no arrivals at the banks' registers"))
+                continue
+            unreached = sorted(set(flat["banks"]) - set(flat["bank_means"]))
+            if unreached:
+                unmeasured(target, limit, "no arrivals at the registers of " + ", ".join(unreached))
+                continue
+            offsets = {name: mean - flat["mean"] for name, mean in flat["bank_means"].items()}
+            worst = max(offsets, key=lambda name: abs(offsets[name]))
+            record(target, limit,
+                   f"{worst} {offsets[worst]:+.1f} ps ({len(offsets)} banks from {min(offsets.values()):+.1f} to "
+                   f"{max(offsets.values()):+.1f}, top mean {flat['mean']:.1f})",
+                   abs(offsets[worst]) <= limit_ps)
+
+
+def check_latency(args, goals):
+    limit_cycles = goals.get("bench_read_latency_max_cycles")
+    target = "read latency, flat netlist"
+    limit = f"at most {limit_cycles} cycles, equal for every bank"
+    if limit_cycles is None or goals.get("bench_read_latency_spread_cycles") != 0:
+        unmeasured(target, limit, "no latency goal in the limits")
+        return
+    if not os.path.isfile(args.latency_log):
+        unmeasured(target, limit, f"no simulation log {args.latency_log}")
+        return
+
+    # Refuse a log from before the slice layout, which cannot come from its netlist
+    if os.path.isfile(args.slice_def) and os.path.getmtime(args.latency_log) < os.path.getmtime(args.slice_def):
+        unmeasured(target, limit, f"{args.latency_log} is older than {args.slice_def}")
+        return
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "latency_check.py")
+    result = subprocess.run([sys.executable, script, "--limit", str(int(limit_cycles)), args.latency_log],
+                            capture_output=True, text=True)
+    lines = result.stdout.strip().splitlines()
+    for line in lines:
+        print(f"  {line}")
+    verdict = lines[-1] if lines else f"no output, exit {result.returncode}"
+    failures = [line for line in lines if ": FAIL" in line]
+    measured = verdict.split(", ", 1)[-1] if result.returncode == 0 else "; ".join(failures[:3]) or verdict
+    record(target, limit, measured, result.returncode == 0)
+
+
+def read_limits(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    periods = {}
+    for clock in limits["timing"]["clock"]:
+        if clock["name"] in CLOCKS and "func" in clock.get("modes", ["func"]):
+            periods[clock["name"]] = 1000.0 * clock["period_ns"]
+    goals = {}
+    for goal in limits.get("goal", []):
+        goals[goal["figure"]] = goal.get("max", goal.get("min"))
+    return periods, goals
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--bank-def", required=True)
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--clock-dir", required=True)
+    parser.add_argument("--latency-log", required=True)
+    args = parser.parse_args()
+
+    periods, goals = read_limits(args.limits)
+    if set(periods) != set(CLOCKS):
+        print(f"targets: FAIL, the limits give periods for {sorted(periods)}, not {list(CLOCKS)}")
+        return 1
+    check_layouts(args)
+    check_floorplan(args)
+    check_clocks(args, periods)
+    check_latency(args, goals)
+
+    # Print the table
+    widths = [max(len(row[column]) for row in rows + [("target", "limit", "measured", "result")]) for column in range(4)]
+    print()
+    for row in [("target", "limit", "measured", "result")] + rows:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    failed = sum(row[3] == "FAIL" for row in rows)
+    print(f"targets: {len(rows) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -18,8 +18,11 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 | bank DRC and LVS | no class of error beyond a stock block's | pass | same |
 | slice timing, routed | met at every corner and mode | setup +24.5 ps, hold +12.2 ps, banks by their views | slice sign-off checks on 29cecc6, runs/pb_slice_signoff.rst |
 | slice IR drop | at most 2% (the top's share) | 3.52% VDD, 4.71% VSS, open | same |
-| SLVT share | at most 35% of cells | bank 14.7%, top 5.5% | final layouts of both levels |
-| channels between banks | at most 10 um | 5.4 um | floorplan check |
+| SLVT share | at most 35% of cells | bank 14.7%, top 2.2%, chip 11.8% | `make targets` on the final layouts of both levels, runs/targets.rst |
+| utilization | starting 50%, held within 45 to 60% | bank 54.8%, slice 50.1% with the banks by their contents | same |
+| channels between banks | at most 10 um | 5.5 to 5.8 um | same |
+| clock skew at port registers | within 5% of the period of the mean | bank 5.1 ps, top 14.8 ps of `clk` at the slow corner | same |
+| clock skew, top to bank registers | the same | banks +35.6 to +64.9 ps of `clk` at the slow corner in the flat slice, open | same |
 | scan shift | every chain, clocks skewed both ways | 8 bank and 16 slice chains pass at 0 and +-300 ps | netlist simulations on 6e86f9d |
 | placed cells | about 200,000 | 237,861: 8 x 22,461 in the banks and 58,173 in the top, taps included | final layouts of both levels |
 
@@ -27,6 +30,6 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 You need the installed `signoff` command (the project's sign-off), Verilator, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, and the team's tools named in [tools/README.rst](tools/README.rst). The test command is `bash .ci/run`. It runs the function checks with coverage and mutants, the bank through placement with its equivalence proof, the slice through placement, the early sign-off of both levels and the floorplan check of both levels.
 
-`make help` lists the targets. `make bank-route` and `make bank-signoff` take the bank to GDS and through its full sign-off, `make slice-route` and `make slice-signoff` do the same for the slice, and `make netlist-sim` runs the scan shift, reset and flat read-latency simulations. `make model` runs the protocol models outside CI.
+`make help` lists the targets. `make bank-route` and `make bank-signoff` take the bank to GDS and through its full sign-off, `make slice-route` and `make slice-signoff` do the same for the slice, and `make netlist-sim` runs the scan shift, reset and flat read-latency simulations. `make targets` checks the targets that sign-off does not measure on the final layouts of both levels. `make model` runs the protocol models outside CI.
 
 Open items are listed in `signoff/pending`. The specification is [doc/interface.rst](doc/interface.rst), the plan [doc/plan.rst](doc/plan.rst), and the runs are recorded in [runs/runs.rst](runs/runs.rst).

@@ -27,6 +27,7 @@ help:
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
 	@echo "make flat-timing  setup and hold across the bank boundary, from both levels' sign-off"
 	@echo "make targets      the targets that sign-off does not measure, on both levels' final layouts"
+	@echo "make bus-plan     bus plan page from the routed slice and bank, and its check on bad layouts"
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        protocol model checks (outside continuous integration)"
 
@@ -133,6 +134,26 @@ targets:
 	status=0; python3 scripts/check_targets.py $(TARGETS_CHECK) | tee $(TARGETS_BUILD)/targets.txt || status=1; \
 		TARGETS_GOOD=$(TARGETS_BUILD)/targets.txt TARGETS_SCRATCH=$(TARGETS_FAULTS) \
 		scripts/check_targets_bad.sh $(TARGETS_CHECK) || status=1; exit $$status
+# Bus plan from the routed layouts of both levels, as sign-off exported them
+BUS_SLICE_DEF ?= $(SIGNOFF_OUT)/pb_slice.full/layout/final.def
+BUS_BANK_DEF ?= $(SIGNOFF_OUT)/pb_bank.full/layout/final.def
+BUS_BANK_LEF ?= $(SLICE_BANK_VIEWS)/pb_bank.lef
+BUS_CELL_LEFS ?= $(foreach vt,R L SL SRAM,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+BUS_PLAN_RUN ?= layouts of the build folders, measured on $(shell git rev-parse --short HEAD 2>/dev/null)
+BUS_PLAN_OUT ?= build/bus_plan
+bus_measure = python3 scripts/bus_measure.py --bank-lef $(BUS_BANK_LEF) $(addprefix --cell-lef ,$(BUS_CELL_LEFS))
+
+.PHONY: bus-plan bus-plan-bad
+bus-plan: bus-plan-bad
+	mkdir -p $(BUS_PLAN_OUT)
+	$(bus_measure) --slice-def $(BUS_SLICE_DEF) --bank-def $(BUS_BANK_DEF) --run "$(BUS_PLAN_RUN)" \
+		--out $(BUS_PLAN_OUT)/measurements.json 2>&1 | tee $(BUS_PLAN_OUT)/measure.log
+	python3 scripts/bus_plan_doc.py $(BUS_PLAN_OUT)/measurements.json --out doc/bus_plan.rst
+
+bus-plan-bad:
+	BUS_MEASURE="$(bus_measure)" BUS_SLICE_DEF=$(BUS_SLICE_DEF) BUS_BANK_DEF=$(BUS_BANK_DEF) \
+		BUS_SCRATCH=$(BUS_PLAN_OUT)/cases scripts/bus_measure_bad.sh
 
 # Continuous integration
 .PHONY: ci

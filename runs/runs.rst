@@ -293,6 +293,16 @@ its own, named in the last column.
      - not run
      - 235,899 cells with 8 banks, 11.8% SLVT, slice utilization 50.1%
      - ``targets.rst``
+   * - bus plan measurement
+     - working tree on 72545d0
+     - routed slice and bank measured, no flow run
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - up bus to row 3 up to 874 um of wire and 23 repeaters, strip crossing on 51% of the M4 and M6 tracks
+     - ``bus_plan.rst``
 
 Bank trial placement
 --------------------
@@ -334,3 +344,9 @@ Slice layout
 The runs of the slice from placement to GDS are described in *Slice clock
 trees and routing*, and the scan-enable fault of the trial placement in
 *Slice scan enables*.
+
+Bus plan
+--------
+
+The measurement of the long buses in the routed slice and bank, from which the
+bus plan is generated, is described in *Bus plan measurement*.

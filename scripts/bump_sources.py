@@ -5,10 +5,14 @@ import argparse
 import re
 import sys
 
-# Bump map: one row of bumps every 40 um from 20 um up, each bump a 16 um pad centred on an M9
-# strap of its rail, fed at five points along the strap under the pad
-ROW_PITCH = 40.0
+# Bump map: each rail has a bump every 40 um in both directions from (20, 20) for VDD and (40, 20)
+# for VSS. A bump is a 16 um pad that lands on every M9 strap of its rail under it, fed at five
+# points along each strap.
+PITCH = 40.0
 FIRST_ROW = 20.0
+FIRST_COLUMN = {"VDD": 20.0, "VSS": 40.0}
+PAD = 16.0
+STRAP = 1.5
 PAD_POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
@@ -45,12 +49,12 @@ def m9_straps(def_path):
     return {name: sorted(x / units for x in xs) for name, xs in straps.items()}, units
 
 
-def die_height(def_path, units):
+def die_size(def_path, units):
     with open(def_path) as handle:
         for line in handle:
             match = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
             if match:
-                return int(match.group(4)) / units
+                return int(match.group(3)) / units, int(match.group(4)) / units
     sys.exit("bump sources: no DIEAREA in the DEF")
 
 
@@ -61,15 +65,27 @@ def main():
     args = parser.parse_args()
 
     straps, units = m9_straps(args.def_path)
-    height = die_height(args.def_path, units)
+    width, height = die_size(args.def_path, units)
     for name, xs in straps.items():
         if not xs:
             sys.exit(f"bump sources: no M9 strap of {name}")
     rows = []
     y = FIRST_ROW
-    while y + max(PAD_POINTS) <= height:
+    while y + PAD / 2 <= height:
         rows.append(y)
-        y += ROW_PITCH
+        y += PITCH
+
+    # Land each bump on the straps of its rail that lie wholly under its pad
+    landed = {}
+    for name, xs in straps.items():
+        landed[name] = []
+        column = FIRST_COLUMN[name]
+        while column + PAD / 2 <= width:
+            under = [x for x in xs if abs(x - column) <= PAD / 2 - STRAP / 2]
+            if not under:
+                sys.exit(f"bump sources: the {name} bump at x {column:.1f} lands on no strap")
+            landed[name].extend(under)
+            column += PITCH
 
     # Write the feed points
     with open(args.out, "w") as out:
@@ -77,9 +93,10 @@ def main():
         out.write("# slice's final DEF; do not edit by hand\n")
         out.write("[power]\n")
         for name, xs in straps.items():
-            points = [f'["M9", {x:.3f}, {row + offset:.3f}]' for x in xs for row in rows for offset in PAD_POINTS]
+            points = [f'["M9", {x:.3f}, {row + offset:.3f}]' for x in landed[name] for row in rows for offset in PAD_POINTS]
             out.write(f"sources.{name} = [\n  " + ",\n  ".join(points) + ",\n]\n")
-            print(f"bump sources: {name}, {len(xs)} straps, {len(rows)} rows, {len(points)} points")
+            print(f"bump sources: {name}, {len(landed[name])} of {len(xs)} straps under bumps, {len(rows)} rows, "
+                  f"{len(points)} points")
 
 
 if __name__ == "__main__":

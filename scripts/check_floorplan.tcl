@@ -258,7 +258,7 @@ proc is_synchronizer {inst_name names} {
 # clock inverters (CKINVDC) in pairs as data buffers too.
 proc net_source {net} {
   set inversions 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list port [$bterm getName] $inversions]

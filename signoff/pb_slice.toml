@@ -8,13 +8,13 @@ synth = "build/pb_slice/synth.v"
 def = "build/pb_slice/results/asap7/pb_slice/base/6_final.def"
 gds = "build/pb_slice/results/asap7/pb_slice/base/6_final.gds"
 
-# scan inputs in functional mode, where only the first scan flops' test pins see them
+# scan inputs in functional mode, where only the row 0 banks' scan inputs see them
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.471]
 
-# scan outputs in functional mode, which only the top banks' lock-up latches drive
+# scan outputs in functional mode, which only the last lock-up latch of each chain's top segment drives
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
@@ -50,7 +50,7 @@ lib = { slow = "build/pb_slice/bank/pb_bank_slow.lib", typical = "build/pb_slice
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the layout puts a lock-up latch behind each chain's clk segment and ahead of each column's first bank"
+reason = "the layout puts a lock-up latch behind each of a chain's two top segments, and the second drives the scan output"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -84,51 +84,42 @@ foreach root $clock_order {
 }
 puts "scan stitch: $above flops above the strip"
 
-# Find where each chain enters its column: scan_in[i] feeds scan_in[i % 8] of the row 0 bank of
-# column i / 8. Cut the bank pin off, take out the buffers between it and the port, and give the port a
-# buffer of its own, which repairs keep. Its output net stays free for hold repair in mode shift.
-set chain_count [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^scan_in\[[0-9]+\]$}]]
+# Find where each chain leaves its column: scan_out[k] of the row 3 bank of column i / 8 drives
+# scan_out[i], with k = i % 8. Take out the buffers between them, and hang the bank pin on a net of
+# its own, where the chain's top segment starts. The bank inputs stay as the netlist has them.
+set chain_count [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^scan_out\[[0-9]+\]$}]]
 set bank_chains [expr {$chain_count / 2}]
-set core_bottom [[$block getCoreArea] yMin]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set bank [dict get $banks [expr {4 * ($chain / $bank_chains)}]]
-  set pin [$bank findITerm "scan_in\[[expr {$chain % $bank_chains}]\]"]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    error "scan stitch: [$bank getName]/[[$pin getMTerm] getName] is not connected"
-  }
-  $pin disconnect
+  set bank [dict get $banks [expr {4 * ($chain / $bank_chains) + 3}]]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set net $port_net
   set buffers {}
-  for {set depth 0} {$depth < 16 && [llength [$net getBTerms]] == 0} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set driver [stitch_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
     lappend buffers [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {[$port getNet] ne $net} {
-    error "scan stitch: [$bank getName]/[[$pin getMTerm] getName] is not fed from [$port getName]"
+  set pin [stitch_driver $net]
+  set expected "scan_out\[[expr {$chain % $bank_chains}]\]"
+  if {$pin eq "NULL" || [$pin getInst] ne $bank || [[$pin getMTerm] getName] ne $expected} {
+    error "scan stitch: [$port getName] is not driven from [$bank getName]/$expected"
   }
   foreach inst $buffers {
     set output [stitch_output $inst]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    if {$output ne $port_net} {
+      odb::dbNet_destroy $output
+    }
   }
-  # Name each new net apart from its driver, since a netlist writer renames a net that shares an
-  # instance's name and its parasitics are then lost
-  set name scan_in_buffer_$chain
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set start [odb::dbNet_create $block ${name}_y]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $start
-  foreach bpin [$port getBPins] {
-    lassign [stitch_centre [lindex [$bpin getBoxes] 0]] port_x port_y
+  if {$net eq $port_net} {
+    $pin disconnect
+    set net [odb::dbNet_create $block scan_return_$chain]
+    $pin connect $net
   }
-  stitch_place $buffer $port_x [expr {$core_bottom + [ord::microns_to_dbu 1.0]}]
-  $buffer setDoNotTouch 1
-  lappend chains [list $chain $pin $start {*}[stitch_centre [$pin getBBox]]]
+  lappend chains [list $chain $port_net $net {*}[stitch_centre [$pin getBBox]]]
 }
 
 # Give each chain a strip of each clock's flops, west to east in the order of the bank pins
@@ -176,12 +167,12 @@ proc stitch_order {strip band_height} {
 }
 
 # Stitch each chain through its strips, with a lock-up latch behind each strip on the clock net of its
-# last flop. The latch behind the last strip drives the bank's scan input.
+# last flop. The latch behind the last strip drives the scan output.
 set lengths {}
 set latches 0
 set first_at_end 0
 foreach entry [lsort -integer -index 0 $chains] {
-  lassign $entry chain pin previous
+  lassign $entry chain port_net previous
   set length 0
   set roots [lmap root $clock_order {
     if {[llength [dict get $strips $chain $root]] == 0} continue
@@ -206,13 +197,16 @@ foreach entry [lsort -integer -index 0 $chains] {
     set latch [odb::dbInst_create $block $lockup_master $name]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set output [odb::dbNet_create $block ${name}_q]
+    if {$root eq [lindex $roots end]} {
+      set output $port_net
+    } else {
+      set output [odb::dbNet_create $block ${name}_q]
+    }
     [$latch findITerm Q] connect $output
     stitch_place $latch {*}[stitch_centre [$last getBBox]]
     set previous $output
     incr latches
   }
-  $pin connect $previous
   lappend lengths $length
 }
 puts "scan stitch: $chain_count chains of [join $lengths {, }] top flops, $latches lock-up latches"
@@ -318,11 +312,13 @@ foreach tile [stitch_tiles $leaves [ord::microns_to_dbu 56.0]] {
   lappend trunks $buffer
 }
 
-# Keep the tree as built. Repairs may otherwise take it apart, and the tree has no timing to meet
-# beyond its slew.
+# Keep the tree's buffers and its leaf and trunk nets as built. The root net spans the die and is
+# left to design repair, which puts repeaters on it against its slew.
 foreach inst [concat [list $root] $trunks [lmap leaf $leaves { lindex $leaf 0 }]] {
   $inst setDoNotTouch 1
-  [stitch_output $inst] setDoNotTouch 1
+  set output [stitch_output $inst]
+  if {$output ne $root_net} {
+    $output setDoNotTouch 1
+  }
 }
-$root_net setDoNotTouch 1
 puts "scan stitch: scan_en tree of one root, [llength $trunks] trunk and [llength $leaves] leaf buffers"

@@ -61,7 +61,7 @@ BANK_STAGE ?= 6_final
 .PHONY: pb_bank_report
 pb_bank_report:
 	for corner in slow fast; do \
-		BANK_REPORT_DB=$(BANK_RESULTS)/$(BANK_STAGE).odb BANK_REPORT_CORNER=$$corner BANK_SDC=$(BANK_SDC) \
+		BANK_REPORT_DB=$(BANK_RESULTS)/$(BANK_STAGE).odb BANK_REPORT_CORNER=$$corner BANK_REPORT_SPEF=$(BANK_BUILD)/$(BANK_STAGE)_$$corner.spef BANK_SDC=$(BANK_SDC) \
 			$(LAYPNR) -exit -threads 4 flow/pb_bank/report_stage.tcl 2>&1 | tee $(BANK_BUILD)/$(BANK_STAGE)_$$corner.log || exit 1; \
 	done
 

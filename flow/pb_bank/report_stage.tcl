@@ -24,6 +24,11 @@ set name [file tail $database]
 if {[regexp {^(5_2|5_3|5_route|6_)} $name]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Hand the extraction to the timer, which otherwise reports without wires
+  set spef $::env(BANK_REPORT_SPEF)
+  write_spef $spef
+  read_spef $spef
 } elseif {[string match 5_1* $name]} {
   set_routing_layers -signal M2-M6 -clock M2-M6
   set_global_routing_layer_adjustment M2-M6 0.25

@@ -51,11 +51,44 @@ if {$stage ne "" && $stage >= 4} {
 if {$stage ne "" && $stage >= 5} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Hand the extraction to the timer, which otherwise times the view without wires
+  set spef [file rootname $output].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Mean clock arrival at the registers behind the data ports, which the slice's tree balances the
+# bank's clock pins against. The view's clock tree paths span every register and would skew it.
+set data_inputs [get_ports -filter "direction == input" {up_in_* dn_in_* cfg_in_* scan_in*}]
+set port_cells [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set insertion [open [file rootname $output].insertion w]
+foreach clock {clk cfg_clk} {
+  set on_clock [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    dict set on_clock [get_full_name $cell] 1
+  }
+  set arrivals {}
+  foreach cell $port_cells {
+    if {![dict exists $on_clock [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "bank views: no $clock port registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $insertion [format "%s %.1f %d" $clock $mean [llength $arrivals]]
+  puts [format "bank views: %s port registers, %d clock pins at a mean of %.1f ps" $clock [llength $arrivals] $mean]
+}
+close $insertion
+
 write_timing_model -library_name pb_bank_$view -cell_name pb_bank $output
 puts "bank views: wrote $output"

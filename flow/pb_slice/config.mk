@@ -70,6 +70,7 @@ export CTS_ARGS = -max_skew 60 -root_buf BUFx24_ASAP7_75t_R \
 	-buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
+export SLICE_BANK_INSERTION = $(SLICE_BANK_VIEWS)/pb_bank_slow.insertion
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 15
 

@@ -12,6 +12,68 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Delay each bank's clk pin until the bank's port registers see the clock when the top's do. The
+# tree builder balances the pins against the view's latest register, which comes 50 to 90 ps after
+# the bank's port registers, so the banks would otherwise capture early and launch early.
+set source [open $::env(SLICE_BANK_INSERTION)]
+set bank_insertion ""
+foreach line [split [read $source] "\n"] {
+  if {[lindex $line 0] eq "clk"} { set bank_insertion [lindex $line 1] }
+}
+close $source
+if {$bank_insertion eq ""} {
+  error "cts: no clk insertion in $::env(SLICE_BANK_INSERTION)"
+}
+set data_inputs [get_ports -filter "direction == input" {wr_* qm_* sch_*}]
+set on_clock [dict create]
+foreach cell [get_cells -filter "ref_name != pb_bank" [all_registers -clock clk -edge_triggered]] {
+  dict set on_clock [get_full_name $cell] 1
+}
+set top_arrivals {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  if {![dict exists $on_clock [get_full_name $cell]]} continue
+  foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set wanted [expr {$top_mean - $bank_insertion}]
+puts [format "cts: top port registers at %.1f ps, bank port registers %.1f ps behind their pin, so bank pins wanted at %.1f ps" \
+  $top_mean $bank_insertion $wanted]
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+  set late 0
+  foreach pin [get_pins u_bank_*/clk] {
+    set early [expr {$wanted - [get_property $pin arrival_max_rise]}]
+    if {$early < 10.0} continue
+    set bank [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$bank findITerm clk]
+    set name [$bank getName]_clock_delay_$round
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_y]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+    incr late
+  }
+  if {$late == 0} break
+  estimate_parasitics -placement
+}
+foreach pin [get_pins u_bank_*/clk] {
+  puts [format "cts: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+puts "cts: $added delay buffers on the bank clock pins"
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement

@@ -88,22 +88,26 @@ module pb_ingress (
   reg  [3:0]   word_fill;
   wire [3:0]   word_fill_next = word_fill + {3'd0, in_valid} - {3'd0, launch_valid};
 
+  // Gate each word in four parts of 128 bits. A word's bits lie along the whole south edge, and one
+  // gate for all of them sits so far up its clock tree that its enable misses.
   for (genvar i = 0; i < 8; i++) begin : g_word
-    wire        entry_clk;
-    reg [511:0] entry_data;
+    for (genvar j = 0; j < 4; j++) begin : g_part
+      wire        entry_clk;
+      reg [127:0] entry_data;
 
-    pb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (wr_valid && wr_ready && word_tail[i]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+      pb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (wr_valid && wr_ready && word_tail[i]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge entry_clk) begin
-      entry_data <= wr_data;
+      always_ff @(posedge entry_clk) begin
+        entry_data <= wr_data[128*j +: 128];
+      end
+
+      assign word_entry[i][128*j +: 128] = entry_data;
     end
-
-    assign word_entry[i] = entry_data;
   end
 
   // Lower wr_ready while the buffer cannot take two more words

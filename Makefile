@@ -28,6 +28,7 @@ help:
 	@echo "make flat-timing  setup and hold across the bank boundary, from both levels' sign-off"
 	@echo "make targets      the targets that sign-off does not measure, on both levels' final layouts"
 	@echo "make bus-plan     bus plan page from the routed slice and bank, and its check on bad layouts"
+	@echo "make signoff      both levels from the netlists to GDS, their sign-off and the project's own checks"
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        protocol model checks (outside continuous integration)"
 
@@ -154,6 +155,21 @@ bus-plan: bus-plan-bad
 bus-plan-bad:
 	BUS_MEASURE="$(bus_measure)" BUS_SLICE_DEF=$(BUS_SLICE_DEF) BUS_BANK_DEF=$(BUS_BANK_DEF) \
 		BUS_SCRATCH=$(BUS_PLAN_OUT)/cases scripts/bus_measure_bad.sh
+
+# Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks of the
+# final layouts. Each step runs even after a failure, and the target fails if any step did.
+.PHONY: signoff bumps-check
+signoff:
+	status=0; for step in bank-route bank-signoff slice-route bumps-check slice-signoff netlist-sim \
+		flat-timing targets bus-plan; do \
+		echo "signoff: step $$step"; \
+		$(MAKE) $$step || { echo "signoff: step $$step FAILED"; status=1; }; \
+	done; exit $$status
+
+# The committed bump feed points must follow the final layout
+bumps-check:
+	python3 scripts/bump_sources.py build/pb_slice/6_final.def --out build/pb_slice/bumps.toml
+	diff -u signoff/pb_slice_bumps.toml build/pb_slice/bumps.toml
 
 # Continuous integration
 .PHONY: ci

@@ -100,6 +100,9 @@ floorplan:
 FLAT_SLICE_OUT ?= $(SIGNOFF_OUT)/pb_slice.full
 FLAT_BANK_OUT ?= $(SIGNOFF_OUT)/pb_bank.full
 FLAT_OUT ?= build/flat_timing
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_BANKS = $(foreach i,0 1 2 3 4 5 6 7,u_bank_$(i))
 flat_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -107,14 +110,25 @@ flat_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(FLAT_OUT)
-	set -e; for corner in SS FF; do for mode in func shift; do \
+	failed=""; for corner in $(FLAT_CORNERS); do \
+		rm -f $(FLAT_OUT)/$$corner.spef; \
+		python3 scripts/flat_spef.py --top $(FLAT_SLICE_OUT)/parasitics/$$corner.spef \
+			--block $(FLAT_BANK_OUT)/parasitics/$$corner.spef --instances $(FLAT_BANKS) \
+			--out $(FLAT_OUT)/$$corner.spef || failed="$$failed $$corner"; \
+		for mode in $(FLAT_MODES); do \
 		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/pb_slice_$$mode.sdc \
 		FLAT_SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v FLAT_BANK_NETLIST=$(FLAT_BANK_OUT)/layout/final.v \
-		FLAT_SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$$corner.spef FLAT_BANK_SPEF=$(FLAT_BANK_OUT)/parasitics/$$corner.spef \
+		FLAT_SPEF=$(FLAT_OUT)/$$corner.spef \
 		FLAT_LIBRARIES="$$(if [ $$corner = SS ]; then echo '$(call flat_libraries,SS)'; else echo '$(call flat_libraries,FF)'; fi)" \
 		FLAT_REPORT=$(FLAT_OUT)/$$mode.$$corner.txt \
-		sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/$$mode.$$corner.log; \
-		test $${PIPESTATUS[0]} -eq 0; done; done
+		sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1; \
+		status=$$?; grep '^flat timing:' $(FLAT_OUT)/$$mode.$$corner.log; \
+		if [ $$status -ne 0 ]; then \
+			echo "flat timing: FAIL, $$mode mode at the $$corner corner, exit status $$status, log $(FLAT_OUT)/$$mode.$$corner.log"; \
+			failed="$$failed $$mode.$$corner"; \
+		fi; done; done; \
+	if [ -n "$$failed" ]; then echo "flat timing: FAIL in$$failed"; exit 1; fi; \
+	echo "flat timing: pass in both modes at both corners"
 
 # Targets that sign-off does not measure, on the final layouts that the full sign-off of each level
 # writes, with the read latency from the log of latency-flat. Every step runs past a failure, so that

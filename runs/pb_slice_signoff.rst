@@ -93,7 +93,8 @@ function checks. The flat timing script across both levels crashed in the
 timing analyzer when given the 18,304 bank pins as through points. Its
 rewritten form, from the 10,628 top registers to the 17,376 bank registers
 and back, read both netlists and all parasitics and then crashed in the same
-path search, so no flat figure exists yet.
+way. The cause and the flat figures are given in *Flat timing across both
+levels*.
 
 Checks on the committed configuration
 -------------------------------------

@@ -43,7 +43,8 @@ pb_slice_synth: $(SLICE_BUILD)/synth.v
 SLICE_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_slice/config.mk \
 	WORK_HOME=$(abspath $(SLICE_BUILD)) SYNTH_NETLIST_FILES=$(abspath $(SLICE_BUILD)/synth.v) \
 	SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_BANK_VIEWS=$(abspath $(SLICE_BANK_VIEWS)) \
-	PRE_GLOBAL_ROUTE_TCL=$(abspath tools/slice_grt_pre.tcl) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
+	PRE_GLOBAL_ROUTE_TCL=$(abspath tools/slice_grt_pre.tcl) \
+	POST_DETAIL_ROUTE_TCL=$(abspath tools/slice_route_post.tcl) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
 SLICE_KEEP = -o $(abspath $(SLICE_RESULTS)/1_2_yosys.v) -o $(abspath $(SLICE_RESULTS)/1_2_yosys.sdc)
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_FLOW_SDC) $(SLICE_VIEW_FILES)

@@ -1,0 +1,15 @@
+# Slice timing repair on the routed design
+
+# Time the routes with the slice's own constraints, the port budgets counted from the built trees
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold on the extracted routes, and route each round's changes. The margins cover
+# what fill and the final extraction take from the router's reading.
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -setup_margin 15 -hold_margin 8 -more_rounds \
+  -extract_args [list -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+report_worst_slack -max
+report_worst_slack -min
+report_tns

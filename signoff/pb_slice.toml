@@ -97,6 +97,6 @@ reason = "the ring reset is released through a synchronizer in each of the two c
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["scan_lockup_*", "u_bank_*.scan_out"]
+from = ["scan_in", "scan_lockup_*", "u_bank_*.scan_out"]
 to = ["u_bank_*.scan_in", "scan_out"]
-reason = "scan chains carry data only in mode shift, where one clock drives both clock ports, and the lock-up latches cover skew between the ports"
+reason = "the scan inputs and chains carry data only in mode shift, where one clock drives both clock ports, and the lock-up latches cover skew between the ports"

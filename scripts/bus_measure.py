@@ -979,21 +979,25 @@ def main():
         log(f"tracing the scan chains of column {column}")
         rows = [4 * column + row for row in range(4)]
         segments = []
-        entry = Segment(top, f"top segment to u_bank_{rows[0]}", "strip")
-        trace_backward(top, entry, [((f"u_bank_{rows[0]}", name), None, index) for index, name in enumerate(scan_in)], None, blocks)
+        entry = Segment(top, f"scan_in ports to u_bank_{rows[0]}", "strip")
+        trace_backward(top, entry, [((f"u_bank_{rows[0]}", name), ("PIN", f"scan_in[{8 * column + index}]"), index)
+                                    for index, name in enumerate(scan_in)], same_term, blocks)
         segments.append(entry.summary())
         for row in range(3):
             hop = Segment(top, f"u_bank_{rows[row]} to u_bank_{rows[row + 1]}", "channel")
             trace_backward(top, hop, [((f"u_bank_{rows[row + 1]}", inner), (f"u_bank_{rows[row]}", outer), index)
                                       for index, (inner, outer) in enumerate(zip(scan_in, scan_out))], same_term, blocks)
             segments.append(hop.summary())
-        back = Segment(top, f"u_bank_{rows[3]} to the scan_out ports", "return")
-        trace_backward(top, back, [(("PIN", f"scan_out[{8 * column + index}]"), (f"u_bank_{rows[3]}", f"scan_out[{index}]"), index)
-                                   for index in range(8)], same_term, blocks)
+        back = Segment(top, f"u_bank_{rows[3]} to the top segment", "return")
+        trace_forward(top, back, [((f"u_bank_{rows[3]}", f"scan_out[{index}]"), index) for index in range(8)], (), blocks)
         segments.append(back.summary())
+        leave = Segment(top, "top segment to the scan_out ports", "strip")
+        trace_backward(top, leave, [(("PIN", f"scan_out[{8 * column + index}]"), r"scan_lockup_", index)
+                                    for index in range(8)], matches, blocks)
+        segments.append(leave.summary())
         ports = [slice_layout.ports[f"scan_out[{8 * column + index}]"][1:3] for index in range(8)]
         latches = [(um(banks[rows[3]]["x"] + x), um(banks[rows[3]]["y"] + y)) for (x, y), _ in scan_exit.points.values()]
-        routes = [route(f"last latch of u_bank_{rows[3]} to the scan_out ports", [scan_exit, back],
+        routes = [route(f"last latch of u_bank_{rows[3]} back to the strip", [scan_exit, back],
                         (sum(point[0] for point in latches) / len(latches), sum(point[1] for point in latches) / len(latches)),
                         (um(sum(port[0] for port in ports) / 8), um(sum(port[1] for port in ports) / 8)))]
         result["buses"][f"scan_{column}"] = {

@@ -442,11 +442,13 @@ the strip.
 Scan chains
 -----------
 
-Each column carries eight chains. A chain leaves its segment of top registers
-in the strip, enters the row 0 bank at its south pins, passes every bank of
-the column and returns from the north pins of row 3 to its ``scan_out`` port
-on the south edge. The return starts at the bank's last lock-up latch and is
-timed on the 10 ns shift clock.
+Each column carries eight chains. A chain enters the row 0 bank at its south
+pins straight from its ``scan_in`` port, passes every bank of the column and
+returns from the north pins of row 3 to its segment of top registers in the
+strip, whose last lock-up latch drives the ``scan_out`` port on the south edge.
+The return starts at the bank's last lock-up latch and is timed on the 10 ns
+shift clock. Its straight distance is taken to the ``scan_out`` ports, which
+lie below the top segment.
 
 """)
     scan_feed = [bank_segments["scan_entry"], bank_segments["scan_exit"]]

@@ -44,32 +44,44 @@ puts [format "cts: top port registers at %.1f ps, bank port registers %.1f ps be
 
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set added 0
-for {set round 0} {$round < 12} {incr round} {
-  set late 0
-  foreach pin [get_pins u_bank_*/clk] {
-    set early [expr {$wanted - [get_property $pin arrival_max_rise]}]
-    if {$early < 10.0} continue
-    set bank [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set iterm [$bank findITerm clk]
-    set name [$bank getName]_clock_delay_$round
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set output [odb::dbNet_create $block ${name}_y]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm Y] connect $output
-    set box [$iterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
-    $buffer setPlacementStatus PLACED
-    incr added
-    incr late
-  }
-  if {$late == 0} break
-  estimate_parasitics -placement
+
+# Put one delay buffer between a bank clock pin and its net
+proc delay_bank_pin {block master bank pin_name round} {
+  set iterm [$bank findITerm $pin_name]
+  set name [$bank getName]_${pin_name}_delay_$round
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_y]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm Y] connect $output
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
 }
-foreach pin [get_pins u_bank_*/clk] {
+
+# Bring each clk pin to the wanted arrival, then each cfg_clk pin to its bank's clk pin. The banks'
+# shift-mode constraints take both clock ports as aligned, and the cfg_clk tree reaches the banks
+# about 80 ps before the clk tree does.
+set added 0
+foreach clock {clk cfg_clk} {
+  for {set round 0} {$round < 12} {incr round} {
+    set late 0
+    foreach pin [get_pins u_bank_*/$clock] {
+      set cell [get_cells -of_objects $pin]
+      set target [expr {$clock eq "clk" ? $wanted : [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise]}]
+      set early [expr {$target - [get_property $pin arrival_max_rise]}]
+      if {$early < 10.0} continue
+      delay_bank_pin $block $delay_master [$block findInst [get_full_name $cell]] $clock $round
+      incr added
+      incr late
+    }
+    if {$late == 0} break
+    estimate_parasitics -placement
+  }
+}
+foreach pin [concat [get_pins u_bank_*/clk] [get_pins u_bank_*/cfg_clk]] {
   puts [format "cts: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 puts "cts: $added delay buffers on the bank clock pins"

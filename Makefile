@@ -70,7 +70,7 @@ slice-route: pb_slice_final
 		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 slice-signoff:
-	$(SIGNOFF) run signoff/pb_slice.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_slice.full
+	$(SIGNOFF) run signoff/pb_slice.toml -j 6 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_slice.full
 
 # Bump feed points of the slice's supplies, from its final layout
 .PHONY: bumps

@@ -71,8 +71,10 @@ to_slvt() {
 if [ ! -r "$good_log" ] || [ ${#arguments[@]} -eq 0 ]; then
   fail "no good run in $good_log, or no arguments of the check"
 else
+  # Copy the uneven log, since the check refuses a log older than the slice layout
+  cp "$root/tests/cases/targets_latency_uneven.log" "$scratch/uneven_run.log"
   expect_failure latency_uneven "read latency, flat netlist" "latencies differ (14 to 15 cycles)" \
-    --latency-log "$root/tests/cases/targets_latency_uneven.log"
+    --latency-log "$scratch/uneven_run.log"
 
   expect_failure latency_missing "read latency, flat netlist" "not measured, no simulation log" \
     --latency-log "$scratch/no_such_run/latency.log"

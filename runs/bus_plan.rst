@@ -83,6 +83,17 @@ stop with its message. All three did::
 which has no sign-off output, with ``fail: layout
 build/signoff/pb_slice.full/layout/final.def is missing``.
 
+Final layouts
+-------------
+
+The page was generated again from the layouts of the final sign-off runs of
+both levels, after the chains had been put in their new order (a chain enters
+the row 0 bank from ``scan_in`` and returns to its top segment). The scan
+section now traces the return from row 3 to the first top register and the top
+segment's last lock-up latch to ``scan_out``. The last latch of row 3 lies
+about 660 um, straight, from the ``scan_out`` ports, and the longest return
+bit takes 742 um of wire and 12 repeaters.
+
 Not checked
 -----------
 

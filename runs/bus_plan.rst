@@ -92,7 +92,7 @@ the row 0 bank from ``scan_in`` and returns to its top segment). The scan
 section now traces the return from row 3 to the first top register and the top
 segment's last lock-up latch to ``scan_out``. The last latch of row 3 lies
 about 660 um, straight, from the ``scan_out`` ports, and the longest return
-bit takes 742 um of wire and 12 repeaters.
+bit takes 742 um of wire and 13 repeaters.
 
 Not checked
 -----------

@@ -166,6 +166,50 @@ there from nearly the same input slew and load. The figures in this record
 are those of the open timer, as used by the sign-off, and the disagreement is
 not yet explained.
 
+Final layouts
+-------------
+
+After the bank views were written with their wires, the banks' clock pins
+balanced and the slice's routed repair added (*Slice closure*), the target
+was run again on the final sign-off results of both levels and passed in both
+modes at both corners (``flat timing: pass in both modes at both corners``).
+The first run on those layouts, before each bank's ``cfg_clk`` pin was brought
+to its ``clk`` pin, failed hold in mode shift at the fast corner inside every
+bank, by up to 23.3 ps, from ``u_node.settings_hold`` (``cfg_clk``) into
+``u_node.settings_core`` (``clk``). The worst of each group in the final run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - top to bank
+     - bank to top
+     - inside banks
+     - inside top
+   * - func SS setup
+     - 16.4
+     - 183.1
+     - 40.5
+     - 34.1
+   * - func SS hold
+     - 85.6
+     - 74.2
+     - 43.9
+     - 37.6
+   * - func FF hold
+     - 35.4
+     - 33.6
+     - 17.6
+     - 13.7
+   * - shift FF hold
+     - 35.4
+     - 33.6
+     - 9.6
+     - 13.7
+
+The write-data pin of the old failing path now reads 11.2 fF in the bank's
+slow view, wire included, and the path meets.
+
 Earlier crash
 -------------
 

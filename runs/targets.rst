@@ -153,6 +153,38 @@ drive its clock port with ``BUFx2_ASAP7_75t_R``, which makes its insertion
 pin and the bank's registers see the clock 198 ps after it. The flat figure is
 the one to hold against the limit.
 
+Final layouts
+-------------
+
+On the final sign-off results of both levels, with the bank views written
+with their wires and the banks' clock pins balanced (*Slice closure*), all 25
+rows pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - measured
+   * - SLVT share
+     - bank 14.7%, slice top 3.5%, chip 12.2% (28,367 of 232,782 cells)
+   * - utilization
+     - bank 54.8%, slice 49.9%
+   * - channels, south-edge pins and order
+     - 5.522 to 5.839 um, 1,197 of 1,197 ports in order
+   * - ``clk`` port registers
+     - bank 5.1 ps, top 20.6 ps off the mean at the slow corner
+   * - ``clk`` top to bank registers, flat
+     - -2.8 to +25.5 ps at the slow corner, -7.2 to +8.7 ps at the fast
+   * - ``cfg_clk`` top to bank registers, flat
+     - +48.2 to +78.9 ps at the slow corner, within 400 ps
+   * - read latency, flat netlist
+     - 14 cycles for all 8 banks
+
+The check refuses a latency log older than the slice layout, and the uneven
+log of the fault case is kept in ``tests/cases/``, so a fresh checkout gave it
+an older date than the layout and the case failed for that reason rather than
+for its uneven latencies. The case now reads a fresh copy.
+
 Fault cases
 -----------
 

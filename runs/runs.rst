@@ -303,6 +303,66 @@ its own, named in the last column.
      - not measured
      - up bus to row 3 up to 874 um of wire and 23 repeaters, strip crossing on 51% of the M4 and M6 tracks
      - ``bus_plan.rst``
+   * - flat timing, before the view fix
+     - working tree on 72545d0
+     - both levels' routed netlists and parasitics, no new layout
+     - -8.8 top to bank (SS, func)
+     - not counted
+     - met
+     - not run
+     - not run
+     - a bank write-data pin read as 0.63 fF in the view, with 10.1 fF of wire behind it
+     - ``flat_timing.rst``
+   * - slice, dense mesh
+     - working tree on 89c4ab8
+     - GDS, IR check alone
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - not run
+     - IR drop 1.83% VDD and 1.85% VSS
+     - ``pb_slice_closure.rst``
+   * - slice, views with wires, bank pins balanced
+     - 9d156af
+     - GDS, sign-off not run
+     - -27.8 (flow's report, ingress clock gates)
+     - -193.7
+     - met
+     - not counted
+     - 0
+     - top tree 655 ps, 26 delay buffers on the bank clock pins
+     - ``pb_slice_closure.rst``
+   * - slice, ingress gates split
+     - 9e69a8f
+     - GDS and full sign-off
+     - -24.2 (sign-off, SS, ``sch_valid``)
+     - -116.8
+     - +3.2
+     - not counted
+     - pass (72 minutes)
+     - 52,831 top cells, IR drop 1.83% and 1.85%, equiv, rtl and electrical pass
+     - ``pb_slice_closure.rst``
+   * - slice, routed repair and cfg_clk balance
+     - 4b59dd9
+     - GDS and full sign-off
+     - +12.1 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - not counted
+     - pass (52 minutes for the whole sign-off)
+     - 53,094 top cells, 35 delay buffers on the bank clock pins
+     - ``pb_slice_closure.rst``
+   * - flat timing and target check, final
+     - 4b59dd9
+     - final layouts of both levels, no new layout
+     - +16.4 top to bank (SS, func)
+     - 0
+     - +9.6 inside the banks (FF, shift)
+     - not run
+     - not run
+     - 25 of 25 target rows pass, ``clk`` of the banks -2.8 to +25.5 ps from the top's (flat, slow)
+     - ``flat_timing.rst``, ``targets.rst``
 
 Bank trial placement
 --------------------
@@ -350,3 +410,9 @@ Bus plan
 
 The measurement of the long buses in the routed slice and bank, from which the
 bus plan is generated, is described in *Bus plan measurement*.
+
+Slice closure
+-------------
+
+The runs that closed the slice's IR drop, scan inputs, scan-enable slew, clock
+balance and timing are described in *Slice closure*.

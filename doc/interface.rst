@@ -449,9 +449,12 @@ Scan
      - out
      - chain outputs
 
-Slice chain ``i`` runs through a segment of top registers and then chain
-``i % 8`` of the four banks of column ``i / 8``. The chains are stitched by the
-layout flow, so in the RTL ``scan_out`` is driven low.
+Slice chain ``i`` enters chain ``i % 8`` of the four banks of column ``i / 8``
+at ``scan_in[i]``, and then runs through a segment of top registers whose last
+lock-up latch drives ``scan_out[i]``. The RTL joins the banks' chains from
+``scan_in`` to ``scan_out``, and the layout flow stitches the top segment
+behind them. Inside the bank the chains are stitched by the layout flow, so in
+the bank's RTL ``scan_out`` is driven low.
 
 Cells, pools and ownership
 --------------------------

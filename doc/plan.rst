@@ -475,7 +475,9 @@ resets.
 Power
 -----
 
-M8 and M9 carry the top's power mesh, fed from bumps on M9. The top delivers
+M8 and M9 carry the top's power mesh, fed from bumps on M9. Each rail has a
+1.5 um strap every 5 um on both layers and a bump every 40 um in both
+directions, whose 16 um pad lands on the three straps of its rail under it. The top delivers
 the supply to the M6 supply pins of each bank, and the bank delivers it to its
 cells and macros. The static IR drop limit of 3% is shared between the two
 levels, because their drops add.
@@ -520,15 +522,16 @@ Scan
 ----
 
 The slice has 16 scan chains. Each bank has eight chains, in at its south edge
-and out at its north edge. Slice chain ``i`` runs through a segment of top
-registers and then through chain ``i % 8`` of the four banks of column
-``i / 8``.
+and out at its north edge. Slice chain ``i`` runs from ``scan_in[i]`` through
+chain ``i % 8`` of the four banks of column ``i / 8``, returns from the top of
+the column to a segment of top registers in the strip, and leaves at
+``scan_out[i]``. The banks' inputs thus stay as the RTL joins them.
 
 The two clock ports can arrive with skew in shift mode, since each has its own
 tree. Within every level the chains are therefore grouped by clock, and a
 lock-up latch is placed at each change of clock domain along a chain,
-including the changes at bank boundaries. The chains are stitched by the
-layout flow, so in the RTL ``scan_out`` is driven low.
+including the changes at bank boundaries. The chains inside each level are
+stitched by the layout flow.
 
 In the bank, the flow stitches the chains after the first global placement.
 The ``clk`` registers and the ``cfg_clk`` registers are each cut into eight

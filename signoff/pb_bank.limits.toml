@@ -35,3 +35,9 @@ ir_drop_pct = 1.0
 fakeram_256x128 = 6.0
 fakeram_256x64 = 4.0
 fakeregfile_128x64 = 3.0
+
+# outline fixed at RTL freeze: 144.382 x 121.601 um
+[[goal]]
+figure = "die_area_um2"
+min = 17547
+max = 17567

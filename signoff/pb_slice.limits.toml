@@ -97,3 +97,9 @@ max = 15
 [[goal]]
 figure = "bench_read_latency_spread_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 294.624 x 561.060 um
+[[goal]]
+figure = "die_area_um2"
+min = 165282
+max = 165322

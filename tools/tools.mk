@@ -27,7 +27,7 @@ pb_bank_synth: $(BANK_BUILD)/synth.v
 # Bank layout on the router's stock flow, which takes the netlist as it stands
 BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/pb_bank/config.mk \
 	WORK_HOME=$(abspath $(BANK_BUILD)) SYNTH_NETLIST_FILES=$(abspath $(BANK_BUILD)/synth.v) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
+	POST_DETAIL_ROUTE_TCL=$(abspath tools/bank_route_post.tcl) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4
 BANK_KEEP = -o $(abspath $(BANK_RESULTS)/1_2_yosys.v) -o $(abspath $(BANK_RESULTS)/1_2_yosys.sdc)
 
 $(BANK_RESULTS)/1_2_yosys.v: $(BANK_BUILD)/synth.v $(BANK_SDC) flow/pb_bank/flow.sdc

@@ -51,7 +51,8 @@ bank-equiv: pb_bank_equiv_placed
 # Bank from placement to GDS, its views and its sign-off
 .PHONY: bank-route bank-views bank-signoff
 bank-route: pb_bank_final
-	CHECK_LEVEL=pb_bank CHECK_DEF=$(BANK_RESULTS)/6_final.def $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+	CHECK_LEVEL=pb_bank CHECK_PORT_BUFFERS=required CHECK_DEF=$(BANK_RESULTS)/6_final.def $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+	CHECK_CASES=routed BANK_ROUTED_DEF=$(BANK_RESULTS)/6_final.def scripts/check_floorplan_bad.sh
 
 bank-views: pb_slice_bank_views
 

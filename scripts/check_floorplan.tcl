@@ -11,6 +11,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set level [setting CHECK_LEVEL ""]
 set def [setting CHECK_DEF [file join $root build $level placed.def]]
 set chains_wanted [setting CHECK_CHAINS warn]
+set port_buffers_wanted [setting CHECK_PORT_BUFFERS warn]
 set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set cell_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
@@ -652,10 +653,85 @@ proc check_bank {root tables} {
     }
   }
   check "bus pin layer" [expr {$count > 0}] "[expr {$count - [llength $wrong]}] of $count bus pins on M5" $wrong
+  check_port_buffers $root $ports $macros
   check_supply_pins M6
 
   check_layers [file join $root flow pb_bank config.mk] M2 M6
   check_scan [spec_width [spec_table $tables "Bank partition" port] scan_in] [synchronizers $root pb_bank] ""
+}
+
+# Keep each bus port's input buffer or output driver beside its pin: no further from the pin than the
+# nearest point of the core outside the memories and their halos, plus a bound. The layout flow moves
+# them there before the clock tree, so a placed bank has them where placement left them.
+proc check_port_buffers {root ports macros} {
+  set block $::block
+  set core [$block getCoreArea]
+  set bound [expr {[setting CHECK_PORT_BUFFER_UM 20] * $::dbu}]
+  set file [open [file join $root flow pb_bank tapcell.tcl]]
+  set text [read $file]
+  close $file
+  if {![regexp {\-halo_width_x\s+([0-9.]+)} $text -> halo_x]} {
+    check "port buffers" 0 "no halo width in the tap cell step"
+    return
+  }
+  set halo_x [expr {round($halo_x * $::dbu)}]
+  set count 0
+  set worst 0
+  set worst_name ""
+  set far {}
+  set wrong {}
+  foreach bterm $ports {
+    set name [$bterm getName]
+    if {![regexp {^(up_in|up_out|dn_in|dn_out)_} $name]} continue
+    incr count
+    set net [$bterm getNet]
+    set cells {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {([$bterm getIoType] eq "INPUT") != [$iterm isOutputSignal]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    }
+    if {[llength $cells] != 1} {
+      lappend wrong "$name has [llength $cells] cells at its pin"
+      continue
+    }
+    set cell [lindex $cells 0]
+    lassign [port_box $bterm] left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    set box [$cell getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+
+    # Nearest free point: the core edge below the pin, or beside a memory that stands under it
+    set free [expr {$y < [$core yMin] ? [$core yMin] - $y : ($y > [$core yMax] ? $y - [$core yMax] : 0)}]
+    foreach macro $macros {
+      set mbox [$macro getBBox]
+      set west [expr {[$mbox xMin] - $halo_x}]
+      set east [expr {[$mbox xMax] + $halo_x}]
+      if {$x > $west && $x < $east && ($y > [$mbox yMax] ? $y - [$mbox yMax] : [$mbox yMin] - $y) < $free + [[$cell getMaster] getHeight]} {
+        set free [expr {$free + min($x - $west, $east - $x)}]
+      }
+    }
+    set excess [expr {$distance - $free}]
+    if {$excess > $worst} {
+      set worst $excess
+      set worst_name "$name [format %.2f [um $distance]] um from its pin, [format %.2f [um $free]] um to the nearest free point"
+    }
+    if {$excess > $bound} {
+      lappend far "[$cell getName] of $name [format %.2f [um $excess]] um beyond the nearest free point"
+    }
+  }
+  set value "$count bus ports, worst [format %.2f [um $worst]] um beyond the nearest free point ($worst_name), bound [format %.1f [um $bound]] um"
+  if {$count == 0} {
+    check "port buffers" 0 "no bus ports"
+  } elseif {[llength $wrong] > 0 || [llength $far] == 0 || $::port_buffers_wanted eq "required"} {
+    check "port buffers" 1 $value [concat $wrong $far]
+  } else {
+    report UNMET "port buffers" "unmet target, $value, [first_few $far]"
+    lappend ::unmet "port buffers not beside their pins"
+  }
 }
 
 # Find which side of a memory its signal pins sit on
@@ -937,6 +1013,10 @@ if {$level ni {pb_bank pb_slice}} {
 }
 if {$chains_wanted ni {warn required}} {
   check "chain option" 0 "CHECK_CHAINS is '$chains_wanted', not warn or required"
+  finish
+}
+if {$port_buffers_wanted ni {warn required}} {
+  check "port buffer option" 0 "CHECK_PORT_BUFFERS is '$port_buffers_wanted', not warn or required"
   finish
 }
 set needed [concat $lefs [list $def [file join $root doc interface.rst] [file join $root flow $level config.mk]]]

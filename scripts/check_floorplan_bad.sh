@@ -8,6 +8,7 @@ cases=" ${CHECK_CASES:-bank slice} "
 openroad=${OPENROAD:-openroad}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 bank_def=${BANK_DEF:-$root/build/pb_bank/placed.def}
+bank_routed_def=${BANK_ROUTED_DEF:-$root/build/pb_bank/results/asap7/pb_bank/base/6_final.def}
 slice_def=${SLICE_DEF:-$root/build/pb_slice/placed.def}
 slice_bank_lef=${SLICE_BANK_LEF:-$root/build/pb_slice/bank/pb_bank.lef}
 slice_lefs="$platform/asap7_tech_1x_201209.lef $platform/asap7sc7p5t_28_R_1x_220121a.lef"
@@ -101,6 +102,14 @@ lower_bank() {
   ' "$def" "$def" > "$out"
 }
 
+# Move a component down by a distance in database units, keeping its status
+move_component_down() {
+  awk -v name="$1" -v dy="$2" '
+    $1 == "-" && $2 == name { for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 2) = $(i + 2) - dy; break } }
+    { print }
+  ' "$3" > "$4"
+}
+
 # Move the scan enable of the first scan flop onto the net of the first tie-low cell
 tie_scan_enable() {
   awk '
@@ -145,6 +154,21 @@ elif [ -r "$bank_def" ]; then
   fi
 else
   fail "bank cases: no placed bank layout $bank_def"
+fi
+
+# Routed bank case: a bus port's input buffer 40 um away from its pin
+if [[ $cases != *" routed "* ]]; then
+  echo "case: routed bank case left out by CHECK_CASES"
+elif [ -r "$bank_routed_def" ]; then
+  echo "check: good routed bank layout $bank_routed_def"
+  run_check pb_bank "$bank_routed_def" "$scratch/bank_routed_good.log" CHECK_PORT_BUFFERS=required
+  echo "check: exit $?, $(tail -n 1 "$scratch/bank_routed_good.log")"
+  buffer=$(awk '$1 == "-" && $2 ~ /^dn_in_/ && $4 == "PIN" { print $8; exit }' "$bank_routed_def")
+  move_component_down "$buffer" 40000 "$bank_routed_def" "$scratch/bank_buffer_far.def"
+  expect_failure bank_buffer_far pb_bank "$scratch/bank_routed_good.log" PASS "$scratch/bank_buffer_far.def" \
+    "port buffers" "$buffer of dn_in_" CHECK_PORT_BUFFERS=required
+else
+  fail "routed bank case: no routed bank layout $bank_routed_def"
 fi
 
 # Slice case

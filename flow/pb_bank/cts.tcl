@@ -1,22 +1,13 @@
 # Bank repair after the clock tree
 
-# Hang the memory clock pins on the register tree of their clock. The pins sit at the memories'
-# north ends, up to 70 um from the nearest leaf. A leaf that drove them clocked the memories 200 ps
-# after the registers, and buffers on the leaf's own parent made its other leaves 50 ps late. So each
-# clock gets one trunk buffer among the pins, fed from two levels above the nearest leaf, and each
-# pin a buffer of its own beside it.
+# Hang the memory clock pins on the register tree of their clock, ahead of the registers within the
+# window that Bank floorplan and clocks in the plan sets for them. Each pin gets a buffer of its own beside
+# it, fed by a tap buffer beside a tree buffer, so that the long wire to the pin loads neither the
+# tree nor the pin. The tap starts on the parents of the leaves nearest to the pin and climbs a level
+# at a time, towards the root, until the pin's arrival at the slow corner falls within the window.
 set block [ord::get_db_block]
-proc bank_clock_root {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver [bank_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
+set earliest $::env(BANK_MACRO_CLOCK_EARLIEST)
+set latest $::env(BANK_MACRO_CLOCK_LATEST)
 
 proc bank_driver {net} {
   foreach iterm [$net getITerms] {
@@ -25,101 +16,125 @@ proc bank_driver {net} {
   return "NULL"
 }
 
-proc bank_pin_centre {iterm} {
-  set box [$iterm getBBox]
+proc bank_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Find the leaf buffers of each clock's ungated register tree
-set leaves {}
-set seen [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  set driver [bank_driver $net]
-  if {$driver eq "NULL" || [dict exists $seen [$driver getName]]} continue
-  dict set seen [$driver getName] 1
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  set root [bank_clock_root $net]
-  if {$root ne ""} {
-    lappend leaves [list $driver $root {*}[$driver getLocation]]
+# Walk each clock's buffer tree from its port, a level at a time, up to the first gate or register
+proc bank_tree_levels {port} {
+  set block [ord::get_db_block]
+  set levels {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set level 0} {[llength $nets] > 0 && $level < 32} {incr level} {
+    set buffers {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} continue
+        lappend buffers $inst
+        lappend next $out
+      }
+    }
+    if {[llength $buffers] == 0} break
+    lappend levels $buffers
+    set nets $next
   }
+  return $levels
 }
 
-# Group the pins by clock
-set pins [dict create]
-foreach entry $::bank_macro_clocks {
-  lassign $entry inst_name pin_name port
-  dict lappend pins $port [[$block findInst $inst_name] findITerm $pin_name]
+# Mean late arrival at the registers of a clock, which a session with both corners reads at the slow one
+proc bank_register_arrival {port} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $port -edge_triggered] -filter "is_clock"] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock tree: no registers on $port"
+  }
+  return [expr {$sum / $count}]
 }
 
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+proc bank_pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# The buffer of a level nearest to a point
+proc bank_nearest {buffers x y} {
+  set best ""
+  foreach inst $buffers {
+    lassign [bank_centre [$inst getBBox]] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set clearance [ord::microns_to_dbu 1.0]
 set added 0
-dict for {port iterms} $pins {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [bank_pin_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set centre_x [expr {$sum_x / [llength $iterms]}]
-  set centre_y [expr {$sum_y / [llength $iterms]}]
-
-  # Take the net two levels above the leaf nearest to the pins' centre
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf driver root leaf_x leaf_y
-    if {$root ne $port} continue
-    set distance [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $driver $distance]
-    }
-  }
-  if {$best eq ""} {
-    error "clock tree: no leaf buffer of $port for its memory clock pins"
-  }
-  set leaf [lindex $best 0]
-  set feed [[$leaf findITerm A] getNet]
-  set parent [bank_driver $feed]
-  if {$parent ne "NULL" && [regexp {^BUF} [[$parent getMaster] getName]]} {
-    set feed [[$parent findITerm A] getNet]
+foreach entry $::bank_macro_clocks {
+  lassign $entry inst_name pin_name port
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  lassign [bank_centre [$iterm getBBox]] x y
+  set levels [bank_tree_levels $port]
+  if {[llength $levels] < 2} {
+    error "clock tree: $port has a tree of [llength $levels] levels"
   }
 
-  # Trunk buffer at the pins' centre, a row below the memories
-  set trunk [odb::dbInst_create $block $trunk_master clkbuf_macro_trunk_$port]
-  set trunk_net [odb::dbNet_create $block clknet_macro_trunk_$port]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $feed
-  [$trunk findITerm Y] connect $trunk_net
-  set lowest [tcl::mathfunc::min {*}[lmap iterm $iterms { [[$iterm getInst] getBBox] yMin }]]
-  $trunk setLocation $centre_x [expr {$lowest - 2 * $clearance}]
-  $trunk setPlacementStatus PLACED
-  puts "clock tree: [llength $iterms] memory clock pins of $port on a trunk from [$feed getName]"
-
-  # A buffer beside each pin, one micron clear of its memory
-  foreach iterm $iterms {
-    lassign [bank_pin_centre $iterm] x y
-    set macro [$iterm getInst]
-    set name clkbuf_macro_$added
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $block clknet_macro_$added]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set macro_box [$macro getBBox]
-    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-      set buffer_x [expr {[$macro_box xMin] - $clearance - [[$leaf getMaster] getWidth]}]
-    } else {
-      set buffer_x [expr {[$macro_box xMax] + $clearance}]
-    }
-    $buffer setLocation $buffer_x [expr {$y - $clearance}]
-    $buffer setPlacementStatus PLACED
-    incr added
+  # Pin buffer one micron clear of the memory's pin edge, tap net to it
+  set buffer [odb::dbInst_create $block $pin_master clkbuf_macro_$added]
+  set net [odb::dbNet_create $block clknet_macro_$added]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_box [$macro getBBox]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - $clearance - [$pin_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $clearance}]
   }
+  $buffer setLocation $buffer_x [expr {$y - $clearance}]
+  $buffer setPlacementStatus PLACED
+  set tap [odb::dbInst_create $block $tap_master clkbuf_macro_tap_$added]
+  set tap_net [odb::dbNet_create $block clknet_macro_tap_$added]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+
+  # Climb from the parents of the leaves until the pin is early enough
+  set level [expr {[llength $levels] - 2}]
+  while {1} {
+    set source [bank_nearest [lindex $levels $level] $x $y]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [[$source findITerm Y] getNet]
+    lassign [$source getLocation] sx sy
+    $tap setLocation $sx [expr {$sy + [[$source getMaster] getHeight]}]
+    $tap setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set registers [bank_register_arrival $port]
+    set skew [expr {[bank_pin_arrival $iterm] - $registers}]
+    puts [format "clock tree: %s/%s on level %d from %s, %.1f ps from the registers' mean of %.1f" \
+      $inst_name $pin_name $level [$source getName] $skew $registers]
+    if {$skew <= $latest || $level == 0} break
+    incr level -1
+  }
+  if {$skew < $earliest || $skew > $latest} {
+    error [format "clock tree: %s/%s is %.1f ps from the registers, outside %.0f to %.0f ps" \
+      $inst_name $pin_name $skew $earliest $latest]
+  }
+  incr added
 }
 
 # Read the constraints again, so that the port budgets count from the built tree
@@ -133,6 +148,7 @@ report_worst_slack -min
 # Repair and legalize
 repair_timing_helper
 detailed_placement
+bank_port_buffer_spread "repaired"
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

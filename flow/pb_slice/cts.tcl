@@ -13,8 +13,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Delay each bank's clk pin until the bank's port registers see the clock when the top's do. The
-# tree builder balances the pins against the view's latest register, which comes 50 to 90 ps after
-# the bank's port registers, so the banks would otherwise capture early and launch early.
+# tree builder balances the pins against the view's clock tree path, which gives the bank's port
+# registers' mean insertion; the tree's own spread at the pins is what is left to take up.
 set source [open $::env(SLICE_BANK_INSERTION)]
 set bank_insertion ""
 foreach line [split [read $source] "\n"] {
@@ -61,9 +61,9 @@ proc delay_bank_pin {block master bank pin_name round} {
   $buffer setPlacementStatus PLACED
 }
 
-# Bring each clk pin to the wanted arrival, then each cfg_clk pin to its bank's clk pin. The banks'
-# shift-mode constraints take both clock ports as aligned, and the cfg_clk tree reaches the banks
-# about 80 ps before the clk tree does.
+# Bring each clk pin to the wanted arrival, then each cfg_clk pin to its bank's clk pin at the slow
+# corner. The banks' shift-mode constraints allow the two pins up to 60 ps apart either way, and the
+# cfg_clk tree reaches the banks about 80 ps before the clk tree does.
 set added 0
 foreach clock {clk cfg_clk} {
   for {set round 0} {$round < 12} {incr round} {

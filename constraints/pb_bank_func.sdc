@@ -32,9 +32,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
-# Up bus
+# Up bus. The minimum budgets here and on the down bus are the earliest arrival and the latest hold
+# requirement that the slice gives a bank's pins at the fast corner, less a guard (Bank port budgets).
 set_input_delay {*}$core -max 560 [get_ports up_in_*]
-set_input_delay {*}$core -min 0 [get_ports up_in_*]
+set_input_delay {*}$core -min 3 [get_ports up_in_*]
 set_input_delay -clock up_bus -max 0 -add_delay [get_ports up_in_*]
 set_input_delay -clock up_bus -min 0 -add_delay [get_ports up_in_*]
 
@@ -47,7 +48,7 @@ set_false_path -from [get_clocks up_bus] -to [get_clocks {clk cfg_clk}]
 
 # Down bus
 set_input_delay {*}$core -max 315 [get_ports dn_in_*]
-set_input_delay {*}$core -min 0 [get_ports dn_in_*]
+set_input_delay {*}$core -min 8 [get_ports dn_in_*]
 set_output_delay {*}$core -max 615 [get_ports dn_out_*]
 set_output_delay {*}$core -min 0 [get_ports dn_out_*]
 

@@ -41,3 +41,9 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Both pins carry the one shift clock, which the slice's two trees bring to a bank's pins up to 48 ps
+# apart at the fast corner. Hold between the two clocks is timed with cfg_clk up to 60 ps before or
+# after clk (Bank port budgets).
+set_clock_latency -source -early -60 [get_clocks cfg_clk]
+set_clock_latency -source -late 60 [get_clocks cfg_clk]

@@ -58,10 +58,22 @@ export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
+
+# Window for the memory clock pins' arrival at the slow corner, in ps from the registers' mean
+# (Bank floorplan and clocks in the plan)
+export BANK_MACRO_CLOCK_EARLIEST = -80
+export BANK_MACRO_CLOCK_LATEST = -15
 export SETUP_SLACK_MARGIN = 10
 
-# Hold margin over the fast corner, for the 4 to 6 ps that the bank loses inside the slice
-export HOLD_SLACK_MARGIN = 20
+# Hold margin over the fast corner. Flat timing at the fast corner found no register-to-register
+# hold path of one clock in the banks worse than alone (0.0 ps in both modes), since the port budgets
+# and the clock pins' skew in mode shift are constrained. The margin is what fill and the final
+# extraction took from the router's reading of hold on the slice, 3.7 ps (Bank port budgets).
+export HOLD_SLACK_MARGIN = 3.7
+
+# Margins of the repair on the routed bank
+export BANK_ROUTE_SETUP_MARGIN = 10
+export BANK_ROUTE_HOLD_MARGIN = 3.7
 
 # Global routing, with design repair after the hold buffers
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt_post.tcl

@@ -13,3 +13,8 @@ set_false_path -from [get_ports scan_en]
 # crossings need the hold that the functional constraints leave out.
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# In mode shift the slice's two trees bring the clocks to a bank's pins up to 48 ps apart. Time the
+# hold between them with cfg_clk up to 60 ps before or after clk, as the shift constraints do.
+set_clock_latency -source -early -60 [get_clocks cfg_clk]
+set_clock_latency -source -late 60 [get_clocks cfg_clk]

@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/slice.mk
 include tools/netlist_sim.mk
 include tools/targets.mk
+include tools/timer.mk
 
 .PHONY: help
 help:
@@ -27,6 +28,7 @@ help:
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
 	@echo "make flat-timing  setup and hold across the bank boundary, from both levels' sign-off"
 	@echo "make targets      the targets that sign-off does not measure, on both levels' final layouts"
+	@echo "make timer-agreement  one flat path and the flat slice in both timers, after flat-timing"
 	@echo "make bus-plan     bus plan page from the routed slice and bank, and its check on bad layouts"
 	@echo "make signoff      both levels from the netlists to GDS, their sign-off and the project's own checks"
 	@echo "make ci           what continuous integration runs"

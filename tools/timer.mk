@@ -36,6 +36,7 @@ timer-agreement:
 			$(LAYPNR) -threads 4 -exit tools/timer_joint.tcl > $(TIMER_OUT)/slack_$${level}_$${mode}_$${corner}_joint$$joint.log 2>&1 || status=1; \
 		done; \
 	done; done; done; \
+	python3 scripts/tied_inputs.py $(FLAT_SLICE_OUT)/layout/final.v $(FLAT_BANK_OUT)/layout/final.v || status=1; \
 	python3 scripts/timer_study_table.py --dir $(TIMER_OUT) --flat-reference $(FLAT_OUT) || status=1; \
 	python3 scripts/joint_inputs_spice.py --out $(TIMER_OUT)/spice --slews 45.7 100 160 --loads 0.58 1.44 2.88 || status=1; \
 	exit $$status

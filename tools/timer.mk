@@ -36,6 +36,14 @@ timer-agreement:
 			$(LAYPNR) -threads 4 -exit tools/timer_joint.tcl > $(TIMER_OUT)/slack_$${level}_$${mode}_$${corner}_joint$$joint.log 2>&1 || status=1; \
 		done; \
 	done; done; done; \
+	for joint in 0 1; do \
+		SLACK_NETLISTS="$(FLAT_BANK_OUT)/layout/final.v $(FLAT_SLICE_OUT)/layout/final.v" SLACK_TOP=pb_slice \
+		SLACK_SPEF=$(FLAT_OUT)/SS.spef SLACK_SDC=constraints/pb_slice_func.sdc SLACK_LIBRARIES="$(call flat_libraries,SS)" \
+		SLACK_REPORT=$(TIMER_OUT)/slack_flat_func_SS_joint$$joint.txt JOINT_INPUTS=$$joint JOINT_SCRIPT=scripts/timer_slack.tcl \
+		$(LAYPNR) -threads 4 -exit tools/timer_joint.tcl > $(TIMER_OUT)/slack_flat_func_SS_joint$$joint.log 2>&1 || status=1; \
+	done; \
+	python3 scripts/timer_slack_compare.py --label "flat func SS" --first $(TIMER_OUT)/slack_flat_func_SS_joint0.txt \
+		--second $(TIMER_OUT)/slack_flat_func_SS_joint1.txt --moves 3 || status=1; \
 	python3 scripts/tied_inputs.py $(FLAT_SLICE_OUT)/layout/final.v $(FLAT_BANK_OUT)/layout/final.v || status=1; \
 	python3 scripts/timer_study_table.py --dir $(TIMER_OUT) --flat-reference $(FLAT_OUT) || status=1; \
 	python3 scripts/joint_inputs_spice.py --out $(TIMER_OUT)/spice --slews 45.7 100 160 --loads 0.58 1.44 2.88 || status=1; \

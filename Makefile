@@ -141,6 +141,14 @@ TARGETS_CHECK = --limits signoff/pb_slice.limits.toml --bank-def $(TARGETS_BANK_
 	$(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb_bank.lef) --floorplan-log $(TARGETS_BUILD)/floorplan.log \
 	--clock-dir $(TARGETS_BUILD) --latency-log $(TARGETS_LATENCY_LOG)
 
+# Placed cells of both levels by role, beside their synthesized netlists, as a Markdown table
+TARGETS_BANK_SYNTH ?= $(BANK_BUILD)/synth.v
+TARGETS_SLICE_SYNTH ?= $(SLICE_BUILD)/synth.v
+TARGETS_CELLS_RUN ?= the final layouts of $(TARGETS_BANK_OUT) and $(TARGETS_SLICE_OUT), counted on $(shell git rev-parse --short HEAD 2>/dev/null)
+TARGETS_CELLS = $(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb_bank.lef) --bank-def $(TARGETS_BANK_DEF) \
+	--slice-def $(TARGETS_SLICE_DEF) --bank-synth $(TARGETS_BANK_SYNTH) --slice-synth $(TARGETS_SLICE_SYNTH) \
+	--markdown $(TARGETS_BUILD)/cells.md --run "$(TARGETS_CELLS_RUN)"
+
 .PHONY: targets
 targets:
 	mkdir -p $(TARGETS_BUILD)
@@ -151,7 +159,9 @@ targets:
 	-$(MAKE) --no-print-directory targets-clock-fault
 	status=0; python3 scripts/check_targets.py $(TARGETS_CHECK) | tee $(TARGETS_BUILD)/targets.txt || status=1; \
 		TARGETS_GOOD=$(TARGETS_BUILD)/targets.txt TARGETS_SCRATCH=$(TARGETS_FAULTS) \
-		scripts/check_targets_bad.sh $(TARGETS_CHECK) || status=1; exit $$status
+		scripts/check_targets_bad.sh $(TARGETS_CHECK) || status=1; \
+		python3 scripts/cells_by_role.py $(TARGETS_CELLS) | tee $(TARGETS_BUILD)/cells.txt || status=1; \
+		CELLS_SCRATCH=$(TARGETS_FAULTS)/cells scripts/cells_by_role_bad.sh $(TARGETS_CELLS) || status=1; exit $$status
 # Bus plan from the routed layouts of both levels, as sign-off exported them
 BUS_SLICE_DEF ?= $(SIGNOFF_OUT)/pb_slice.full/layout/final.def
 BUS_BANK_DEF ?= $(SIGNOFF_OUT)/pb_bank.full/layout/final.def

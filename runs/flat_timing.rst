@@ -166,6 +166,11 @@ there from nearly the same input slew and load. The figures in this record
 are those of the open timer, as used by the sign-off, and the disagreement is
 not yet explained.
 
+The cause was found later and is recorded in *Timer agreement*: the AO32x1
+has two inputs on one net, and the router's timer times them as switching
+together, which delays a rising output, while the open timer times them one
+by one, as the cell's tables are characterized.
+
 Final layouts
 -------------
 

@@ -363,6 +363,26 @@ its own, named in the last column.
      - not run
      - 25 of 25 target rows pass, ``clk`` of the banks -2.8 to +25.5 ps from the top's (flat, slow)
      - ``flat_timing.rst``, ``targets.rst``
+   * - timer agreement
+     - ec42c97
+     - final layouts of both levels, no new layout
+     - bank +18.5 with tied inputs apart, +14.7 together (SS, func); flat +16.0 top to bank together
+     - not counted
+     - +8.1 inside the banks together (FF, shift), +9.6 apart
+     - not run
+     - not run
+     - 7,194 top and 2,796 bank cells with two or more inputs on one net
+     - ``timer_agreement.rst``
+   * - cells by role
+     - 42b07a5
+     - final layouts of both levels, no new layout
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - chip 231,310 cells without taps, tie cells, fill, decap and macros (155,713 synthesized), 44,752 hold buffers
+     - ``targets.rst``
 
 Bank trial placement
 --------------------

@@ -211,6 +211,190 @@ with a given message, where the good run passes it.
      - the bank layout with every cell swapped for its SLVT twin
      - fails: 100.0%
 
+Cells by role
+-------------
+
+``make targets`` also sorts the placed cells of each level's final layout by
+role and counts the cells of each level's synthesized netlist beside them.
+The slice top leaves out its eight banks, and the chip counts the top and
+each bank by its cells. The table below is from ``make targets`` on 42b07a5
+with the final layouts of both levels' sign-off (the layouts of 4b59dd9) and
+the synthesized netlists of ``build/pb_bank`` and ``build/pb_slice``; the
+same table goes to ``build/targets/cells.md`` as Markdown, and README shows
+it. The breakdown took 3 s of the 47 s of ``make targets``, and all 25
+target rows and the bad-input cases of both checks passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - bank placed
+     - bank synthesized
+     - top placed
+     - top synthesized
+     - chip placed
+     - chip synthesized
+   * - registers
+     - 2,166
+     - 2,150
+     - 10,628
+     - 10,596
+     - 27,956
+     - 27,796
+   * - logic
+     - 12,453
+     - 13,072
+     - 23,143
+     - 23,291
+     - 122,767
+     - 127,867
+   * - port buffers
+     - 2,143
+     - 0
+     - 1,139
+     - 0
+     - 18,283
+     - 0
+   * - repeaters
+     - 1,133
+     - 0
+     - 6,876
+     - 0
+     - 15,940
+     - 0
+   * - clock tree
+     - 120
+     - 2
+     - 652
+     - 34
+     - 1,612
+     - 50
+   * - hold buffers
+     - 4,404
+     - 0
+     - 9,520
+     - 0
+     - 44,752
+     - 0
+   * - taps and tie cells
+     - 2,586
+     - 1
+     - 3,098
+     - 2
+     - 23,786
+     - 10
+   * - fill
+     - 10,628
+     - 0
+     - 27,453
+     - 0
+     - 112,477
+     - 0
+   * - decap
+     - 26,489
+     - 0
+     - 50,350
+     - 0
+     - 262,262
+     - 0
+   * - macros
+     - 6
+     - 6
+     - 0
+     - 0
+     - 48
+     - 48
+   * - cells without taps, tie cells, fill, decap and macros
+     - 22,419
+     - 15,224
+     - 51,958
+     - 33,921
+     - 231,310
+     - 155,713
+
+Each placed cell takes exactly one role, read from the DEF: the class of
+its master in the LEF, its master's name, the name that the flow gave the
+instance, and whether it drives a net marked ``USE CLOCK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - how it is recognized
+   * - registers
+     - flip-flops and latches (masters ``DFF*``, ``SDF*``, ``DLL*``,
+       ``DHL*``, ``ASYNC_DFF*``); the 16 and 32 scan lockup latches of bank
+       and top count here
+   * - logic
+     - the other combinational cells with synthesized names (``_N_`` and
+       ``u_*``) or the names that the repair gives a remapped gate
+       (``remap*``: 54 in the bank, 322 in the top); buffers and inverters
+       with synthesized names count here too
+   * - port buffers
+     - buffers named ``input*`` and ``output*``, which the flow puts at
+       the ports
+   * - repeaters
+     - buffers and inverters of the repair on signal nets, named
+       ``rebuffer*``, ``load_slew*``, ``max_length*`` and ``wire*`` (the
+       flow's ``split*`` and ``repeater*`` names are taken too, but no cell
+       has them), and the scan-enable tree ``scan_en_*`` (82 cells in the
+       bank, 515 in the top)
+   * - clock tree
+     - buffers, inverters and clock gates whose output drives a net of
+       ``USE CLOCK``: the tree's ``clkbuf_*``, the delay buffers
+       ``u_bank_N_clk_delay_N`` and ``u_bank_N_cfg_clk_delay_N`` that bring
+       each bank's clock pins to their arrival, and the ``ICG*`` clock
+       gates. A ``clkbuf_*`` or ``clkload*`` cell that drives no clock net,
+       or a clock-net driver with another role's name, takes no role.
+   * - hold buffers
+     - buffers and delay cells named ``hold*``, which only the hold repair
+       inserts (masters ``HB1`` to ``HB4`` and ``BUF``; ``HB`` cells named
+       ``input*``, ``output*`` or ``rebuffer*`` keep those roles)
+   * - taps and tie cells
+     - masters of class ``CORE WELLTAP`` (``TAP_TAPCELL_ROW_*`` and
+       ``PHY_EDGE_ROW_*``) and ``CORE TIEHIGH`` or ``CORE TIELOW``
+   * - fill and decap
+     - ``FILLER*`` and ``DECAP*`` masters of class ``CORE SPACER``
+   * - macros
+     - masters of class ``BLOCK``: six SRAMs in the bank, and the eight
+       banks in the slice, which the top and chip columns leave out
+
+The synthesized netlists have no port buffers, repeaters or hold buffers;
+their buffers and inverters count as logic and their clock gates as clock
+tree. Of the bank's 22,419 placed cells other than taps, tie cells, fill,
+decap and macros, 4,404 (19.6%) are hold buffers and 2,143 (9.6%) port
+buffers; in the top, 9,520 (18.3%) are hold buffers and 6,876 (13.2%)
+repeaters. Over the chip, the layout holds 75,597 more such cells than
+synthesis wrote (231,310 against 155,713), 44,752 of them for hold. The 232,782 cells
+of the SLVT row are the same cells with the tie cells (42 in each bank,
+1,136 in the top).
+
+The breakdown fails on a cell that no rule takes, and on a missing or
+unreadable layout, netlist or LEF. Its bad-input cases run in ``make
+targets`` after the target check's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - result
+   * - ``missing_layout``
+     - no bank layout
+     - fails: cannot read
+   * - ``missing_netlist``
+     - no synthesized slice netlist
+     - fails: cannot read
+   * - ``stray_name``
+     - the bank layout with one repair inverter renamed ``stray11``
+     - fails: 1 placed cell takes no role
+   * - ``unknown_master``
+     - the bank layout with one inverter given a master that no LEF has
+     - fails: a master that no LEF gives
+   * - ``no_clock_nets``
+     - the bank layout with every ``USE CLOCK`` net marked ``USE SIGNAL``
+     - fails: 120 placed cells take no role, the tree's buffers first
+
 What was not checked
 --------------------
 

@@ -90,13 +90,13 @@ the AO32x1_ASAP7_75t_R ``_60487_``, whose ``A2`` and ``A3`` are both on
 Switched to one by one, the router's timer agrees with the open timer to
 0.06 ps on this path. With its default it takes the rising edge through
 ``A2`` as worst: the table gives 41.484 ps in both timers, the router adds
-5.586 ps for the tied ``A3`` (``Inputs that switch together`` in its
-``report_dcalc``), and both derate by 1.05, which gives 49.42 ps against
+5.586 ps for the tied ``A3``, which its delay report lists as a term of
+its own, and both derate by 1.05, which gives 49.42 ps against
 the open timer's 43.56 ps on that edge.
 
 Everything else in the two delay calculations is the same: the library
-``asap7sc7p5t_AO_RVT_SS_nldm_211120`` (RVT, slow corner; the router names it
-only ``(Liberty)``, but its table values are the open timer's, within
+``asap7sc7p5t_AO_RVT_SS_nldm_211120`` (RVT, slow corner; the router's report does
+not name the library, but its table values are the open timer's, within
 0.05 ps that follow from input slews 0.3 ps apart), the same conditional
 arcs, the same Pi model of the load (C2 0.028 fF, Rpi 0.063
 kohm, C1 0.554 fF, Ceff 0.581 fF for the rise), the same input slews (45.68
@@ -109,7 +109,7 @@ The adder against circuit simulation
 ------------------------------------
 
 Delay of ``_60487_`` from the tied pair, in ps, without derates. The
-router's adder comes from its ``report_dcalc -from_slew`` at the
+router's adder comes from its delay report at given input slews, at the
 instance's own load (0.58 fF); the simulation gives the delay with both
 pins switching less the delay with one, at loads of 0.58, 1.44 and 2.88 fF,
 which move it by under 1.5 ps.

@@ -155,13 +155,15 @@ cell too fast, which flatters setup, and through a tied parallel pair on a
 falling edge it reads it too slow, which flatters hold by 12 to 24 ps a cell
 at these slews. The router's figure is the one that the simulation
 supports. How much each check moves, from the router's timer with tied
-inputs one by one and together on the same inputs:
+inputs one by one and together on the same inputs (the flat rows give the
+open timer's figure of the flat timing in the first column, which the
+router's matches to 0.3 ps there):
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - figure as recorded
+     - tied inputs one by one
      - tied inputs together
      - effect
    * - bank sign-off, setup (func, slow)
@@ -170,7 +172,7 @@ inputs one by one and together on the same inputs:
      - 3.8 ps optimistic, on the port path ``cfg_core_rst_n`` to
        ``u_node.settings_core[15]``; still met
    * - bank sign-off, other setup and all hold
-     - as recorded
+     - hold +13.0 ps (fast), +16.8 ps (shift, slow)
      - unchanged
      - none
    * - slice sign-off (banks by their views)

@@ -106,8 +106,9 @@ FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_BANKS = $(foreach i,0 1 2 3 4 5 6 7,u_bank_$(i))
+# The earliest release of each family, as the flow and sign-off read them; the kit holds two of some
 flat_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+	$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 .PHONY: flat-timing

@@ -11,6 +11,7 @@ include tools/slice.mk
 include tools/netlist_sim.mk
 include tools/targets.mk
 include tools/timer.mk
+include tools/handoff.mk
 
 .PHONY: help
 help:
@@ -30,6 +31,7 @@ help:
 	@echo "make targets      the targets that sign-off does not measure, on both levels' final layouts"
 	@echo "make timer-agreement  one flat path and the flat slice in both timers, after flat-timing"
 	@echo "make bus-plan     bus plan page from the routed slice and bank, and its check on bad layouts"
+	@echo "make handoff      every view of both levels into build/handoff, with its manifest and read-back"
 	@echo "make signoff      both levels from the netlists to GDS, their sign-off and the project's own checks"
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        protocol model checks (outside continuous integration)"

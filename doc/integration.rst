@@ -209,24 +209,99 @@ request then waits on the port.
 Hand-off views
 --------------
 
-The Makefile builds the views that you need to integrate the slice. They are
-built by the layout flow from the routed slice, and they have not been
-produced yet.
+``make handoff`` builds the views that you need to integrate the slice into
+``build/handoff/``, from the final layout databases of both levels, and then
+reads them back. The table lists the files, with ``CORNER`` one of ``slow``
+(SS), ``typical`` (TT) and ``fast`` (FF).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - bank
+     - slice
    * - GDS
-     - layout of the slice with the eight banks merged in
-   * - LEF
-     - abstract of the slice with its pins and obstructions
-   * - Liberty
-     - timing view of the slice at each corner
-   * - netlist
-     - Verilog netlist of the slice and the bank
+     - ``pb_bank.gds``
+     - ``pb_slice.gds``, with the eight banks merged in
+   * - LEF abstract, pins and obstructions
+     - ``pb_bank.lef``
+     - ``pb_slice.lef``
+   * - Liberty, timed on the extracted wires
+     - ``pb_bank_CORNER.lib``
+     - ``pb_slice_CORNER.lib``, timed with the bank's Liberty of the same corner
+   * - clock insertion: mean ``clk`` and ``cfg_clk`` arrival at the port registers
+     - ``pb_bank_CORNER.insertion``
+     - ``pb_slice_CORNER.insertion``
+   * - Verilog netlist with the scan chains
+     - ``pb_bank.v``
+     - ``pb_slice.v``, with the banks as instances of ``pb_bank``
    * - SPEF
-     - extracted parasitics of the slice and the bank
-   * - SDC
-     - constraints of each mode, ``func`` and ``shift``
+     - ``pb_bank_CORNER.spef``
+     - ``pb_slice_CORNER.spef``, and ``pb_slice_flat_CORNER.spef`` with each
+       bank's parasitics joined at its pins
+   * - SDC of each mode, with the port budgets resolved on the layout
+     - ``pb_bank_func.sdc``, ``pb_bank_shift.sdc``
+     - ``pb_slice_func.sdc``, ``pb_slice_shift.sdc``
+
+``MANIFEST.tsv`` lists every file with its size, SHA-256, the commit and
+whether the work tree differed from it, and the command, start and length of
+the step that made it. Each Liberty view is written in a session of its own
+corner, from the mode ``func`` constraints without their driving cells. The
+kit's extraction rules have one corner, so the three SPEF files of a level
+hold the same parasitics. The SDC files name, for each budget, the register
+clock pin nearest the mean clock arrival at the three corners.
+
+The databases are ``6_final.odb`` of each level's layout build, and the GDS
+files are the ``6_final.gds`` beside them. To take others, give
+``HANDOFF_BANK_DB`` and ``HANDOFF_SLICE_DB``.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the views back with the open tools, and
+``make handoff`` runs it after the build. Each part fails on a missing or
+unreadable view.
+
+- The manifest lists every expected view, and each file matches its size and
+  SHA-256.
+- The router reads each LEF, checks that its signal pins equal the netlist's
+  port bits and that it has VDD, VSS and obstructions, places the block on the
+  site grid in an empty die 10 um larger on each side, legalises a cell
+  dropped on each corner of the block, and checks the placement.
+- Each GDS has its level as its only top cell, on the outline of its LEF. The
+  slice's holds the bank's layout and places it eight times.
+- The timer reads each SDC with its level's netlist and slow-corner SPEF
+  without a warning.
+- The timer reads the flat SPEF of each corner with both netlists, and every
+  loaded driver must be annotated.
+- At each corner, the timer times each level's netlist with its SPEF (the
+  slice with the bank's Liberty) and a top that holds only the level's
+  Liberty view, under the same mode ``func`` constraints without driving
+  cells and with every port budget set to 0. For each port it takes the
+  setup and hold slack, and for each output the latest and earliest arrival,
+  which is the clock-to-output. The report in
+  ``build/handoff_scratch/check/LEVEL_CORNER_ports.tsv`` gives the worst
+  figure and the range of differences of each port group.
+
+The view may be at most 2 ps optimistic, since its tables are interpolated
+and rounded to 0.01 ps, and at most 20 ps pessimistic. An optimistic view
+hides a violation at the integrating level, a pessimistic one costs margin.
+At a few ports of reset, row strap and configuration inputs, the router's
+timer, which writes the views, and the open timer disagree on the same
+netlist and SPEF: timed by the router, the bank's netlist reproduces its slow
+view within 0.1 ps at those ports. The 20 ps bound was set after the first
+read-back, ``make handoff-check`` on the views that ``make handoff-views``
+built at f19f6bf from the final layouts in the build folder, which
+found at most 17.6 ps at the bank (hold of ``dn_in_of_row[0]``, slow corner)
+and 18.2 ps at the slice (hold of ``cfg_in_data[4]``, slow corner), and at
+most 0.9 ps optimistic.
+
+Both sides leave out the exceptions between ``clk`` and ``cfg_clk`` and those
+that ignore clock latency: a Liberty view holds the latency inside the level
+in its arcs and carries no exception.
+
+``make handoff-check-bad`` runs the read-back on copies of the folder with a
+bad view and passes only where it fails with the expected line: a bank LEF cut
+off inside its pins, a bank Liberty view cut to half its length, a bank
+Liberty view with the setup arc of one input 10 ps shorter, and a SPEF file
+missing from the folder.

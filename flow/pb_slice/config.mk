@@ -48,6 +48,7 @@ export POST_FLOORPLAN_TCL = $(SLICE_ROOT)/flow/pb_bank/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/pdn_post.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -15,17 +15,18 @@ modes = ["func"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.028]
 
-# up bus from the strip or the bank below, three feedthroughs at most
+# up bus from the strip or the bank below, three feedthroughs at most; the minimum is the earliest
+# arrival that the slice gives at the fast corner, less a guard (Bank port budgets)
 [[timing.port]]
 name = "up_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.56]
+input_ns = [0.003, 0.56]
 
-# down bus between the station registers of neighbouring banks
+# down bus between the station registers of neighbouring banks, minimum as for the up bus
 [[timing.port]]
 name = "dn_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.315]
+input_ns = [0.008, 0.315]
 
 [[timing.port]]
 name = "dn_out_*"

@@ -14,7 +14,9 @@ set_false_path -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# In mode shift the slice's two trees bring the clocks to a bank's pins up to 48 ps apart. Time the
-# hold between them with cfg_clk up to 60 ps before or after clk, as the shift constraints do.
-set_clock_latency -source -early -60 [get_clocks cfg_clk]
-set_clock_latency -source -late 60 [get_clocks cfg_clk]
+# In mode shift both pins carry the one shift clock, which the slice's two trees bring to a bank's
+# pins apart: the cfg_clk pin up to 60 ps before the clk pin or up to 120 ps after it (Bank port
+# budgets). Time the hold between the two clocks with that skew on top of the uncertainty, as the
+# shift constraints do.
+set_clock_uncertainty -hold 68 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks cfg_clk]

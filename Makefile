@@ -113,6 +113,28 @@ flat_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 	$(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
+# Memory clock skew of the bank and the slack of its memory paths, from the bank's sign-off, each
+# corner in a session of its own
+MEMORY_OUT ?= build/memory_clock
+.PHONY: memory-clock
+memory-clock:
+	mkdir -p $(MEMORY_OUT)
+	for corner in $(FLAT_CORNERS); do \
+		MEMORY_CORNER=$$corner MEMORY_NETLIST=$(FLAT_BANK_OUT)/layout/final.v MEMORY_SPEF=$(FLAT_BANK_OUT)/parasitics/$$corner.spef \
+		MEMORY_SDC=$(BANK_SDC) MEMORY_LIBRARIES="$$(if [ $$corner = SS ]; then echo '$(call flat_libraries,SS)'; else echo '$(call flat_libraries,FF)'; fi)" \
+		sta -exit -threads 2 scripts/memory_clock.tcl > $(MEMORY_OUT)/$$corner.log 2>&1; status=$$?; \
+		grep "^memory clock:" $(MEMORY_OUT)/$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Up-bus feedthrough of each bank in the flat slice at the slow corner, after flat-timing
+.PHONY: feedthrough
+feedthrough:
+	mkdir -p $(FLAT_OUT)
+	FEED_CORNER=SS FEED_SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v FEED_BANK_NETLIST=$(FLAT_BANK_OUT)/layout/final.v \
+		FEED_SPEF=$(FLAT_OUT)/SS.spef FEED_SDC=constraints/pb_slice_func.sdc FEED_LIBRARIES="$(call flat_libraries,SS)" \
+		sta -exit -threads 4 scripts/feedthrough.tcl > $(FLAT_OUT)/feedthrough.log 2>&1; status=$$?; \
+		grep "^feedthrough:" $(FLAT_OUT)/feedthrough.log; exit $$status
+
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(FLAT_OUT)

@@ -375,6 +375,13 @@ logic lies along the south edge. The SRAMs block M1 to M4 only, so the bus
 feedthrough runs on M5 over them. Bus pins are on M5 at equal x on the south
 and north edges, and supply pins are on M6.
 
+Each bus port's input buffer or output driver sits beside its pin, so that the
+pin's load and the feedthrough delay do not depend on placement. Along the
+south edge the buffers lie in the rows next to their pins. Most north pins
+stand over an SRAM, so their buffers are packed into the nearest rows of the
+pair channels. The floorplan check bounds each buffer's distance from its pin
+to 20 um beyond the nearest point of the core that no SRAM covers.
+
 .. list-table::
    :header-rows: 1
 
@@ -453,10 +460,43 @@ Clocking
 
 The top builds one ``clk`` tree for its own registers and the eight bank clock
 pins, balanced against the clock insertion delay that the bank's timing view
-gives. The ``cfg_clk`` tree is built in the same way. The two clocks are
+gives. That insertion is the mean clock arrival at the bank's port registers,
+the registers that the top's own port registers exchange data with, and not
+the latest of all the bank's sinks. The ``cfg_clk`` tree is built in the same
+way. The two clocks are
 asynchronous. A ring setting that the core uses crosses to ``clk`` through a
 request and acknowledge handshake with two-stage synchronizers, and every
 crossing is bounded to one ``clk`` period in the constraints.
+
+Memory clock skew
+~~~~~~~~~~~~~~~~~
+
+Inside the bank the SRAM clock pins are clocked 15 to 80 ps ahead of the mean
+clock arrival at the bank's registers, measured at the slow corner. The
+window comes from the three kinds of path at the SRAMs:
+
+- Read: the SRAM's clock to output is 218 ps in its only (typical) view, 240 ps
+  with the 10% derate, and the ECC check and correction follow before the
+  station's read registers. An early SRAM clock gives this path time.
+- Write: the registers that drive the SRAM inputs launch with the register
+  clock, and the longest logic ahead of an SRAM input is the check-bit encoder.
+  An early SRAM clock takes time from this path, which had over 250 ps to
+  spare once the delay cells of hold repair are left out (slow corner).
+- Hold at the SRAM inputs: the SRAM needs 50 ps of hold, and the sign-off adds
+  8 ps of uncertainty, against a register's fast clock to output of about
+  40 ps. Each picosecond that the SRAM clock comes after the registers costs
+  delay cells on every write data pin, 576 pins a bank.
+
+Clocked after the registers, as the first closure left them (62 to 67 ps at
+the slow corner, 50 to 55 ps at the fast one), the SRAMs took 1,981 of the
+bank's 4,404 hold buffers on their write data and were the latest sink of the
+bank's timing view, which the slice's tree then balanced against. At least
+15 ps ahead, write data needs almost no delay cells; at most 80 ps ahead, the
+write path keeps well over 100 ps of setup slack. The layout hangs each SRAM
+clock pin on the register tree through a tap buffer beside a tree buffer and a
+buffer beside the pin, and moves the tap towards the root until the pin lies
+in the window. The figures of the final layout are in *Closure of clocks,
+budgets and port buffers*.
 
 In mode ``shift`` both clock ports carry the 10 ns shift clock. Clock gates use
 the platform's ICG cell through a wrapper, with its test enable on

@@ -1,11 +1,75 @@
-Kelantan-PB integration notes
+Kelantan-PB integration guide
 =============================
 
 The slice ``pb_slice`` is a hard block that you place sixteen times, once for
 each 400G port group of the switch. Each slice stores 128 KB of packets and
 moves one 512-bit word in and one out in every cycle of its 1.06 GHz core
-clock. Its outline is about 293 x 557 um, set by the bank's, and every port is on the south
-edge. The behaviour at the ports is specified in *Kelantan-PB interfaces*.
+clock. It holds eight instances of the hard macro ``pb_bank``, which come
+with it in its views: you place the slice, not the banks. Its outline is
+294.624 x 561.060 um and every signal port is on the south edge. The
+behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
+guide does not repeat it except where the chip depends on it.
+
+The guide covers, in this order: the views and how to build them, the
+clocks, the port budgets, resets and the ring, scan, power, routing layers,
+placement, and what was not checked. Figures that will change with the final
+layouts are given as they stand and name their source, and the last section
+lists every source so that the figures can be refreshed.
+
+Sources of the figures
+----------------------
+
+Every figure in this guide comes from one of the runs below. The text names
+the run after the figure, by the name in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - run
+     - output
+   * - slice sign-off
+     - ``make slice-signoff`` on 4b59dd9, on the slice layout of 4b59dd9 with
+       the bank layout of 0f2d7ac (SIGNOFF PASS, 29 checks)
+     - ``build/signoff/pb_slice.full/report.json``
+   * - bank sign-off
+     - ``make bank-signoff`` on 4b59dd9, on the bank layout of 0f2d7ac
+       (SIGNOFF PASS, 27 checks), the run whose report the slice sign-off
+       read; recorded in *Bank pin access at the link memory* and *Slice
+       closure*, section Routed repair
+     - ``build/signoff/pb_bank.full/report.json``
+   * - hand-off build
+     - ``make handoff`` at 76ba067 (clean tree), from the layouts that both
+       sign-offs read: the bank GDS of SHA-256 ``b12b6b261a75`` and the slice
+       GDS of ``9336b6a0d5e3``
+     - ``build/handoff/`` and its ``MANIFEST.tsv``
+   * - read-back
+     - ``make handoff-check``, run by the same ``make handoff``
+     - ``build/handoff_scratch/check/``
+   * - target check
+     - ``make targets`` on the final layouts of 4b59dd9 (*Target check*,
+       section Final layouts), with the floorplan check of the slice
+     - ``build/targets/targets.txt``, ``build/targets/floorplan.log``
+   * - slice layout
+     - the slice's layout flow on 4b59dd9, whose scan stitch and clock tree
+       stages print the figures used here
+     - ``build/pb_slice/logs/asap7/pb_slice/base/3_3_place_gp.log``,
+       ``4_1_cts.log``
+   * - bank layout
+     - the bank's layout flow; every bank build in the build folder prints
+       the same chain lengths
+     - ``build/pb_bank/logs/asap7/pb_bank/base/3_3_place_gp.log``
+   * - netlist simulations
+     - ``make netlist-sim`` (*Netlist simulations*)
+     - ``build/netlist_sim``
+   * - edge measurement
+     - the KLayout script in section Placing the slices, run on the hand-off
+       GDS of 76ba067
+     - printed
+
+The hand-off views of 76ba067 read the same bank LEF and Liberty files as
+the slice's layout and sign-off: their SHA-256 in the manifest equal those
+that the slice sign-off lists among its inputs.
 
 Ports and lane order
 --------------------
@@ -43,7 +107,9 @@ Ports and lane order
 
 All 1,197 pins are on the south edge, in the pin order of the ingress and
 egress block. The data lanes of 64 bits come first from the west corner, with
-the write and read lanes interleaved.
+the write and read lanes interleaved, and the other ports follow to the east
+in the order of *Kelantan-PB interfaces*, section Slice pins. Every bus has
+bit 0 to the west.
 
 .. list-table::
    :header-rows: 1
@@ -63,156 +129,31 @@ the write and read lanes interleaved.
    * - then, to the east
      - the other interfaces in the order of the table above
 
-The exact pin positions and layers are in the slice's LEF. The slice routes
-signals on M1 to M7 and carries its power mesh on M8 and M9, so no chip signal
-can be routed over it.
+In the slice's LEF of the hand-off build every signal pin is an M5 rectangle
+24 nm wide and 0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
+tracks), from ``wr_data[0]`` at x = 3.744 um to ``cfg_rst_n`` at
+x = 290.808 um. ``clk`` stands at x = 290.064 um and ``cfg_clk`` at
+x = 290.544 um. The LEF marks the clock pins ``USE SIGNAL``, so name them as
+clocks in your constraints.
 
-Clocks and resets
------------------
+``wr_empty`` and ``sch_req[39:37]`` are not read, and ``qm_desc[39:36]`` are
+constant 0, as the interface specifies; the sign-off lists them as allowed.
 
-``clk`` runs at 0.943 ns and ``cfg_clk`` at 8.0 ns, and the two are
-asynchronous. While ``scan_en`` is high, both clock ports carry the 10 ns shift
-clock. Both resets are active low and asynchronous at the pins. The slice
-synchronizes each of them itself, so you can drive them from any source.
-Assert both at power-up.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset alone
-     - effect
-   * - ``rst_n``
-     - Every stored packet, open packet and dequeue request in flight is lost,
-       and the free lists return to the start state. ``wr_ready``,
-       ``sch_ready``, ``qm_valid`` and ``rd_valid`` are low during the reset.
-       The configuration is kept, and a ring access completes normally.
-   * - ``cfg_rst_n``
-     - Every configuration register returns to its default. A ring frame in
-       flight is lost and ``cfg_out_valid`` is low. Traffic on the data ports
-       goes on, and stored packets are kept.
-
-After ``rst_n`` rises, ``wr_ready`` and ``sch_ready`` can be high from the
-third rising edge of ``clk``, so the earliest transfer is taken on the fourth.
-After ``cfg_rst_n`` rises, the first ring byte is taken on the third rising
-edge of ``cfg_clk``. The full rules are in *Kelantan-PB interfaces*, section
-Clocks and resets.
-
-Timing budgets
---------------
-
-The budgets are the delays outside the slice, measured from the clock at the
-slice pin, in mode ``func``. Their minimum is 0 for hold. The slice is timed
-with a ``BUFx2_ASAP7_75t_R`` driving every input and a load of 4 fF on every
-output, so you must keep each port within that drive and load or buffer it
-next to the pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - input delay
-     - output delay
-   * - write (``wr_*``)
-     - 424 ps
-     - 377 ps (``wr_ready``)
-   * - read (``rd_*``)
-     -
-     - 377 ps
-   * - queue manager (``qm_*``)
-     - 519 ps
-     - 519 ps
-   * - scheduler (``sch_*``)
-     - 519 ps
-     - 519 ps
-   * - configuration ring (``cfg_in_*``, ``cfg_out_*``), on ``cfg_clk``
-     - 3.2 ns
-     - 3.2 ns
-   * - every port in mode ``shift``
-     - 4.0 ns
-     - 4.0 ns
-
-``wr_ready`` is a register output. The read interface has no back-pressure,
-so the egress must take a word at every edge with ``rd_valid`` high.
-
-Configuration ring
-------------------
-
-The ring is a chain of nine nodes on ``cfg_clk``. The top node has index 0,
-and ``u_bank_0`` to ``u_bank_7`` have indexes 1 to 8. A frame is four bytes
-in consecutive cycles with ``cfg_in_valid`` high, followed by at least one
-cycle with it low.
-
-.. list-table::
-   :header-rows: 1
-
-   * - byte
-     - content
-   * - 0
-     - index of the node to address
-   * - 1
-     - bit 7 set for a write, register address in bits ``[6:0]``
-   * - 2
-     - write data, or any value on a read
-   * - 3
-     - status, 0 when sent
-
-Every node decrements byte 0 as it passes, and the node that receives 0 is
-addressed. That node sets bit 0 of the status byte and, on a read, puts the
-register value into byte 2. The frame leaves ``cfg_out`` nine cycles after it
-entered. If you chain the rings of several slices, count the index from where
-the frame enters, so that node ``j`` of the ``k``-th slice along the chain
-(both counted from 0) has index ``9k + j``. The registers are listed in
-*Kelantan-PB interfaces*, section Configuration ring.
-
-Scan
-----
-
-The slice has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift
-them with ``scan_en`` high and the 10 ns shift clock on both ``clk`` and
-``cfg_clk``. The chains hold a lock-up latch at every change of clock domain,
-so the two clock ports may arrive with skew. Every clock gate is enabled while
-``scan_en`` is high. The chains are stitched by the layout flow, which also
-gives their lengths.
-
-Power
------
-
-The slice carries its own power mesh on M8 and M9, fed from bumps on M9. The
-bump pitch and positions are to be agreed with the chip team. The slice's
-static IR-drop limit of 3% is counted from those bumps. The top takes 2% from
-the bumps to the M6 supply pins of each bank, and each bank takes 1% from its
-pins to its cells.
-
-For the analysis every SRAM counts as active, which gives 31 mW of macro power
-for each bank and 248 mW for the slice. The power of the logic comes from the
-workload run on the final netlist, which has not been run yet.
-
-Queue manager and scheduler
+Views and how to build them
 ---------------------------
 
-The slice relies on the queue manager and the scheduler for the following:
+``make handoff`` builds every view that the chip needs into
+``build/handoff/``, from the final layout databases of both levels, reads
+them back, and runs the read-back on bad copies. It is three targets, which
+you can run alone: ``make handoff-views`` builds, ``make handoff-check``
+reads back and ``make handoff-check-bad`` checks the read-back. The
+databases are ``6_final.odb`` of each level's layout build and the GDS files
+the ``6_final.gds`` beside them; to take others, give ``HANDOFF_BANK_DB`` and
+``HANDOFF_SLICE_DB``. The build of 76ba067 took 243 s and the whole
+``make handoff`` 10 min 17 s (hand-off build).
 
-- Each descriptor is returned exactly once, unchanged, either as a read or as
-  a discard (bit 36 of ``sch_req``).
-- No request names cells of a packet that is not stored, since such a request
-  corrupts the free lists.
-- After a core reset, every descriptor issued before it is dropped, because
-  its packet is lost.
-
-The queue manager can take descriptors at its own pace. When the slice's
-descriptor queue of four entries is full and ``qm_ready`` is low, the slice
-stops taking words on the write interface. A descriptor is sent only after
-its packet is wholly written, so the scheduler can return it in the next
-cycle. ``sch_ready`` is low while all 16 chain contexts are in use, and a
-request then waits on the port.
-
-Hand-off views
---------------
-
-``make handoff`` builds the views that you need to integrate the slice into
-``build/handoff/``, from the final layout databases of both levels, and then
-reads them back. The table lists the files, with ``CORNER`` one of ``slow``
-(SS), ``typical`` (TT) and ``fast`` (FF).
+The table lists the files, with ``CORNER`` one of ``slow`` (SS), ``typical``
+(TT) and ``fast`` (FF).
 
 .. list-table::
    :header-rows: 1
@@ -243,31 +184,55 @@ reads them back. The table lists the files, with ``CORNER`` one of ``slow``
      - ``pb_bank_func.sdc``, ``pb_bank_shift.sdc``
      - ``pb_slice_func.sdc``, ``pb_slice_shift.sdc``
 
+What each file is for:
+
+- The GDS is the layout to merge into the chip. The slice's holds the bank's
+  layout, placed eight times. The memories inside the banks are empty cells
+  (section What was not checked).
+- The LEF is the abstract for placement and routing: the outline, the pins,
+  the supply pins, and an obstruction over the whole outline on every layer
+  that the level uses.
+- The Liberty view is for timing the slice as one cell. Each is written in a
+  session of its own corner, from the mode ``func`` constraints without their
+  driving cells, so its arcs hold the clock latency inside the slice. It has
+  no mode ``shift`` arcs.
+- The insertion file gives, for ``clk`` and ``cfg_clk``, the mean arrival in
+  ps at the clock pins of the registers behind the data ports, and how many
+  such clock pins there are. Balance your tree against it (section Clocks).
+- The netlist, SPEF and SDC are for timing the slice flat in the chip, either
+  as the top with its banks by their Liberty views or, with the flat SPEF and
+  the bank's netlist, through the banks. The kit's extraction rules have one
+  corner, so the three SPEF files of a level hold the same parasitics. The
+  SDC files name, for each budget, the register clock pin nearest the mean
+  clock arrival at the three corners.
+
 ``MANIFEST.tsv`` lists every file with its size, SHA-256, the commit and
 whether the work tree differed from it, and the command, start and length of
-the step that made it. Each Liberty view is written in a session of its own
-corner, from the mode ``func`` constraints without their driving cells. The
-kit's extraction rules have one corner, so the three SPEF files of a level
-hold the same parasitics. The SDC files name, for each budget, the register
-clock pin nearest the mean clock arrival at the three corners.
+the step that made it.
 
-The databases are ``6_final.odb`` of each level's layout build, and the GDS
-files are the ``6_final.gds`` beside them. To take others, give
-``HANDOFF_BANK_DB`` and ``HANDOFF_SLICE_DB``.
+Committed views
+~~~~~~~~~~~~~~~
+
+No view is committed. Every file above is built by ``make handoff`` from the
+layout databases, and ``build/`` is not under version control. The LEF and
+Liberty views of both levels may later be committed in a ``views/`` folder
+at the root of the project, as ``views/pb_slice.lef``,
+``views/pb_slice_CORNER.lib`` and the bank's files of the same names; until
+that folder exists, build them with ``make handoff``.
 
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the views back with the open tools, and
-``make handoff`` runs it after the build. Each part fails on a missing or
-unreadable view.
+``make handoff-check`` reads the views back with the open tools. Each part
+fails on a missing or unreadable view.
 
 - The manifest lists every expected view, and each file matches its size and
   SHA-256.
 - The router reads each LEF, checks that its signal pins equal the netlist's
-  port bits and that it has VDD, VSS and obstructions, places the block on the
-  site grid in an empty die 10 um larger on each side, legalises a cell
-  dropped on each corner of the block, and checks the placement.
+  port bits, that it has VDD, VSS and obstructions and that no pin shape lies
+  outside the outline, places the block on the site grid in an empty die
+  10 um larger on each side, legalises a cell dropped on each corner of the
+  block, and checks the placement.
 - Each GDS has its level as its only top cell, on the outline of its LEF. The
   slice's holds the bank's layout and places it eight times.
 - The timer reads each SDC with its level's netlist and slow-corner SPEF
@@ -285,23 +250,990 @@ unreadable view.
 
 The view may be at most 2 ps optimistic, since its tables are interpolated
 and rounded to 0.01 ps, and at most 20 ps pessimistic. An optimistic view
-hides a violation at the integrating level, a pessimistic one costs margin.
-At a few ports of reset, row strap and configuration inputs, the router's
-timer, which writes the views, and the open timer disagree on the same
-netlist and SPEF: timed by the router, the bank's netlist reproduces its slow
-view within 0.1 ps at those ports. The 20 ps bound was set after the first
-read-back, ``make handoff-check`` on the views that ``make handoff-views``
-built at f19f6bf from the final layouts in the build folder, which
-found at most 17.6 ps at the bank (hold of ``dn_in_of_row[0]``, slow corner)
-and 18.2 ps at the slice (hold of ``cfg_in_data[4]``, slow corner), and at
-most 0.9 ps optimistic.
+hides a violation at the chip level, a pessimistic one costs margin. At a
+few ports of reset, row strap and configuration inputs, the router's timer,
+which writes the views, and the open timer disagree on the same netlist and
+SPEF: timed by the router, the bank's netlist reproduces its slow view within
+0.1 ps at those ports. The 20 ps bound was set after the first read-back,
+``make handoff-check`` on the views that ``make handoff-views`` built at
+f19f6bf.
 
-Both sides leave out the exceptions between ``clk`` and ``cfg_clk`` and those
-that ignore clock latency: a Liberty view holds the latency inside the level
-in its arcs and carries no exception.
+On the views of 76ba067 (read-back) all six port comparisons pass. The most
+pessimistic figures are 17.56 ps at the bank (hold of ``dn_in_of_row[0]``,
+slow) and 18.22 ps at the slice (hold of ``cfg_in_data[4]``, slow); the most
+optimistic are 0.89 ps at the bank (setup of ``dn_out_lr_ptr0``, slow) and
+0.24 ps at the slice (setup of ``wr_data``, slow and typical).
+
+The same read-back fails two parts of 18, both on the slice: its LEF has 118
+VDD and VSS pin shapes outside the outline, and its GDS spans y = -0.009 to
+561.069 um against the LEF's 0 to 561.060 um. The M9 supply straps of that
+layout run 9 nm past the south and north edges. The slice's layout flow now
+cuts every supply shape and pin back to the die (7a94b45), but no slice
+layout has been built with it yet, so the views must be built again from the
+next slice layout before they are handed over.
+
+Both sides of the comparison leave out the exceptions between ``clk`` and
+``cfg_clk`` and those that ignore clock latency: a Liberty view holds the
+latency inside the level in its arcs and carries no exception.
 
 ``make handoff-check-bad`` runs the read-back on copies of the folder with a
-bad view and passes only where it fails with the expected line: a bank LEF cut
-off inside its pins, a bank Liberty view cut to half its length, a bank
+bad view and passes only where it fails with the expected line: a bank LEF
+cut off inside its pins, a bank Liberty view cut to half its length, a bank
 Liberty view with the setup arc of one input 10 ps shorter, and a SPEF file
-missing from the folder.
+missing from the folder. All four failed as expected (hand-off build).
+
+Views that are behind the sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of 76ba067 were built before three changes on the main line. A
+``make handoff`` on the main line takes in the second and third on the
+present layouts; the first needs a new slice layout:
+
+- the slice's supply straps trimmed to the die (7a94b45), above;
+- the bank views' clock tree paths moved onto the port registers' mean
+  insertion (f07187e, section Clocks);
+- the bank's mode ``shift`` window between its two clock pins (5bf576b,
+  section Port budgets), which ``pb_bank_shift.sdc`` of 76ba067 does not
+  hold.
+
+Clocks
+------
+
+``clk`` runs at 943 ps (1.06 GHz) and ``cfg_clk`` at 8.0 ns in mode
+``func``, and the two are asynchronous. In mode ``shift`` both ports carry
+the one 10 ns shift clock (*Kelantan-PB interfaces*, section Clocks and
+resets). Both levels are timed with an uncertainty of 28 ps for setup and
+8 ps for hold on every clock.
+
+Clock pins
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pin
+     - place (LEF of the hand-off build)
+   * - slice
+     - ``clk``
+     - M5, south edge, x = 290.064 um
+   * - slice
+     - ``cfg_clk``
+     - M5, south edge, x = 290.544 um
+   * - bank
+     - ``clk``
+     - M5, south edge, x = 77.424 um
+   * - bank
+     - ``cfg_clk``
+     - M5, south edge, x = 77.520 um
+
+The bank's clock pins are driven by the slice's trees; you do not reach
+them.
+
+Insertion at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mean clock arrival at the port registers, in ps from the clock pin, from the
+insertion files of the hand-off build. The router's timer measures them on
+the extracted wires, and the count is of register clock pins behind the data
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - slow
+     - typical
+     - fast
+     - clock pins
+   * - slice ``clk``
+     - 645.9
+     - 478.5
+     - 380.9
+     - 4,856
+   * - slice ``cfg_clk``
+     - 441.4
+     - 332.9
+     - 268.4
+     - 21
+   * - bank ``clk``
+     - 210.4
+     - 151.6
+     - 118.6
+     - 1,674
+   * - bank ``cfg_clk``
+     - 74.8
+     - 52.7
+     - 40.2
+     - 50
+
+The slice sign-off, with the open timer on its own extraction, puts the mean
+``clk`` arrival at the slice's 4,852 port registers at 622.0, 460.9 and
+366.9 ps, and ``cfg_clk`` at 436.5, 327.4 and 263.0 ps at the slow, typical
+and fast corners. Its ``clk`` figure at the slow corner is 23.9 ps below the
+insertion file's. The difference between the two timers was not traced.
+
+The Liberty views also give each clock pin a clock tree path, which a tree
+builder may take as the pin's insertion. These tables span every sink of the
+level, not only the port registers. Rise at the smallest input slew (0 ps),
+in ps, from the Liberty views of the hand-off build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, pin
+     - slow, min and max
+     - typical, min and max
+     - fast, min and max
+   * - slice ``clk``
+     - 560.8, 703.7
+     - 419.4, 527.2
+     - 334.1, 421.6
+   * - slice ``cfg_clk``
+     - 392.2, 502.2
+     - 295.7, 371.3
+     - 238.4, 294.2
+   * - bank ``clk``
+     - 178.4, 262.7
+     - 128.6, 198.8
+     - 100.2, 160.8
+   * - bank ``cfg_clk``
+     - 63.0, 72.3
+     - 44.7, 51.3
+     - 34.4, 39.4
+
+A builder that balances the slice's ``clk`` pin against the latest path would
+place its other sinks 57.8 ps later than the slice's port registers at the
+slow corner (703.7 against 645.9 ps). Balance the slice's clock pins against
+the insertion file instead, as the slice does for its banks. The bank views
+built since f07187e already move both bank clock tree paths onto the bank's
+insertion at the first slew, keeping each table's rise with slew; the bank
+views of 76ba067 do not. The slice's own Liberty views are not moved.
+
+Inside the slice the banks are clocked by the slice's trees. At the clock
+tree stage each bank's ``clk`` pin was delayed until the bank's port
+registers see the clock when the top's do, and each ``cfg_clk`` pin was
+brought to its bank's ``clk`` pin, with 35 delay buffers (slice layout). On
+the final layouts the banks' ``clk`` pins stand at 414.9 to 443.3 ps at the
+slow corner and 247.8 to 263.7 ps at the fast, and the banks' ``cfg_clk`` pins
+at 406.4 to 437.2 and 242.1 to 258.7 ps. Timed flat, the banks' ``clk``
+registers see the clock 2.8 ps before to 25.5 ps after the top's at the slow
+corner (target check).
+
+The slice's clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice sign-off gives a ``clk`` latency of 622.0 ps to its own registers
+at the slow corner, a skew of 44.9 ps over all its clock pins, and a clock
+slew of at most 26.9 ps at the typical corner (limit 60 ps). The port
+registers stay within 20.5 ps of their mean for ``clk`` at the slow corner
+(18.1 ps typical, 16.5 ps fast; limit 47.15 ps, 5% of the period) and within
+2.8 ps for ``cfg_clk``.
+
+Skew that the port budgets assume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget of both levels counts from the mean clock arrival at the
+level's port registers, not from the clock pin. The budgets therefore assume
+that your registers at the other end of each port see the clock at that
+mean, with no skew between them: at the slow corner, 645.9 ps after the
+slice's ``clk`` pin by the insertion file. If your register is clocked
+``s`` ps later than that mean, an input budget shrinks by ``s`` and an
+output budget grows by ``s``, and the reverse for a register clocked early;
+hold moves the other way. The slice's own port registers lie within the
+spread given above, which its sign-off covers.
+
+A Liberty view needs no such assumption: its arcs run from the slice's clock
+pin and hold the slice's latency. The port timing at the pin, as the views
+give it, is in section Port budgets.
+
+Clocks in mode shift
+~~~~~~~~~~~~~~~~~~~~
+
+Drive both clock ports from the one shift clock while ``scan_en`` is high.
+The slice's mode ``shift`` constraints create both clocks in phase at its
+ports, so its sign-off covers a skew between the two ports only within its
+hold uncertainty and slack. The netlist simulations shifted every chain with
+``cfg_clk`` 300 ps early, aligned and 300 ps late, without cell or wire
+delays. A skew window for the slice's two ports, like the bank's in section
+Port budgets, has not been derived.
+
+Port budgets
+------------
+
+The slice's ports
+~~~~~~~~~~~~~~~~~
+
+The slice was closed against these budgets, the delays outside the slice in
+ps, counted from the mean clock arrival at its port registers (slice
+constraints of modes ``func`` and ``shift``). Each input is driven by a
+``BUFx2_ASAP7_75t_R`` and each output loaded with 4 fF, so keep each port
+within that drive and load or buffer it next to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input, max and min
+     - output, max and min
+   * - ``wr_*`` inputs
+     - ``clk``
+     - 424, 0
+     -
+   * - ``wr_ready``
+     - ``clk``
+     -
+     - 377, 0
+   * - ``rd_*``
+     - ``clk``
+     -
+     - 377, 0
+   * - ``qm_ready``, ``sch_valid``, ``sch_req``
+     - ``clk``
+     - 519, 0
+     -
+   * - ``qm_valid``, ``qm_desc``, ``sch_ready``
+     - ``clk``
+     -
+     - 519, 0
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - ``cfg_clk``
+     - 3,200, 0
+     -
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - ``cfg_clk``
+     -
+     - 3,200, 0
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - ``clk``
+     - 471, 0, not timed
+     - 471, 0, not timed
+   * - ``rst_n``, ``cfg_rst_n`` in mode ``func``
+     - none
+     - at most 943 into the synchronizers, without clock latency; no hold
+       check
+     -
+   * - every port in mode ``shift``
+     - ``clk`` for the core ports and ``rst_n``, ``cfg_clk`` for the ring
+       ports and ``cfg_rst_n``
+     - 4,000, 0
+     - 4,000, 0
+
+``scan_en`` is held by case analysis, low in mode ``func`` and high in mode
+``shift``, and is not timed: set it before the first shift edge and keep it
+steady while the clocks run. The scan ports carry data only in mode
+``shift``, so mode ``func`` lists their budgets and then leaves them untimed.
+
+**The minimum budgets are all 0, because the specification gives none.**
+*Kelantan-PB interfaces* sets no minimum delay at any port, so the slice
+assumes the least that it could: at every input, data from your side may
+change as early as the mean clock edge at the slice's port registers, and at
+every output, your register may need no hold beyond that edge. Any minimum
+that your side can guarantee above 0 is margin that the slice does not use.
+
+The slice sign-off leaves these margins at the ports: the worst setup path
+of the slice starts at a port (``wr_valid`` into the enable of an ingress
+clock gate, +12.1 ps, slow, ``func``); the worst output setup is +55.4 ps
+(``qm_desc[24]``, slow) and the worst output hold +62.6 ps
+(``rd_data[206]``, fast). The thinnest figure of the whole sign-off is also
+at a port: the removal of ``cfg_rst_n`` into its ``clk`` synchronizer in mode
+``shift`` at the fast corner, +4.3 ps against its minimum budget of 0. Keep
+``cfg_rst_n`` steady while shifting (section Scan).
+
+Port timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back times the slice's netlist with every budget set to 0 and the
+clock ideal at the pin, which is the port timing that the Liberty views give.
+In ps from the clock edge at the slice's pin: for an input, the latest
+arrival that still meets setup and how long after the edge it must hold; for
+an output, its latest and earliest change. Worst of each group, from
+``pb_slice_slow_ports.tsv`` and ``pb_slice_fast_ports.tsv`` of the read-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input: latest arrival, slow and fast
+     - input: hold after the edge, slow and fast
+     - output: latest change, slow
+     - output: earliest change, fast
+   * - ``wr_*`` inputs
+     - 1,097.2 (``wr_valid``), 1,024.6
+     - 538.1 (``wr_len``), 313.2
+     -
+     -
+   * - ``qm_ready``
+     - 1,196.4, 1,079.8
+     - 507.4, 299.1
+     -
+     -
+   * - ``sch_valid``, ``sch_req``
+     - 1,187.7, 1,086.5
+     - 497.0, 308.0
+     -
+     -
+   * - ``cfg_in_*``, on ``cfg_clk``
+     - 7,603.3, 7,827.2
+     - 170.3, 123.2
+     -
+     -
+   * - ``wr_ready``
+     -
+     -
+     - 951.3
+     - 458.3
+   * - ``rd_*``
+     -
+     -
+     - 1,022.5 (``rd_err``)
+     - 402.9 (``rd_data``)
+   * - ``qm_valid``, ``qm_desc``, ``sch_ready``
+     -
+     -
+     - 988.7 (``qm_desc``)
+     - 409.6 (``qm_desc``)
+   * - ``cfg_out_*``, on ``cfg_clk``
+     -
+     -
+     - 1,784.1
+     - 723.5
+
+These figures take in the slice's clock latency, which is why a
+clock-to-output exceeds the period at the slow corner. They hold only with
+the chip's registers clocked in step with the slice's port registers, as in
+section Clocks.
+
+The bank's ports
+~~~~~~~~~~~~~~~~
+
+The bank is met inside the slice by the slice's layout, and flat timing of
+both final layouts passed at both corners in both modes, with +16.4 ps from
+top to bank registers in mode ``func`` at the slow corner and +9.6 ps of hold
+inside the banks in mode ``shift`` at the fast (*Flat timing across both
+levels*, section Final layouts). Its budgets matter to the chip only when the
+slice is timed flat with the banks by their Liberty views. In ps from the
+mean clock arrival at the bank's port registers, from the bank's constraints
+of mode ``func``; their derivation is in *Bank port budgets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max
+     - min
+   * - ``up_in_*``
+     - ``clk``
+     - 560 in
+     - 3 in
+   * - ``up_in_*`` to ``up_out_*``
+     - pin to pin
+     - 150
+     -
+   * - ``dn_in_*``
+     - ``clk``
+     - 315 in
+     - 8 in
+   * - ``dn_out_*``
+     - ``clk``
+     - 615 out
+     - 0 out
+   * - ``rst_n``, ``cfg_core_rst_n``
+     - ``clk``
+     - 350 in
+     - 0 in
+   * - ``bank_row[1:0]``
+     - ``clk``
+     - 100 in
+     - 0 in
+   * - ``cfg_rst_n``, ``cfg_in_*``
+     - ``cfg_clk``
+     - 3,200 in
+     - 0 in
+   * - ``cfg_out_*``
+     - ``cfg_clk``
+     - 3,200 out
+     - 0 out
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - 471 in and out
+     - 0
+   * - every port in mode ``shift``
+     - both
+     - 4,000 in and out
+     - 0
+
+The minimum budgets of ``up_in_*`` and ``dn_in_*`` are the earliest arrival
+and the latest hold requirement that the slice gives a bank's pins at the
+fast corner, less a guard; every other minimum is 0.
+
+In mode ``shift`` both bank clock pins carry the one shift clock, but the
+slice's two trees bring it to a bank's pins apart. The bank's constraints of
+mode ``shift`` allow the ``cfg_clk`` pin to come up to 60 ps before the
+``clk`` pin or up to 120 ps after it, timed as hold uncertainty between the
+two clocks: 68 ps from ``cfg_clk`` to ``clk`` and 128 ps from ``clk`` to
+``cfg_clk``, each the 8 ps of every clock and the window. At the clock tree
+stage of the slice, by the placement estimate at the slow corner, each
+bank's ``cfg_clk`` pin stood between 7.2 ps before and 13.1 ps after its
+``clk`` pin (slice layout). A skew between the slice's own two clock ports
+adds to this in full, so by those estimates the bank's window alone would
+allow the slice's ``cfg_clk`` port from 52.8 ps early to 106.9 ps late
+against its ``clk`` port; the slice's own paths between the two clocks were
+timed only in phase (section Clocks).
+
+What the slice assumes of its neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slices meet each other only where you chain them: the ring, from one slice's
+``cfg_out`` to the next one's ``cfg_in``, and the scan chains, if you join
+one slice's ``scan_out`` to another's ``scan_in``. No other port of one slice
+faces another slice, so no other minimum budget applies between slices.
+
+- Ring. A slice's ``cfg_in_*`` assume the node before them delivers within
+  3.2 ns and no earlier than 0 ps after the mean ``cfg_clk`` arrival at the
+  slice's port registers, and its ``cfg_out_*`` assume the node after them
+  takes 3.2 ns and needs no hold past 0. The budgets alone do not compose
+  from one slice to the next (each side may use 4.77 ns of the 8 ns period),
+  but two slices in a row meet with large margins at the pins (read-back):
+  at the slow corner the sending slice's ``cfg_out`` changes at the latest
+  1,784.1 ps after the edge at its ``cfg_clk`` pin, and the receiving slice
+  needs the byte by 7,603.3 ps after the edge at its own pin; at the fast
+  corner ``cfg_out`` changes 723.5 ps after the edge at the earliest, and the
+  receiver needs it held until 123.2 ps. With the same ``cfg_clk`` edge at
+  both pins that leaves about 5.8 ns for the wire, and about 600 ps by which
+  the receiver's ``cfg_clk`` may come later than the sender's before hold
+  fails.
+- Scan. In mode ``shift`` every scan port has the budgets of every port,
+  4.0 ns max and 0 min, on the 10 ns shift clock. The last lock-up latch of
+  each chain drives ``scan_out`` and is open while ``cfg_clk`` is low, so
+  ``scan_out`` changes after the falling edge of the shift clock, half a
+  period after the edge that shifts the chain. The budgets alone do not
+  compose from one slice to the next (an output may change as late as
+  5.97 ns after the edge, while an input is only promised to be taken up to
+  4.0 ns after it), and the views carry no mode
+  ``shift`` arcs, so a chain joined across slices must be timed on the
+  netlists with ``pb_slice_shift.sdc``.
+
+Resets and the ring
+-------------------
+
+The reset rules are those of *Kelantan-PB interfaces*, section Clocks and
+resets, with its parts Core reset alone and Ring reset alone:
+
+- ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+  The slice synchronizes each in its top level, asserting it at once and
+  releasing it through two register stages, so you can drive them from any
+  source. Assert both at power-up.
+- The core registers are reset at every rising edge of ``clk`` from the first
+  one after ``rst_n`` falls to the second one after it rises. ``wr_ready`` and
+  ``sch_ready`` can be high from the third rising edge after ``rst_n`` rises,
+  so the earliest transfer is taken on the fourth.
+- After ``cfg_rst_n`` rises, the first ring byte is taken on the third rising
+  edge of ``cfg_clk``.
+- A core reset alone loses every stored packet, open packet and dequeue
+  request in flight, returns the free lists to the start state, and keeps
+  ``wr_ready``, ``sch_ready``, ``qm_valid`` and ``rd_valid`` low during the
+  reset. The configuration is kept and a ring access completes normally.
+  Every descriptor issued before it is dropped by the queue manager, since
+  its packet is lost.
+- A ring reset alone returns every configuration register to its default; a
+  ring frame in flight is lost and ``cfg_out_valid`` is low. Traffic on the
+  data ports goes on and stored packets are kept.
+
+Timing of the resets: in mode ``func`` each reset reaches its synchronizers
+within 943 ps without clock latency and has no hold check, and the slice
+sign-off gives +488.9 ps of recovery for ``rst_n`` at the slow corner. In mode
+``shift`` both resets are timed as data with the 4.0 ns budget, and the
+removal of ``cfg_rst_n`` keeps +4.3 ps at the fast corner (section Port
+budgets). The netlist simulations hold both resets high while shifting.
+
+The ring
+~~~~~~~~
+
+The ring is a chain of nine nodes on ``cfg_clk`` (*Kelantan-PB interfaces*,
+section Configuration ring). The top node has index 0, and ``u_bank_0`` to
+``u_bank_7`` have indexes 1 to 8. A frame is four bytes in consecutive cycles
+with ``cfg_in_valid`` high, followed by at least one cycle with it low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - index of the node to address
+   * - 1
+     - bit 7 set for a write, register address in bits ``[6:0]``
+   * - 2
+     - write data, or any value on a read
+   * - 3
+     - status, 0 when sent
+
+Every node decrements byte 0 as it passes, and the node that receives 0 is
+addressed. That node sets bit 0 of the status byte and, on a read, puts the
+register value into byte 2. The frame leaves ``cfg_out`` nine cycles after it
+entered. If you chain the rings of several slices, count the index from where
+the frame enters, so that node ``j`` of the ``k``-th slice along the chain
+(both counted from 0) has index ``9k + j``. Byte 0 is decremented modulo
+256, so one frame can reach the nodes of at most 28 slices (indexes up to
+255); sixteen slices take 144. The registers are listed in *Kelantan-PB
+interfaces*, sections Bank node registers and Top node registers. A ring
+reset of one slice drops a frame passing through it, so reset all chained
+slices together.
+
+Queue manager and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice relies on the queue manager and the scheduler for the following
+(*Kelantan-PB interfaces*, sections Queue manager interface and Scheduler
+interface):
+
+- Each descriptor is returned exactly once, unchanged, either as a read or as
+  a discard (bit 36 of ``sch_req``).
+- No request names cells of a packet that is not stored, since such a request
+  corrupts the free lists.
+- After a core reset, every descriptor issued before it is dropped, because
+  its packet is lost.
+
+The queue manager can take descriptors at its own pace. When the slice's
+descriptor queue of four entries is full and ``qm_ready`` is low, the slice
+stops taking words on the write interface. A descriptor is sent only after
+its packet is wholly written, so the scheduler can return it in the next
+cycle. ``sch_ready`` is low while all 16 chain contexts are in use, and a
+request then waits on the port. ``wr_ready`` is a register output. The read
+interface has no back-pressure, so the egress must take a word at every edge
+with ``rd_valid`` high.
+
+Scan
+----
+
+The slice has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``
+(*Kelantan-PB interfaces*, section Scan). Shift them with ``scan_en`` high,
+both resets held high, and the 10 ns shift clock on both ``clk`` and
+``cfg_clk``. That is how the netlist simulations shift; a shift with a reset
+asserted was not simulated. Every clock gate takes ``scan_en`` as its test
+enable, so every register shifts.
+
+Order
+~~~~~
+
+Slice chain ``i`` runs as follows:
+
+1. from ``scan_in[i]`` straight into chain ``i % 8`` of the row 0 bank of
+   column ``i / 8`` (``u_bank_0`` for chains 0 to 7, ``u_bank_4`` for 8 to
+   15);
+2. through chain ``i % 8`` of the rows 1, 2 and 3 above it, each bank's
+   ``scan_out`` on its north edge feeding the next bank's ``scan_in`` on its
+   south edge;
+3. from the row 3 bank back down to a segment of top registers in the strip,
+   first its ``clk`` registers, then a lock-up latch on ``clk``, then its
+   ``cfg_clk`` registers, then a lock-up latch on ``cfg_clk``, which drives
+   ``scan_out[i]``.
+
+Inside a bank, chain ``k`` takes the ``k``-th of eight strips of the bank's
+``clk`` registers from west to east, ordered from south to north, then a
+lock-up latch on ``clk``, then the ``k``-th strip of its ``cfg_clk``
+registers, then a lock-up latch on ``cfg_clk`` that drives the bank's
+``scan_out[k]``. In the top segment the registers of each clock run south to
+north in bands two rows high, snaking west and east. Each lock-up latch is a
+``DLLx1_ASAP7_75t_R`` on the clock net of the register before it, open while
+that clock is low (*Kelantan-PB design plan*, section Scan). A synchronizer's
+first stage is never the last register of a strip.
+
+Lengths
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - registers
+     - lock-up latches
+     - source
+   * - bank chain 0 to 7
+     - 269, 269, 269, 269, 268, 268, 269, 269; of the bank's 2,044 ``clk``
+       and 106 ``cfg_clk`` registers
+     - 2 each, 16 in the bank
+     - bank layout
+   * - top segment of slice chain 0 to 15
+     - 661 for chains 0 and 8, 662 for the others; of the top's 10,528
+       ``clk`` and 62 ``cfg_clk`` registers, 3 or 4 ``cfg_clk`` registers in
+       each
+     - 2 each, 32 in the top
+     - slice layout; the floorplan check of the target check lists the same
+   * - whole slice chain
+     - 1,734 to 1,738; 27,790 registers on the 16 chains
+     - 10 each
+     - netlist simulations
+
+By the bank and top counts above, chains 4, 5, 12 and 13 hold 1,734
+registers, chains 0 and 8 hold 1,737, and the others 1,738. The scan
+registers have an inverting output only, so the data inverts at every
+register and a chain of an odd length, chains 0 and 8, returns its pattern
+inverted; the lock-up latches do not invert.
+
+What was verified
+~~~~~~~~~~~~~~~~~
+
+The netlist simulations shifted a pattern through all 8 bank chains and all
+16 slice chains, with every register on a chain, at ``cfg_clk`` aligned with
+``clk``, 300 ps late and 300 ps early, and every bit came out as traced. They
+ran without cell or wire delays, on the routed netlists of layout runs after
+465a5a0 (*Netlist simulations*); the floorplan check of the final slice
+layout reports the same top lengths (target check). In the slice sign-off,
+mode ``shift`` passes at every corner, with +827.6 ps of output setup at
+``scan_out[13]`` at the slow corner and the hold and removal figures of
+section Port budgets. ``scan_out`` is not checked by the function tests,
+since the chains are stitched after the RTL.
+
+``scan_en`` reaches 10,632 pins of the top through a tree of one root, 17
+trunk and 497 leaf buffers (slice layout), and its worst slew in the slice
+sign-off is 255.2 ps at the slow corner against a limit of 320 ps.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The slice's supply pins in its LEF are its M9 straps: for each rail 59
+upright straps 1.5 um wide, one every 5 um and over the full height, VDD
+centred at x = 3.5 + 5n um and VSS at x = 1.0 + 5n um. The LEF also lists,
+as pins, the ends of the slice's M1 and M2 rails and M6 and M8 straps where
+they reach the west and east edges. Feed the slice on M9. The bank's supply
+pins are its M6 straps (22 of each rail, 0.288 um wide, from x = 1.026 to
+143.370 um), which the slice joins to its M7 straps.
+
+Bump pattern
+~~~~~~~~~~~~
+
+The slice's supplies are analysed from bumps in this pattern, relative to
+the slice's origin (*Kelantan-PB design plan*, section Power; the feed points
+are generated from the slice's DEF by ``scripts/bump_sources.py`` into the
+sign-off's bump file):
+
+- each rail has a bump every 40 um in both directions;
+- VDD bumps stand in the columns from x = 20 um (20, 60, ..., 260: 7
+  columns), VSS bumps in the columns from x = 40 um (40, 80, ..., 280: 7
+  columns), so the two rails alternate every 20 um along a row;
+- rows run from y = 20 um (20, 60, ..., 540: 14 rows);
+- each bump is a 16 um pad that lands on the three M9 straps of its rail under
+  it (the VDD bump at x = 20 um on the straps at 13.5, 18.5 and 23.5 um, the
+  VSS bump at x = 40 um on those at 36, 41 and 46 um), and the analysis feeds
+  each strap at five points along the pad.
+
+That is 98 bumps of each rail, 196 in all, and 1,470 feed points on each
+rail. Put the chip's bumps there. If the chip wants one regular bump grid
+over all sixteen slices, place the slices at a pitch that is a multiple of
+40 um in both directions.
+
+IR drop
+~~~~~~~
+
+The static IR drop limit of 3% from the bumps to the cells is shared between
+the two levels, because their drops add (*Kelantan-PB design plan*, section
+Power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - bank, M6 pins to its cells and memories
+     - 1% (7 mV at 0.7 V)
+     - 0.95%
+     - bank sign-off
+   * - slice, bumps to each bank's M6 pins and to the strip's cells
+     - 2% (14 mV)
+     - VDD 1.83% (12.8 mV, in ``u_bank_1``), VSS 1.85% (12.9 mV, in
+       ``u_bank_6``)
+     - slice sign-off
+   * - both
+     - 3% (21 mV)
+     - at most 2.80% (19.6 mV), adding the worst figure of each level
+     -
+
+The analysis takes the typical corner's 0.7 V supply and the power of the
+workload run on the final netlist: 466.7 mW for the slice, of which
+448.0 mW are the eight banks at the 56 mW of each bank's own run (slice
+sign-off). That is about 0.67 A on each rail, or 6.8 mA on each of its 98
+bumps (arithmetic on those figures).
+
+What this leaves for the chip's grid: the analysis holds every feed point at
+the ideal supply, so nothing of the 3% is set aside above the bumps. The
+bumps, the package and any grid of the chip's own between them are not in
+these figures and need a budget of their own on top of the 3%. Measured, the
+two levels leave 0.20% (1.4 mV) of the 3% unused. The two figures come from
+separate analyses, each from its own ideal feed points, so their sum is a
+bound rather than a drop measured along one path.
+The bank's 0.95% leaves little margin under its 1%.
+
+The figures are static. Dynamic drop and current density were not analysed
+(section What was not checked).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - bank
+     - slice top
+   * - M1
+     - cell rails only
+     - cell rails only
+   * - M2 to M4
+     - signals, and rails on M2; the memories block M1 to M4
+     - signals, and rails on M2
+   * - M5
+     - signals, the bus feedthrough over the memories, every signal pin, and
+       upright supply straps
+     - signals, every signal pin, and supply straps in the strip
+   * - M6
+     - signals, and the supply pins: horizontal straps every 5.4 um
+     - signals, and supply straps in the strip
+   * - M7
+     - not used
+     - signals, and upright supply straps 0.544 um wide every 5.4 um over the
+       whole die, joined to each bank's M6 pins
+   * - M8
+     - not used
+     - supply mesh only: a 1.5 um strap of each rail every 5 um
+   * - M9
+     - not used
+     - supply mesh only, the same straps upright; the supply pins
+   * - above M9
+     - not used
+     - the bumps
+
+The bank routes signals on M2 to M6 with its supply pins on M6, and the
+slice routes signals on M2 to M7 with its supply pins on M9; both sign-offs
+check that no net lies above those layers. The slice's signal wire is
+97.5 mm on M2, 101.2 mm on M3, 140.2 mm on M4, 96.0 mm on M5, 89.3 mm on M6
+and 52.1 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
+scan returns and the up-bus repeaters use M7 over the banks (*Kelantan-PB bus
+plan*, sections Configuration ring and Scan chains).
+
+What the chip may route over the slice: nothing on M1 to M9. The slice's LEF
+obstructs every one of those layers over the whole outline, and M8 and M9
+are taken by the supply mesh. Only the bump level above M9 remains. Reach the
+slice's pins on M5 from the south.
+
+Placing the slices
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - slice outline
+     - 294.624 x 561.060 um
+     - the slice's LEF; the slice sign-off's die figures
+   * - bank outline
+     - 144.382 x 121.601 um
+     - the bank's LEF
+   * - banks in the slice
+     - columns at x = 0 and 149.904 um, rows at y = 54.0, 181.44, 308.88 and
+       436.32 um, all in orientation R0
+     - the slice's DEF; floorplan check
+   * - channels between banks
+     - 5.522 um between the columns, 5.839 um between the rows, at most
+       10 um
+     - target check
+   * - strip and north margin
+     - 54.0 um strip on the south edge, 3.139 um above the top banks; the
+       east bank column ends 0.338 um inside the east edge and the west
+       column lies on the west edge
+     - the slice's DEF
+   * - signal pins
+     - 1,197 on M5 at the south edge, x = 3.744 to 290.808 um
+     - the slice's LEF
+
+Orientation
+~~~~~~~~~~~
+
+Place every slice upright (R0), with its south edge facing the ingress and
+egress logic. Only R0 was read back. A slice mirrored about its vertical axis
+(MY) keeps its pins on the south edge, but reverses their order, so the
+lanes then start from the east corner, and mirrors the bump map with it.
+Any other orientation moves the pins off the south edge. Keep all sixteen in
+the same orientation so that one bump map and one pin order serve them all.
+
+Spacing and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+- Inside the outline the chip places nothing and routes nothing on M1 to M9:
+  the LEF obstructs the whole outline on every metal layer and on the
+  threshold-voltage layers.
+- The slice's standard-cell rows span its whole width (its core is its die
+  in x), so its wells, cells and M1 and M2 rails reach the west and east
+  edges, and its M6 and M8 straps reach them too. Its M9 straps reach the
+  south and north edges, and its signal pins lie on the south edge.
+- The table gives, for each edge of the slice GDS of the hand-off build,
+  what reaches the edge and how far the nearest other metal stands from it
+  (edge measurement, below). Inside the bank every metal keeps at least
+  1.012 um from its west and east edges, and its M5 pins reach its south and
+  north edges.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - edge
+       - reaching the edge
+       - nearest other metal
+     * - south
+       - M5 signal pins, M9 straps
+       - M3 31 nm, M2 36 nm, M4 48 nm, M7 53 nm, M6 64 nm, M8 250 nm
+     * - north
+       - M9 straps
+       - M5 412 nm, M4 444 nm, M6 452 nm, M3 523 nm, M1 and M2 531 nm,
+         M7 633 nm, M8 1.81 um
+     * - west
+       - M1 and M2 rails, M6 and M8 straps, cells and wells
+       - M9 250 nm, M5 1.14 um, M4 1.15 um, M3 1.16 um, M7 2.13 um
+     * - east
+       - M1 and M2 rails, M6 and M8 straps, cells and wells
+       - M7 64 nm, M4 109 nm, M5 120 nm, M3 198 nm, M9 374 nm
+
+- Two slices side by side can therefore either abut at the same y in the
+  same orientation, so that rows, wells, rails and the M6 and M8 straps meet
+  their own kind, or stand apart by a gap that meets the kit's spacing rules
+  against those edges. For the M8 and M9 straps, 1.5 um wide, the kit's
+  technology LEF asks 1.0 um between wide straps that run side by side over
+  more than 1.8 um. Neither abutment nor any gap was checked by DRC.
+- Slices one above the other face the north edge of one, with its M9 straps,
+  against the south edge of the other, with its M9 straps and signal pins.
+  The pins need the chip's routing channel south of each slice, so stacked
+  slices need a channel between them in any case.
+- Drive each input from a cell no weaker than ``BUFx2_ASAP7_75t_R`` and load
+  each output with no more than 4 fF, or buffer the port next to its pin.
+
+The edge figures come from this script, run with ``$PYTHON_EXE`` (which has
+the ``klayout`` module) on each GDS of the hand-off build. It prints, for each
+metal layer and datatype, the distance from each edge to the nearest shape
+within 3 um of it.
+
+.. code-block:: python
+
+   import sys, klayout.db as db
+   layout = db.Layout()
+   layout.read(sys.argv[1])
+   top = layout.top_cell()
+   width, height = float(sys.argv[2]), float(sys.argv[3])
+   metals = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9"}
+   bands = {"west": db.DBox(0, 0, 3, height), "east": db.DBox(width - 3, 0, width, height),
+            "south": db.DBox(0, 0, width, 3), "north": db.DBox(0, height - 3, width, height)}
+   for index in layout.layer_indexes():
+       info = layout.get_info(index)
+       if info.layer not in metals:
+           continue
+       for edge, band in bands.items():
+           shapes = db.RecursiveShapeIterator(layout, top, index, band.to_itype(layout.dbu), True)
+           gaps = []
+           while not shapes.at_end():
+               box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+               gaps.append({"west": box.left, "east": width - box.right,
+                            "south": box.bottom, "north": height - box.top}[edge])
+               shapes.next()
+           if gaps:
+               print(metals[info.layer], info.datatype, edge, f"{min(gaps):.3f}")
+
+For the slice give ``build/handoff/pb_slice.gds 294.624 561.06``, for the bank
+``build/handoff/pb_bank.gds 144.382 121.601``. On the slice GDS of 76ba067
+the M9 straps read -0.009 um at the south and north edges; that is the
+overshoot of section Views and how to build them.
+
+What was not checked
+--------------------
+
+Each item says what was left out and why.
+
+- **DRC in sampled windows.** The kit has no sign-off decks, so the sign-off
+  runs the flow's KLayout deck, and on a die of more than 36 windows of 10 um
+  it checks 36 of them or a fifth, whichever is more. The slice's DRC ran on
+  342 of its 1,710 windows and took 51 minutes (slice sign-off; *Slice
+  closure*, section Final sign-off); the other windows were not checked.
+  509,770 markers of 16 rules that stock blocks also break are counted and
+  not judged.
+- **LVS without devices.** The kit has no LVS deck: the sign-off traces the
+  GDS's metal and vias to every pin and extracts no device. At the slice
+  level the banks are traced to their pins and not checked inside; each
+  bank's own sign-off checks it.
+- **Memories as empty cells.** The three memories (``fakeram_256x128``,
+  ``fakeram_256x64``, ``fakeregfile_128x64``) have no layout: in both GDS
+  files they are empty cells, taken as black boxes with their LEF pins by DRC
+  and LVS. The chip must merge real memory layouts, and nothing around them
+  was checked against a real memory.
+- **Typical-only memory timing.** The memories have one timing view, of the
+  typical corner, so the slow and fast corners derate their cells by 10%
+  (late 1.10, early 0.90) in every mode. Every figure on a path through a
+  memory, above all the bank's read and ECC correction path, rests on that
+  derate.
+- **Tied inputs in the timer.** The sign-off's timer times the inputs of a
+  cell that carry one signal as switching one by one, as the tables are made,
+  while a circuit simulation of the kit's cell shows them switching together
+  to be slower on a rising edge and faster on a falling one. Timed together,
+  the bank's setup margin is 3.8 ps smaller (+14.7 against +18.5 ps in the
+  router's timer), hold
+  inside the banks in mode ``shift`` 1.5 ps smaller, and other worst figures
+  move by at most 1.2 ps; hold paths through such cells read up to 19.7 ps
+  too optimistic, though none of them is a worst path (*Timer agreement*,
+  section Which figure is optimistic). The Liberty views are written by the
+  router's timer, which times such inputs together.
+- **Mode shift in the views.** The Liberty views are written from mode
+  ``func`` alone, so no Liberty view holds mode ``shift`` timing of any port.
+  Time a chain joined across slices, and the skew between the two clock
+  ports in mode ``shift``, on the netlists, SPEF and ``pb_slice_shift.sdc``.
+  A skew window for the slice's two clock ports in mode ``shift`` has not
+  been derived (section Clocks).
+- **Clock exceptions in the views.** A Liberty view carries no exception, so
+  the bounds between ``clk`` and ``cfg_clk`` and on the asynchronous resets
+  are not in it; the read-back leaves them out on both sides.
+- **The block by its views.** The slice's sign-off times the banks by their
+  Liberty views, which leave out the paths inside them. Flat timing of both
+  final layouts covers those paths and passed (*Flat timing across both
+  levels*, section Final layouts); the sign-off itself does not check that a
+  view matches its layout, which the read-back does for the hand-off views.
+- **Minimum budgets.** The specification gives none, so every minimum budget
+  of the slice is 0 (section Port budgets). Nothing was checked against the
+  chip's real earliest arrivals or hold needs.
+- **Placement in the chip.** Abutment or any gap between slices, and the
+  slice against the chip's own cells, was not checked by DRC. Only R0 was
+  read back.
+- **Power above the bumps.** The IR analysis is static and holds the bumps at
+  the ideal supply, so the bumps, the package and the chip's grid are not in
+  it. Dynamic drop was not analysed, and current density is written out by
+  the sign-off but not judged. The activity comes from a run without cell
+  delays, so glitch power is left out.
+- **Antenna.** The kit has no antenna rules, and the abstracts carry no
+  antenna values, so nets from the chip into the slice's pins were not
+  checked for antenna.
+- **The current views.** The read-back of 76ba067 fails on the slice's LEF
+  and GDS, 9 nm outside the outline, and those views predate the bank views'
+  moved clock tree paths and the bank's mode ``shift`` window (section Views
+  and how to build them).
+- **Netlist simulations.** The scan, reset and latency simulations ran
+  without cell or wire delays, on layout runs after 465a5a0, not on the final
+  netlists that sign-off writes (*Netlist simulations*).
+- **Hold margin.** The slice's hold margin is thin: +4.3 ps at a port
+  (``cfg_rst_n`` removal, mode ``shift``, fast) and +13.7 ps between
+  registers (mode ``func``, fast) in the slice sign-off.
+
+Refreshing the figures
+----------------------
+
+After new layouts, run both sign-offs, ``make handoff``, ``make targets`` and
+``make netlist-sim``, then take each figure from the output named in section
+Sources of the figures. The figures that move with a layout are: the
+outline-dependent pin places, the insertion files and Liberty clock tree
+paths, the sign-off's clock arrivals, skews and slacks, the read-back's
+differences and port timing at the pins, the bank clock pins' arrivals and
+skew, the IR drop and power, the wire per layer, the DRC windows, the chain
+lengths, and the edge measurement.

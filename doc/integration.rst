@@ -37,7 +37,8 @@ the run after the figure, by the name in the first column.
        (SIGNOFF PASS, 27 checks), the run whose report the slice sign-off
        read; recorded in *Bank pin access at the link memory* and *Slice
        closure*, section Routed repair
-     - ``build/signoff/pb_bank.full/report.json``
+     - ``build/signoff/pb_bank.full/report.json`` as the slice sign-off read
+       it (SHA-256 ``2c8fed3f1fab``)
    * - hand-off build
      - ``make handoff`` at 76ba067 (clean tree), from the layouts that both
        sign-offs read: the bank GDS of SHA-256 ``b12b6b261a75`` and the slice
@@ -544,8 +545,9 @@ at a port: the removal of ``cfg_rst_n`` into its ``clk`` synchronizer in mode
 Port timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back times the slice's netlist with every budget set to 0 and the
-clock ideal at the pin, which is the port timing that the Liberty views give.
+The read-back times the slice's netlist with its clock trees propagated and
+every budget set to 0 and counted from the clock edge at the slice's pin,
+which is the port timing that the Liberty views give.
 In ps from the clock edge at the slice's pin: for an input, the latest
 arrival that still meets setup and how long after the edge it must hold; for
 an output, its latest and earliest change. Worst of each group, from
@@ -608,8 +610,8 @@ section Clocks.
 The bank's ports
 ~~~~~~~~~~~~~~~~
 
-The bank is met inside the slice by the slice's layout, and flat timing of
-both final layouts passed at both corners in both modes, with +16.4 ps from
+The slice's layout meets the bank's budgets inside the slice, and flat
+timing of both final layouts passed at both corners in both modes, with +16.4 ps from
 top to bank registers in mode ``func`` at the slow corner and +9.6 ps of hold
 inside the banks in mode ``shift`` at the fast (*Flat timing across both
 levels*, section Final layouts). Its budgets matter to the chip only when the
@@ -736,8 +738,8 @@ resets, with its parts Core reset alone and Ring reset alone:
   request in flight, returns the free lists to the start state, and keeps
   ``wr_ready``, ``sch_ready``, ``qm_valid`` and ``rd_valid`` low during the
   reset. The configuration is kept and a ring access completes normally.
-  Every descriptor issued before it is dropped by the queue manager, since
-  its packet is lost.
+  The queue manager and the scheduler must drop every descriptor issued
+  before it, since its packet is lost.
 - A ring reset alone returns every configuration register to its default; a
   ring frame in flight is lost and ``cfg_out_valid`` is low. Traffic on the
   data ports goes on and stored packets are kept.
@@ -779,9 +781,9 @@ the frame enters, so that node ``j`` of the ``k``-th slice along the chain
 (both counted from 0) has index ``9k + j``. Byte 0 is decremented modulo
 256, so one frame can reach the nodes of at most 28 slices (indexes up to
 255); sixteen slices take 144. The registers are listed in *Kelantan-PB
-interfaces*, sections Bank node registers and Top node registers. A ring
-reset of one slice drops a frame passing through it, so reset all chained
-slices together.
+interfaces*, sections Bank node registers and Top node registers. While
+one slice's ring reset is asserted, every frame that passes it is lost, so a
+chained ring carries frames only while no slice on it is in ring reset.
 
 Queue manager and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,11 +834,12 @@ Slice chain ``i`` runs as follows:
    ``cfg_clk`` registers, then a lock-up latch on ``cfg_clk``, which drives
    ``scan_out[i]``.
 
-Inside a bank, chain ``k`` takes the ``k``-th of eight strips of the bank's
-``clk`` registers from west to east, ordered from south to north, then a
-lock-up latch on ``clk``, then the ``k``-th strip of its ``cfg_clk``
-registers, then a lock-up latch on ``cfg_clk`` that drives the bank's
-``scan_out[k]``. In the top segment the registers of each clock run south to
+Inside a bank, the ``clk`` registers and the ``cfg_clk`` registers are each
+cut into eight strips from west to east, and the chains, taken west to east
+by their ``scan_in`` pins, take one strip of each. A bank chain runs through
+its ``clk`` strip from south to north, a lock-up latch on ``clk``, its
+``cfg_clk`` strip from south to north and a lock-up latch on ``cfg_clk``,
+which drives the bank's ``scan_out`` pin of that chain. In the top segment the registers of each clock run south to
 north in bands two rows high, snaking west and east. Each lock-up latch is a
 ``DLLx1_ASAP7_75t_R`` on the clock net of the register before it, open while
 that clock is low (*Kelantan-PB design plan*, section Scan). A synchronizer's
@@ -1097,7 +1100,7 @@ Spacing and keep-out
          M7 633 nm, M8 1.81 um
      * - west
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M9 250 nm, M5 1.14 um, M4 1.15 um, M3 1.16 um, M7 2.13 um
+       - M9 250 nm, M5 1.140 um, M4 1.148 um, M3 1.155 um, M7 2.128 um
      * - east
        - M1 and M2 rails, M6 and M8 straps, cells and wells
        - M7 64 nm, M4 109 nm, M5 120 nm, M3 198 nm, M9 374 nm
@@ -1168,8 +1171,8 @@ Each item says what was left out and why.
   bank's own sign-off checks it.
 - **Memories as empty cells.** The three memories (``fakeram_256x128``,
   ``fakeram_256x64``, ``fakeregfile_128x64``) have no layout: in both GDS
-  files they are empty cells, taken as black boxes with their LEF pins by DRC
-  and LVS. The chip must merge real memory layouts, and nothing around them
+  files of the hand-off build they are cells without a shape, and DRC and
+  LVS take them as black boxes with their LEF pins. The chip must merge real memory layouts, and nothing around them
   was checked against a real memory.
 - **Typical-only memory timing.** The memories have one timing view, of the
   typical corner, so the slow and fast corners derate their cells by 10%
@@ -1181,10 +1184,10 @@ Each item says what was left out and why.
   while a circuit simulation of the kit's cell shows them switching together
   to be slower on a rising edge and faster on a falling one. Timed together,
   the bank's setup margin is 3.8 ps smaller (+14.7 against +18.5 ps in the
-  router's timer), hold
-  inside the banks in mode ``shift`` 1.5 ps smaller, and other worst figures
-  move by at most 1.2 ps; hold paths through such cells read up to 19.7 ps
-  too optimistic, though none of them is a worst path (*Timer agreement*,
+  router's timer), hold inside the banks in mode ``shift`` 1.5 ps smaller,
+  and other worst figures move by at most 1.2 ps; hold paths through such
+  cells read up to 19.7 ps too optimistic, though none of them is a worst
+  path (*Timer agreement*,
   section Which figure is optimistic). The Liberty views are written by the
   router's timer, which times such inputs together.
 - **Mode shift in the views.** The Liberty views are written from mode

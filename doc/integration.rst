@@ -38,7 +38,9 @@ the run after the figure, by the name in the first column.
        read; recorded in *Bank pin access at the link memory* and *Slice
        closure*, section Routed repair
      - ``build/signoff/pb_bank.full/report.json`` as the slice sign-off read
-       it (SHA-256 ``2c8fed3f1fab``)
+       it (SHA-256 ``2c8fed3f1fab``), kept as
+       ``build/before/pb_bank.full/report.json`` while the bank's sign-off
+       runs again
    * - hand-off build
      - ``make handoff`` at 76ba067 (clean tree), from the layouts that both
        sign-offs read: the bank GDS of SHA-256 ``b12b6b261a75`` and the slice
@@ -372,7 +374,12 @@ The slice sign-off, with the open timer on its own extraction, puts the mean
 ``clk`` arrival at the slice's 4,852 port registers at 622.0, 460.9 and
 366.9 ps, and ``cfg_clk`` at 436.5, 327.4 and 263.0 ps at the slow, typical
 and fast corners. Its ``clk`` figure at the slow corner is 23.9 ps below the
-insertion file's. The difference between the two timers was not traced.
+insertion file's. The difference between the two timers was not traced. The
+bank sign-off, over the 1,892 ``clk`` and 106 ``cfg_clk`` registers that it
+counts as port registers (more than the insertion file's 1,674 and 50, which
+take only the registers behind the data ports), gives 212.6, 151.4 and 116.5 ps for
+``clk`` and 84.6, 58.5 and 43.9 ps for ``cfg_clk``, with its port registers
+within 5.1 ps of their mean.
 
 The Liberty views also give each clock pin a clock tree path, which a tree
 builder may take as the pin's insertion. These tables span every sink of the
@@ -948,7 +955,7 @@ Power):
      - run
    * - bank, M6 pins to its cells and memories
      - 1% (7 mV at 0.7 V)
-     - 0.95%
+     - VDD 0.86% (6.04 mV), VSS 0.95% (6.62 mV), both at the link memory
      - bank sign-off
    * - slice, bumps to each bank's M6 pins and to the strip's cells
      - 2% (14 mV)
@@ -1162,9 +1169,10 @@ Each item says what was left out and why.
   runs the flow's KLayout deck, and on a die of more than 36 windows of 10 um
   it checks 36 of them or a fifth, whichever is more. The slice's DRC ran on
   342 of its 1,710 windows and took 51 minutes (slice sign-off; *Slice
-  closure*, section Final sign-off); the other windows were not checked.
-  509,770 markers of 16 rules that stock blocks also break are counted and
-  not judged.
+  closure*, section Final sign-off), and the bank's on 39 of its 195 (bank
+  sign-off); the other windows were not checked. Markers of rules that stock
+  blocks also break are counted and not judged: 509,770 in 16 rules on the
+  slice and 11,695 in 10 rules on the bank.
 - **LVS without devices.** The kit has no LVS deck: the sign-off traces the
   GDS's metal and vias to every pin and extracts no device. At the slice
   level the banks are traced to their pins and not checked inside; each

@@ -371,13 +371,13 @@ ports.
      - 50
 
 The slice sign-off, with the open timer on its own extraction, puts the mean
-``clk`` arrival at the slice's 4,852 port registers at 622.0, 460.9 and
-366.9 ps, and ``cfg_clk`` at 436.5, 327.4 and 263.0 ps at the slow, typical
-and fast corners. Its ``clk`` figure at the slow corner is 23.9 ps below the
-insertion file's. The difference between the two timers was not traced. The
-bank sign-off, over the 1,892 ``clk`` and 106 ``cfg_clk`` registers that it
-counts as port registers (more than the insertion file's 1,674 and 50, which
-take only the registers behind the data ports), gives 212.6, 151.4 and 116.5 ps for
+``clk`` arrival at the slice's 4,852 port registers at 622.0, 460.9 and 366.9
+ps, and ``cfg_clk`` at 436.5, 327.4 and 263.0 ps at the slow, typical and fast
+corners. Its ``clk`` figure at the slow corner is 23.9 ps below the insertion
+file's. The difference between the two timers was not traced. The bank
+sign-off, over the 1,892 ``clk`` and 106 ``cfg_clk`` registers that it counts
+as port registers (more than the insertion file's 1,674 and 50, which take
+only the registers behind the data ports), gives 212.6, 151.4 and 116.5 ps for
 ``clk`` and 84.6, 58.5 and 43.9 ps for ``cfg_clk``, with its port registers
 within 5.1 ps of their mean.
 
@@ -617,14 +617,14 @@ section Clocks.
 The bank's ports
 ~~~~~~~~~~~~~~~~
 
-The slice's layout meets the bank's budgets inside the slice, and flat
-timing of both final layouts passed at both corners in both modes, with +16.4 ps from
+The slice's layout meets the bank's budgets inside the slice, and flat timing
+of both final layouts passed at both corners in both modes, with +16.4 ps from
 top to bank registers in mode ``func`` at the slow corner and +9.6 ps of hold
 inside the banks in mode ``shift`` at the fast (*Flat timing across both
 levels*, section Final layouts). Its budgets matter to the chip only when the
-slice is timed flat with the banks by their Liberty views. In ps from the
-mean clock arrival at the bank's port registers, from the bank's constraints
-of mode ``func``; their derivation is in *Bank port budgets*.
+slice is timed flat with the banks by their Liberty views. In ps from the mean
+clock arrival at the bank's port registers, from the bank's constraints of
+mode ``func``; their derivation is in *Bank port budgets*.
 
 .. list-table::
    :header-rows: 1
@@ -842,15 +842,15 @@ Slice chain ``i`` runs as follows:
    ``scan_out[i]``.
 
 Inside a bank, the ``clk`` registers and the ``cfg_clk`` registers are each
-cut into eight strips from west to east, and the chains, taken west to east
-by their ``scan_in`` pins, take one strip of each. A bank chain runs through
-its ``clk`` strip from south to north, a lock-up latch on ``clk``, its
-``cfg_clk`` strip from south to north and a lock-up latch on ``cfg_clk``,
-which drives the bank's ``scan_out`` pin of that chain. In the top segment the registers of each clock run south to
-north in bands two rows high, snaking west and east. Each lock-up latch is a
-``DLLx1_ASAP7_75t_R`` on the clock net of the register before it, open while
-that clock is low (*Kelantan-PB design plan*, section Scan). A synchronizer's
-first stage is never the last register of a strip.
+cut into eight strips from west to east, and the chains, taken west to east by
+their ``scan_in`` pins, take one strip of each. A bank chain runs through its
+``clk`` strip from south to north, a lock-up latch on ``clk``, its ``cfg_clk``
+strip from south to north and a lock-up latch on ``cfg_clk``, which drives the
+bank's ``scan_out`` pin of that chain. In the top segment the registers of
+each clock run south to north in bands two rows high, snaking west and east.
+Each lock-up latch is a ``DLLx1_ASAP7_75t_R`` on the clock net of the register
+before it, open while that clock is low (*Kelantan-PB design plan*, section
+Scan). A synchronizer's first stage is never the last register of a strip.
 
 Lengths
 ~~~~~~~
@@ -1179,9 +1179,9 @@ Each item says what was left out and why.
   bank's own sign-off checks it.
 - **Memories as empty cells.** The three memories (``fakeram_256x128``,
   ``fakeram_256x64``, ``fakeregfile_128x64``) have no layout: in both GDS
-  files of the hand-off build they are cells without a shape, and DRC and
-  LVS take them as black boxes with their LEF pins. The chip must merge real memory layouts, and nothing around them
-  was checked against a real memory.
+  files of the hand-off build they are cells without a shape, and DRC and LVS
+  take them as black boxes with their LEF pins. The chip must merge real
+  memory layouts, and nothing around them was checked against a real memory.
 - **Typical-only memory timing.** The memories have one timing view, of the
   typical corner, so the slow and fast corners derate their cells by 10%
   (late 1.10, early 0.90) in every mode. Every figure on a path through a

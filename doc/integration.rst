@@ -418,6 +418,14 @@ built since f07187e already move both bank clock tree paths onto the bank's
 insertion at the first slew, keeping each table's rise with slew; the bank
 views of 76ba067 do not. The slice's own Liberty views are not moved.
 
+In the bank of those views the latest clock tree path stands 52.3 ps above
+the insertion at the slow corner, and the latest sink is an SRAM clock pin,
+which *Slice closure* (section Bank views and the clock trees) puts about
+80 ps after the port registers. The bank's layout now clocks
+its SRAMs 15 to 80 ps ahead of its registers instead (*Kelantan-PB design
+plan*, section Memory clock skew); the views of the next bank layout will
+show that.
+
 Inside the slice the banks are clocked by the slice's trees. At the clock
 tree stage each bank's ``clk`` pin was delayed until the bank's port
 registers see the clock when the top's do, and each ``cfg_clk`` pin was

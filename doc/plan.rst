@@ -324,11 +324,11 @@ upper rows cross the banks below.
    * - item
      - size
    * - bank outline
-     - 143.8 x 121.1 um
+     - 143.8 x 121.1 um in this plan; 144.382 x 121.601 um as frozen
    * - slice outline
-     - 293 x 557 um
+     - 293 x 557 um in this plan; 294.624 x 561.060 um as frozen
    * - top strip
-     - 293 x 54 um
+     - 293 x 54 um in this plan
    * - channels between banks
      - 5.4 um, at most 10 um
    * - routing layers, bank
@@ -405,7 +405,8 @@ The six SRAMs cover 6,601 um2. The bank logic was first estimated at 23,000
 cells, but it synthesizes to 14,329 cells (2,150 of them flops) in 1,714 um2
 and places as 17,079 cells with taps, buffers and scan flops. The bank
 therefore holds about 8,800 um2, and at the starting utilization of 50% the
-flow sizes the outline to 143.8 x 121.1 um with an aspect ratio of 0.84. The
+flow sizes the outline to 143.8 x 121.1 um with an aspect ratio of 0.84 (the
+layout that the RTL freeze fixed is 144.382 x 121.601 um). The
 SRAM row is 91.96 um wide, which leaves three pin channels of about 17 um
 beside the memories. The 84 um SRAMs leave about 37 um along the south edge
 for the logic, where the command, ECC and station registers meet the buses.
@@ -416,7 +417,8 @@ Slice outline
 Two bank columns and one channel of 5.4 um are 2 x 143.8 + 5.4 = 293 um
 wide. Four rows and three channels of 5.4 um are 4 x 121.1 + 3 x 5.4 = 500.6 um
 high, and the top strip of 54 um and a north margin of 2.7 um make the slice
-557 um high. Both channels stay well inside the 10 um limit. The top logic
+557 um high (294.624 x 561.060 um as frozen with the RTL). Both channels stay
+well inside the 10 um limit. The top logic
 was first estimated at 16,000 cells, but it places as 43,435 cells, of which
 10,627 are flops, mostly the ingress, launch and egress registers of the
 512-bit buses and the allocator's offer queues. It fills about 41% of the

@@ -111,9 +111,14 @@ foreach clock {clk cfg_clk} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts $insertion [format "%s %.1f %d" $clock $mean [llength $arrivals]]
+  set port_insertion($clock) $mean
   puts [format "handoff views: %s port registers, %d clock pins at a mean of %.1f ps" $clock [llength $arrivals] $mean]
 }
 close $insertion
 
 write_timing_model -library_name ${level}_$view -cell_name $level $output
+
+# Give the view's clock tree paths the port registers' mean insertion, as the bank's views have
+source [file join [file dirname [info script]] .. flow pb_slice clock_tree_paths.tcl]
+view_set_insertion $output [array get port_insertion]
 puts "handoff views: wrote $output"

@@ -32,10 +32,18 @@ package pb_model_pkg;
   typedef bit [511:0] word_t;
   typedef bit [10:0] cell_t;
 
+  // Stored bits inverted by the memory models, by word address modulo 4
+  // Each data SRAM inverts the same bits of its 128, so a mask covers codes 2k and 2k + 1 of every SRAM.
+  typedef struct {
+    bit [127:0] data[4];
+    bit [63:0] check[4];
+  } faults_t;
+
   typedef struct {
     int unsigned id;
     int length;
     bit [1:0] inject[BANKS];
+    faults_t faults;
     longint eop_cycle;
   } packet_t;
 
@@ -92,6 +100,22 @@ package pb_model_pkg;
     if (value > high)
       return high;
     return value;
+  endfunction
+
+  // Classify the errors in each code of a stored word
+  // A code with one inverted bit is corrected, one with two is uncorrectable, and one with more is undefined.
+  function automatic void code_errors(bit [511:0] data_flip, bit [63:0] check_flip, output bit single, output bit double,
+                                      output bit beyond);
+    int count;
+    single = 0;
+    double = 0;
+    beyond = 0;
+    for (int code = 0; code < 8; code++) begin
+      count = $countones(data_flip[64 * code +: 64]) + $countones(check_flip[8 * code +: 8]);
+      single |= count == 1;
+      double |= count == 2;
+      beyond |= count > 2;
+    end
   endfunction
 
   function automatic int sum_of(int values[BANKS]);
@@ -302,6 +326,23 @@ package pb_model_pkg;
       return entry.packet.inject[0];
     endfunction
 
+    // Give the stored bits that are inverted in a word of a packet
+    function automatic void word_flips(request_t entry, int index, output bit [511:0] data_flip, output bit [63:0] check_flip,
+                                       output bit known);
+      bit [1:0] inject;
+      int key;
+      int cell_number;
+      inject = word_inject(entry, index, known);
+      cell_number = cell_index(entry.packet.length, index);
+      if (is_large(entry.packet.length))
+        key = index % 4;
+      else
+        key = cell_number == 0 ? int'(entry.desc[1:0]) : int'(entry.desc[12:11]);
+      data_flip = {4{entry.packet.faults.data[key]}};
+      data_flip[1:0] ^= inject;
+      check_flip = entry.packet.faults.check[key];
+    endfunction
+
     // Check a descriptor against the oldest written packet
     function request_t take_descriptor(bit [39:0] desc);
       request_t entry;
@@ -374,7 +415,11 @@ package pb_model_pkg;
     function void read_word(word_t data, bit sop, bit eop, bit [5:0] empty, bit err);
       request_t entry;
       int words;
-      bit [1:0] inject;
+      bit [511:0] data_flip;
+      bit [63:0] check_flip;
+      bit single;
+      bit double;
+      bit beyond;
       bit known;
       int cell_number;
       int bank;
@@ -384,7 +429,9 @@ package pb_model_pkg;
       end
       entry = reads[0];
       words = words_of(entry.packet.length);
-      inject = word_inject(entry, read_index, known);
+      word_flips(entry, read_index, data_flip, check_flip, known);
+      code_errors(data_flip, check_flip, single, double, beyond);
+      known &= !beyond;
       if (sop != (read_index == 0))
         fail($sformatf("packet %0d word %0d: sop %b", entry.packet.id, read_index, sop));
       if (eop != (read_index == words - 1))
@@ -392,11 +439,13 @@ package pb_model_pkg;
       if (empty != (eop ? empty_of(entry.packet.length) : 0))
         fail($sformatf("packet %0d word %0d: empty %0d, expected %0d", entry.packet.id, read_index, empty,
                        eop ? empty_of(entry.packet.length) : 0));
-      if (known && err != (inject == 3))
-        fail($sformatf("packet %0d word %0d: err %b, expected %b", entry.packet.id, read_index, err, inject == 3));
-      if (known && inject != 3 && data != packet_word(entry.packet.id, read_index))
-        fail($sformatf("packet %0d (length %0d, desc %h) word %0d: data differs in bits %h", entry.packet.id,
-                       entry.packet.length, entry.desc, read_index, data ^ packet_word(entry.packet.id, read_index)));
+      if (known && err != double)
+        fail($sformatf("packet %0d word %0d: err %b, expected %b (data bits %h and check bits %h inverted)", entry.packet.id,
+                       read_index, err, double, data_flip, check_flip));
+      if (known && !double && data != packet_word(entry.packet.id, read_index))
+        fail($sformatf("packet %0d (length %0d, desc %h) word %0d: data differs in bits %h (data bits %h and check bits %h inverted)",
+                       entry.packet.id, entry.packet.length, entry.desc, read_index, data ^ packet_word(entry.packet.id, read_index),
+                       data_flip, check_flip));
       if (!known && !err && data != packet_word(entry.packet.id, read_index))
         fail($sformatf("packet %0d word %0d: data differs without err", entry.packet.id, read_index));
 
@@ -405,14 +454,14 @@ package pb_model_pkg;
       bank = cell_number == 0 ? entry.desc[10:8] : entry.desc[21:19];
       if (!known)
         total_counts_exact = 0;
-      if (cell_number > 1 && (inject != 0 || !known))
+      if (cell_number > 1 && (single || double || !known))
         bank_counts_exact = 0;
-      if (inject == 3) begin
+      if (double) begin
         uncorrectable_total++;
         if (cell_number <= 1)
           uncorrectable[bank]++;
       end
-      else if (inject != 0) begin
+      if (single) begin
         corrected_total++;
         if (cell_number <= 1)
           corrected[bank]++;

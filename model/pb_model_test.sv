@@ -226,6 +226,92 @@ module pb_model_test;
     expect_errors(model, errors_before, 1, "rd_err without an error");
   endtask
 
+  // Check the expectations of errors that the memory models inject
+  task automatic test_faults();
+    pb_model model;
+    request_t entry;
+    packet_t made;
+    int errors_before;
+    model = new();
+    model.max_errors = 0;
+
+    // Single errors in a data bit and a check bit of a large cell, by word address
+    made = packet(1, 256, 0);
+    made.faults.data[0][25] = 1;
+    made.faults.check[1][7 * 8 + 3] = 1;
+    model.packet_done(made);
+    entry = model.take_descriptor(desc(256, 11'h104, 11'h104));
+    model.accept(desc(256, 11'h104, 11'h104), 0);
+    errors_before = model.errors;
+    read_back(model, 1, 256, 0);
+    expect_errors(model, errors_before, 0, "corrected data bit and check bit");
+    expect_value(model.corrected[1], 2, "two corrected words counted in bank 1");
+    made = packet(2, 256, 0);
+    made.faults.data[0][25] = 1;
+    model.packet_done(made);
+    entry = model.take_descriptor(desc(256, 11'h108, 11'h108));
+    model.accept(desc(256, 11'h108, 11'h108), 0);
+    errors_before = model.errors;
+    model.read_word(packet_word(2, 0) ^ (512'b1 << 25), 1, 0, 0, 0);
+    expect_errors(model, errors_before, 1, "a single data error left uncorrected");
+    errors_before = model.errors;
+    model.read_word(packet_word(2, 1), 0, 0, 0, 1);
+    expect_errors(model, errors_before, 1, "rd_err on a clean word");
+    errors_before = model.errors;
+    model.read_word(packet_word(2, 2) ^ (512'b1 << 200), 0, 0, 0, 0);
+    expect_errors(model, errors_before, 1, "a clean word read with a changed bit");
+    model.read_word(packet_word(2, 3), 0, 1, 0, 0);
+
+    // Double and mixed errors
+    made = packet(3, 256, 0);
+    made.faults.data[0][3] = 1;
+    made.faults.check[0][5] = 1;
+    made.faults.data[1][64 + 9] = 1;
+    made.faults.check[1][0] = 1;
+    made.faults.check[1][9] = 1;
+    model.packet_done(made);
+    entry = model.take_descriptor(desc(256, 11'h10C, 11'h10C));
+    model.accept(desc(256, 11'h10C, 11'h10C), 0);
+    errors_before = model.errors;
+    model.read_word(packet_word(3, 0), 1, 0, 0, 0);
+    expect_errors(model, errors_before, 1, "no rd_err on a pair of a data and a check bit");
+    errors_before = model.errors;
+    model.read_word('0, 0, 0, 0, 1);
+    model.read_word(packet_word(3, 2), 0, 0, 0, 0);
+    model.read_word(packet_word(3, 3), 0, 1, 0, 0);
+    expect_errors(model, errors_before, 0, "words with single and double errors in different codes");
+    expect_value(model.uncorrectable[1], 2, "both double-error words counted in bank 1");
+    expect_value(model.corrected[1], 5, "both also counted as corrected");
+
+    // Small cells take the key from the cell address
+    made = packet(4, 128, 0);
+    made.faults.data[2][64 + 40] = 1;
+    made.faults.check[3][2] = 1;
+    made.faults.check[3][3] = 1;
+    model.packet_done(made);
+    entry = model.take_descriptor(desc(128, 11'h302, 11'h403));
+    model.accept(desc(128, 11'h302, 11'h403), 0);
+    errors_before = model.errors;
+    model.read_word(packet_word(4, 0), 1, 0, 0, 0);
+    model.read_word('0, 0, 1, 0, 1);
+    expect_errors(model, errors_before, 0, "small cells keyed by their addresses");
+    expect_value(model.corrected[3], 1, "corrected small cell counted in bank 3");
+    expect_value(model.uncorrectable[4], 1, "uncorrectable small cell counted in bank 4");
+
+    // Three errors in a code are not judged
+    made = packet(5, 64, 0);
+    made.faults.data[0][0] = 1;
+    made.faults.data[0][1] = 1;
+    made.faults.data[0][2] = 1;
+    model.packet_done(made);
+    entry = model.take_descriptor(desc(64, 11'h500, 11'h500));
+    model.accept(desc(64, 11'h500, 11'h500), 0);
+    errors_before = model.errors;
+    model.read_word('0, 1, 1, 0, 1);
+    expect_errors(model, errors_before, 0, "three errors in one code left open");
+    expect_value(model.total_counts_exact, 0, "three errors leave the total open");
+  endtask
+
   // Check ECC expectations beyond the second cell
   task automatic test_far_cells();
     pb_model model;
@@ -341,6 +427,7 @@ module pb_model_test;
     test_registers();
     test_store();
     test_ecc();
+    test_faults();
     test_far_cells();
     test_idle();
     test_contexts();

@@ -51,6 +51,7 @@ package pb_bench_pkg;
     bit wr_eop;
     bit [5:0] wr_empty;
     bit [13:0] wr_len;
+    faults_t faults;
 
     // Queue manager side
     int qm_percent;
@@ -132,6 +133,10 @@ package pb_bench_pkg;
       wr_eop = 0;
       wr_empty = '0;
       wr_len = '0;
+      foreach (faults.data[key]) begin
+        faults.data[key] = '0;
+        faults.check[key] = '0;
+      end
       qm_percent = 100;
       qm_hold = 0;
       qm_ready = 0;
@@ -174,6 +179,13 @@ package pb_bench_pkg;
 
     function void fail(string message);
       model.fail(message);
+    endfunction
+
+    // Set the bits that the memory models invert in every word written from now on
+    function void set_faults(faults_t value);
+      faults = value;
+      fakeram_256x128_faults::flip = value.data;
+      fakeram_256x64_faults::flip = value.check;
     endfunction
 
     function void fatal(string message);
@@ -329,6 +341,7 @@ package pb_bench_pkg;
       if (!write_busy && pause_left == 0 && write_queue.size() > 0) begin
         write_packet = write_queue.pop_front();
         write_packet.inject = model.settings.ecc_inject;
+        write_packet.faults = faults;
         write_index = 0;
         write_busy = 1;
       end
@@ -501,6 +514,7 @@ package pb_bench_pkg;
       packet.eop_cycle = 0;
       foreach (packet.inject[bank])
         packet.inject[bank] = 0;
+      packet.faults = faults;
       next_id++;
       write_queue.push_back(packet);
       return words_of(length);

@@ -844,6 +844,124 @@ module pb_slice_tb;
   endtask
 
   // ECC: injected single and double errors
+  // A position of a (72,64) code is data bit 0 to 63 or check bit 64 to 71. It is inverted in all eight codes of a word.
+  function automatic void invert_position(inout faults_t faults, input int key, input int position);
+    if (position < 64) begin
+      faults.data[key][position] ^= 1'b1;
+      faults.data[key][64 + position] ^= 1'b1;
+    end
+    else
+      for (int code = 0; code < 8; code++)
+        faults.check[key][8 * code + position - 64] ^= 1'b1;
+  endfunction
+
+  // Give the partner of a position in the double-error sweep, at a distance of 1 to 71
+  function automatic int pair_of(int position);
+    return (position + 1 + position * 7 % 71) % 72;
+  endfunction
+
+  // Store 256-byte packets under one set of faults until every bank holds one of them
+  // The four words of a large cell lie at addresses 0 to 3 modulo 4, so each takes the faults of its own key. The faults
+  // change only once every earlier write has reached the SRAMs.
+  task automatic store_faulty(string what, faults_t faults, output bit [BANKS - 1:0] hit);
+    faults_t clean;
+    bit [35:0] desc;
+    int first;
+    foreach (clean.data[key]) begin
+      clean.data[key] = '0;
+      clean.check[key] = '0;
+    end
+    wait_until(DESCRIPTORS, bench.queued_packets(), what);
+    step(8);
+    bench.set_faults(faults);
+    hit = '0;
+    for (int round = 0; round < 4 && hit != '1; round++) begin
+      first = bench.available.size();
+      repeat (BANKS)
+        void'(bench.queue_packet(256));
+      wait_until(DESCRIPTORS, bench.queued_packets(), what);
+      for (int index = first; index < bench.available.size(); index++) begin
+        desc = bench.available[index];
+        hit[desc[10:8]] = 1'b1;
+      end
+    end
+    step(8);
+    bench.set_faults(clean);
+  endtask
+
+  // Sweep single errors over every position, then double errors over 72 pairs, in every bank
+  task automatic fault_sweep();
+    faults_t faults;
+    bit [BANKS - 1:0] hit;
+    bit [71:0] single_seen[BANKS];
+    bit [71:0] double_seen[BANKS];
+    int position;
+    foreach (single_seen[bank]) begin
+      single_seen[bank] = '0;
+      double_seen[bank] = '0;
+    end
+
+    // Single errors, four positions a packet
+    bench.sched_auto = 0;
+    for (int group = 0; group < 18; group++) begin
+      foreach (faults.data[key]) begin
+        faults.data[key] = '0;
+        faults.check[key] = '0;
+        invert_position(faults, key, 4 * group + key);
+      end
+      store_faulty("single error sweep", faults, hit);
+      foreach (hit[bank])
+        if (hit[bank])
+          single_seen[bank][4 * group +: 4] = '1;
+    end
+    drain("single error sweep");
+    foreach (single_seen[bank])
+      if (single_seen[bank] != '1)
+        bench.fail($sformatf("single error sweep: bank %0d missed positions %h", bank, ~single_seen[bank]));
+    $display("cycle %0d: single errors at all 72 positions of every code read back from every bank", bench.cycle);
+    service(CHECK_IDLE, "single error sweep", 1);
+
+    // Double errors, four pairs a packet
+    bench.sched_auto = 0;
+    for (int group = 0; group < 18; group++) begin
+      foreach (faults.data[key]) begin
+        faults.data[key] = '0;
+        faults.check[key] = '0;
+        position = 4 * group + key;
+        invert_position(faults, key, position);
+        invert_position(faults, key, pair_of(position));
+      end
+      store_faulty("double error sweep", faults, hit);
+      foreach (hit[bank])
+        if (hit[bank])
+          double_seen[bank][4 * group +: 4] = '1;
+    end
+
+    // Single and double errors in different codes of one word
+    foreach (faults.data[key]) begin
+      faults.data[key] = '0;
+      faults.check[key] = '0;
+    end
+    faults.data[0][10] = 1'b1;
+    faults.check[0][8 + 1] = 1'b1;
+    faults.check[0][8 + 4] = 1'b1;
+    faults.check[0][24 + 7] = 1'b1;
+    faults.data[1][0] = 1'b1;
+    faults.data[1][63] = 1'b1;
+    faults.data[1][64 + 20] = 1'b1;
+    for (int code = 0; code < 8; code++)
+      faults.check[2][8 * code + code] = 1'b1;
+    faults.data[3][64 + 5] = 1'b1;
+    faults.data[3][64 + 50] = 1'b1;
+    store_faulty("mixed errors", faults, hit);
+    drain("double error sweep");
+    foreach (double_seen[bank])
+      if (double_seen[bank] != '1)
+        bench.fail($sformatf("double error sweep: bank %0d missed pairs of positions %h", bank, ~double_seen[bank]));
+    $display("cycle %0d: double errors at 72 pairs of positions read back from every bank", bench.cycle);
+    service(CHECK_IDLE, "double error sweep", 1);
+  endtask
+
   task automatic test_ecc();
     int lengths[4] = '{64, 128, 256, 512};
     bench.watchdog_cycles = 40000;
@@ -877,6 +995,9 @@ module pb_slice_tb;
     service(WRITE_BANKS, "inject off", REG_ECC_INJECT, 0);
     drain("double errors");
     service(CHECK_IDLE, "double errors", 1);
+
+    // Inject errors at every position of the codes in the memories
+    fault_sweep();
 
     // Keep the counts through a core reset
     rst_n = 0;

@@ -1,5 +1,15 @@
 // Check-bit SRAM model, 256 x 64
 
+`ifndef FAKERAM_256X64_FAULTS
+`define FAKERAM_256X64_FAULTS
+
+// Bits inverted in each written word, by its address modulo 4
+// The bench sets them to inject ECC errors, and only while no write is in flight.
+package fakeram_256x64_faults;
+  bit [63:0] flip [4] = '{default: '0};
+endpackage
+`endif
+
 module fakeram_256x64 (
   input              clk,
   input              ce_in,
@@ -16,7 +26,7 @@ module fakeram_256x64 (
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        mem[addr_in] <= wd_in ^ fakeram_256x64_faults::flip[addr_in[1:0]];
       end
     end
   end

@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=lengths",
+      "+test=settling +then=lengths",
       "+test=pauses",
       "+test=contexts",
       "+test=discard",

@@ -25,6 +25,7 @@ package pb_bench_pkg;
     string test_name;
     longint cycle;
     longint watchdog_cycles;
+    longint watchdog_base;
     bit stop;
 
     // Core reset state
@@ -113,6 +114,7 @@ package pb_bench_pkg;
       test_name = name;
       cycle = 0;
       watchdog_cycles = 100000;
+      watchdog_base = 0;
       stop = 0;
       core_in_reset = 1;
       edges_since_release = 0;
@@ -214,8 +216,8 @@ package pb_bench_pkg;
       int words;
       cycle++;
       model.cycle = cycle;
-      if (cycle > watchdog_cycles)
-        fatal($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+      if (cycle - watchdog_base > watchdog_cycles)
+        fatal($sformatf("watchdog: the test passed %0d cycles", watchdog_cycles));
 
       // Take a read word. The first edge of a run shows the power-up state, which gate-level runs
       // start at random, so nothing is taken there, as the checker exempts that edge too.

@@ -1263,6 +1263,70 @@ module pb_slice_tb;
     end
   endtask
 
+  // Settling: every large frame holds a packet while the banks settle towards more small frames
+  // Rule 1 of the offer slots has no large frame to move into the small pool, and rule 2 applies only to a bank that is
+  // neither settling nor outside its bounds, so no bank may move a small frame into the dry large pool. Small packets are
+  // still offered cells, and a large packet must wait until reads free large frames and a bank reaches its target.
+  task automatic test_settling();
+    int pool[BANKS];
+    int free_large[BANKS];
+    int unsigned small_base;
+    int unsigned large_id;
+    longint start;
+    bench.watchdog_cycles = 30000;
+
+    // Keep 32 frames in each pool, and store a packet in every large frame
+    service(SET_POOLS, "settling", 32, 0, 0);
+    service(WAIT_POOLS, "settling");
+    bench.sched_auto = 0;
+    repeat (BANKS * 32)
+      void'(bench.queue_packet(256));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "settling");
+    step(100);
+    ring_step(12);
+    read_bank_register(REG_FREE_LARGE, free_large);
+    read_bank_register(REG_POOL_SMALL, pool);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (free_large[bank] != 0 || pool[bank] != 32)
+        bench.fail($sformatf("settling: bank %0d has %0d free large cells and %0d small frames with every large cell stored",
+                             bank, free_large[bank], pool[bank]));
+    $display("cycle %0d: settling: %0d packets hold every large frame", bench.cycle, bench.queued_packets());
+
+    // Raise the target, then let the large pool borrow up to 31 frames
+    service(WRITE_BANKS, "settling", REG_SMALL_FRAMES, 40);
+    service(WRITE_BANKS, "settling", REG_LARGE_BORROW, 31);
+    $display("cycle %0d: settling: target of 40 small frames, large borrow %0d", bench.cycle,
+             bench.model.settings.large_borrow[0]);
+
+    // Store small packets while the banks settle, then offer a large one
+    small_base = bench.model.descriptors;
+    repeat (2 * BANKS)
+      void'(bench.queue_packet(64));
+    wait_until(DESCRIPTORS, small_base + 2 * BANKS, "settling small packets");
+    large_id = bench.queue_packet(256);
+    start = bench.cycle;
+
+    // Check that the large packet waits and no bank gives up a small frame
+    for (int poll = 0; poll < 3; poll++) begin
+      read_bank_register(REG_POOL_SMALL, pool);
+      for (int bank = 0; bank < BANKS; bank++)
+        if (pool[bank] != 32)
+          bench.fail($sformatf("settling: bank %0d holds %0d small frames while it settles from 32 towards 40 with no large frame free",
+                               bank, pool[bank]));
+    end
+    if (bench.model.descriptors != small_base + 2 * BANKS)
+      bench.fail($sformatf("settling: a large packet was stored while every large frame held a packet and every bank settled"));
+    else
+      $display("cycle %0d: settling: the large packet waited %0d cycles, every bank still at 32 small frames", bench.cycle,
+               bench.cycle - start);
+
+    // Read everything, so that the banks reach the target and the large packet is stored
+    // Once a bank holds 40 small frames it no longer settles, and rule 2 may then move small frames back into the dry
+    // large pool, so the banks end anywhere within their bounds.
+    drain("settling");
+    end_run(0);
+  endtask
+
   // Random traffic from the seed
   task automatic test_random();
     longint words_then;
@@ -1297,16 +1361,10 @@ module pb_slice_tb;
     end_run(0);
   endtask
 
-  // Select and run the test
-  initial begin
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    bench = new(test_name, seed);
-    running = 1;
-    start_run();
-    case (test_name)
+  // Run one test, with the watchdog counting from its start
+  task automatic run_test(string name);
+    bench.watchdog_base = bench.cycle;
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "lengths": test_lengths();
@@ -1319,8 +1377,26 @@ module pb_slice_tb;
       "ring_reset": test_ring_reset();
       "banks": test_banks();
       "random": test_random();
-      default: bench.fail($sformatf("unknown test %s", test_name));
+      "settling": test_settling();
+      default: bench.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Select and run the test, and the one that follows it
+  initial begin
+    string next_name;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    bench = new(test_name, seed);
+    running = 1;
+    start_run();
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_name)) begin
+      $display("cycle %0d: %s done, %s follows on the idle slice", bench.cycle, test_name, next_name);
+      run_test(next_name);
+    end
     finish_run();
   end
 

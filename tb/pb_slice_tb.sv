@@ -1100,7 +1100,112 @@ module pb_slice_tb;
     read_settings("after ring reset");
     wait_until(WRITES_DONE, 0, "ring reset");
     service(WAIT_POOLS, "after ring reset");
+    settings_latency();
+    ring_reset_injection();
+    service(WAIT_POOLS, "ring reset with injection");
     end_run(1);
+  endtask
+
+  // Read the ECC counts of every bank and of the top, and check them against the model
+  task automatic check_ecc(string what);
+    int tags[2 * BANKS + 2];
+    int corrected[BANKS];
+    int uncorrectable[BANKS];
+    int top_corrected;
+    int top_uncorrectable;
+    step(50);
+    ring_step(12);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tags[2 * bank] = bench.ring_post(bank + 1, 0, REG_CORRECTED, 0);
+      tags[2 * bank + 1] = bench.ring_post(bank + 1, 0, REG_UNCORRECTABLE, 0);
+    end
+    tags[2 * BANKS] = bench.ring_post(0, 0, TOP_CORRECTED, 0);
+    tags[2 * BANKS + 1] = bench.ring_post(0, 0, TOP_UNCORRECTABLE, 0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ring_collect(tags[2 * bank], corrected[bank]);
+      ring_collect(tags[2 * bank + 1], uncorrectable[bank]);
+    end
+    ring_collect(tags[2 * BANKS], top_corrected);
+    ring_collect(tags[2 * BANKS + 1], top_uncorrectable);
+    $display("cycle %0d: %s: %0d corrected and %0d uncorrectable reads", bench.cycle, what, top_corrected, top_uncorrectable);
+    bench.model.check_ecc_counts(corrected, uncorrectable, top_corrected, top_uncorrectable);
+  endtask
+
+  // Reset the ring with ECC_INJECT set in every bank while one-word packets are written through the release
+  // The core side of every setting returns to its default from the first edge of the reset, so no word written after
+  // the bench has seen the reset may carry an injected error. The release moves over a cfg_clk period from reset to reset.
+  task automatic ring_reset_injection();
+    for (int reset = 0; reset < 3; reset++) begin
+      service(WRITE_BANKS, "ring reset with injection", REG_ECC_INJECT, 3);
+      @(negedge cfg_clk);
+      cfg_rst_n = 0;
+      ring_step(1);
+      repeat (64)
+        void'(bench.queue_packet(64));
+      ring_step(2);
+      @(negedge cfg_clk);
+      #(reset * 2.7ns);
+      cfg_rst_n = 1;
+      wait_until(DESCRIPTORS, bench.queued_packets(), "ring reset with injection");
+      drain("ring reset with injection");
+    end
+    check_ecc("ring reset with injection");
+  endtask
+
+  // Wait until a posted ring frame enters the ring, and give the cfg_clk edge at which the top node takes its first byte
+  task automatic ring_entry(int tag, output longint entry);
+    entry = -1;
+    while (entry < 0) begin
+      foreach (bench.ring_flight[index])
+        if (bench.ring_flight[index].tag == tag)
+          entry = bench.ring_flight[index].entry_cycle;
+      if (entry < 0)
+        step();
+    end
+  endtask
+
+  // Check that an ECC_INJECT write is in use five cfg_clk cycles after its data byte passes the node
+  // Bank 4 holds the most small frames, so it takes every one-word packet. Node n takes byte k of a frame at edge
+  // entry + n + k, so the data byte passes node 5 at entry + 7, and a word taken at the port from edge entry + 12 on
+  // reaches the SRAMs after the deadline. Each trial starts a few clk cycles later than the last, so that the write meets
+  // the settings handshake at another phase.
+  task automatic settings_latency();
+    localparam int BANK = 4;
+    int tag;
+    int value;
+    longint entry;
+    bit [35:0] desc;
+    value = 0;
+    ring_write(BANK + 1, REG_SMALL_FRAMES, 56);
+    for (int poll = 0; poll < 40 && value != 56; poll++) begin
+      ring_step(10);
+      ring_read(BANK + 1, REG_POOL_SMALL, value);
+    end
+    if (value != 56)
+      bench.fail($sformatf("settings latency: bank %0d holds %0d small frames, configured 56", BANK, value));
+    bench.sched_auto = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      step(1 + 5 * trial);
+      tag = bench.ring_post(BANK + 1, 1, REG_ECC_INJECT, trial % 2 == 0 ? 3 : 0);
+      ring_entry(tag, entry);
+      while (bench.ring_cycle < entry + 2 + BANK + 1 + 5)
+        step();
+      bench.model.settings.ecc_inject[BANK] = trial % 2 == 0 ? 3 : 0;
+      void'(bench.queue_packet(64));
+      wait_until(DESCRIPTORS, bench.queued_packets(), "settings latency");
+      desc = bench.available[bench.available.size() - 1];
+      if (desc[10:8] != BANK)
+        bench.fail($sformatf("settings latency: packet stored in bank %0d, expected bank %0d with the most small frames",
+                             desc[10:8], BANK));
+      bench.request(bench.available.size() - 1, 0);
+      ring_collect(tag, value);
+    end
+    ring_write(BANK + 1, REG_ECC_INJECT, 0);
+    drain("settings latency");
+    ring_write(BANK + 1, REG_SMALL_FRAMES, 32);
+    service(WAIT_POOLS, "settings latency");
+    $display("cycle %0d: settings latency: ECC_INJECT of bank %0d in use five cycles after its data byte, in 8 trials",
+             bench.cycle, BANK);
   endtask
 
   // Banks: small offers held through link traffic, one bank with most large cells, and one column for long packets
@@ -1267,9 +1372,18 @@ module pb_slice_tb;
   // Rule 1 of the offer slots has no large frame to move into the small pool, and rule 2 applies only to a bank that is
   // neither settling nor outside its bounds, so no bank may move a small frame into the dry large pool. Small packets are
   // still offered cells, and a large packet must wait until reads free large frames and a bank reaches its target.
+  localparam int SETTLING_SMALL = 20;
+
   task automatic test_settling();
     int pool[BANKS];
     int free_large[BANKS];
+    int held[BANKS];
+    int small_low[BANKS];
+    int small_high[BANKS];
+    int top_expected[4] = '{(1024 - SETTLING_SMALL) % 256, (1024 - SETTLING_SMALL) / 256, 0, 0};
+    bit [35:0] desc;
+    int tags[16];
+    int value;
     int unsigned small_base;
     int unsigned large_id;
     longint start;
@@ -1298,11 +1412,42 @@ module pb_slice_tb;
     $display("cycle %0d: settling: target of 40 small frames, large borrow %0d", bench.cycle,
              bench.model.settings.large_borrow[0]);
 
-    // Store small packets while the banks settle, then offer a large one
+    // Store small packets while the banks settle
     small_base = bench.model.descriptors;
-    repeat (2 * BANKS)
+    repeat (SETTLING_SMALL)
       void'(bench.queue_packet(64));
-    wait_until(DESCRIPTORS, small_base + 2 * BANKS, "settling small packets");
+    wait_until(DESCRIPTORS, small_base + SETTLING_SMALL, "settling small packets");
+
+    // Check the free counts of every bank and of the top while the packets are held
+    // 1,004 free small cells set bits 2, 3 and 5 to 9 of the top count. Each status copy is read four times at
+    // different phases of the copy handshake.
+    foreach (held[bank])
+      held[bank] = 0;
+    foreach (bench.available[index]) begin
+      desc = bench.available[index];
+      if (!is_large(int'(desc[35:22])))
+        held[desc[10:8]]++;
+    end
+    step(50);
+    ring_step(12);
+    read_bank_register(REG_FREE_SMALL_LOW, small_low);
+    read_bank_register(REG_FREE_SMALL_HIGH, small_high);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (small_low[bank] + 256 * small_high[bank] != 4 * 32 - held[bank])
+        bench.fail($sformatf("settling: bank %0d FREE_SMALL reads %0d with %0d small cells stored, expected %0d", bank,
+                             small_low[bank] + 256 * small_high[bank], held[bank], 4 * 32 - held[bank]));
+    for (int index = 0; index < 16; index++)
+      tags[index] = bench.ring_post(0, 0, index % 4, 0);
+    for (int index = 0; index < 16; index++) begin
+      ring_collect(tags[index], value);
+      if (value != top_expected[index % 4])
+        bench.fail($sformatf("settling: top register %0d reads %h with %0d small cells and every large cell stored, expected %h",
+                             index % 4, value, SETTLING_SMALL, top_expected[index % 4]));
+    end
+    $display("cycle %0d: settling: free counts of every bank and of the top read with %0d small packets held", bench.cycle,
+             SETTLING_SMALL);
+
+    // Offer a large packet
     large_id = bench.queue_packet(256);
     start = bench.cycle;
 
@@ -1314,8 +1459,11 @@ module pb_slice_tb;
           bench.fail($sformatf("settling: bank %0d holds %0d small frames while it settles from 32 towards 40 with no large frame free",
                                bank, pool[bank]));
     end
-    if (bench.model.descriptors != small_base + 2 * BANKS)
-      bench.fail($sformatf("settling: a large packet was stored while every large frame held a packet and every bank settled"));
+    if (bench.model.descriptors != small_base + SETTLING_SMALL) begin
+      desc = bench.available[bench.available.size() - 1];
+      bench.fail($sformatf("settling: a large packet was stored at cell %h while every large frame held a packet and every bank settled",
+                           desc[10:0]));
+    end
     else
       $display("cycle %0d: settling: the large packet waited %0d cycles, every bank still at 32 small frames", bench.cycle,
                bench.cycle - start);

@@ -18,6 +18,7 @@ package pb_bench_pkg;
   localparam int READS_DONE = 3;
   localparam int IDLE = 4;
   localparam int RING_BACK = 5;
+  localparam int REQUESTS = 6;
 
   class pb_bench;
     pb_model model;
@@ -32,6 +33,7 @@ package pb_bench_pkg;
     bit core_in_reset;
     int edges_since_release;
     bit core_reset_seen;
+    bit reset_pulse;
 
     // Write side
     packet_t write_queue[$];
@@ -119,6 +121,7 @@ package pb_bench_pkg;
       core_in_reset = 1;
       edges_since_release = 0;
       core_reset_seen = 0;
+      reset_pulse = 0;
       write_busy = 0;
       write_index = 0;
       write_fired = 0;
@@ -232,7 +235,9 @@ package pb_bench_pkg;
         window_rd_idle++;
 
       // Enter a core reset
-      if (rst_n !== 1'b1) begin
+      // A pulse of rst_n between two edges resets the core at the next two edges, which this edge stands for.
+      if (rst_n !== 1'b1 || reset_pulse) begin
+        reset_pulse = 0;
         if (!core_in_reset) begin
           $display("cycle %0d: core reset", cycle);
           model.core_reset();
@@ -587,6 +592,7 @@ package pb_bench_pkg;
         DESCRIPTORS: return model.descriptors >= target;
         READS_DONE: return model.reads.size() == 0 && directed.size() == 0 && !sch_pending;
         IDLE: return write_queue.size() == 0 && !write_busy && model.live() == 0 && directed.size() == 0 && !sch_pending;
+        REQUESTS: return model.requests >= target;
         default: return ring_results.exists(int'(target));
       endcase
     endfunction

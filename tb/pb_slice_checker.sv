@@ -51,6 +51,12 @@ module pb_slice_checker (
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
+  // Note a core reset pulse, which may begin and end between two edges
+  bit core_pulse = 0;
+
+  always @(negedge rst_n)
+    core_pulse = 1;
+
   // Check the clk-side ports
   always @(posedge clk) begin
     cycle++;
@@ -99,11 +105,20 @@ module pb_slice_checker (
       if (core_low_edges >= 2)
         core_armed = 1;
     end
+    else if (core_pulse) begin
+      // Take this edge as the first after the pulse, which reset the core here and at the next edge
+      core_low_edges = 0;
+      core_high_edges = 1;
+      core_seen = 1;
+      in_packet = 0;
+      qm_waiting = 0;
+    end
     else begin
       core_low_edges = 0;
       if (core_high_edges < 1000)
         core_high_edges++;
     end
+    core_pulse = 0;
   end
 
   // Check that wr_ready follows no input within a cycle

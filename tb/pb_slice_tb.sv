@@ -1052,7 +1052,61 @@ module pb_slice_tb;
     read_settings("after core reset");
     service(WAIT_POOLS, "after core reset");
     service(FILL, "after core reset", 64, BANKS * 4 * 8);
+    drain("after core reset");
+    short_core_resets();
     end_run(1);
+  endtask
+
+  // Reset the core with a pulse between two clk edges while the link commands of a packet in bank 5 are in flight
+  // Such a pulse resets the core at two edges only, and a link command launched just before it must not reach the bank
+  // after the reset. The packet has three large cells, so its head cell in bank 5 gets a link read and then a free
+  // command. The pulse moves one cycle later from attempt to attempt, and the free counts of bank 5 must show the start
+  // state after each. The window of pulses covers the free command with five cycles to spare on either side.
+  // The free command of the head cell reaches bank 5 17 cycles after the request on the current RTL
+  localparam int SHORT_RESET_FIRST = 12;
+  localparam int SHORT_RESET_LAST = 22;
+
+  task automatic short_core_resets();
+    bit [35:0] desc;
+    int unsigned taken;
+    int unsigned base;
+    int free_low;
+    int free_high;
+    int free_large;
+    int index;
+    service(SET_POOLS, "short core resets", 32, 24, 31);
+    service(WAIT_POOLS, "short core resets");
+    drain("short core resets");
+    bench.sched_auto = 0;
+    for (int lead = SHORT_RESET_FIRST; lead <= SHORT_RESET_LAST; lead++) begin
+      base = bench.model.descriptors;
+      repeat (5)
+        void'(bench.queue_packet(256));
+      void'(bench.queue_packet(768));
+      wait_until(DESCRIPTORS, base + 6, "short core resets");
+      index = bench.available.size() - 1;
+      desc = bench.available[index];
+      if (desc[10:8] != 5)
+        bench.fail($sformatf("short core resets: the three-cell packet starts in bank %0d, expected bank 5", desc[10:8]));
+      taken = bench.model.requests;
+      bench.request(index, 0);
+      wait_until(REQUESTS, taken + 1, "short core resets");
+      step(lead);
+      rst_n = 0;
+      #0.2ns;
+      rst_n = 1;
+      bench.reset_pulse = 1;
+      step(40);
+      ring_step(12);
+      ring_read(6, REG_FREE_SMALL_LOW, free_low);
+      ring_read(6, REG_FREE_SMALL_HIGH, free_high);
+      ring_read(6, REG_FREE_LARGE, free_large);
+      if (free_low + 256 * free_high != 128 || free_large != 32)
+        bench.fail($sformatf("short core resets: %0d cycles after the request, bank 5 has %0d free small and %0d free large cells after the reset, expected 128 and 32",
+                             lead, free_low + 256 * free_high, free_large));
+    end
+    $display("cycle %0d: short core resets: the free lists of bank 5 start afresh after pulses %0d to %0d cycles after the request",
+             bench.cycle, SHORT_RESET_FIRST, SHORT_RESET_LAST);
   endtask
 
   // Ring reset alone in mid-traffic

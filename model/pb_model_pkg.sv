@@ -519,6 +519,22 @@ package pb_model_pkg;
       end
     endfunction
 
+    // Give the most reads in flight at once among the reads taken from index first on
+    function int peak_from(int first);
+      int peak;
+      int busy;
+      peak = 0;
+      for (int index = first; index < accept_cycles.size(); index++) begin
+        busy = 0;
+        for (int other = first; other <= index; other++)
+          if (last_word_cycles[other] < 0 || last_word_cycles[other] > accept_cycles[index] + READ_LATENCY - 5)
+            busy++;
+        if (busy > peak)
+          peak = busy;
+      end
+      return peak;
+    endfunction
+
     // Check the ECC counts read over the ring
     function void check_ecc_counts(int bank_corrected[BANKS], int bank_uncorrectable[BANKS], int top_corrected, int top_uncorrectable);
       for (int bank = 0; bank < BANKS; bank++) begin

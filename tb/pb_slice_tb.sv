@@ -603,6 +603,9 @@ module pb_slice_tb;
       bench.fail($sformatf("contexts: at most %0d reads were seen in flight, the slice has %0d contexts", bench.model.busy_peak,
                            CONTEXTS));
 
+    // Discard in the fourteenth context, then use all 16 contexts again
+    context_rounds();
+
     // Mix pauses, random order and discards
     bench.qm_percent = 70;
     bench.sched_pause_percent = 30;
@@ -611,6 +614,39 @@ module pb_slice_tb;
     void'(bench.queue_mixed(80, 50, 4096));
     wait_until(WRITES_DONE, 0, "mixed contexts");
     end_run(0);
+  endtask
+
+  // Discard packets in context 13, and use every context again
+  // Thirteen reads of 1,024 bytes hold contexts 0 to 12 when the discard arrives, and a context is taken lowest first.
+  // The discarded packets have two cells and five cells, so that the sweep meets a first cell and a fifth cell without
+  // links. Leaked cells show in the idle counts at the end of the run. Then 24 requests at once must again find all 16
+  // contexts, although each context has been used before.
+  task automatic context_rounds();
+    int lengths[3] = '{100, 300, 1100};
+    int first;
+    int peak;
+    foreach (lengths[round]) begin
+      bench.sched_auto = 0;
+      first = bench.available.size();
+      repeat (13)
+        void'(bench.queue_packet(1024));
+      void'(bench.queue_packet(lengths[round]));
+      wait_until(DESCRIPTORS, bench.queued_packets(), "context rounds");
+      for (int index = 0; index < 14; index++)
+        bench.request(first, index == 13);
+      wait_until(READS_DONE, 0, "context rounds");
+    end
+    $display("cycle %0d: packets of 100, 300 and 1,100 bytes discarded behind 13 reads", bench.cycle);
+    repeat (24)
+      void'(bench.queue_packet(2048));
+    wait_until(DESCRIPTORS, bench.queued_packets(), "context rounds");
+    first = bench.model.accept_cycles.size();
+    drain("all requests at once again");
+    peak = bench.model.peak_from(first);
+    $display("cycle %0d: %0d reads in flight at once in the second round of 24 requests", bench.cycle, peak);
+    if (peak < CONTEXTS)
+      bench.fail($sformatf("contexts: at most %0d reads in flight in the second round of 24 requests, the slice has %0d contexts",
+                           peak, CONTEXTS));
   endtask
 
   // Discard: discards mixed with reads, freed space reused

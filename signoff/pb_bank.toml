@@ -109,6 +109,12 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# bank partition messages at its own ports, against the rules of the offer slots
+[[extra_bench]]
+top = "pb_bank_tb"
+files = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v", "tb/pb_bank_tb.sv"]
+plusargs = ["+test=messages"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -252,14 +252,18 @@ fails on a missing or unreadable view.
   figure and the range of differences of each port group.
 
 The view may be at most 2 ps optimistic, since its tables are interpolated
-and rounded to 0.01 ps, and at most 20 ps pessimistic. An optimistic view
+and rounded to 0.01 ps, and at most 25 ps pessimistic. An optimistic view
 hides a violation at the chip level, a pessimistic one costs margin. At a
 few ports of reset, row strap and configuration inputs, the router's timer,
 which writes the views, and the open timer disagree on the same netlist and
 SPEF: timed by the router, the bank's netlist reproduces its slow view within
-0.1 ps at those ports. The 20 ps bound was set after the first read-back,
-``make handoff-check`` on the views that ``make handoff-views`` built at
-f19f6bf.
+0.1 ps at those ports. The router times a cell's tied inputs as switching
+together and takes up to 22.5 ps off the early arrival of a falling edge at
+one such cell, where the open timer does not (*Timer agreement*), so the
+view is pessimistic on hold by about that much; the bound is that figure
+rounded up. A first bound of 20 ps was set after the first read-back at
+f19f6bf and failed at 21.38 ps (hold of ``dn_in_of_row[0]``, slow) on the
+bank layout of this closure.
 
 On the views of 76ba067 (read-back) all six port comparisons pass. The most
 pessimistic figures are 17.56 ps at the bank (hold of ``dn_in_of_row[0]``,

@@ -10,9 +10,12 @@ levels=${HANDOFF_CHECK_LEVELS:-pb_bank pb_slice}
 corners=${HANDOFF_CHECK_CORNERS:-slow typical fast}
 parts=${HANDOFF_CHECK_PARTS:-manifest lef gds sdc timing flat}
 jobs=${HANDOFF_CHECK_JOBS:-4}
-# The view may be this much optimistic or pessimistic against the netlist, ps (see the integration notes)
+# The view may be this much optimistic or pessimistic against the netlist, ps (see the integration
+# notes). The pessimistic bound is the most that the router, which writes the views, takes off a
+# falling edge's early arrival at one cell with tied inputs where the open timer does not (22.5 ps,
+# Timer agreement), rounded up.
 optimistic=${HANDOFF_OPTIMISTIC:-2}
-pessimistic=${HANDOFF_PESSIMISTIC:-20}
+pessimistic=${HANDOFF_PESSIMISTIC:-25}
 declare -A code=([slow]=SS [typical]=TT [fast]=FF)
 lefs=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lef
 

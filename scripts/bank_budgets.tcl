@@ -1,8 +1,12 @@
 # Measure what the slice gives each bank pin at the fast corner: the earliest arrival at the bank's
 # bus inputs and the hold requirement behind its bus outputs, both from the bank's own mean register
 # clock arrival, and the hold slack of every register endpoint inside the banks. The figures feed the
-# bank's minimum budgets and hold margin (Bank port budgets). With BUDGET_LEVEL=bank it reads the bank
-# alone and writes only its endpoints.
+# bank's minimum budgets and hold margin (Bank port budgets). At the flat level it also gives, for each
+# bank, the arrival of clk and cfg_clk at the driver outside each clock pin and at the first leaf pin
+# inside it, since the timer gives no arrival at a hierarchical pin. With BUDGET_LEVEL=bank it reads
+# the bank alone and writes only its endpoints. BUDGET_MEASURE=clocks (flat level only) measures the
+# clock pins alone. BUDGET_SLACK_MAX (ps, default 200) bounds the hold slack of the endpoints written.
+# The last line of the file is 'end' with the count of lines before it, so that a cut file is seen.
 
 proc fail {message} {
   puts "bank budgets: FAIL, $message"
@@ -21,12 +25,23 @@ set spef [input BUDGET_SPEF]
 set sdc [input BUDGET_SDC]
 set libraries [input BUDGET_LIBRARIES]
 set out [input BUDGET_OUT]
+set measure [expr {[info exists ::env(BUDGET_MEASURE)] && $::env(BUDGET_MEASURE) ne "" ? $::env(BUDGET_MEASURE) : "all"}]
+set slack_max [expr {[info exists ::env(BUDGET_SLACK_MAX)] && $::env(BUDGET_SLACK_MAX) ne "" ? $::env(BUDGET_SLACK_MAX) : 200}]
+if {$measure ni {all clocks}} {
+  fail "BUDGET_MEASURE is '$measure', not all or clocks"
+}
+if {![string is double -strict $slack_max] || $slack_max <= 0} {
+  fail "BUDGET_SLACK_MAX is '$slack_max', not a positive number"
+}
 set netlists [list $bank_netlist]
 if {$level eq "flat"} {
   lappend netlists [input BUDGET_SLICE_NETLIST]
 } elseif {$level ne "bank"} {
   fail "BUDGET_LEVEL is '$level', not flat or bank"
+} elseif {$measure ne "all"} {
+  fail "BUDGET_MEASURE=$measure needs BUDGET_LEVEL=flat"
 }
+file delete -force $out $out.new
 foreach file [concat $netlists [list $spef $sdc] $libraries] {
   if {![file isfile $file] || ![file readable $file]} {
     fail "cannot read $file"
@@ -43,6 +58,40 @@ if {[catch {
   }
   link_design [expr {$level eq "flat" ? "pb_slice" : "pb_bank"}]
   read_spef $spef
+
+  # Every driver with a load must have parasitics, which also catches a SPEF of another netlist
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "cannot read the parasitic annotation report"
+  }
+  if {$partial} {
+    fail "$partial drivers are annotated only in part"
+  }
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    if {[llength [get_pins -quiet $name]]} {
+      set nets [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set nets [get_nets -quiet $name]
+    } else {
+      fail "cannot find the unannotated driver $name"
+    }
+    foreach net $nets {
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend loaded $name
+        break
+      }
+    }
+  }
+  if {[llength $loaded]} {
+    fail "no parasitics for [llength $loaded] of $unannotated unannotated drivers that have a load, such as [join [lrange $loaded 0 4] {, }]"
+  }
+  puts "bank budgets: $unannotated unannotated drivers, none with a load"
+
   set ::clock_tree_built 1
   read_sdc $sdc
   foreach clock [all_clocks] {
@@ -51,33 +100,52 @@ if {[catch {
     }
   }
   set_operating_conditions -analysis_type on_chip_variation
-  set file [open $out w]
+  set file [open $out.new w]
+  set lines 0
+  proc record {file text} {
+    puts $file $text
+    incr ::lines
+  }
+  record $file [format "search\t%s" $slack_max]
 
-  # Worst hold path to each register endpoint under 200 ps of slack, with the clocks at its ends, which
-  # tells a path between registers of one clock from one that starts at a port or another clock
-  proc endpoints {file prefix} {
+  # Worst hold path to each register endpoint under the slack bound, with the clocks at its ends, which
+  # tells a path between registers of one clock from one that starts at a port or another clock. One
+  # search serves every prefix; an endpoint is written under the first prefix that it starts with.
+  proc endpoints {file prefixes} {
     set count 0
-    foreach path [find_timing_paths -path_delay min -slack_max 200 -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $::slack_max -group_path_count 1000000 -endpoint_path_count 1] {
       set end [get_full_name [get_property $path endpoint]]
-      if {![string match $prefix* $end]} continue
+      set found ""
+      foreach prefix $prefixes {
+        if {[string match $prefix* $end]} {
+          set found $prefix
+          break
+        }
+      }
+      if {$found eq "" && "" ni $prefixes} continue
       set start [get_property $path startpoint]
       set kind [expr {[get_property $start is_port] ? "port" : "register"}]
       set start_clock [get_property $path startpoint_clock]
       set end_clock [get_property $path endpoint_clock]
       set start_clock [expr {$start_clock eq "" ? "none" : [get_name $start_clock]}]
       set end_clock [expr {$end_clock eq "" ? "none" : [get_name $end_clock]}]
-      puts $file [format "endpoint\t%s\t%.2f\t%s\t%s\t%s" [string range $end [string length $prefix] end] \
+      record $file [format "endpoint\t%s\t%.2f\t%s\t%s\t%s" [string range $end [string length $found] end] \
         [get_property $path slack] $kind $start_clock $end_clock]
       incr count
     }
     return $count
   }
-  if {$level eq "bank"} {
-    set count [endpoints $file ""]
+  proc finish {file} {
+    puts $file [format "end\t%d" $::lines]
     close $file
+    file rename -force $::out.new $::out
+  }
+  if {$level eq "bank"} {
+    set count [endpoints $file [list ""]]
     if {$count == 0} {
-      fail "no register endpoints under 200 ps of hold slack"
+      fail "no register endpoints under $slack_max ps of hold slack"
     }
+    finish $file
     puts "bank budgets: wrote $out, $count endpoints"
     exit 0
   }
@@ -101,7 +169,7 @@ if {[catch {
       fail "only $count register clock pins found in $bank"
     }
     set reference($bank) [expr {$sum / $count}]
-    puts $file [format "reference\t%s\t%.2f\t%d" $bank $reference($bank) $count]
+    record $file [format "reference\t%s\t%.2f\t%d" $bank $reference($bank) $count]
   }
 
   # Earliest arrival at each bus input, read at the driver outside the bank, and the latest hold
@@ -129,47 +197,96 @@ if {[catch {
     }
     return [lindex $found 0]
   }
+  # Arrival of clk and cfg_clk at each bank's clock pins. The timer gives none at a hierarchical pin,
+  # so take the driver outside the pin and the leaf pins inside it, between which the pin lies on one
+  # net: its early arrival is no earlier than the driver's and its late one no later than the leaves'.
+  # The rising edge is taken, as at the slice's clock ports; an arrival beyond half the period would be
+  # the other edge, behind an inverting tree, and stops the measurement.
+  proc arrivals {pins clock} {
+    set early {}
+    set late {}
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    foreach pin $pins {
+      set pin_early [get_property $pin arrival_min_rise]
+      set pin_late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $pin_early] || ![string is double -strict $pin_late]
+          || abs($pin_early) > $half || abs($pin_late) > $half} {
+        error "no rising $clock arrival within half a period at [get_full_name $pin] ($pin_early, $pin_late)"
+      }
+      lappend early $pin_early
+      lappend late $pin_late
+    }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  }
+  foreach bank $banks {
+    foreach clock_pin {clk cfg_clk} {
+      set pin [get_pins $bank/$clock_pin]
+      set driver [outer_driver $pin]
+      set leaves [get_pins -quiet -of_objects [get_nets $bank/$clock_pin] -filter "direction == input"]
+      set leaves [lmap leaf $leaves { expr {[get_property $leaf is_hierarchical] ? [continue] : $leaf} }]
+      if {![llength $leaves]} {
+        error "$bank/$clock_pin reaches no leaf pin inside its bank"
+      }
+      lassign [arrivals [list $driver] $clock_pin] driver_early driver_late
+      lassign [arrivals $leaves $clock_pin] leaf_early leaf_late
+      record $file [format "clock\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%s\t%s" $bank $clock_pin \
+        $driver_early $driver_late $leaf_early $leaf_late [get_full_name $driver] \
+        [join [lmap leaf $leaves { get_full_name $leaf }] ,]]
+    }
+  }
+  if {$measure eq "clocks"} {
+    finish $file
+    puts "bank budgets: wrote $out, clock pins only"
+    exit 0
+  }
+
   # Only the functional mode times the bus pins; in mode shift each scan flop takes its scan input
   foreach bank [expr {$mode eq "func" ? $banks : {}}] {
     foreach pin [get_pins [list $bank/up_in_* $bank/dn_in_* $bank/dn_out_*]] {
       set port [string range [get_full_name $pin] [string length $bank/] end]
       if {[string match dn_out_* $port]} {
         set driver [inner_driver $pin]
-        set early [tcl::mathfunc::min [get_property $driver arrival_min_rise] [get_property $driver arrival_min_fall]]
-        set slack [get_property $driver slack_min]
-        if {$slack eq "" || abs($slack) > 1e6 || abs($early) > 1e6} {
-          puts $file [format "unchecked\t%s\t%s" $bank $port]
+        # The hold requirement of each edge is required = arrival - slack at the driver, and the later
+        # of the two binds. It is written as an output budget, reference - required, in which the
+        # smallest binds. The pin lies on the driver's net, a buffer placed beside it.
+        set required {}
+        foreach rf {rise fall} {
+          set early [get_property $driver arrival_min_$rf]
+          set slack [get_property $driver slack_min_$rf]
+          if {[string is double -strict $early] && [string is double -strict $slack]
+              && abs($early) < 1e6 && abs($slack) < 1e6} {
+            lappend required [expr {$early - $slack}]
+          }
+        }
+        if {![llength $required]} {
+          record $file [format "unchecked\t%s\t%s" $bank $port]
           continue
         }
-        # A hold requirement of required = arrival - slack at the pin is an output budget of
-        # reference - required
-        puts $file [format "output\t%s\t%s\t%.2f\t%s" $bank $port [expr {$reference($bank) - ($early - $slack)}] [get_full_name $driver]]
+        record $file [format "output\t%s\t%s\t%.2f\t%s" $bank $port \
+          [expr {$reference($bank) - [tcl::mathfunc::max {*}$required]}] [get_full_name $driver]]
       } else {
         set driver [outer_driver $pin]
         if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
           # The top row's down inputs, which no bank above drives
-          puts $file [format "tied\t%s\t%s" $bank $port]
+          record $file [format "tied\t%s\t%s" $bank $port]
           continue
         }
         set early [tcl::mathfunc::min [get_property $driver arrival_min_rise] [get_property $driver arrival_min_fall]]
         if {$early eq "" || abs($early) > 1e6} {
-          puts $file [format "unchecked\t%s\t%s" $bank $port]
+          record $file [format "unchecked\t%s\t%s" $bank $port]
           continue
         }
-        puts $file [format "input\t%s\t%s\t%.2f\t%s" $bank $port [expr {$early - $reference($bank)}] [get_full_name $driver]]
+        record $file [format "input\t%s\t%s\t%.2f\t%s" $bank $port [expr {$early - $reference($bank)}] [get_full_name $driver]]
       }
     }
   }
 
   # Worst hold path to each register endpoint inside a bank
-  set count 0
-  foreach bank $banks {
-    incr count [endpoints $file $bank/]
-  }
+  set count [endpoints $file [lmap bank $banks { string cat $bank / }]]
   if {$count == 0} {
-    fail "no register endpoints under 200 ps of hold slack inside the banks"
+    fail "no register endpoints under $slack_max ps of hold slack inside the banks"
   }
-  close $file
+  finish $file
 } message]} {
   fail "stopped, $message"
 }

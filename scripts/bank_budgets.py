@@ -1,18 +1,48 @@
 #!/usr/bin/env python3
-"""Bank minimum budgets and hold margin from the fast-corner measurements of bank_budgets.tcl.
+"""Check the bank's minimum budgets, clock pin window and hold margin against the fast-corner
+measurements of bank_budgets.tcl.
 
 Reads, for each mode, the flat measurement of the slice with its banks and the hold slack of the bank
-alone, and prints the earliest input arrival and the latest output hold requirement of each bus group
-against each bank's mean register clock arrival, and how much worse each register endpoint's hold is
-in the slice than alone. Exits 1 on a missing or unreadable file, a line it cannot parse, a group
-without figures or an unchecked pin.
+alone, and for each corner the flat measurement of the clock pins in mode shift. Reads the budgets
+that the bank sets: the -min input delays of up_in_* and dn_in_*, the -min output delay of dn_out_*
+and the hold uncertainty from the functional constraints, the window of cfg_clk's source latency from
+the shift constraints, and HOLD_SLACK_MARGIN from the bank's flow configuration. Then checks that
+
+- each input minimum budget is no later than the earliest arrival measured at that group's pins in
+  any bank;
+- each output minimum budget is no larger than the smallest output budget measured (bank reference
+  less the latest hold requirement at the pin's driver) plus the hold uncertainty: the bank's own
+  check asks for arrival >= reference - budget + uncertainty at the pin, while the measured
+  requirement already holds the slice's uncertainty, so the bank's check is at least as strict as
+  the slice's when budget <= measured + uncertainty;
+- the bound of the skew between each bank's cfg_clk and clk pins, the early cfg_clk arrival less
+  the late clk arrival and the late cfg_clk arrival less the early clk arrival, lies within the
+  window at both corners;
+- the hold loss of one-clock register paths, the slack alone less the worst slack of the same
+  endpoint in the eight banks, is no larger than HOLD_SLACK_MARGIN in each mode.
+
+Prints one line for each check and writes every figure to --json. Exits 1 on any miss, on a missing,
+cut or unreadable file, on a line it cannot parse, on a group without figures or an unchecked pin.
 """
 import argparse
 import collections
+import datetime
+import fnmatch
+import json
+import os
+import re
+import shlex
 import statistics
 import sys
 
 GROUPS = ("up_in", "dn_in", "dn_out")
+CLOCK_PINS = ("clk", "cfg_clk")
+# The clocks of the slice's and the bank's constraints, and none for an unclocked end
+CLOCKS = ("clk", "cfg_clk", "up_bus", "none")
+FIELDS = {"search": 2, "reference": 4, "input": 5, "output": 5, "endpoint": 6, "unchecked": 3,
+          "tied": 3, "clock": 9, "end": 2}
+NUMBERS = {"search": [1], "reference": [2, 3], "input": [3], "output": [3], "endpoint": [2],
+           "clock": [3, 4, 5, 6], "end": [1]}
 
 
 def fail(message):
@@ -20,23 +50,207 @@ def fail(message):
     sys.exit(1)
 
 
-def read_rows(path):
+def read_text(path):
     try:
         with open(path) as handle:
-            lines = handle.read().splitlines()
+            return handle.read()
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
+        fail(f"cannot read {path}: {error.strerror}")
+
+
+def read_rows(path):
+    """Rows of a measurement file, which starts with 'search' and ends with 'end COUNT'."""
+    lines = read_text(path).splitlines()
     if not lines:
         fail(f"{path} is empty")
     rows = []
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         kind = fields[0]
-        expected = {"reference": 4, "input": 5, "output": 5, "endpoint": 6, "unchecked": 3, "tied": 3}
-        if kind not in expected or len(fields) != expected[kind]:
+        if kind not in FIELDS or len(fields) != FIELDS[kind]:
+            fail(f"{path}:{number}: cannot parse '{line}'")
+        for index in NUMBERS.get(kind, []):
+            try:
+                value = float(fields[index])
+            except ValueError:
+                fail(f"{path}:{number}: cannot parse '{line}'")
+            if value != value or abs(value) > 1e6:
+                fail(f"{path}:{number}: no finite figure in '{line}'")
+        if kind == "endpoint" and (fields[3] not in ("port", "register")
+                                   or fields[4] not in CLOCKS or fields[5] not in CLOCKS):
+            fail(f"{path}:{number}: cannot parse '{line}'")
+        if kind == "clock" and fields[2] not in CLOCK_PINS:
             fail(f"{path}:{number}: cannot parse '{line}'")
         rows.append(fields)
-    return rows
+    if rows[0][0] != "search":
+        fail(f"{path}: does not start with the search bound")
+    if rows[-1][0] != "end" or int(float(rows[-1][1])) != len(rows) - 1:
+        fail(f"{path}: cut short, no 'end' line with the count of the {len(rows) - 1} lines before it")
+    if any(row[0] in ("search", "end") for row in rows[1:-1]):
+        fail(f"{path}: 'search' or 'end' inside the file")
+    return rows[1:-1], float(rows[0][1])
+
+
+def sdc_commands(path):
+    """Each command of an SDC file with its line number, comments and blank lines dropped."""
+    commands = []
+    pending, start = "", 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        stripped = line.strip()
+        if not pending and (not stripped or stripped.startswith("#")):
+            continue
+        if not pending:
+            start = number
+        if stripped.endswith("\\"):
+            pending += stripped[:-1] + " "
+            continue
+        commands.append((start, pending + stripped))
+        pending = ""
+    if pending:
+        fail(f"{path}:{start}: the file ends inside a command")
+    return commands
+
+
+def split_command(path, number, command):
+    """Tokens of an SDC command, with a bracketed [get_ports ...] or [get_clocks ...] kept whole."""
+    tokens = []
+    rest = command
+    while rest.strip():
+        rest = rest.lstrip()
+        if rest.startswith("["):
+            depth, end = 0, None
+            for index, char in enumerate(rest):
+                depth += {"[": 1, "]": -1}.get(char, 0)
+                if depth == 0:
+                    end = index
+                    break
+            if end is None:
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            tokens.append(rest[:end + 1])
+            rest = rest[end + 1:]
+        elif rest.startswith("{*}"):
+            match = re.match(r"\{\*\}\$(\w+)", rest)
+            if not match:
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            tokens.append(match.group(0))
+            rest = rest[match.end():]
+        else:
+            match = re.match(r"[^\s\[]+", rest)
+            tokens.append(match.group(0))
+            rest = rest[match.end():]
+    return tokens
+
+
+def object_patterns(path, number, command, token, kind):
+    """Patterns of a [get_ports ...] or [get_clocks ...] token."""
+    match = re.fullmatch(r"\[" + kind + r"\s+(\{[^{}]*\}|[^\s{}\[\]]+)\]", token)
+    if not match:
+        fail(f"{path}:{number}: cannot parse '{command}'")
+    return match.group(1).strip("{}").split()
+
+
+def read_budgets(path):
+    """Minimum budgets of the bus groups against the core clock, and the hold uncertainty."""
+    budgets = collections.defaultdict(list)
+    uncertainty = []
+    core_reference = False
+    for number, command in sdc_commands(path):
+        words = command.split()
+        if re.fullmatch(r"set\s+core\s+\[at_mean_arrival\s+clk\]", command):
+            core_reference = True
+        if words[0] == "set_clock_uncertainty":
+            tokens = split_command(path, number, command)
+            if len(tokens) != 4 or tokens[1] not in ("-setup", "-hold") or tokens[3] not in ("[all_clocks]",):
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            try:
+                value = float(tokens[2])
+            except ValueError:
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            if tokens[1] == "-hold":
+                uncertainty.append(value)
+            continue
+        if words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        tokens = split_command(path, number, command)
+        clock, edge, value, ports = None, None, None, None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token.startswith("{*}$"):
+                clock = token[4:]
+            elif token == "-clock" and index + 1 < len(tokens):
+                clock = "clock " + tokens[index + 1]
+                index += 1
+            elif token in ("-max", "-min") and index + 1 < len(tokens) and edge is None:
+                edge = token[1:]
+                try:
+                    value = float(tokens[index + 1])
+                except ValueError:
+                    fail(f"{path}:{number}: cannot parse '{command}'")
+                index += 1
+            elif token == "-add_delay":
+                pass
+            elif token.startswith("[get_ports") and ports is None:
+                ports = object_patterns(path, number, command, token, "get_ports")
+            else:
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            index += 1
+        if clock is None or edge is None or ports is None:
+            fail(f"{path}:{number}: cannot parse '{command}'")
+        direction = "input" if words[0] == "set_input_delay" else "output"
+        for group in GROUPS:
+            sample = f"{group}_x"
+            if (direction == "output") != (group == "dn_out"):
+                continue
+            if edge == "min" and clock == "core" and any(fnmatch.fnmatchcase(sample, pattern) for pattern in ports):
+                budgets[group].append((value, number, command))
+    if not core_reference:
+        fail(f"{path}: no 'set core [at_mean_arrival clk]', from which the budgets count")
+    if len(uncertainty) != 1:
+        fail(f"{path}: {len(uncertainty)} hold uncertainties on all clocks, not one")
+    found = {}
+    for group in GROUPS:
+        if len(budgets[group]) != 1:
+            fail(f"{path}: {len(budgets[group])} minimum budgets of {group}_* on the core clock, not one")
+        found[group] = budgets[group][0][0]
+    return found, uncertainty[0]
+
+
+def read_window(path):
+    """The early and late source latency of cfg_clk, the window of its pin against clk's."""
+    window = {}
+    for number, command in sdc_commands(path):
+        if not command.startswith("set_clock_latency"):
+            continue
+        tokens = split_command(path, number, command)
+        if (len(tokens) != 5 or tokens[1] != "-source" or tokens[2] not in ("-early", "-late")
+                or object_patterns(path, number, command, tokens[4], "get_clocks") != ["cfg_clk"]):
+            fail(f"{path}:{number}: cannot parse '{command}'")
+        try:
+            value = float(tokens[3])
+        except ValueError:
+            fail(f"{path}:{number}: cannot parse '{command}'")
+        if tokens[2][1:] in window:
+            fail(f"{path}:{number}: a second {tokens[2]} latency of cfg_clk")
+        window[tokens[2][1:]] = value
+    if set(window) != {"early", "late"}:
+        fail(f"{path}: no early and late source latency of cfg_clk")
+    if window["early"] > window["late"]:
+        fail(f"{path}: the early latency of cfg_clk is later than the late one")
+    return window
+
+
+def read_margin(path):
+    found = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if re.match(r"\s*(export\s+)?HOLD_SLACK_MARGIN\b", line):
+            match = re.fullmatch(r"\s*(?:export\s+)?HOLD_SLACK_MARGIN\s*[:?]?=\s*(-?[0-9.]+)\s*", line)
+            if not match:
+                fail(f"{path}:{number}: cannot parse '{line}'")
+            found.append(float(match.group(1)))
+    if len(found) != 1:
+        fail(f"{path}: {len(found)} settings of HOLD_SLACK_MARGIN, not one")
+    return found[0]
 
 
 def group_of(port):
@@ -46,59 +260,152 @@ def group_of(port):
     fail(f"port {port} is in no bus group")
 
 
+def pairs(items, what):
+    found = {}
+    for item in items:
+        if "=" not in item:
+            fail(f"'{item}' is not {what}=FILE")
+        key, path = item.split("=", 1)
+        if key in found:
+            fail(f"{what} {key} is given twice")
+        found[key] = path
+    return found
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--flat", nargs="+", required=True, help="MODE=FILE from the flat measurement")
     parser.add_argument("--alone", nargs="+", required=True, help="MODE=FILE from the bank alone")
+    parser.add_argument("--clocks", nargs="+", required=True, help="CORNER=FILE, flat measurements of the clock pins")
+    parser.add_argument("--bank-sdc", required=True, help="the bank's functional constraints")
+    parser.add_argument("--shift-sdc", required=True, help="the bank's shift constraints")
+    parser.add_argument("--config", required=True, help="the bank's flow configuration")
     parser.add_argument("--bus-mode", default="func", help="the mode that times the bus pins")
+    parser.add_argument("--json", help="write every figure and check here")
     args = parser.parse_args()
 
-    def pairs(items):
-        found = {}
-        for item in items:
-            if "=" not in item:
-                fail(f"'{item}' is not MODE=FILE")
-            mode, path = item.split("=", 1)
-            found[mode] = path
-        return found
-
-    flat = pairs(args.flat)
-    alone = pairs(args.alone)
+    flat = pairs(args.flat, "MODE")
+    alone = pairs(args.alone, "MODE")
+    clock_files = pairs(args.clocks, "CORNER")
     if set(flat) != set(alone):
         fail(f"modes differ: flat {sorted(flat)}, alone {sorted(alone)}")
+    if args.bus_mode not in flat:
+        fail(f"no flat measurement of mode {args.bus_mode}")
+    budgets, uncertainty = read_budgets(args.bank_sdc)
+    window = read_window(args.shift_sdc)
+    margin = read_margin(args.config)
 
-    print("bank budgets: earliest input arrival and latest output requirement, ps from the bank's mean clock")
-    margins = []
-    for mode in sorted(flat):
-        rows = read_rows(flat[mode])
-        unchecked = [row for row in rows if row[0] == "unchecked"]
-        if unchecked:
-            fail(f"{mode}: {len(unchecked)} bus pins without a timed driver, such as {unchecked[0][2]} of {unchecked[0][1]}")
-        references = {row[1]: float(row[2]) for row in rows if row[0] == "reference"}
-        if len(references) != 8:
-            fail(f"{mode}: {len(references)} bank references, not 8")
-        figures = collections.defaultdict(list)
-        for row in rows:
-            if row[0] in ("input", "output"):
-                figures[(group_of(row[2]), row[1])].append((float(row[3]), row[2], row[4]))
-        for group in GROUPS if mode == args.bus_mode else ():
-            banks = sorted(bank for (name, bank) in figures if name == group)
-            if not banks:
-                fail(f"{mode}: no figures for {group}")
-            for bank in banks:
-                values = figures[(group, bank)]
-                # inputs: the earliest arrival binds; outputs: the latest requirement, shown as the
+    result = {"inputs": {"flat": flat, "alone": alone, "clocks": clock_files, "bank_sdc": args.bank_sdc,
+                         "shift_sdc": args.shift_sdc, "config": args.config},
+              "budgets": budgets, "hold_uncertainty": uncertainty, "window": window, "margin": margin,
+              "groups": {}, "clocks": {}, "hold": {}, "checks": []}
+
+    def check(name, passed, text):
+        result["checks"].append({"name": name, "pass": passed, "text": text})
+        print(f"bank budgets: {'PASS' if passed else 'MISS'}, {text}")
+
+    # Bus groups in the mode that times them
+    rows, flat_search = read_rows(flat[args.bus_mode])
+    unchecked = [row for row in rows if row[0] == "unchecked"]
+    if unchecked:
+        fail(f"{args.bus_mode}: {len(unchecked)} bus pins without a timed driver, such as {unchecked[0][2]} of {unchecked[0][1]}")
+    references = {row[1]: float(row[2]) for row in rows if row[0] == "reference"}
+    if len(references) != 8:
+        fail(f"{args.bus_mode}: {len(references)} bank references, not 8")
+    banks = sorted(references)
+    figures = collections.defaultdict(list)
+    tied = collections.defaultdict(int)
+    for row in rows:
+        if row[0] in ("input", "output"):
+            figures[(group_of(row[2]), row[1])].append((float(row[3]), row[2], row[4]))
+        elif row[0] == "tied":
+            tied[(group_of(row[2]), row[1])] += 1
+    for group in GROUPS:
+        per_bank = {}
+        for bank in banks:
+            values = figures.get((group, bank), [])
+            if not values and not tied[(group, bank)]:
+                fail(f"{args.bus_mode}: no {group} figures in {bank}")
+            if values and tied[(group, bank)]:
+                fail(f"{args.bus_mode}: {group} of {bank} is tied in part")
+            if values:
+                # inputs: the earliest arrival binds; outputs: the latest requirement, written as the
                 # output budget, where the smallest binds
                 value, port, driver = min(values)
-                print(f"{mode}\t{group}\t{bank}\t{len(values)} pins\tworst {value:.1f}\t{port}\t{driver}")
+                per_bank[bank] = {"pins": len(values), "worst": value, "port": port, "driver": driver}
+                print(f"{args.bus_mode}\t{group}\t{bank}\t{len(values)} pins\tworst {value:.1f}\t{port}\t{driver}")
+            else:
+                per_bank[bank] = {"tied": tied[(group, bank)]}
+                print(f"{args.bus_mode}\t{group}\t{bank}\t{tied[(group, bank)]} pins tied")
+        measured = [entry for entry in per_bank.values() if "worst" in entry]
+        if not measured:
+            fail(f"{args.bus_mode}: no figures for {group}")
+        worst = min(measured, key=lambda entry: entry["worst"])
+        allowed = worst["worst"] + (uncertainty if group == "dn_out" else 0.0)
+        guard = allowed - budgets[group]
+        result["groups"][group] = {"banks": per_bank, "worst": worst["worst"], "allowed": allowed,
+                                   "budget": budgets[group], "guard": guard}
+        if group == "dn_out":
+            text = (f"{group} minimum budget {budgets[group]:g} ps, smallest measured {worst['worst']:.2f} ps "
+                    f"+ hold uncertainty {uncertainty:g} ps = {allowed:.2f} ps, guard {guard:.2f} ps "
+                    f"({worst['port']} driven by {worst['driver']})")
+        else:
+            text = (f"{group} minimum budget {budgets[group]:g} ps, earliest arrival {worst['worst']:.2f} ps, "
+                    f"guard {guard:.2f} ps ({worst['port']} from {worst['driver']})")
+        check(f"budget {group}", guard >= 0, text)
 
-        # Hold slack of each register endpoint alone and in each bank of the slice, on paths between
-        # registers of one clock, whose slack only the clock tree inside the bank and its pin slew set
-        def same_clock(row):
-            return row[3] == "register" and row[4] == row[5] and row[4] != "none"
+    # Skew between the clock pins of each bank, at each corner
+    for corner in sorted(clock_files):
+        rows, _ = read_rows(clock_files[corner])
+        pins = {}
+        for row in rows:
+            if row[0] == "clock":
+                if (row[1], row[2]) in pins:
+                    fail(f"{corner}: {row[1]}/{row[2]} is measured twice")
+                pins[(row[1], row[2])] = [float(value) for value in row[3:7]] + [row[7], row[8]]
+        clock_banks = sorted({bank for bank, _ in pins})
+        if len(clock_banks) != 8:
+            fail(f"{corner}: clock pins of {len(clock_banks)} banks, not 8")
+        per_bank = {}
+        for bank in clock_banks:
+            for pin in CLOCK_PINS:
+                if (bank, pin) not in pins:
+                    fail(f"{corner}: no arrival at {bank}/{pin}")
+            clk = pins[(bank, "clk")]
+            cfg = pins[(bank, "cfg_clk")]
+            # early cfg_clk against late clk, and late cfg_clk against early clk, each from the point
+            # on the pin's net (driver outside or leaf inside) that gives the wider bound
+            low = cfg[0] - clk[3]
+            high = cfg[3] - clk[0]
+            mean = (cfg[2] + cfg[3]) / 2 - (clk[2] + clk[3]) / 2
+            per_bank[bank] = {"low": low, "high": high, "mean": mean,
+                              "clk": {"driver": clk[0:2], "leaf": clk[2:4], "driver_pin": clk[4], "leaf_pins": clk[5]},
+                              "cfg_clk": {"driver": cfg[0:2], "leaf": cfg[2:4], "driver_pin": cfg[4], "leaf_pins": cfg[5]}}
+            print(f"{corner}\tclock skew\t{bank}\tmean {mean:.1f}\tbound {low:.1f} to {high:.1f}")
+        low = min(per_bank.values(), key=lambda entry: entry["low"])["low"]
+        high = max(per_bank.values(), key=lambda entry: entry["high"])["high"]
+        low_bank = min(per_bank, key=lambda bank: per_bank[bank]["low"])
+        high_bank = max(per_bank, key=lambda bank: per_bank[bank]["high"])
+        result["clocks"][corner] = {"banks": per_bank, "low": low, "high": high}
+        check(f"clock window {corner}", window["early"] <= low and high <= window["late"],
+              f"{corner} cfg_clk against clk at the bank pins {low:.2f} ({low_bank}) to {high:.2f} ps ({high_bank}), "
+              f"window {window['early']:g} to {window['late']:g} ps")
 
-        alone_rows = [row for row in read_rows(alone[mode]) if row[0] == "endpoint"]
-        alone_slack = {row[1]: float(row[2]) for row in alone_rows if same_clock(row)}
+    # Hold loss of one-clock register paths, bank alone against the same endpoint in the slice
+    def same_clock(row):
+        return row[3] == "register" and row[4] == row[5] and row[4] != "none"
+
+    for mode in sorted(flat):
+        rows, flat_search = read_rows(flat[mode])
+        alone_rows, alone_search = read_rows(alone[mode])
+        if alone_search < flat_search + max(margin, 0.0):
+            fail(f"{mode}: the bank alone is searched to {alone_search:g} ps of slack, which must reach "
+                 f"the slice's {flat_search:g} ps plus the margin, so that an endpoint missing alone is a loss")
+        alone_all = {}
+        for row in alone_rows:
+            if row[0] == "endpoint":
+                alone_all[row[1]] = row
+        alone_slack = {name: float(row[2]) for name, row in alone_all.items() if same_clock(row)}
         in_slice = collections.defaultdict(list)
         for row in rows:
             if row[0] == "endpoint" and same_clock(row):
@@ -106,19 +413,49 @@ def main():
         if not alone_slack or not in_slice:
             fail(f"{mode}: no register endpoints")
         losses = []
-        for endpoint, slack in alone_slack.items():
-            if endpoint in in_slice:
-                losses.append((slack - min(in_slice[endpoint]), endpoint, slack, min(in_slice[endpoint])))
+        missing = []
+        elsewhere = 0
+        for endpoint, slacks in in_slice.items():
+            worst = min(slacks)
+            if endpoint in alone_slack:
+                losses.append((alone_slack[endpoint] - worst, endpoint, alone_slack[endpoint], worst))
+            elif endpoint in alone_all:
+                # alone, its worst path starts at a port or another clock, which the budgets cover
+                elsewhere += 1
+            else:
+                missing.append((endpoint, worst))
         if not losses:
             fail(f"{mode}: no endpoint of the bank alone is found in the slice")
         losses.sort()
         worst = losses[-1]
         values = [loss[0] for loss in losses]
-        print(f"{mode}\thold loss\t{len(losses)} endpoints\t"
-              f"median {statistics.median(values):.1f}\tworst {worst[0]:.1f}\t{worst[1]}\t"
-              f"alone {worst[2]:.1f}, in the slice {worst[3]:.1f}")
-        margins.append(worst[0])
-    print(f"bank budgets: worst hold loss in the slice {max(margins):.1f} ps")
+        entry = {"endpoints": len(losses), "median": statistics.median(values), "worst": worst[0],
+                 "endpoint": worst[1], "alone": worst[2], "slice": worst[3], "elsewhere_alone": elsewhere,
+                 "missing_alone": len(missing), "only_alone": len(set(alone_slack) - set(in_slice)),
+                 "flat_search": flat_search, "alone_search": alone_search}
+        result["hold"][mode] = entry
+        print(f"{mode}\thold loss\t{len(losses)} endpoints\tmedian {entry['median']:.2f}\tworst {worst[0]:.2f}\t"
+              f"{worst[1]}\talone {worst[2]:.2f}, in the slice {worst[3]:.2f}")
+        check(f"hold loss {mode}", worst[0] <= margin,
+              f"{mode} worst hold loss {worst[0]:.2f} ps at {worst[1]} (alone {worst[2]:.2f}, in the slice "
+              f"{worst[3]:.2f}), median {entry['median']:.2f} ps over {len(losses)} endpoints, margin {margin:g} ps")
+        if missing:
+            endpoint, slack = min(missing, key=lambda item: item[1])
+            check(f"hold search {mode}", False,
+                  f"{mode} {len(missing)} one-clock endpoints under {flat_search:g} ps in the slice have no slack "
+                  f"under {alone_search:g} ps alone, a loss over {alone_search - flat_search:g} ps, such as "
+                  f"{endpoint} ({slack:.2f} in the slice)")
+
+    if args.json:
+        result["written"] = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+        with open(args.json + ".new", "w") as handle:
+            json.dump(result, handle, indent=1, sort_keys=True)
+        os.replace(args.json + ".new", args.json)
+    misses = [item["name"] for item in result["checks"] if not item["pass"]]
+    if misses:
+        print(f"bank budgets: FAIL, {len(misses)} of {len(result['checks'])} checks missed: {', '.join(misses)}")
+        sys.exit(1)
+    print(f"bank budgets: PASS, {len(result['checks'])} checks")
 
 
 if __name__ == "__main__":

@@ -28,6 +28,7 @@ help:
 	@echo "make floorplan    floorplan and scan target check of the placed levels"
 	@echo "make netlist-sim  scan shift, reset and read latency simulations of the netlists"
 	@echo "make flat-timing  setup and hold across the bank boundary, from both levels' sign-off"
+	@echo "make budgets      the bank's minimum budgets, clock pin window and hold margin, after flat-timing"
 	@echo "make targets      the targets that sign-off does not measure, on both levels' final layouts"
 	@echo "make timer-agreement  one flat path and the flat slice in both timers, after flat-timing"
 	@echo "make bus-plan     bus plan page from the routed slice and bank, and its check on bad layouts"
@@ -158,6 +159,62 @@ flat-timing:
 	if [ -n "$$failed" ]; then echo "flat timing: FAIL in$$failed"; exit 1; fi; \
 	echo "flat timing: pass in both modes at both corners"
 
+# The bank's minimum budgets, the window of its clock pins in mode shift and its hold margin, measured
+# on the flat slice that flat-timing joined and on the bank alone, both from the same sign-off outputs,
+# checked against the bank's constraints and flow configuration, and written into the page on the
+# bank's port budgets. Four sessions of one thread run side by side (about 15 GB); the bank alone
+# runs its two modes in turn. Each step runs past a failure, and the target fails if any step did.
+BUDGETS_OUT ?= build/budgets
+BUDGETS_BANK_OUT ?= $(FLAT_BANK_OUT)
+BUDGETS_SLICE_OUT ?= $(FLAT_SLICE_OUT)
+BUDGETS_FLAT_SPEF ?= $(FLAT_OUT)
+BUDGETS_PAGE ?= doc/budgets.rst
+BUDGETS_INPUTS = $(BUDGETS_SLICE_OUT)/layout/final.v $(BUDGETS_BANK_OUT)/layout/final.v \
+	$(BUDGETS_BANK_OUT)/parasitics/FF.spef $(BUDGETS_FLAT_SPEF)/FF.spef $(BUDGETS_FLAT_SPEF)/SS.spef
+# LEVEL MODE CORNER MEASURE: one measurement session, its log and its result
+budgets_session = BUDGET_LEVEL=$(1) BUDGET_MODE=$(2) BUDGET_MEASURE=$(4) \
+	BUDGET_SLACK_MAX=$(if $(filter bank,$(1)),400,200) \
+	BUDGET_BANK_NETLIST=$(BUDGETS_BANK_OUT)/layout/final.v BUDGET_SLICE_NETLIST=$(BUDGETS_SLICE_OUT)/layout/final.v \
+	BUDGET_SPEF=$(if $(filter bank,$(1)),$(BUDGETS_BANK_OUT)/parasitics/$(3).spef,$(BUDGETS_FLAT_SPEF)/$(3).spef) \
+	BUDGET_SDC=constraints/$(if $(filter bank,$(1)),pb_bank,pb_slice)_$(2).sdc \
+	BUDGET_LIBRARIES="$(call flat_libraries,$(3))" BUDGET_OUT=$(BUDGETS_OUT)/$(1).$(2).$(3).txt \
+	sta -threads 1 -no_init -no_splash -exit scripts/bank_budgets.tcl > $(BUDGETS_OUT)/$(1).$(2).$(3).log 2>&1
+BUDGETS_CHECK = --flat func=$(BUDGETS_OUT)/flat.func.FF.txt shift=$(BUDGETS_OUT)/flat.shift.FF.txt \
+	--alone func=$(BUDGETS_OUT)/bank.func.FF.txt shift=$(BUDGETS_OUT)/bank.shift.FF.txt \
+	--clocks FF=$(BUDGETS_OUT)/flat.shift.FF.txt SS=$(BUDGETS_OUT)/flat.shift.SS.txt \
+	--bank-sdc constraints/pb_bank_func.sdc --shift-sdc constraints/pb_bank_shift.sdc --config flow/pb_bank/config.mk
+
+.PHONY: budgets
+budgets:
+	mkdir -p $(BUDGETS_OUT)
+	rm -f $(BUDGETS_OUT)/*.txt $(BUDGETS_OUT)/*.log $(BUDGETS_OUT)/budgets.json
+	@missing=""; for file in $(BUDGETS_INPUTS); do [ -r $$file ] || missing="$$missing $$file"; done; \
+	for out in $(BUDGETS_SLICE_OUT) $(BUDGETS_BANK_OUT); do \
+		[ -r $$out/report.json ] && [ ! $$out/report.json -ot $$out/layout/final.v ] || \
+			missing="$$missing $$out/report.json (a sign-off that has not finished)"; done; \
+	if [ -n "$$missing" ]; then echo "bank budgets: FAIL, cannot read$$missing"; exit 1; fi; \
+	for corner in FF SS; do for source in $(BUDGETS_SLICE_OUT) $(BUDGETS_BANK_OUT); do \
+		if [ $(BUDGETS_FLAT_SPEF)/$$corner.spef -ot $$source/parasitics/$$corner.spef ]; then \
+			echo "bank budgets: FAIL, $(BUDGETS_FLAT_SPEF)/$$corner.spef is older than $$source/parasitics/$$corner.spef; run make flat-timing"; \
+			exit 1; fi; done; done
+	status=0; \
+	( $(call budgets_session,flat,func,FF,all) ) & flat_func=$$!; \
+	( $(call budgets_session,flat,shift,FF,all) ) & flat_shift=$$!; \
+	( $(call budgets_session,flat,shift,SS,clocks) ) & flat_slow=$$!; \
+	( status=0; $(call budgets_session,bank,func,FF,all) || status=1; \
+		$(call budgets_session,bank,shift,FF,all) || status=1; exit $$status ) & alone=$$!; \
+	for job in $$flat_func $$flat_shift $$flat_slow $$alone; do wait $$job || status=1; done; \
+	grep -h '^bank budgets:' $(BUDGETS_OUT)/*.log; \
+	python3 scripts/bank_budgets.py $(BUDGETS_CHECK) --json $(BUDGETS_OUT)/budgets.json | tee $(BUDGETS_OUT)/check.txt \
+		|| status=1; \
+	if [ -r $(BUDGETS_OUT)/budgets.json ]; then \
+		python3 scripts/budgets_doc.py $(BUDGETS_OUT)/budgets.json --template doc/budgets.rst.in --out $(BUDGETS_PAGE) \
+			--slice-out $(BUDGETS_SLICE_OUT) --bank-out $(BUDGETS_BANK_OUT) \
+			--flat-spef $(BUDGETS_FLAT_SPEF)/FF.spef $(BUDGETS_FLAT_SPEF)/SS.spef || status=1; \
+	else echo "bank budgets: FAIL, no measurements to write $(BUDGETS_PAGE) from"; status=1; fi; \
+	BUDGETS_SCRATCH=$(BUDGETS_OUT)/cases scripts/bank_budgets_bad.sh $(BUDGETS_CHECK) || status=1; \
+	exit $$status
+
 # Targets that sign-off does not measure, on the final layouts that the full sign-off of each level
 # writes, with the read latency from the log of latency-flat. Every step runs past a failure, so that
 # the table shows each figure, and a figure that could not be measured fails.
@@ -213,7 +270,7 @@ bus-plan-bad:
 .PHONY: signoff bumps-check
 signoff:
 	status=0; for step in bank-route bank-signoff slice-route bumps-check slice-signoff netlist-sim \
-		flat-timing targets bus-plan; do \
+		flat-timing budgets targets bus-plan; do \
 		echo "signoff: step $$step"; \
 		$(MAKE) $$step || { echo "signoff: step $$step FAILED"; status=1; }; \
 	done; exit $$status

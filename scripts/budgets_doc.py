@@ -170,6 +170,14 @@ def clock_window(data):
     rows.append(worst)
     rows.append(["check"] + sum([["", outcome(data["checks"], f"clock window {corner}")] for corner in corners], []))
     header = ["bank"] + sum([[f"{corner} mean skew", f"{corner} bound"] for corner in corners], [])
+    spreads = []
+    for corner in corners:
+        entries = data["clocks"][corner]["banks"].values()
+        mean = max(abs(entry["mean"]) for entry in entries)
+        spread = max(max(entry["mean"] - entry["low"], entry["high"] - entry["mean"]) for entry in entries)
+        spreads.append(f"at {corner} the mean skew is at most {ps(mean)} ps either way, and the derates widen "
+                       f"the bound by up to {ps(spread)} ps on each side of it")
+    spread_text = "; ".join(spreads)
     text = f"""
 Clock pins in mode shift
 ------------------------
@@ -190,7 +198,7 @@ and late. The bound takes the earliest ``cfg_clk`` arrival less the latest
 ``clk`` arrival, and the latest ``cfg_clk`` arrival less the earliest ``clk``
 arrival, each from whichever end of the net gives the wider figure, so that it
 holds the pins' skew with the early and late derates of the slice's trees. The
-check asks each bound to lie within the window.
+check asks each bound to lie within the window. Of the figures below, {spread_text}.
 
 {table(header, rows)}
 """

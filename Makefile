@@ -210,7 +210,8 @@ budgets:
 	if [ -r $(BUDGETS_OUT)/budgets.json ]; then \
 		python3 scripts/budgets_doc.py $(BUDGETS_OUT)/budgets.json --template doc/budgets.rst.in --out $(BUDGETS_PAGE) \
 			--slice-out $(BUDGETS_SLICE_OUT) --bank-out $(BUDGETS_BANK_OUT) \
-			--flat-spef $(BUDGETS_FLAT_SPEF)/FF.spef $(BUDGETS_FLAT_SPEF)/SS.spef || status=1; \
+			--flat-spef $(BUDGETS_FLAT_SPEF)/FF.spef $(BUDGETS_FLAT_SPEF)/SS.spef \
+			--command "$(strip make budgets $(MAKEOVERRIDES))" || status=1; \
 	else echo "bank budgets: FAIL, no measurements to write $(BUDGETS_PAGE) from"; status=1; fi; \
 	BUDGETS_SCRATCH=$(BUDGETS_OUT)/cases scripts/bank_budgets_bad.sh $(BUDGETS_CHECK) || status=1; \
 	exit $$status

@@ -5,8 +5,10 @@ measurements of bank_budgets.tcl.
 Reads, for each mode, the flat measurement of the slice with its banks and the hold slack of the bank
 alone, and for each corner the flat measurement of the clock pins in mode shift. Reads the budgets
 that the bank sets: the -min input delays of up_in_* and dn_in_*, the -min output delay of dn_out_*
-and the hold uncertainty from the functional constraints, the window of cfg_clk's source latency from
-the shift constraints, and HOLD_SLACK_MARGIN from the bank's flow configuration. Then checks that
+and the hold uncertainty from the functional constraints, the window of the cfg_clk pin against the
+clk pin from the shift constraints (hold uncertainty between cfg_clk and clk beyond that of every
+clock, or a source latency of cfg_clk), and HOLD_SLACK_MARGIN from the bank's flow configuration.
+Then checks that
 
 - each input minimum budget is no later than the earliest arrival measured at that group's pins in
   any bank;
@@ -217,26 +219,61 @@ def read_budgets(path):
 
 
 def read_window(path):
-    """The early and late source latency of cfg_clk, the window of its pin against clk's."""
-    window = {}
+    """The window of the cfg_clk pin against the clk pin in mode shift. The shift constraints give it as
+    hold uncertainty between the two clocks on top of the hold uncertainty of every clock (cfg_clk to
+    clk: how early cfg_clk may come; clk to cfg_clk: how late), or as a source latency window of
+    cfg_clk; both forms add up."""
+    base = []
+    between = {}
+    latency = {"early": 0.0, "late": 0.0}
+    latency_set = set()
     for number, command in sdc_commands(path):
-        if not command.startswith("set_clock_latency"):
-            continue
-        tokens = split_command(path, number, command)
-        if (len(tokens) != 5 or tokens[1] != "-source" or tokens[2] not in ("-early", "-late")
-                or object_patterns(path, number, command, tokens[4], "get_clocks") != ["cfg_clk"]):
-            fail(f"{path}:{number}: cannot parse '{command}'")
-        try:
-            value = float(tokens[3])
-        except ValueError:
-            fail(f"{path}:{number}: cannot parse '{command}'")
-        if tokens[2][1:] in window:
-            fail(f"{path}:{number}: a second {tokens[2]} latency of cfg_clk")
-        window[tokens[2][1:]] = value
-    if set(window) != {"early", "late"}:
-        fail(f"{path}: no early and late source latency of cfg_clk")
+        words = command.split()
+        if words[0] == "set_clock_uncertainty":
+            tokens = split_command(path, number, command)
+            try:
+                value = float(tokens[2])
+            except (ValueError, IndexError):
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            if len(tokens) == 4 and tokens[1] in ("-setup", "-hold") and tokens[3] == "[all_clocks]":
+                if tokens[1] == "-hold":
+                    base.append(value)
+            elif len(tokens) == 7 and tokens[1] in ("-setup", "-hold") and tokens[3] == "-from" and tokens[5] == "-to":
+                pair = (object_patterns(path, number, command, tokens[4], "get_clocks"),
+                        object_patterns(path, number, command, tokens[6], "get_clocks"))
+                if pair not in ((["cfg_clk"], ["clk"]), (["clk"], ["cfg_clk"])):
+                    fail(f"{path}:{number}: cannot parse '{command}'")
+                if tokens[1] == "-hold":
+                    key = f"{pair[0][0]}>{pair[1][0]}"
+                    if key in between:
+                        fail(f"{path}:{number}: a second hold uncertainty from {pair[0][0]} to {pair[1][0]}")
+                    between[key] = value
+            else:
+                fail(f"{path}:{number}: cannot parse '{command}'")
+        elif words[0] == "set_clock_latency":
+            tokens = split_command(path, number, command)
+            if (len(tokens) != 5 or tokens[1] != "-source" or tokens[2] not in ("-early", "-late")
+                    or object_patterns(path, number, command, tokens[4], "get_clocks") != ["cfg_clk"]):
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            try:
+                value = float(tokens[3])
+            except ValueError:
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            if tokens[2][1:] in latency_set:
+                fail(f"{path}:{number}: a second {tokens[2]} latency of cfg_clk")
+            latency_set.add(tokens[2][1:])
+            latency[tokens[2][1:]] = value
+    if len(base) != 1:
+        fail(f"{path}: {len(base)} hold uncertainties on all clocks, not one")
+    if not between and not latency_set:
+        fail(f"{path}: sets no window between the clock pins, neither hold uncertainty between cfg_clk and clk "
+             "nor a source latency of cfg_clk")
+    from_cfg = between.get("cfg_clk>clk", base[0])
+    from_clk = between.get("clk>cfg_clk", base[0])
+    window = {"early": latency["early"] - (from_cfg - base[0]), "late": latency["late"] + (from_clk - base[0]),
+              "base": base[0], "from_cfg_clk": from_cfg, "from_clk": from_clk, "latency": latency}
     if window["early"] > window["late"]:
-        fail(f"{path}: the early latency of cfg_clk is later than the late one")
+        fail(f"{path}: the window of cfg_clk ends before it starts")
     return window
 
 

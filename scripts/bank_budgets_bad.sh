@@ -136,14 +136,19 @@ grep -v "HOLD_SLACK_MARGIN" "$config" > "$scratch/margin_none.mk"
 swap "$config" "$scratch/margin_none.mk"
 expect margin_missing "FAIL, .*margin_none.mk: 0 settings of HOLD_SLACK_MARGIN" "${swapped[@]}"
 
-# The window of the clock pins narrowed to half the smallest bound at the fast corner
-narrow=$(python3 -c "
+# The window of the clock pins narrowed to half the smallest bound at the fast corner, on both sides
+read narrow base < <(python3 -c "
 import json, sys
 data = json.load(open(sys.argv[1]))
 banks = data['clocks']['FF']['banks'].values()
-print(max(1, int(min(abs(entry['low']) for entry in banks) // 2)))" "$scratch/good.json")
-sed -E "s/^set_clock_latency -source -early .*/set_clock_latency -source -early -$narrow [get_clocks cfg_clk]/; s/^set_clock_latency -source -late .*/set_clock_latency -source -late $narrow [get_clocks cfg_clk]/" \
+print(max(1, int(min(abs(entry['low']) for entry in banks) // 2)), data['window']['base'])" "$scratch/good.json")
+hold=$(python3 -c "import sys; print(float(sys.argv[1]) + float(sys.argv[2]))" "$base" "$narrow")
+sed -E "s/^set_clock_uncertainty -hold [0-9.]+ -from (\[get_clocks (cfg_clk|clk)\] -to \[get_clocks (clk|cfg_clk)\])$/set_clock_uncertainty -hold $hold -from \1/; s/^set_clock_latency -source -early .*/set_clock_latency -source -early -$narrow [get_clocks cfg_clk]/; s/^set_clock_latency -source -late .*/set_clock_latency -source -late $narrow [get_clocks cfg_clk]/" \
   "$shift_sdc" > "$scratch/window_narrow.sdc"
+if cmp -s "$shift_sdc" "$scratch/window_narrow.sdc"; then
+  echo "bank budgets bad: FAIL, cannot narrow the window in a copy of $shift_sdc"
+  failed=1
+fi
 swap "$shift_sdc" "$scratch/window_narrow.sdc"
 expect window_narrowed "MISS, FF cfg_clk against clk .* window -$narrow to $narrow ps" "${swapped[@]}"
 

@@ -152,6 +152,27 @@ all banks.{tied_text}
     return wrap(text)
 
 
+def window_text(window):
+    early, late = window["early"], window["late"]
+    first = f"{ps(-early, 0)} ps before" if early < 0 else f"{ps(early, 0)} ps after"
+    second = f"{ps(late, 0)} ps after" if late >= 0 else f"{ps(-late, 0)} ps before"
+    return f"{first} to {second}"
+
+
+def window_source(window):
+    parts = []
+    base = window["base"]
+    if window["from_cfg_clk"] != base or window["from_clk"] != base:
+        parts.append(f"time hold from ``cfg_clk`` to ``clk`` with {ps(window['from_cfg_clk'], 0)} ps of "
+                     f"uncertainty and from ``clk`` to ``cfg_clk`` with {ps(window['from_clk'], 0)} ps, each the "
+                     f"{ps(base, 0)} ps of every clock and the window")
+    latency = window["latency"]
+    if latency["early"] or latency["late"]:
+        parts.append(f"set the source latency of ``cfg_clk`` to {ps(latency['early'], 0)} ps early and "
+                     f"{ps(latency['late'], 0)} ps late")
+    return "The bank's shift constraints and its layout flow " + ", and ".join(parts) + "."
+
+
 def clock_window(data):
     window = data["window"]
     corners = sorted(data["clocks"], key=lambda corner: (corner != "FF", corner))
@@ -185,9 +206,8 @@ Clock pins in mode shift
 In mode shift both clock pins of a bank carry the one shift clock, and the scan
 chains cross between ``clk`` and ``cfg_clk`` flops inside the bank. The slice
 brings the two pins their clock through two trees, so the bank times hold
-between them with ``cfg_clk`` from {ps(window['early'], 0)} to +{ps(window['late'], 0)} ps
-against ``clk``: its shift constraints and its layout flow set the source
-latency of ``cfg_clk`` to {ps(window['early'], 0)} ps early and {ps(window['late'], 0)} ps late.
+between them with the ``cfg_clk`` pin from {window_text(window)} the ``clk`` pin.
+{window_source(window)}
 
 The skew is measured on the flat slice in mode shift at both corners, with the
 slice's shift constraints. The timer gives no arrival at a hierarchical pin, so

@@ -43,7 +43,7 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Both pins carry the one shift clock, which the slice's two trees bring to a bank's pins apart: the
-# cfg_clk pin up to 80 ps before the clk pin or up to 120 ps after it (Bank port budgets). Time the
+# cfg_clk pin up to 60 ps before the clk pin or up to 120 ps after it (Bank port budgets). Time the
 # hold between the two clocks with that skew on top of the uncertainty.
-set_clock_uncertainty -hold 88 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 68 -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -692,9 +692,9 @@ fast corner, less a guard; every other minimum is 0.
 
 In mode ``shift`` both bank clock pins carry the one shift clock, but the
 slice's two trees bring it to a bank's pins apart. The bank's constraints of
-mode ``shift`` allow the ``cfg_clk`` pin to come up to 80 ps before the
+mode ``shift`` allow the ``cfg_clk`` pin to come up to 60 ps before the
 ``clk`` pin or up to 120 ps after it, timed as hold uncertainty between the
-two clocks: 88 ps from ``cfg_clk`` to ``clk`` and 128 ps from ``clk`` to
+two clocks: 68 ps from ``cfg_clk`` to ``clk`` and 128 ps from ``clk`` to
 ``cfg_clk``, each the 8 ps of every clock and the window. At the clock tree
 stage of the slice, by the placement estimate at the slow corner, each
 bank's ``cfg_clk`` pin stood between 7.2 ps before and 13.1 ps after its

@@ -15,8 +15,8 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # In mode shift both pins carry the one shift clock, which the slice's two trees bring to a bank's
-# pins apart: the cfg_clk pin up to 80 ps before the clk pin or up to 120 ps after it (Bank port
+# pins apart: the cfg_clk pin up to 60 ps before the clk pin or up to 120 ps after it (Bank port
 # budgets). Time the hold between the two clocks with that skew on top of the uncertainty, as the
 # shift constraints do.
-set_clock_uncertainty -hold 88 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 68 -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks cfg_clk]

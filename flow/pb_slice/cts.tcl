@@ -62,8 +62,8 @@ proc delay_bank_pin {block master bank pin_name round} {
 }
 
 # Bring each clk pin to the wanted arrival, then each cfg_clk pin to its bank's clk pin at the slow
-# corner. The banks' shift-mode constraints allow the cfg_clk pin from 80 ps before to 120 ps after
-# the clk pin.
+# corner. The banks' shift-mode constraints allow the two pins up to 60 ps apart either way, and the
+# cfg_clk tree reaches the banks about 80 ps before the clk tree does.
 set added 0
 foreach clock {clk cfg_clk} {
   for {set round 0} {$round < 12} {incr round} {

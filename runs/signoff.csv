@@ -5,19 +5,19 @@ pb_bank,bench_read_latency_spread_cycles,0
 pb_bank,bench_window_end_ns,2661.62
 pb_bank,bench_window_start_ns,730.353
 pb_bank,bench_write_gbps,542.95
-pb_bank,cell_area_um2,2641.72
+pb_bank,cell_area_um2,2486.97
 pb_bank,core_area_um2,16987.3
 pb_bank,die_area_um2,17557
 pb_bank,excepted_endpoints,1293
 pb_bank,exceptions,8
-pb_bank,hold_slack_ns,0.012859
+pb_bank,hold_slack_ns,0.006208
 pb_bank,max_delays_ns,1.093
 pb_bank,period_ns,0.943
-pb_bank,power_mw,55.9991
-pb_bank,setup_slack_ns,0.01843
+pb_bank,power_mw,56.1818
+pb_bank,setup_slack_ns,0.016197
 pb_bank,synth_cells,15225
 pb_bank,timed_endpoints,12374
-pb_bank,wire_length_um,247235
+pb_bank,wire_length_um,259911
 pb_slice,bench_read_gbps,542.95
 pb_slice,bench_read_latency_max_cycles,14
 pb_slice,bench_read_latency_spread_cycles,0

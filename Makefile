@@ -61,10 +61,12 @@ bank-route: pb_bank_final
 
 bank-views: pb_slice_bank_views
 
-# Give SIGNOFF_RECORD=--record to renew runs/signoff.csv after a change that moves the figures
+# Give SIGNOFF_RECORD=--record to renew runs/signoff.csv after a change that moves the figures, and
+# SIGNOFF_RELEASE=--release for the release bars, which make signoff sets
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 bank-signoff:
-	$(SIGNOFF) run signoff/pb_bank.toml -j 4 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_bank.full
+	$(SIGNOFF) run signoff/pb_bank.toml -j 4 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/pb_bank.full
 
 # Slice to placement, and on to routing and GDS
 .PHONY: slice slice-route slice-signoff
@@ -76,7 +78,7 @@ slice-route: pb_slice_final
 		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 slice-signoff:
-	$(SIGNOFF) run signoff/pb_slice.toml -j 6 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/pb_slice.full
+	$(SIGNOFF) run signoff/pb_slice.toml -j 6 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/pb_slice.full
 
 # Bump feed points of the slice's supplies, from its final layout
 .PHONY: bumps
@@ -266,15 +268,16 @@ bus-plan-bad:
 	BUS_MEASURE="$(bus_measure)" BUS_SLICE_DEF=$(BUS_SLICE_DEF) BUS_BANK_DEF=$(BUS_BANK_DEF) \
 		BUS_SCRATCH=$(BUS_PLAN_OUT)/cases scripts/bus_measure_bad.sh
 
-# Every level from a clean checkout to GDS, the sign-off of each, and the project's own checks of the
-# final layouts. Each step runs even after a failure, and the target fails if any step did.
+# Every level from a clean checkout to GDS, the sign-off of each at the release bars, the hand-off
+# views with their read-back, and the project's own checks of the final layouts. Each step runs even
+# after a failure, and the target fails if any step did.
 .PHONY: signoff bumps-check
 signoff:
-	status=0; for step in bank-route bank-signoff slice-route bumps-check slice-signoff netlist-sim \
-		flat-timing budgets targets bus-plan; do \
-		echo "signoff: step $$step"; \
-		$(MAKE) $$step || { echo "signoff: step $$step FAILED"; status=1; }; \
-	done; exit $$status
+	status=0; for step in bank-route bank-signoff slice-route bumps-check slice-signoff handoff netlist-sim \
+		flat-timing budgets memory-clock feedthrough targets bus-plan; do \
+		echo "signoff: step $$step $$(date -u +%H:%M:%S)"; \
+		$(MAKE) $$step SIGNOFF_RELEASE=--release || { echo "signoff: step $$step FAILED"; status=1; }; \
+	done; echo "signoff: end $$(date -u +%H:%M:%S)"; exit $$status
 
 # The committed bump feed points must follow the final layout
 bumps-check:

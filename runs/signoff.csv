@@ -24,16 +24,16 @@ pb_slice,bench_read_latency_spread_cycles,0
 pb_slice,bench_window_end_ns,2661.62
 pb_slice,bench_window_start_ns,730.353
 pb_slice,bench_write_gbps,542.95
-pb_slice,cell_area_um2,7739.31
+pb_slice,cell_area_um2,7757.62
 pb_slice,core_area_um2,164984
 pb_slice,die_area_um2,165302
 pb_slice,excepted_endpoints,316
 pb_slice,exceptions,10
-pb_slice,hold_slack_ns,0.004252
+pb_slice,hold_slack_ns,0.007715
 pb_slice,max_delays_ns,0.943
 pb_slice,period_ns,0.943
-pb_slice,power_mw,466.674
-pb_slice,setup_slack_ns,0.012067
-pb_slice,synth_cells,33923
+pb_slice,power_mw,468.257
+pb_slice,setup_slack_ns,0.026615
+pb_slice,synth_cells,34022
 pb_slice,timed_endpoints,59726
-pb_slice,wire_length_um,576277
+pb_slice,wire_length_um,625922

@@ -20,7 +20,7 @@ HOW = {
     "logic": "other combinational cells with the synthesized names (_N_, u_*) or the repair's remap* names, "
              "synthesized buffers and inverters included",
     "port buffers": "buffers named input* and output*, which the flow puts at the ports",
-    "repeaters": "buffers and inverters of the repair on signal nets (rebuffer*, load_slew*, max_length*, wire*, "
+    "repeaters": "buffers and inverters of the repair on signal nets (rebuffer*, load_slew*, max_cap*, max_length*, wire*, "
                  "split*, repeater*) and the scan-enable tree (scan_en_*)",
     "clock tree": "buffers, inverters and clock gates that drive a net of USE CLOCK (clkbuf_*, clkload*, the "
                   "bank pins' *_clk_delay_* buffers, ICG*)",
@@ -158,7 +158,7 @@ def role_of(instance, master, kind, clock_driver):
             return "hold buffers"
         if re.match(r"^(input|output)\d+$", instance):
             return "port buffers"
-        if re.match(r"^(rebuffer|load_slew|max_length|wire|split|repeater)\d+$", instance) or \
+        if re.match(r"^(rebuffer|load_slew|max_cap|max_length|wire|split|repeater)\d+$", instance) or \
                 re.match(r"^scan_en_(root|trunk_\d+|leaf_\d+)$", instance):
             return "repeaters"
         if SYNTHESIZED.match(instance) or re.match(r"^remap\d+$", instance):

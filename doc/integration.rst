@@ -12,67 +12,117 @@ guide does not repeat it except where the chip depends on it.
 
 The guide covers, in this order: the views and how to build them, the
 clocks, the port budgets, resets and the ring, scan, power, routing layers,
-placement, and what was not checked. Figures that will change with the final
-layouts are given as they stand and name their source, and the last section
-lists every source so that the figures can be refreshed.
+placement, and what was not checked. It is the guide of release 1.0: its
+figures come from one run of the release commit, and section Sources of the
+figures names that run and where each figure was taken from. Section
+Refreshing the figures says how to take them again.
 
 Sources of the figures
 ----------------------
 
-Every figure in this guide comes from one of the runs below. The text names
-the run after the figure, by the name in the first column.
+Every figure in this guide that comes from a run comes from the release run:
+``make signoff`` on de1e421, in a clean checkout of that commit with a build
+folder of its own, started at 04:32 UTC on 2026-12-23. It builds both levels
+from their RTL to GDS, signs each off at the release bars
+(``--release``), builds the hand-off views and reads them back, and runs the
+project's own checks of the final layouts, each as a step of its own. The
+text names the step after each figure, by the name in the first column, and
+the files are those of the release run's build folder.
 
 .. list-table::
    :header-rows: 1
 
    * - name
-     - run
+     - step of the release run
      - output
-   * - slice sign-off
-     - ``make slice-signoff`` on 4b59dd9, on the slice layout of 4b59dd9 with
-       the bank layout of 0f2d7ac (SIGNOFF PASS, 29 checks)
-     - ``build/signoff/pb_slice.full/report.json``
+   * - bank layout
+     - ``make bank-route``: synthesis, layout flow and GDS of the bank, with
+       the floorplan check of the routed bank (14 passed)
+     - ``build/pb_bank/logs/asap7/pb_bank/base/3_3_place_gp.log`` and the
+       run's log
    * - bank sign-off
-     - ``make bank-signoff`` on 4b59dd9, on the bank layout of 0f2d7ac
-       (SIGNOFF PASS, 27 checks), the run whose report the slice sign-off
-       read; recorded in *Bank pin access at the link memory* and *Slice
-       closure*, section Routed repair
-     - ``build/signoff/pb_bank.full/report.json`` as the slice sign-off read
-       it (SHA-256 ``2c8fed3f1fab``), kept as
-       ``build/before/pb_bank.full/report.json`` while the bank's sign-off
-       runs again
+     - ``make bank-signoff`` at the release bars: SIGNOFF PASS, 29 checks
+       passed and 5 not applicable
+     - ``build/signoff/pb_bank.full/report.json``
+   * - slice layout
+     - ``make slice-route``: the bank's views from the bank layout above, then
+       synthesis, layout flow and GDS of the slice, with its floorplan check
+       (12 passed)
+     - ``build/pb_slice/logs/asap7/pb_slice/base/3_3_place_gp.log``,
+       ``4_1_cts.log``, and the final report ``build/pb_slice/6_final.log``
+   * - bump check
+     - ``make bumps-check``: the committed bump feed points equal those
+       written from the slice layout, 1,470 on each rail
+     - the run's log
+   * - slice sign-off
+     - ``make slice-signoff`` at the release bars: its slack check failed
+       (43 of 45 items: the removal of ``cfg_rst_n`` in mode ``shift`` at the
+       typical and fast corners, section Port budgets); the sign-off was
+       still running its last checks, and had written no report, when the
+       figures of this guide were taken
+     - ``build/signoff/pb_slice.full/report.json``
    * - hand-off build
-     - ``make handoff`` at 76ba067 (clean tree), from the layouts that both
-       sign-offs read: the bank GDS of SHA-256 ``b12b6b261a75`` and the slice
-       GDS of ``9336b6a0d5e3``
+     - ``make handoff-views``, run by ``make handoff``, from the final
+       layout databases of both levels above: not run when the figures of
+       this guide were taken
      - ``build/handoff/`` and its ``MANIFEST.tsv``
    * - read-back
-     - ``make handoff-check``, run by the same ``make handoff``
+     - ``make handoff-check`` and ``make handoff-check-bad``, run by the same
+       ``make handoff``: not run when the figures of this guide were taken
      - ``build/handoff_scratch/check/``
-   * - target check
-     - ``make targets`` on the final layouts of 4b59dd9 (*Target check*,
-       section Final layouts), with the floorplan check of the slice
-     - ``build/targets/targets.txt``, ``build/targets/floorplan.log``
-   * - slice layout
-     - the slice's layout flow on 4b59dd9, whose scan stitch and clock tree
-       stages print the figures used here
-     - ``build/pb_slice/logs/asap7/pb_slice/base/3_3_place_gp.log``,
-       ``4_1_cts.log``
-   * - bank layout
-     - the bank's layout flow; every bank build in the build folder prints
-       the same chain lengths
-     - ``build/pb_bank/logs/asap7/pb_bank/base/3_3_place_gp.log``
    * - netlist simulations
-     - ``make netlist-sim`` (*Netlist simulations*)
-     - ``build/netlist_sim``
+     - ``make netlist-sim``, on netlists written from the final layout
+       databases of both levels: not run when the figures of this guide were
+       taken
+     - ``build/netlist_sim/``
+   * - flat timing
+     - ``make flat-timing``, from both sign-offs' netlists and extraction:
+       not run when the figures of this guide were taken
+     - ``build/flat_timing/``
+   * - budgets
+     - ``make budgets`` (*Bank port budgets*, which the step writes anew):
+       not run when the figures of this guide were taken
+     - ``build/budgets/``, and the page *Bank port budgets* of the release
+       run's checkout
+   * - memory clock
+     - ``make memory-clock``, on the bank sign-off's netlist and extraction:
+       not run when the figures of this guide were taken
+     - ``build/memory_clock/SS.log``, ``FF.log``
+   * - feedthrough
+     - ``make feedthrough``, on the flat slice at the slow corner:
+       not run when the figures of this guide were taken
+     - ``build/flat_timing/feedthrough.log``
+   * - target check
+     - ``make targets`` on both sign-offs' final layouts, with the floorplan
+       check of the slice: not run when the figures of this guide were taken
+     - ``build/targets/targets.txt``, ``cells.md``, ``floorplan.log``
    * - edge measurement
-     - the KLayout script in section Placing the slices, run on the hand-off
-       GDS of 76ba067
+     - the KLayout script of section Placing the slices, run on the GDS of
+       both release layouts, which the hand-off build copies; not a step of
+       ``make signoff``
      - printed
 
-The hand-off views of 76ba067 read the same bank LEF and Liberty files as
-the slice's layout and sign-off: their SHA-256 in the manifest equal those
-that the slice sign-off lists among its inputs.
+A figure that does not come from the release run names its own source where
+it stands: the constraints of both levels for the port budgets, *Timer
+agreement* for the tied inputs of the timer, and *Closure of clocks, budgets
+and port buffers* for what changed from the layouts of the first closure and
+for figures of the last closure's layouts, which are given only where the
+release run's own figure is missing and always say so.
+Figures marked as arithmetic are worked out from figures of the release run.
+
+**Figures that the release run had not made.** When the figures of this guide
+were taken, the release run had finished the bank layout, the bank sign-off,
+the slice layout and the bump check; the slice sign-off had failed its slack
+check and was still running its last checks, and the steps after it had not
+run: the hand-off build and read-back, the netlist simulations, flat timing,
+budgets, memory clock, feedthrough, target check and bus plan. The figures
+those steps make are marked *not yet measured* where they stand, and the text
+says where to take them. No figure of an earlier layout stands in for them
+unnamed: where the guide gives one, it names the record it comes from. The
+bank's views that this guide quotes are those that the slice layout step
+builds from the release bank layout into ``build/pb_slice/bank/`` and that the
+slice's layout and sign-off read; the hand-off build writes the bank's views
+from the same layout database.
 
 Ports and lane order
 --------------------
@@ -132,8 +182,9 @@ bit 0 to the west.
    * - then, to the east
      - the other interfaces in the order of the table above
 
-In the slice's LEF of the hand-off build every signal pin is an M5 rectangle
-24 nm wide and 0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
+In the slice layout's DEF of the release run, from which the hand-off build
+writes the slice's LEF, every signal pin is an M5 rectangle 24 nm wide and
+0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
 tracks), from ``wr_data[0]`` at x = 3.744 um to ``cfg_rst_n`` at
 x = 290.808 um. ``clk`` stands at x = 290.064 um and ``cfg_clk`` at
 x = 290.544 um. The LEF marks the clock pins ``USE SIGNAL``, so name them as
@@ -152,8 +203,8 @@ you can run alone: ``make handoff-views`` builds, ``make handoff-check``
 reads back and ``make handoff-check-bad`` checks the read-back. The
 databases are ``6_final.odb`` of each level's layout build and the GDS files
 the ``6_final.gds`` beside them; to take others, give ``HANDOFF_BANK_DB`` and
-``HANDOFF_SLICE_DB``. The build of 76ba067 took 243 s and the whole
-``make handoff`` 10 min 17 s (hand-off build).
+``HANDOFF_SLICE_DB``. The release run's ``make handoff`` had not run when
+the figures of this guide were taken, so its run time is not given.
 
 The table lists the files, with ``CORNER`` one of ``slow`` (SS), ``typical``
 (TT) and ``fast`` (FF).
@@ -256,28 +307,20 @@ and rounded to 0.01 ps, and at most 25 ps pessimistic. An optimistic view
 hides a violation at the chip level, a pessimistic one costs margin. At a
 few ports of reset, row strap and configuration inputs, the router's timer,
 which writes the views, and the open timer disagree on the same netlist and
-SPEF: timed by the router, the bank's netlist reproduces its slow view within
-0.1 ps at those ports. The router times a cell's tied inputs as switching
-together and takes up to 22.5 ps off the early arrival of a falling edge at
-one such cell, where the open timer does not (*Timer agreement*), so the
-view is pessimistic on hold by about that much; the bound is that figure
-rounded up. A first bound of 20 ps was set after the first read-back at
-f19f6bf and failed at 21.38 ps (hold of ``dn_in_of_row[0]``, slow) on the
-bank layout of this closure.
+SPEF: the router times a cell's tied inputs as switching together and takes
+up to 22.5 ps off the early arrival of a falling edge at one such cell,
+where the open timer does not (*Timer agreement*), so the view is
+pessimistic on hold by about that much; the bound is that figure rounded up.
+A first bound of 20 ps failed at 21.38 ps (hold of ``dn_in_of_row[0]``,
+slow) on a read-back of the bank layout of the last closure, outside the
+release run.
 
-On the views of 76ba067 (read-back) all six port comparisons pass. The most
-pessimistic figures are 17.56 ps at the bank (hold of ``dn_in_of_row[0]``,
-slow) and 18.22 ps at the slice (hold of ``cfg_in_data[4]``, slow); the most
-optimistic are 0.89 ps at the bank (setup of ``dn_out_lr_ptr0``, slow) and
-0.24 ps at the slice (setup of ``wr_data``, slow and typical).
-
-The same read-back fails two parts of 18, both on the slice: its LEF has 118
-VDD and VSS pin shapes outside the outline, and its GDS spans y = -0.009 to
-561.069 um against the LEF's 0 to 561.060 um. The M9 supply straps of that
-layout run 9 nm past the south and north edges. The slice's layout flow now
-cuts every supply shape and pin back to the die (7a94b45), but no slice
-layout has been built with it yet, so the views must be built again from the
-next slice layout before they are handed over.
+The release run's read-back had not run when the figures of this guide were
+taken, so no read-back figure of the release views is given here (*not yet
+measured*). Each ``compare_LEVEL_CORNER.log`` of
+``build/handoff_scratch/check/`` names the most pessimistic figure of its
+level and corner, and ``LEVEL_CORNER_ports.tsv`` gives, for each port group,
+the netlist's worst figure and the range of differences of the view.
 
 Both sides of the comparison leave out the exceptions between ``clk`` and
 ``cfg_clk`` and those that ignore clock latency: a Liberty view holds the
@@ -287,21 +330,27 @@ latency inside the level in its arcs and carries no exception.
 bad view and passes only where it fails with the expected line: a bank LEF
 cut off inside its pins, a bank Liberty view cut to half its length, a bank
 Liberty view with the setup arc of one input 10 ps shorter, and a SPEF file
-missing from the folder. All four failed as expected (hand-off build).
+missing from the folder. The release run's bad-view cases had not run either.
 
-Views that are behind the sources
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the views of the release hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of 76ba067 were built before three changes on the main line. A
-``make handoff`` on the main line takes in the second and third on the
-present layouts; the first needs a new slice layout:
+The views of the release run are built from layouts that hold every change
+of the last closure (*Closure of clocks, budgets and port buffers*) and the
+bank's ``dn_out`` minimum budget of de1e421:
 
-- the slice's supply straps trimmed to the die (7a94b45), above;
-- the bank views' clock tree paths moved onto the port registers' mean
-  insertion (f07187e, section Clocks);
-- the bank's mode ``shift`` window between its two clock pins (5bf576b,
-  section Port budgets), which ``pb_bank_shift.sdc`` of 76ba067 does not
-  hold.
+- the slice's supply straps and pins cut back to the die, so that the GDS
+  stays inside the outline of the LEF (the edge measurement of the release
+  slice layout's GDS finds no shape outside the outline);
+- the clock tree paths of both levels' Liberty views on their port
+  registers' mean insertion (section Clocks);
+- the bank's memories clocked ahead of its registers, and its bus port
+  buffers beside their pins (sections Clocks and Port budgets);
+- the bank's minimum budgets (3 ps at ``up_in``, 8 ps at ``dn_in``, -15 ps
+  at ``dn_out``) and its mode ``shift`` window between its two clock pins,
+  which the bank's constraints hold and from which the hand-off build
+  writes ``pb_bank_func.sdc`` and ``pb_bank_shift.sdc`` (section Port
+  budgets).
 
 Clocks
 ------
@@ -320,7 +369,7 @@ Clock pins
 
    * - level
      - pin
-     - place (LEF of the hand-off build)
+     - place (slice layout's DEF; the bank's LEF of the slice layout step)
    * - slice
      - ``clk``
      - M5, south edge, x = 290.064 um
@@ -341,7 +390,9 @@ Insertion at each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mean clock arrival at the port registers, in ps from the clock pin, from the
-insertion files of the hand-off build. The router's timer measures them on
+insertion files: the bank's from its views of the slice layout step
+(``build/pb_slice/bank/pb_bank_CORNER.insertion``), the slice's from the
+hand-off build, which had not run. The router's timer measures them on
 the extracted wires, and the count is of register clock pins behind the data
 ports.
 
@@ -354,101 +405,121 @@ ports.
      - fast
      - clock pins
    * - slice ``clk``
-     - 645.9
-     - 478.5
-     - 380.9
-     - 4,856
+     - not yet measured
+     -
+     -
+     -
    * - slice ``cfg_clk``
-     - 441.4
-     - 332.9
-     - 268.4
-     - 21
+     - not yet measured
+     -
+     -
+     -
    * - bank ``clk``
-     - 210.4
-     - 151.6
-     - 118.6
+     - 240.8
+     - 169.0
+     - 129.2
      - 1,674
    * - bank ``cfg_clk``
-     - 74.8
-     - 52.7
-     - 40.2
+     - 66.8
+     - 47.1
+     - 36.2
      - 50
 
-The slice sign-off, with the open timer on its own extraction, puts the mean
-``clk`` arrival at the slice's 4,852 port registers at 622.0, 460.9 and 366.9
-ps, and ``cfg_clk`` at 436.5, 327.4 and 263.0 ps at the slow, typical and fast
-corners. Its ``clk`` figure at the slow corner is 23.9 ps below the insertion
-file's. The difference between the two timers was not traced. The bank
-sign-off, over the 1,892 ``clk`` and 106 ``cfg_clk`` registers that it counts
-as port registers (more than the insertion file's 1,674 and 50, which take
-only the registers behind the data ports), gives 212.6, 151.4 and 116.5 ps for
-``clk`` and 84.6, 58.5 and 43.9 ps for ``cfg_clk``, with its port registers
-within 5.1 ps of their mean.
+The slice's own figures at the slow corner come from the final report of the
+slice layout, with the router's timer on its extraction: the mean ``clk``
+arrival at the 4,852 port registers is 689.4 ps, within a spread of 28.3 ps,
+and the mean ``cfg_clk`` arrival at the 21 port registers 478.6 ps, within
+4.3 ps (slice layout). The slice sign-off's figures of the three corners
+(``clock_arrival_clk_func_*`` and ``clock_arrival_cfg_clk_func_*`` of its
+report) are *not yet measured*. The bank sign-off, over the 1,892 ``clk``
+and 106 ``cfg_clk`` registers that it counts as port registers (more than
+the insertion file's 1,674 and 50, which take only the registers behind the
+data ports), gives 231.6, 162.7 and 124.4 ps for ``clk`` and 77.5, 54.1 and
+41.0 ps for ``cfg_clk`` at the slow, typical and fast corners, with its port
+registers within 6.1 ps of their mean (``port_skew_ns``) and a skew of
+13.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at the
+slow corner is 9.2 ps below the insertion file's; the two timers and the two
+sets of registers differ, and the difference was not traced.
 
 The Liberty views also give each clock pin a clock tree path, which a tree
-builder may take as the pin's insertion. These tables span every sink of the
-level, not only the port registers. Rise at the smallest input slew (0 ps),
-in ps, from the Liberty views of the hand-off build:
+builder may take as the pin's insertion. In the views of the release both
+levels' paths are set on the port registers' mean insertion: the minimum and
+the maximum path of each clock pin start, at the smallest input slew (0 ps),
+from the figure of the insertion file, and keep the rise with slew of the
+tables that the timer wrote (the comment beside each table gives the shift).
+A tree builder that balances against these paths therefore balances each pin
+against the port registers, which is what the port budgets assume (below),
+and not against the level's earliest or latest sink. Rise of the maximum
+path, in ps, at the smallest and the largest input slew of the table, from
+the bank's Liberty views of the slice layout step
+(``build/pb_slice/bank/pb_bank_CORNER.lib``); the slice's views come from the
+hand-off build, which had not run:
 
 .. list-table::
    :header-rows: 1
 
    * - level, pin
-     - slow, min and max
-     - typical, min and max
-     - fast, min and max
+     - slow
+     - typical
+     - fast
    * - slice ``clk``
-     - 560.8, 703.7
-     - 419.4, 527.2
-     - 334.1, 421.6
+     - not yet measured
+     -
+     -
    * - slice ``cfg_clk``
-     - 392.2, 502.2
-     - 295.7, 371.3
-     - 238.4, 294.2
+     - not yet measured
+     -
+     -
    * - bank ``clk``
-     - 178.4, 262.7
-     - 128.6, 198.8
-     - 100.2, 160.8
+     - 240.8 to 299.3
+     - 169.0 to 211.5
+     - 129.2 to 157.3
    * - bank ``cfg_clk``
-     - 63.0, 72.3
-     - 44.7, 51.3
-     - 34.4, 39.4
+     - 66.8 to 124.5
+     - 47.1 to 88.6
+     - 36.2 to 63.5
 
-A builder that balances the slice's ``clk`` pin against the latest path would
-place its other sinks 57.8 ps later than the slice's port registers at the
-slow corner (703.7 against 645.9 ps). Balance the slice's clock pins against
-the insertion file instead, as the slice does for its banks. The bank views
-built since f07187e already move both bank clock tree paths onto the bank's
-insertion at the first slew, keeping each table's rise with slew; the bank
-views of 76ba067 do not. The slice's own Liberty views are not moved.
+Before that shift, the timer's own paths of the bank's ``clk`` pin at the
+smallest slew ran from 178.9 ps (minimum) to 237.7 ps (maximum) at the slow
+corner (the insertion less each table's shift): the bank's latest sink no
+longer stands above its port registers, since its memories are clocked ahead
+of them (below). The slice's own views are moved the same way by the
+hand-off build.
 
-In the bank of those views the latest clock tree path stands 52.3 ps above
-the insertion at the slow corner, and the latest sink is an SRAM clock pin,
-which *Slice closure* (section Bank views and the clock trees) puts about
-80 ps after the port registers. The bank's layout now clocks
-its SRAMs 15 to 80 ps ahead of its registers instead (*Kelantan-PB design
-plan*, section Memory clock skew); the views of the next bank layout will
-show that.
+Inside the bank the memories are clocked ahead of the port registers, in the
+window of 15 to 80 ps that *Kelantan-PB design plan*, section Memory clock
+skew, sets at the slow corner. The memory clock pins' arrival against the
+registers and the slack of the memory paths, which the memory clock step
+measures on the bank sign-off's netlist and extraction, are *not yet
+measured* for the release bank layout (``build/memory_clock/SS.log`` and
+``FF.log``).
+On the bank layout of the last closure the pins stood 6.7 to 36.2 ps ahead
+of the registers at the slow corner (*Closure of clocks, budgets and port
+buffers*, section Memory clock skew), three of them closer than the window's
+15 ps after routing.
 
 Inside the slice the banks are clocked by the slice's trees. At the clock
-tree stage each bank's ``clk`` pin was delayed until the bank's port
-registers see the clock when the top's do, and each ``cfg_clk`` pin was
-brought to its bank's ``clk`` pin, with 35 delay buffers (slice layout). On
-the final layouts the banks' ``clk`` pins stand at 414.9 to 443.3 ps at the
-slow corner and 247.8 to 263.7 ps at the fast, and the banks' ``cfg_clk`` pins
-at 406.4 to 437.2 and 242.1 to 258.7 ps. Timed flat, the banks' ``clk``
-registers see the clock 2.8 ps before to 25.5 ps after the top's at the slow
-corner (target check).
+tree stage the top's port registers stood at 721.5 ps by the placement
+estimate at the slow corner, and each bank's ``clk`` pin was wanted
+240.8 ps behind it, the bank view's clock tree path; the tree met that
+with 23 delay buffers on the bank clock pins (slice layout).
+After routing, by the router's extraction at the slow corner, the banks'
+``clk`` pins stand at 438.1 to 461.9 ps and their ``cfg_clk`` pins at 445.0
+to 461.7 ps, and the top's ``clk`` registers at 660.8 to 709.3 ps (slice
+layout, final report). The target check's figures of the banks' port
+registers against the top's, timed flat at both corners, are *not yet
+measured*.
 
 The slice's clock tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slice sign-off gives a ``clk`` latency of 622.0 ps to its own registers
-at the slow corner, a skew of 44.9 ps over all its clock pins, and a clock
-slew of at most 26.9 ps at the typical corner (limit 60 ps). The port
-registers stay within 20.5 ps of their mean for ``clk`` at the slow corner
-(18.1 ps typical, 16.5 ps fast; limit 47.15 ps, 5% of the period) and within
-2.8 ps for ``cfg_clk``.
+By the router's extraction at the slow corner, the slice's ``clk`` reaches
+its 10,532 register clock pins at 660.8 to 709.3 ps (mean 690.6 ps, spread
+48.6 ps) and its 4,852 port registers at 679.3 to 707.6 ps (spread 28.3 ps,
+against a limit of 47.15 ps, 5% of the period, either side of the mean);
+``cfg_clk`` reaches its 64 register clock pins at 477.6 to 481.9 ps (slice
+layout, final report). The slice sign-off's latency, skew, clock slew and
+port register spread at each corner are *not yet measured*.
 
 Skew that the port budgets assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,16 +527,18 @@ Skew that the port budgets assume
 Every port budget of both levels counts from the mean clock arrival at the
 level's port registers, not from the clock pin. The budgets therefore assume
 that your registers at the other end of each port see the clock at that
-mean, with no skew between them: at the slow corner, 645.9 ps after the
-slice's ``clk`` pin by the insertion file. If your register is clocked
+mean, with no skew between them: at the slow corner, about 689 ps after the
+slice's ``clk`` pin by the slice layout's final report (the insertion file's
+figure, which is also the clock tree path of the slice's Liberty view at the
+smallest slew, is *not yet measured*). If your register is clocked
 ``s`` ps later than that mean, an input budget shrinks by ``s`` and an
 output budget grows by ``s``, and the reverse for a register clocked early;
 hold moves the other way. The slice's own port registers lie within the
 spread given above, which its sign-off covers.
 
-A Liberty view needs no such assumption: its arcs run from the slice's clock
-pin and hold the slice's latency. The port timing at the pin, as the views
-give it, is in section Port budgets.
+A Liberty view needs no such assumption for its data arcs: they run from the
+slice's clock pin and hold the slice's latency. The port timing at the pin,
+as the views give it, is in section Port budgets.
 
 Clocks in mode shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -473,9 +546,10 @@ Clocks in mode shift
 Drive both clock ports from the one shift clock while ``scan_en`` is high.
 The slice's mode ``shift`` constraints create both clocks in phase at its
 ports, so its sign-off covers a skew between the two ports only within its
-hold uncertainty and slack. The netlist simulations shifted every chain with
+hold uncertainty and slack. ``make netlist-sim`` shifts every chain with
 ``cfg_clk`` 300 ps early, aligned and 300 ps late, without cell or wire
-delays. A skew window for the slice's two ports, like the bank's in section
+delays; on the release netlists it had not run (*not yet measured*). A skew
+window for the slice's two ports, like the bank's in section
 Port budgets, has not been derived.
 
 Port budgets
@@ -552,14 +626,18 @@ change as early as the mean clock edge at the slice's port registers, and at
 every output, your register may need no hold beyond that edge. Any minimum
 that your side can guarantee above 0 is margin that the slice does not use.
 
-The slice sign-off leaves these margins at the ports: the worst setup path
-of the slice starts at a port (``wr_valid`` into the enable of an ingress
-clock gate, +12.1 ps, slow, ``func``); the worst output setup is +55.4 ps
-(``qm_desc[24]``, slow) and the worst output hold +62.6 ps
-(``rd_data[206]``, fast). The thinnest figure of the whole sign-off is also
-at a port: the removal of ``cfg_rst_n`` into its ``clk`` synchronizer in mode
-``shift`` at the fast corner, +4.3 ps against its minimum budget of 0. Keep
-``cfg_rst_n`` steady while shifting (section Scan).
+The slice sign-off of the release run did not close at the ports: its slack
+check failed on the removal of ``cfg_rst_n`` into its synchronizer
+``u_ring_core_reset`` in mode ``shift``, by 17.7 ps at the typical corner and
+24.9 ps at the fast corner (2 of 6 endpoints miss at each), against the
+minimum budget of 0; the other 43 slack items passed (slice sign-off, its
+line in the run's log). That removal was the thinnest figure of the earlier
+sign-off too, +4.3 ps at the fast corner on the layouts of the first closure.
+Until it is closed, keep ``cfg_rst_n`` steady while shifting and release it
+only with the shift clock stopped (section Scan). The worst setup and hold
+figures at the other ports are *not yet measured*: they are in the
+sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` and in its
+report.
 
 Port timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,7 +648,8 @@ which is the port timing that the Liberty views give.
 In ps from the clock edge at the slice's pin: for an input, the latest
 arrival that still meets setup and how long after the edge it must hold; for
 an output, its latest and earliest change. Worst of each group, from
-``pb_slice_slow_ports.tsv`` and ``pb_slice_fast_ports.tsv`` of the read-back.
+``pb_slice_slow_ports.tsv`` and ``pb_slice_fast_ports.tsv`` of the read-back,
+which had not run in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -580,60 +659,27 @@ an output, its latest and earliest change. Worst of each group, from
      - input: hold after the edge, slow and fast
      - output: latest change, slow
      - output: earliest change, fast
-   * - ``wr_*`` inputs
-     - 1,097.2 (``wr_valid``), 1,024.6
-     - 538.1 (``wr_len``), 313.2
-     -
-     -
-   * - ``qm_ready``
-     - 1,196.4, 1,079.8
-     - 507.4, 299.1
-     -
-     -
-   * - ``sch_valid``, ``sch_req``
-     - 1,187.7, 1,086.5
-     - 497.0, 308.0
-     -
-     -
-   * - ``cfg_in_*``, on ``cfg_clk``
-     - 7,603.3, 7,827.2
-     - 170.3, 123.2
-     -
-     -
-   * - ``wr_ready``
-     -
-     -
-     - 951.3
-     - 458.3
-   * - ``rd_*``
-     -
-     -
-     - 1,022.5 (``rd_err``)
-     - 402.9 (``rd_data``)
-   * - ``qm_valid``, ``qm_desc``, ``sch_ready``
-     -
-     -
-     - 988.7 (``qm_desc``)
-     - 409.6 (``qm_desc``)
-   * - ``cfg_out_*``, on ``cfg_clk``
-     -
-     -
-     - 1,784.1
-     - 723.5
+   * - every port group
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
 
-These figures take in the slice's clock latency, which is why a
-clock-to-output exceeds the period at the slow corner. They hold only with
+These figures take in the slice's clock latency, so a clock-to-output can
+exceed the period at the slow corner. They hold only with
 the chip's registers clocked in step with the slice's port registers, as in
 section Clocks.
 
 The bank's ports
 ~~~~~~~~~~~~~~~~
 
-The slice's layout meets the bank's budgets inside the slice, and flat timing
-of both final layouts passed at both corners in both modes, with +16.4 ps from
-top to bank registers in mode ``func`` at the slow corner and +9.6 ps of hold
-inside the banks in mode ``shift`` at the fast (*Flat timing across both
-levels*, section Final layouts). Its budgets matter to the chip only when the
+The slice's layout is closed against the bank's budgets inside the slice. Flat
+timing of the release layouts, which checks both levels together, is *not yet
+measured* (``make flat-timing`` writes it to ``build/flat_timing/``); on the
+layouts of the last closure it passed at both corners in both modes, with
++57.6 ps from top to bank registers in mode ``func`` at the slow corner and
++8.7 ps of hold inside the banks at the fast (*Closure of clocks, budgets and
+port buffers*, section Slack). Its budgets matter to the chip only when the
 slice is timed flat with the banks by their Liberty views. In ps from the mean
 clock arrival at the bank's port registers, from the bank's constraints of
 mode ``func``; their derivation is in *Bank port budgets*.
@@ -660,7 +706,7 @@ mode ``func``; their derivation is in *Bank port budgets*.
    * - ``dn_out_*``
      - ``clk``
      - 615 out
-     - 0 out
+     - -15 out
    * - ``rst_n``, ``cfg_core_rst_n``
      - ``clk``
      - 350 in
@@ -686,23 +732,48 @@ mode ``func``; their derivation is in *Bank port budgets*.
      - 4,000 in and out
      - 0
 
-The minimum budgets of ``up_in_*`` and ``dn_in_*`` are the earliest arrival
-and the latest hold requirement that the slice gives a bank's pins at the
-fast corner, less a guard; every other minimum is 0.
+The minimum budgets of ``up_in_*`` and ``dn_in_*``, 3 and 8 ps, are the
+earliest arrival that the slice gives a bank's pins at the fast corner, less a
+guard of about 5 ps (*Closure of clocks, budgets and port buffers*, section
+Budgets and hold margin). Every other minimum is 0 but one: ``dn_out_*``
+has a minimum of -15 ps, because the slice's capture registers behind
+``dn_out`` need the data held 17.5 ps after the bank's mean clock at the fast
+corner, past the 8 ps of the bank's own hold uncertainty, and -15 ps keeps
+5 ps of guard (the bank's constraints of de1e421, from a measurement of
+*Bank port budgets* outside the release run). The arrivals and needs that
+``make budgets`` measures on the release layouts are *not yet measured*. The
+bank's layout works to a hold margin of 3.7 ps, the figure that fill and the
+final extraction took from the router's reading of hold on the slice, and no
+longer to a round 20 ps: its hold margin is not a reserve for the slice.
+
+Every bus port of the bank has its input buffer or output driver packed into
+the free sites nearest its pin and held there. The floorplan check of the
+routed bank (bank layout) measures each of the 2,248 bus ports and fails
+where a buffer lies more than 20 um beyond the nearest point of the core that
+no memory covers: the worst is 18.42 um beyond it (``up_out_wr_data[173]``,
+21.34 um from its pin). The pin load of the bus inputs is therefore small and
+fixed, and the bank's bus pins can be driven straight from the abutting bank.
+The up-bus feedthrough of each bank in the flat slice (``make feedthrough``)
+is *not yet measured* on the release layouts; on those of the last closure
+it was 121.6 to 150.3 ps a bank at the slow corner (*Closure of clocks,
+budgets and port buffers*, section Bank port buffers).
 
 In mode ``shift`` both bank clock pins carry the one shift clock, but the
 slice's two trees bring it to a bank's pins apart. The bank's constraints of
 mode ``shift`` allow the ``cfg_clk`` pin to come up to 60 ps before the
 ``clk`` pin or up to 120 ps after it, timed as hold uncertainty between the
 two clocks: 68 ps from ``cfg_clk`` to ``clk`` and 128 ps from ``clk`` to
-``cfg_clk``, each the 8 ps of every clock and the window. At the clock tree
-stage of the slice, by the placement estimate at the slow corner, each
-bank's ``cfg_clk`` pin stood between 7.2 ps before and 13.1 ps after its
-``clk`` pin (slice layout). A skew between the slice's own two clock ports
-adds to this in full, so by those estimates the bank's window alone would
-allow the slice's ``cfg_clk`` port from 52.8 ps early to 106.9 ps late
-against its ``clk`` port; the slice's own paths between the two clocks were
-timed only in phase (section Clocks).
+``cfg_clk``, each the 8 ps of every clock and the window. The skew that the
+slice gives each bank's two clock pins in mode ``shift``, and whether it lies
+in that window, is measured by ``make budgets`` on the flat slice (*Bank port
+budgets*, section Clock pins in mode shift) and is *not yet measured* on the
+release layouts. At the clock tree stage of the release slice layout, by the
+placement estimate at the slow corner, each bank's ``cfg_clk`` pin stood
+between 7.5 ps before and 13.2 ps after its ``clk`` pin (slice layout), and
+after routing, by the router's extraction, between 8.2 ps before and 23.6 ps
+after it (slice layout, final report). A skew between the slice's own two
+clock ports adds to this in full; the slice's own paths between the two clocks
+were timed only in phase (section Clocks).
 
 What the slice assumes of its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -716,16 +787,14 @@ faces another slice, so no other minimum budget applies between slices.
   3.2 ns and no earlier than 0 ps after the mean ``cfg_clk`` arrival at the
   slice's port registers, and its ``cfg_out_*`` assume the node after them
   takes 3.2 ns and needs no hold past 0. The budgets alone do not compose
-  from one slice to the next (each side may use 4.77 ns of the 8 ns period),
-  but two slices in a row meet with large margins at the pins (read-back):
-  at the slow corner the sending slice's ``cfg_out`` changes at the latest
-  1,784.1 ps after the edge at its ``cfg_clk`` pin, and the receiving slice
-  needs the byte by 7,603.3 ps after the edge at its own pin; at the fast
-  corner ``cfg_out`` changes 723.5 ps after the edge at the earliest, and the
-  receiver needs it held until 123.2 ps. With the same ``cfg_clk`` edge at
-  both pins that leaves about 5.8 ns for the wire, and about 600 ps by which
-  the receiver's ``cfg_clk`` may come later than the sender's before hold
-  fails.
+  from one slice to the next (each side may use 4.77 ns of the 8 ns period).
+  Whether two slices in a row meet at the pins follows from the read-back's
+  port timing of ``cfg_out_*`` and ``cfg_in_*`` (section Port timing at the
+  pins), which is *not yet measured* on the release views: the receiver's
+  latest arrival less the sender's latest change at the slow corner is what
+  is left for the wire, and the sender's earliest change less the receiver's
+  hold at the fast corner is how much later the receiver's ``cfg_clk`` may
+  come than the sender's.
 - Scan. In mode ``shift`` every scan port has the budgets of every port,
   4.0 ns max and 0 min, on the 10 ns shift clock. The last lock-up latch of
   each chain drives ``scan_out`` and is open while ``cfg_clk`` is low, so
@@ -764,11 +833,12 @@ resets, with its parts Core reset alone and Ring reset alone:
   data ports goes on and stored packets are kept.
 
 Timing of the resets: in mode ``func`` each reset reaches its synchronizers
-within 943 ps without clock latency and has no hold check, and the slice
-sign-off gives +488.9 ps of recovery for ``rst_n`` at the slow corner. In mode
+within 943 ps without clock latency and has no hold check; the slice
+sign-off's recovery figure for ``rst_n`` is *not yet measured*. In mode
 ``shift`` both resets are timed as data with the 4.0 ns budget, and the
-removal of ``cfg_rst_n`` keeps +4.3 ps at the fast corner (section Port
-budgets). The netlist simulations hold both resets high while shifting.
+removal of ``cfg_rst_n`` fails in the release run's slice sign-off by 17.7 ps
+at the typical and 24.9 ps at the fast corner (section Port budgets). Hold
+both resets high while shifting, as the netlist simulations do.
 
 The ring
 ~~~~~~~~
@@ -884,11 +954,12 @@ Lengths
        ``clk`` and 62 ``cfg_clk`` registers, 3 or 4 ``cfg_clk`` registers in
        each
      - 2 each, 32 in the top
-     - slice layout; the floorplan check of the target check lists the same
+     - slice layout; its floorplan check lists the same
    * - whole slice chain
      - 1,734 to 1,738; 27,790 registers on the 16 chains
      - 10 each
-     - netlist simulations
+     - arithmetic on the two rows above; the netlist simulations, which
+       trace the chains, are not yet measured
 
 By the bank and top counts above, chains 4, 5, 12 and 13 hold 1,734
 registers, chains 0 and 8 hold 1,737, and the others 1,738. The scan
@@ -899,20 +970,23 @@ inverted; the lock-up latches do not invert.
 What was verified
 ~~~~~~~~~~~~~~~~~
 
-The netlist simulations shifted a pattern through all 8 bank chains and all
-16 slice chains, with every register on a chain, at ``cfg_clk`` aligned with
-``clk``, 300 ps late and 300 ps early, and every bit came out as traced. They
-ran without cell or wire delays, on the routed netlists of layout runs after
-465a5a0 (*Netlist simulations*); the floorplan check of the final slice
-layout reports the same top lengths (target check). In the slice sign-off,
-mode ``shift`` passes at every corner, with +827.6 ps of output setup at
-``scan_out[13]`` at the slow corner and the hold and removal figures of
-section Port budgets. ``scan_out`` is not checked by the function tests,
-since the chains are stitched after the RTL.
+``make netlist-sim`` shifts a pattern through all 8 bank chains and all 16
+slice chains, with every register on a chain, at ``cfg_clk`` aligned with
+``clk``, 300 ps late and 300 ps early, without cell or wire delays, and checks
+that every bit comes out as traced. In the release run it had not run (*not
+yet measured*), so the whole chain lengths above are those that the bank and
+top counts give, not yet traced on the release netlists. The floorplan checks
+of both release layouts report the bank and top lengths above (bank layout,
+slice layout). In the release run's slice sign-off, mode ``shift`` fails only
+on the removal of ``cfg_rst_n`` (section Port budgets); its output setup at
+``scan_out`` is *not yet measured*. ``scan_out`` is not checked by the
+function tests, since the chains are stitched after the RTL.
 
-``scan_en`` reaches 10,632 pins of the top through a tree of one root, 17
-trunk and 497 leaf buffers (slice layout), and its worst slew in the slice
-sign-off is 255.2 ps at the slow corner against a limit of 320 ps.
+``scan_en`` reaches 10,632 pins of the top through a tree of one root, 14
+trunk and 491 leaf buffers (slice layout), and in each bank 2,152 pins
+through one root, 9 trunk and 72 leaf buffers (bank layout). The worst
+``scan_en`` slew of the slice sign-off is *not yet measured*; the limit is
+320 ps.
 
 Power
 -----
@@ -920,13 +994,13 @@ Power
 Supply pins
 ~~~~~~~~~~~
 
-The slice's supply pins in its LEF are its M9 straps: for each rail 59
-upright straps 1.5 um wide, one every 5 um and over the full height, VDD
-centred at x = 3.5 + 5n um and VSS at x = 1.0 + 5n um. The LEF also lists,
-as pins, the ends of the slice's M1 and M2 rails and M6 and M8 straps where
-they reach the west and east edges. Feed the slice on M9. The bank's supply
-pins are its M6 straps (22 of each rail, 0.288 um wide, from x = 1.026 to
-143.370 um), which the slice joins to its M7 straps.
+The slice's supply pins in its LEF are its M9 straps: for each rail 59 upright
+straps (bump check) 1.5 um wide, one every 5 um and over the full height, VDD
+centred at x = 3.5 + 5n um and VSS at x = 1.0 + 5n um. The LEF also lists, as
+pins, the ends of the slice's M1 and M2 rails and M6 and M8 straps where they
+reach the west and east edges. Feed the slice on M9. The bank's supply pins
+are its M6 straps (22 of each rail, 0.288 um wide, from x = 1.026 to 143.370
+um), which the slice joins to its M7 straps.
 
 Bump pattern
 ~~~~~~~~~~~~
@@ -971,27 +1045,24 @@ Power):
      - bank sign-off
    * - slice, bumps to each bank's M6 pins and to the strip's cells
      - 2% (14 mV)
-     - VDD 1.83% (12.8 mV, in ``u_bank_1``), VSS 1.85% (12.9 mV, in
-       ``u_bank_6``)
+     - not yet measured
      - slice sign-off
    * - both
      - 3% (21 mV)
-     - at most 2.80% (19.6 mV), adding the worst figure of each level
+     - not yet measured
      -
 
 The analysis takes the typical corner's 0.7 V supply and the power of the
-workload run on the final netlist: 466.7 mW for the slice, of which
-448.0 mW are the eight banks at the 56 mW of each bank's own run (slice
-sign-off). That is about 0.67 A on each rail, or 6.8 mA on each of its 98
-bumps (arithmetic on those figures).
+workload run on the final netlist. Each bank's own run gives 56.25 mW (bank
+sign-off), so the eight banks take about 450 mW (arithmetic); the slice's
+total power and its IR drop are *not yet measured*.
 
 What this leaves for the chip's grid: the analysis holds every feed point at
 the ideal supply, so nothing of the 3% is set aside above the bumps. The
 bumps, the package and any grid of the chip's own between them are not in
-these figures and need a budget of their own on top of the 3%. Measured, the
-two levels leave 0.20% (1.4 mV) of the 3% unused. The two figures come from
-separate analyses, each from its own ideal feed points, so their sum is a
-bound rather than a drop measured along one path.
+these figures and need a budget of their own on top of the 3%. The two
+levels' figures come from separate analyses, each from its own ideal feed
+points, so their sum is a bound rather than a drop measured along one path.
 The bank's 0.95% leaves little margin under its 1%.
 
 The figures are static. Dynamic drop and current density were not analysed
@@ -1035,9 +1106,10 @@ Routing layers
 
 The bank routes signals on M2 to M6 with its supply pins on M6, and the
 slice routes signals on M2 to M7 with its supply pins on M9; both sign-offs
-check that no net lies above those layers. The slice's signal wire is
-97.5 mm on M2, 101.2 mm on M3, 140.2 mm on M4, 96.0 mm on M5, 89.3 mm on M6
-and 52.1 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
+check that no net lies above those layers. The bank's signal wire is
+22.7 mm on M2, 93.2 mm on M3, 27.9 mm on M4, 85.7 mm on M5 and 29.3 mm on
+M6, and none on M1 or above M6 (bank sign-off); the slice's wire per layer
+is *not yet measured*. The ring and
 scan returns and the up-bus repeaters use M7 over the banks (*Kelantan-PB bus
 plan*, sections Configuration ring and Scan chains).
 
@@ -1057,26 +1129,29 @@ Placing the slices
      - source
    * - slice outline
      - 294.624 x 561.060 um
-     - the slice's LEF; the slice sign-off's die figures
+     - the floorplan check of the slice layout
    * - bank outline
      - 144.382 x 121.601 um
-     - the bank's LEF
+     - the bank sign-off's die figures
    * - banks in the slice
      - columns at x = 0 and 149.904 um, rows at y = 54.0, 181.44, 308.88 and
        436.32 um, all in orientation R0
-     - the slice's DEF; floorplan check
+     - the slice layout's DEF (``build/pb_slice/6_final.def``); its
+       floorplan check
    * - channels between banks
      - 5.522 um between the columns, 5.839 um between the rows, at most
        10 um
-     - target check
+     - the floorplan check of the slice layout
    * - strip and north margin
      - 54.0 um strip on the south edge, 3.139 um above the top banks; the
        east bank column ends 0.338 um inside the east edge and the west
        column lies on the west edge
-     - the slice's DEF
+     - arithmetic on the rows above
    * - signal pins
      - 1,197 on M5 at the south edge, x = 3.744 to 290.808 um
-     - the slice's LEF
+     - the floorplan check of the slice layout (1,197 of 1,197 ports on the
+       south edge); the places, from the slice's LEF of the hand-off build,
+       are not yet measured on the release views
 
 Orientation
 ~~~~~~~~~~~
@@ -1098,11 +1173,11 @@ Spacing and keep-out
   in x), so its wells, cells and M1 and M2 rails reach the west and east
   edges, and its M6 and M8 straps reach them too. Its M9 straps reach the
   south and north edges, and its signal pins lie on the south edge.
-- The table gives, for each edge of the slice GDS of the hand-off build,
-  what reaches the edge and how far the nearest other metal stands from it
-  (edge measurement, below). Inside the bank every metal keeps at least
-  1.012 um from its west and east edges, and its M5 pins reach its south and
-  north edges.
+- The table gives, for each edge of the release slice layout's GDS, which the
+  hand-off build copies as ``pb_slice.gds``, what reaches the edge and how far
+  the nearest other metal stands from it (edge measurement, below). Inside the
+  bank every metal keeps at least 1.012 um from its west and east edges, and
+  its M5 pins reach its south and north edges.
 
   .. list-table::
      :header-rows: 1
@@ -1112,17 +1187,18 @@ Spacing and keep-out
        - nearest other metal
      * - south
        - M5 signal pins, M9 straps
-       - M3 31 nm, M2 36 nm, M4 48 nm, M7 53 nm, M6 64 nm, M8 250 nm
+       - M3 31 nm, M2 36 nm, M4 48 nm, M7 53 nm, M6 64 nm, M8 250 nm,
+         M1 531 nm
      * - north
        - M9 straps
-       - M5 412 nm, M4 444 nm, M6 452 nm, M3 523 nm, M1 and M2 531 nm,
-         M7 633 nm, M8 1.81 um
+       - M5 517 nm, M3 523 nm, M4 528 nm, M1 and M2 531 nm, M6 580 nm,
+         M7 900 nm, M8 1.81 um
      * - west
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M9 250 nm, M5 1.140 um, M4 1.148 um, M3 1.155 um, M7 2.128 um
+       - M4 133 nm, M3 and M5 144 nm, M9 250 nm, M7 2.128 um
      * - east
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M7 64 nm, M4 109 nm, M5 120 nm, M3 198 nm, M9 374 nm
+       - M7 352 nm, M9 374 nm, M4 1.303 um, M3 1.314 um, M5 1.572 um
 
 - Two slices side by side can therefore either abut at the same y in the
   same orientation, so that rows, wells, rails and the M6 and M8 straps meet
@@ -1138,7 +1214,9 @@ Spacing and keep-out
   each output with no more than 4 fF, or buffer the port next to its pin.
 
 The edge figures come from this script, run with ``$PYTHON_EXE`` (which has
-the ``klayout`` module) on each GDS of the hand-off build. It prints, for each
+the ``klayout`` module) on each level's GDS of the release run's layouts,
+``build/pb_slice/results/asap7/pb_slice/base/6_final.gds`` and the bank's
+``6_final.gds``, which the hand-off build copies. It prints, for each
 metal layer and datatype, the distance from each edge to the nearest shape
 within 3 um of it.
 
@@ -1167,10 +1245,10 @@ within 3 um of it.
            if gaps:
                print(metals[info.layer], info.datatype, edge, f"{min(gaps):.3f}")
 
-For the slice give ``build/handoff/pb_slice.gds 294.624 561.06``, for the bank
-``build/handoff/pb_bank.gds 144.382 121.601``. On the slice GDS of 76ba067
-the M9 straps read -0.009 um at the south and north edges; that is the
-overshoot of section Views and how to build them.
+For the slice give the GDS, ``294.624 561.06``, for the bank the GDS,
+``144.382 121.601``. On the release slice layout no shape lies outside the
+outline: the M9 straps read 0.000 um at the south and north edges (on the
+layouts of the first closure they read -0.009 um, 9 nm past the die).
 
 What was not checked
 --------------------
@@ -1179,12 +1257,12 @@ Each item says what was left out and why.
 
 - **DRC in sampled windows.** The kit has no sign-off decks, so the sign-off
   runs the flow's KLayout deck, and on a die of more than 36 windows of 10 um
-  it checks 36 of them or a fifth, whichever is more. The slice's DRC ran on
-  342 of its 1,710 windows and took 51 minutes (slice sign-off; *Slice
-  closure*, section Final sign-off), and the bank's on 39 of its 195 (bank
-  sign-off); the other windows were not checked. Markers of rules that stock
-  blocks also break are counted and not judged: 509,770 in 16 rules on the
-  slice and 11,695 in 10 rules on the bank.
+  it checks 36 of them or a fifth, whichever is more. The
+  bank's DRC ran on 39 of its 195 windows (bank sign-off); the other windows
+  were not checked. Markers of rules that stock blocks also break are
+  counted and not judged: 12,871 in 12 rules on the bank. The slice's DRC, on
+  a fifth of its 1,710 windows, was still running when the figures of this
+  guide were taken (*not yet measured*).
 - **LVS without devices.** The kit has no LVS deck: the sign-off traces the
   GDS's metal and vias to every pin and extracts no device. At the slice
   level the banks are traced to their pins and not checked inside; each
@@ -1202,14 +1280,15 @@ Each item says what was left out and why.
 - **Tied inputs in the timer.** The sign-off's timer times the inputs of a
   cell that carry one signal as switching one by one, as the tables are made,
   while a circuit simulation of the kit's cell shows them switching together
-  to be slower on a rising edge and faster on a falling one. Timed together,
-  the bank's setup margin is 3.8 ps smaller (+14.7 against +18.5 ps in the
-  router's timer), hold inside the banks in mode ``shift`` 1.5 ps smaller,
-  and other worst figures move by at most 1.2 ps; hold paths through such
-  cells read up to 19.7 ps too optimistic, though none of them is a worst
-  path (*Timer agreement*,
-  section Which figure is optimistic). The Liberty views are written by the
-  router's timer, which times such inputs together.
+  to be slower on a rising edge and faster on a falling one. On the layouts
+  of the first closure, timed together, the bank's setup margin was 3.8 ps
+  smaller (+14.7 against +18.5 ps in the router's timer), hold inside the
+  banks in mode ``shift`` 1.5 ps smaller, and other worst figures moved by at
+  most 1.2 ps; hold paths through such cells read up to 19.7 ps too
+  optimistic, though none of them was a worst path (*Timer agreement*,
+  section Which figure is optimistic). That comparison was not repeated on
+  the layouts of the release. The Liberty views are written by the router's
+  timer, which times such inputs together.
 - **Mode shift in the views.** The Liberty views are written from mode
   ``func`` alone, so no Liberty view holds mode ``shift`` timing of any port.
   Time a chain joined across slices, and the skew between the two clock
@@ -1221,12 +1300,13 @@ Each item says what was left out and why.
   are not in it; the read-back leaves them out on both sides.
 - **The block by its views.** The slice's sign-off times the banks by their
   Liberty views, which leave out the paths inside them. Flat timing of both
-  final layouts covers those paths and passed (*Flat timing across both
-  levels*, section Final layouts); the sign-off itself does not check that a
+  final layouts covers those paths; on the release layouts it is *not yet
+  measured* (section Port budgets). The sign-off itself does not check that a
   view matches its layout, which the read-back does for the hand-off views.
 - **Minimum budgets.** The specification gives none, so every minimum budget
   of the slice is 0 (section Port budgets). Nothing was checked against the
-  chip's real earliest arrivals or hold needs.
+  chip's real earliest arrivals or hold needs. The bank's minimum budgets of
+  3 and 8 ps hold only inside the slice, which gives its pins those arrivals.
 - **Placement in the chip.** Abutment or any gap between slices, and the
   slice against the chip's own cells, was not checked by DRC. Only R0 was
   read back.
@@ -1238,25 +1318,27 @@ Each item says what was left out and why.
 - **Antenna.** The kit has no antenna rules, and the abstracts carry no
   antenna values, so nets from the chip into the slice's pins were not
   checked for antenna.
-- **The current views.** The read-back of 76ba067 fails on the slice's LEF
-  and GDS, 9 nm outside the outline, and those views predate the bank views'
-  moved clock tree paths and the bank's mode ``shift`` window (section Views
-  and how to build them).
-- **Netlist simulations.** The scan, reset and latency simulations ran
-  without cell or wire delays, on layout runs after 465a5a0, not on the final
-  netlists that sign-off writes (*Netlist simulations*).
-- **Hold margin.** The slice's hold margin is thin: +4.3 ps at a port
-  (``cfg_rst_n`` removal, mode ``shift``, fast) and +13.7 ps between
-  registers (mode ``func``, fast) in the slice sign-off.
+- **The release views.** The hand-off views of the release run had not been
+  built or read back when the figures of this guide were taken, so no read-back
+  figure of them is given (section Views and how to build them).
+- **Netlist simulations.** The scan, reset and latency simulations run
+  without cell or wire delays, and had not run on the release netlists.
+- **Hold margin.** The release run's slice sign-off fails the removal of
+  ``cfg_rst_n`` in mode ``shift`` by 17.7 ps at the typical and 24.9 ps at
+  the fast corner (section Port budgets), so the slice is not signed off at
+  the release bars; the bank's own hold margin is +5.4 ps (mode ``shift``,
+  fast) and +8.4 ps in mode ``func`` at the fast corner (bank sign-off).
 
 Refreshing the figures
 ----------------------
 
-After new layouts, run both sign-offs, ``make handoff``, ``make targets`` and
-``make netlist-sim``, then take each figure from the output named in section
-Sources of the figures. The figures that move with a layout are: the
-outline-dependent pin places, the insertion files and Liberty clock tree
+After new layouts, run ``make signoff`` in a clean checkout, which runs every
+step of section Sources of the figures in turn and goes on past a failed
+step, and the edge measurement script on the new hand-off GDS; then take each
+figure from the output named there. The figures that move with a layout are:
+the outline-dependent pin places, the insertion files and Liberty clock tree
 paths, the sign-off's clock arrivals, skews and slacks, the read-back's
 differences and port timing at the pins, the bank clock pins' arrivals and
-skew, the IR drop and power, the wire per layer, the DRC windows, the chain
-lengths, and the edge measurement.
+skew, the memory clock skew, the feedthrough, the measured bank budgets and
+clock pin skew, the IR drop and power, the wire per layer, the DRC windows
+and markers, the chain lengths, and the edge measurement.

@@ -55,11 +55,10 @@ the files are those of the release run's build folder.
        written from the slice layout, 1,470 on each rail
      - the run's log
    * - slice sign-off
-     - ``make slice-signoff`` at the release bars: its slack check failed
-       (43 of 45 items: the removal of ``cfg_rst_n`` in mode ``shift`` at the
-       typical and fast corners, section Port budgets); the sign-off was
-       still running its last checks, and had written no report, when the
-       figures of this guide were taken
+     - ``make slice-signoff`` at the release bars: SIGNOFF FAIL, 28
+       checks passed, 2 failed and 4 not applicable: slack, on the removal of
+       ``cfg_rst_n`` in mode ``shift`` (section Port budgets), and record, on
+       the same hold figure (-24.9 ps against the recorded +7.7 ps)
      - ``build/signoff/pb_slice.full/report.json``
    * - hand-off build
      - ``make handoff-views``, run by ``make handoff``, from the final
@@ -112,17 +111,16 @@ Figures marked as arithmetic are worked out from figures of the release run.
 
 **Figures that the release run had not made.** When the figures of this guide
 were taken, the release run had finished the bank layout, the bank sign-off,
-the slice layout and the bump check; the slice sign-off had failed its slack
-check and was still running its last checks, and the steps after it had not
-run: the hand-off build and read-back, the netlist simulations, flat timing,
-budgets, memory clock, feedthrough, target check and bus plan. The figures
-those steps make are marked *not yet measured* where they stand, and the text
-says where to take them. No figure of an earlier layout stands in for them
-unnamed: where the guide gives one, it names the record it comes from. The
-bank's views that this guide quotes are those that the slice layout step
-builds from the release bank layout into ``build/pb_slice/bank/`` and that the
-slice's layout and sign-off read; the hand-off build writes the bank's views
-from the same layout database.
+the slice layout, the bump check and the slice sign-off (SIGNOFF FAIL), and
+the steps after it had not run: the hand-off build and read-back, the netlist
+simulations, flat timing, budgets, memory clock, feedthrough, target check and
+bus plan. The figures those steps make are marked *not yet measured* where
+they stand, and the text says where to take them. No figure of an earlier
+layout stands in for them unnamed: where the guide gives one, it names the
+record it comes from. The bank's views that this guide quotes are those that
+the slice layout step builds from the release bank layout into
+``build/pb_slice/bank/`` and that the slice's layout and sign-off read; the
+hand-off build writes the bank's views from the same layout database.
 
 Ports and lane order
 --------------------
@@ -428,18 +426,20 @@ ports.
 The slice's own figures at the slow corner come from the final report of the
 slice layout, with the router's timer on its extraction: the mean ``clk``
 arrival at the 4,852 port registers is 689.4 ps, within a spread of 28.3 ps,
-and the mean ``cfg_clk`` arrival at the 21 port registers 478.6 ps, within
-4.3 ps (slice layout). The slice sign-off's figures of the three corners
-(``clock_arrival_clk_func_*`` and ``clock_arrival_cfg_clk_func_*`` of its
-report) are *not yet measured*. The bank sign-off, over the 1,892 ``clk``
-and 106 ``cfg_clk`` registers that it counts as port registers (more than
-the insertion file's 1,674 and 50, which take only the registers behind the
-data ports), gives 231.6, 162.7 and 124.4 ps for ``clk`` and 77.5, 54.1 and
-41.0 ps for ``cfg_clk`` at the slow, typical and fast corners, with its port
-registers within 6.1 ps of their mean (``port_skew_ns``) and a skew of
-13.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at the
-slow corner is 9.2 ps below the insertion file's; the two timers and the two
-sets of registers differ, and the difference was not traced.
+and the mean ``cfg_clk`` arrival at the 21 port registers 478.6 ps, within 4.3
+ps (slice layout). The slice sign-off, with the open timer on its own
+extraction, puts the mean ``clk`` arrival at the port registers at 645.9,
+485.2 and 389.9 ps and ``cfg_clk`` at 445.9, 339.9 and 276.5 ps at the slow,
+typical and fast corners (``clock_arrival_clk_func_*`` and
+``clock_arrival_cfg_clk_func_*`` of its report). The bank sign-off, over the
+1,892 ``clk`` and 106 ``cfg_clk`` registers that it counts as port registers
+(more than the insertion file's 1,674 and 50, which take only the registers
+behind the data ports), gives 231.6, 162.7 and 124.4 ps for ``clk`` and 77.5,
+54.1 and 41.0 ps for ``cfg_clk`` at the slow, typical and fast corners, with
+its port registers within 6.1 ps of their mean (``port_skew_ns``) and a skew
+of 13.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at
+the slow corner is 9.2 ps below the insertion file's; the two timers and the
+two sets of registers differ, and the difference was not traced.
 
 The Liberty views also give each clock pin a clock tree path, which a tree
 builder may take as the pin's insertion. In the views of the release both
@@ -518,8 +518,13 @@ its 10,532 register clock pins at 660.8 to 709.3 ps (mean 690.6 ps, spread
 48.6 ps) and its 4,852 port registers at 679.3 to 707.6 ps (spread 28.3 ps,
 against a limit of 47.15 ps, 5% of the period, either side of the mean);
 ``cfg_clk`` reaches its 64 register clock pins at 477.6 to 481.9 ps (slice
-layout, final report). The slice sign-off's latency, skew, clock slew and
-port register spread at each corner are *not yet measured*.
+layout, final report). The slice sign-off gives a ``clk`` latency of
+645.9 ps to its own registers at the slow corner, a skew of
+59.1 ps over all its clock pins, and a clock slew of at most
+38.1 ps at the typical corner (limit 60 ps). Its port registers stay
+within 15.4 ps of their mean for ``clk`` at the slow corner (10.0 ps
+typical, 10.5 ps fast; limit 47.15 ps) and within 7.4 ps for ``cfg_clk``
+(``port_skew`` items of its clocks check).
 
 Skew that the port budgets assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +533,8 @@ Every port budget of both levels counts from the mean clock arrival at the
 level's port registers, not from the clock pin. The budgets therefore assume
 that your registers at the other end of each port see the clock at that
 mean, with no skew between them: at the slow corner, about 689 ps after the
-slice's ``clk`` pin by the slice layout's final report (the insertion file's
+slice's ``clk`` pin by the slice layout's final report, and 645.9 ps by the
+slice sign-off, whose open timer gives 43.5 ps less (the insertion file's
 figure, which is also the clock tree path of the slice's Liberty view at the
 smallest slew, is *not yet measured*). If your register is clocked
 ``s`` ps later than that mean, an input budget shrinks by ``s`` and an
@@ -630,14 +636,18 @@ The slice sign-off of the release run did not close at the ports: its slack
 check failed on the removal of ``cfg_rst_n`` into its synchronizer
 ``u_ring_core_reset`` in mode ``shift``, by 17.7 ps at the typical corner and
 24.9 ps at the fast corner (2 of 6 endpoints miss at each), against the
-minimum budget of 0; the other 43 slack items passed (slice sign-off, its
-line in the run's log). That removal was the thinnest figure of the earlier
-sign-off too, +4.3 ps at the fast corner on the layouts of the first closure.
-Until it is closed, keep ``cfg_rst_n`` steady while shifting and release it
-only with the shift clock stopped (section Scan). The worst setup and hold
-figures at the other ports are *not yet measured*: they are in the
-sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` and in its
-report.
+minimum budget of 0; the other 43 slack items passed (slice sign-off). That
+removal was the thinnest figure of the earlier sign-off too, +4.3 ps at the
+fast corner on the layouts of the first closure. Until it is closed, keep
+``cfg_rst_n`` steady while shifting and release it only with the shift clock
+stopped (section Scan). In mode ``func`` the worst setup path of the slice is
++21.2 ps at the slow corner (``wr_valid`` to
+``u_ingress.g_word[6].g_part[3].u_gate.u_icg/ENA``), the worst output setup
++71.9 ps (``u_chain_builder.desc_entry[2][33]$_DFFE_PP_/QN`` to
+``qm_desc[33]``, slow), the worst hold +5.2 ps (``qm_ready`` to
+``u_chain_builder.entry_done[0]$_DFF_P_/D``, fast) and the worst output hold
++67.5 ps (``u_egress.rd_data[311]$_DFFE_PP_/QN`` to ``rd_data[311]``, fast)
+(slice sign-off).
 
 Port timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -833,8 +843,8 @@ resets, with its parts Core reset alone and Ring reset alone:
   data ports goes on and stored packets are kept.
 
 Timing of the resets: in mode ``func`` each reset reaches its synchronizers
-within 943 ps without clock latency and has no hold check; the slice
-sign-off's recovery figure for ``rst_n`` is *not yet measured*. In mode
+within 943 ps without clock latency and has no hold check, and the slice
+sign-off gives +559.5 ps of recovery for ``rst_n`` at the slow corner. In mode
 ``shift`` both resets are timed as data with the 4.0 ns budget, and the
 removal of ``cfg_rst_n`` fails in the release run's slice sign-off by 17.7 ps
 at the typical and 24.9 ps at the fast corner (section Port budgets). Hold
@@ -978,15 +988,16 @@ yet measured*), so the whole chain lengths above are those that the bank and
 top counts give, not yet traced on the release netlists. The floorplan checks
 of both release layouts report the bank and top lengths above (bank layout,
 slice layout). In the release run's slice sign-off, mode ``shift`` fails only
-on the removal of ``cfg_rst_n`` (section Port budgets); its output setup at
-``scan_out`` is *not yet measured*. ``scan_out`` is not checked by the
-function tests, since the chains are stitched after the RTL.
+on the removal of ``cfg_rst_n`` (section Port budgets), with +720.5 ps of
+output setup at the slow corner (``scan_lockup_15_cfg_clk/Q`` to
+``scan_out[15]``). ``scan_out`` is not checked by the function tests, since
+the chains are stitched after the RTL.
 
 ``scan_en`` reaches 10,632 pins of the top through a tree of one root, 14
 trunk and 491 leaf buffers (slice layout), and in each bank 2,152 pins
-through one root, 9 trunk and 72 leaf buffers (bank layout). The worst
-``scan_en`` slew of the slice sign-off is *not yet measured*; the limit is
-320 ps.
+through one root, 9 trunk and 72 leaf buffers (bank layout). The slice
+sign-off's worst slew over all pins is 308.0 ps at the slow corner, against
+a limit of 320 ps.
 
 Power
 -----
@@ -1045,17 +1056,18 @@ Power):
      - bank sign-off
    * - slice, bumps to each bank's M6 pins and to the strip's cells
      - 2% (14 mV)
-     - not yet measured
+     - VDD 1.84% (12.9 mV, in ``u_bank_1``), VSS 1.86% (13.0 mV, in
+       ``u_bank_6``)
      - slice sign-off
    * - both
      - 3% (21 mV)
-     - not yet measured
-     -
+     - at most 2.80% (19.6 mV), adding the worst figure of each level
+     - arithmetic
 
 The analysis takes the typical corner's 0.7 V supply and the power of the
 workload run on the final netlist. Each bank's own run gives 56.25 mW (bank
-sign-off), so the eight banks take about 450 mW (arithmetic); the slice's
-total power and its IR drop are *not yet measured*.
+sign-off), so the eight banks take about 450 mW (arithmetic); the slice
+sign-off gives 469.0 mW for the whole slice.
 
 What this leaves for the chip's grid: the analysis holds every feed point at
 the ideal supply, so nothing of the 3% is set aside above the bumps. The
@@ -1108,8 +1120,9 @@ The bank routes signals on M2 to M6 with its supply pins on M6, and the
 slice routes signals on M2 to M7 with its supply pins on M9; both sign-offs
 check that no net lies above those layers. The bank's signal wire is
 22.7 mm on M2, 93.2 mm on M3, 27.9 mm on M4, 85.7 mm on M5 and 29.3 mm on
-M6, and none on M1 or above M6 (bank sign-off); the slice's wire per layer
-is *not yet measured*. The ring and
+M6, and none on M1 or above M6 (bank sign-off). The slice's is 94.6 mm on
+M2, 124.5 mm on M3, 145.3 mm on M4, 119.9 mm on M5, 90.0 mm on M6 and
+55.9 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
 scan returns and the up-bus repeaters use M7 over the banks (*Kelantan-PB bus
 plan*, sections Configuration ring and Scan chains).
 
@@ -1260,9 +1273,9 @@ Each item says what was left out and why.
   it checks 36 of them or a fifth, whichever is more. The
   bank's DRC ran on 39 of its 195 windows (bank sign-off); the other windows
   were not checked. Markers of rules that stock blocks also break are
-  counted and not judged: 12,871 in 12 rules on the bank. The slice's DRC, on
-  a fifth of its 1,710 windows, was still running when the figures of this
-  guide were taken (*not yet measured*).
+  counted and not judged: 12,871 in 12 rules on the bank. The slice's DRC ran
+  on 342 of its 1,710 windows and took 51 minutes, with 525,046
+  markers in 17 such rules (slice sign-off).
 - **LVS without devices.** The kit has no LVS deck: the sign-off traces the
   GDS's metal and vias to every pin and extracts no device. At the slice
   level the banks are traced to their pins and not checked inside; each

@@ -29,11 +29,11 @@ pb_slice,core_area_um2,164984
 pb_slice,die_area_um2,165302
 pb_slice,excepted_endpoints,316
 pb_slice,exceptions,10
-pb_slice,hold_slack_ns,0.007715
+pb_slice,hold_slack_ns,0.005204
 pb_slice,max_delays_ns,0.943
 pb_slice,period_ns,0.943
 pb_slice,power_mw,468.257
-pb_slice,setup_slack_ns,0.026615
+pb_slice,setup_slack_ns,0.021175
 pb_slice,synth_cells,34022
 pb_slice,timed_endpoints,59726
 pb_slice,wire_length_um,625922

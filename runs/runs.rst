@@ -383,6 +383,36 @@ its own, named in the last column.
      - not run
      - chip 231,310 cells without taps, tie cells, fill, decap and macros (155,713 synthesized), 44,752 hold buffers
      - ``targets.rst``
+   * - bank, memories ahead, buffers at pins, derived budgets (release run)
+     - de1e421
+     - GDS and full sign-off at the release bars
+     - +16.2
+     - 0
+     - +5.4 (FF, shift)
+     - 0
+     - pass
+     - 20,915 cells, 2,493.3 um2 of cells, 1,261 hold buffers
+     - ``closure_budgets.rst``, ``release_1_0.rst``
+   * - slice on the rebuilt banks, grid trimmed to the die (release run)
+     - de1e421
+     - GDS and full sign-off at the release bars, failed
+     - +21.2
+     - 0
+     - -24.9 (removal of ``cfg_rst_n``, FF, shift); +5.2 under 11c55e0's constraints (``--only slack``)
+     - 0
+     - pass, 342 of 1,710 windows
+     - 52,442 cells, 7,734.9 um2 of cells
+     - ``closure_budgets.rst``, ``release_1_0.rst``
+   * - flat timing, rebuilt levels (release run)
+     - de1e421
+     - layouts above, no new layout
+     - +43.3 top to bank (SS, func)
+     - 0
+     - +9.8 inside the banks (FF), +14.0 inside the top
+     - not run
+     - not run
+     - see ``release_1_0.rst``
+     - ``closure_budgets.rst``
 
 Bank trial placement
 --------------------
@@ -436,3 +466,11 @@ Slice closure
 
 The runs that closed the slice's IR drop, scan inputs, scan-enable slew, clock
 balance and timing are described in *Slice closure*.
+
+Closure of clocks, budgets and port buffers
+-------------------------------------------
+
+The runs that moved the bank's memory clocks ahead of its registers, gave the
+slice the bank's port-register insertion, put the bank's port buffers beside
+their pins and derived its minimum budgets and hold margin from flat timing
+are described in *Closure of clocks, budgets and port buffers*.

@@ -1,0 +1,266 @@
+Closure of clocks, budgets and port buffers
+===========================================
+
+The first closure (*Slice closure*) signed off both levels on the layouts of
+4b59dd9, but spent margin and cells that a block owner would want back before
+hand-off: the bank's memories were its latest clock sinks, the bank's hold
+repair worked to a round 20 ps margin with minimum budgets of 0 on every bus
+port, and the bank's port buffers sat wherever placement left them. This
+record covers the changes that answer those points, one decision at a time,
+with figures before and after. "Before" is always the sign-off of the layouts
+of 4b59dd9; "after" is the sign-off of the layouts rebuilt from 5bf576b and
+086c629 (the constraints of the two are the same), with the commands named in
+each section. The RTL did not change.
+
+Memory clock skew
+-----------------
+
+The bank's layout hung each SRAM clock pin on its register tree after the tree
+was built, from a trunk buffer fed two levels above the leaves and a buffer
+beside each pin. The trunk ran up to 70 um to the pins at the north ends of the
+memories, and the memories came 66 to 72 ps after the registers at the slow
+corner. The plan now sets a window of 15 to 80 ps ahead of the registers
+(*Kelantan-PB design plan*, section *Memory clock skew*), from the read, write
+and hold paths at the memories. The layout gives each pin a buffer of its own
+beside it, fed by a tap buffer beside a tree buffer, and moves the tap a level
+towards the root until the pin's arrival falls inside the window by the
+placement estimate at the clock tree stage (``flow/pb_bank/cts.tcl``).
+
+Figures from ``make memory-clock``, which times the bank's sign-off netlist and
+parasitics in the open timer, each corner alone; the register mean is midway
+between early and late arrival over all the bank's register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - memory clock pins against the registers, slow corner
+     - +66.4 to +71.7 ps
+     - -36.2 to -6.7 ps
+   * - the same, fast corner
+     - +50.2 to +54.6 ps
+     - -19.4 to -6.0 ps
+   * - read path, worst setup slack, slow corner
+     - 80.1 ps
+     - 68.2 ps
+   * - write path, worst setup slack, slow corner
+     - 40.4 ps
+     - 132.0 ps
+   * - write path, worst hold slack, fast corner
+     - 43.9 ps
+     - 15.0 ps
+   * - hold buffers whose chains end at the memories' write data
+     - 1,981
+     - 202
+
+After routing, three pins (the check-bit memory and data memories 1 and 2)
+sit 6.7 to 9.7 ps ahead of the registers at the slow corner, less than the
+15 ps that the window asks: the window is met at the clock tree stage by the
+placement estimate (-14 to -41 ps), and routing moved the pins' arrival by up
+to 25 ps. The read path still has 68.2 ps and no write path needs more than a
+few delay cells, so the window's purpose holds; the tap placement is not
+adjusted after routing. The read path's slack fell although its memory is
+clocked earlier, since its capturing registers in the station are now clocked
+earlier too.
+
+Bank clock model
+----------------
+
+The bank's timing view gives a tree builder above it a clock tree path to the
+latest of all the bank's sinks. With the memories last, that was 263 ps at the
+slow corner against a mean of 210.4 ps at the bank's port registers, and the
+slice's tree balanced each bank's clock pin against the larger figure. The
+view now gives both clock tree paths the port registers' mean insertion, with
+the table's rise with slew kept (``flow/pb_slice/clock_tree_paths.tcl``); the
+setup, hold and clock-to-output arcs keep the bank's own tree, so no slack
+changes. The slice's layout then adds delay buffers on a bank clock pin only
+for what the tree leaves early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - bank port registers' insertion in the slow view (``pb_bank_slow.insertion``)
+     - 210.4 ps
+     - 240.8 ps
+   * - view's max clock tree path at zero slew, slow corner
+     - 262.7 ps
+     - 240.8 ps
+   * - top port registers at the clock tree stage (estimate)
+     - 699.2 ps
+     - 721.5 ps
+   * - delay buffers on the bank clock pins
+     - 35
+     - 23
+   * - slice ``clk`` arrival at the registers, sign-off, slow corner
+     - 622.0 ps
+     - 645.9 ps
+   * - top-to-bank setup slack in flat timing (slow, func)
+     - +16.4 ps
+     - +43.3 ps
+
+The tree is no shallower. The view no longer lengthens it with a sink that is
+not a port register, but the bank's port registers themselves now sit 30 ps
+deeper in the bank (240.8 against 210.4 ps), and the tree's depth is set by the
+trunks that climb to the upper banks plus that insertion. A layout of the same
+changes on 9d4a475, before the ``dn_out`` budget below, had the slice's
+registers at 597.0 ps and 2 delay buffers; the release layout has 645.9 ps and
+23. The depth varies by some 50 ps between runs of the tree builder on nearly
+the same netlist, and it is still open.
+
+Bank port buffers
+-----------------
+
+Placement left the bank's bus port buffers a median 60 um from the north pins
+(worst 120 um), so the pin's load and the feedthrough delay depended on where
+the buffer fell. Before the clock tree, the layout now packs each bus port's
+input buffer or output driver into the free sites nearest its pin, in the
+order of the pins, and holds it there (``FIRM``) through every later
+legalization; repair may size it but leaves the net to the pin alone. The
+floorplan check measures every bus port and fails where a buffer lies more
+than 20 um beyond the nearest point of the core that no memory covers; on the
+routed bank it is seen to fail with a buffer moved 40 um away
+(``scripts/check_floorplan_bad.sh``, case ``bank_buffer_far``). Most north
+pins stand over a memory, and about 375 buffers share each pair's channel,
+which is what takes the north pins' buffers up to 18.4 um beyond the channel's
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - worst distance from a south pin to its buffer
+     - 80.0 um (``up_in``), 63.0 um (``dn_out``)
+     - 1.6 um
+   * - worst distance from a north pin to its buffer
+     - 120.1 um (``up_out``), 91.0 um (``dn_in``)
+     - 21.9 um
+   * - worst bus pin capacitance in the slow view (``scripts/view_pin_caps.py``)
+     - 17.90 fF (``dn_in``), 14.77 fF (``up_in``)
+     - 15.51 fF (``dn_in``), 2.02 fF (``up_in``)
+   * - worst up-bus feedthrough per bank, flat, slow corner (``make feedthrough``)
+     - 136.5, 119.2, 119.2, 114.3, 147.9, 119.1, 119.1, 114.3 ps (banks 0 to 7)
+     - 150.3, 127.9, 127.9, 121.6, 141.4, 127.9, 127.9, 121.6 ps
+
+The pin-to-pin feedthrough grew by 7 to 14 ps in six of the eight banks: the
+output driver now stands at the north pin, so the wire across the bank is
+driven inside it rather than after its pin. The path that the feedthroughs
+serve, from the strip's launch registers to the row 3 banks, gained 27 ps
+of setup slack in flat timing (top to bank, below).
+
+Budgets and hold margin
+-----------------------
+
+``make budgets`` (*Bank port budgets*) measures, in the flat slice at the fast
+corner, the earliest arrival at each bank's bus inputs and the latest hold
+requirement behind its bus outputs against the bank's own mean clock, and
+the hold slack of every register endpoint inside the banks against the bank
+alone. On the layouts of 4b59dd9 the earliest ``up_in`` arrival was 8.4 ps, the
+earliest ``dn_in`` arrival 13.6 ps, and the ``dn_out`` requirement allowed an
+output budget of 5.9 ps. The bank's minimum budgets became 3 ps for ``up_in``
+and 8 ps for ``dn_in`` (a guard of about 5 ps) and stayed 0 for ``dn_out``;
+sign-off's port entries take the same minimums. On the layouts rebuilt with
+them (9d4a475) the check found the ``dn_out`` requirement at -17.5 ps: the
+slice's capture registers behind ``dn_out`` of ``u_bank_4`` needed the data
+17.5 ps after the bank's mean clock, where a budget of 0 promises 8 ps. The
+``dn_out`` minimum budget is now -15 ps (de1e421), and the bank was built
+again with it. No register-to-register hold
+path of one clock lost slack inside the slice against the bank alone (0.0 ps
+in both modes, at most 0.02 ps). The only paths that lost were those between
+``clk`` and ``cfg_clk`` in mode ``shift``, by up to 50.4 ps, because the slice
+brought the two clock pins of a bank 48 ps apart at the fast corner while the
+bank's constraints took them as aligned. The bank's constraints now time that
+hold with the ``cfg_clk`` pin from 60 ps before to 120 ps after the ``clk`` pin,
+as hold uncertainty between the two clocks (a source latency window on
+``cfg_clk`` also tightened the ring ports and failed ``cfg_out_valid`` by
+0.8 ps; an 80 ps window left the scan outputs infeasible).
+
+With those constrained, the bank's hold margin is no longer a reserve for the
+slice: the flow uses 3.7 ps, what fill and the final extraction took from the
+router's reading of hold on the slice (*Slice closure*), for every stage, and
+the routed bank now has the slice's scripted repair stage of its own
+(``tools/bank_route_post.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - bank hold margin in the flow
+     - 20 ps
+     - 3.7 ps
+   * - hold buffers inserted at the clock tree, global route and routed repair
+     - 3,079, 1,325, none
+     - 272, 499, 490
+   * - bank hold buffers in the final layout
+     - 4,404
+     - 1,261
+   * - hold buffers by the pins their chains end at: scan inputs (``SI``), data
+       inputs (``D``), memory inputs (a buffer with several loads counts for each)
+     - 1,036, 1,117, 2,096
+     - 241, 657, 212
+   * - bank placed cells (without taps, tie cells, fill and decap)
+     - 22,461
+     - 20,915
+   * - bank cell area
+     - 2,641.7 um2
+     - 2,493.3 um2
+   * - top hold buffers, placed cells
+     - 9,520, 53,094
+     - TOP_HOLD, SLICE_CELLS
+
+Slack
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - bank sign-off, setup (slow, func)
+     - +18.4 ps
+     - +16.2 ps
+   * - bank sign-off, hold (fast)
+     - +12.9 ps (func)
+     - +5.4 ps (shift), +8.4 ps (func)
+   * - bank IR drop
+     - 0.95%
+     - 0.95%
+   * - slice sign-off, setup
+     - +12.1 ps
+     - +21.2 ps
+   * - slice sign-off, hold
+     - +4.3 ps
+     - -24.9 ps (removal of ``cfg_rst_n``, fast, shift); +5.2 ps once the
+       asynchronous resets' removal is dropped in mode shift as in mode func
+       (11c55e0, ``signoff run --only slack`` on the same layouts)
+   * - flat timing, setup top to bank (slow, func)
+     - +16.4 ps
+     - +43.3 ps
+   * - flat timing, hold inside the banks (fast)
+     - +9.6 ps (shift)
+     - +9.8 ps (func and shift)
+   * - flat timing, hold inside the top (fast)
+     - not in that record
+     - +14.0 ps
+
+Runs
+----
+
+- Bank: ``make bank-route`` and ``make bank-signoff SIGNOFF_RECORD=--record``
+  on 5bf576b, SIGNOFF PASS (28 checks), and ``signoff run
+  signoff/pb_bank.toml --release`` on the same layout, SIGNOFF PASS (29
+  checks, record within its bounds).
+- Slice: the slice flow from its bank views with the trimmed power grid
+  (7a94b45), ``signoff run signoff/pb_slice.toml --record`` on 5bf576b's
+  layouts: SIGNOFF PASS (29 checks), DRC on 342 of 1,710 windows.
+- ``make flat-timing``, ``make budgets``, ``make memory-clock``,
+  ``make feedthrough`` and ``make netlist-sim`` on those layouts.

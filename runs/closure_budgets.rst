@@ -38,30 +38,30 @@ between early and late arrival over all the bank's register clock pins.
      - after
    * - memory clock pins against the registers, slow corner
      - +66.4 to +71.7 ps
-     - -36.2 to -6.7 ps
+     - -27.7 to -7.6 ps
    * - the same, fast corner
      - +50.2 to +54.6 ps
-     - -19.4 to -6.0 ps
+     - -18.5 to -7.1 ps
    * - read path, worst setup slack, slow corner
      - 80.1 ps
-     - 68.2 ps
+     - 49.7 ps
    * - write path, worst setup slack, slow corner
      - 40.4 ps
-     - 132.0 ps
+     - 112.7 ps
    * - write path, worst hold slack, fast corner
      - 43.9 ps
-     - 15.0 ps
+     - 12.0 ps
    * - hold buffers whose chains end at the memories' write data
      - 1,981
-     - 202
+     - 212
 
 After routing, three pins (the check-bit memory and data memories 1 and 2)
-sit 6.7 to 9.7 ps ahead of the registers at the slow corner, less than the
+sit 7.6 to 12.8 ps ahead of the registers at the slow corner, less than the
 15 ps that the window asks: the window is met at the clock tree stage by the
-placement estimate (-14 to -41 ps), and routing moved the pins' arrival by up
-to 25 ps. The read path still has 68.2 ps and no write path needs more than a
-few delay cells, so the window's purpose holds; the tap placement is not
-adjusted after routing. The read path's slack fell although its memory is
+placement estimate, and routing moved the pins' arrival by up to 25 ps. The
+read path still has 49.7 ps and few write paths need delay cells, so the
+window's purpose holds; the tap placement is not adjusted after routing, and
+this stays open. The read path's slack fell although its memory is
 clocked earlier, since its capturing registers in the station are now clocked
 earlier too.
 
@@ -146,9 +146,9 @@ edge.
      - 15.51 fF (``dn_in``), 2.02 fF (``up_in``)
    * - worst up-bus feedthrough per bank, flat, slow corner (``make feedthrough``)
      - 136.5, 119.2, 119.2, 114.3, 147.9, 119.1, 119.1, 114.3 ps (banks 0 to 7)
-     - 150.3, 127.9, 127.9, 121.6, 141.4, 127.9, 127.9, 121.6 ps
+     - 140.3, 129.4, 129.4, 118.3, 144.0, 129.4, 129.4, 118.3 ps
 
-The pin-to-pin feedthrough grew by 7 to 14 ps in six of the eight banks: the
+The pin-to-pin feedthrough grew by 4 to 10 ps in seven of the eight banks: the
 output driver now stands at the north pin, so the wire across the bank is
 driven inside it rather than after its pin. The path that the feedthroughs
 serve, from the strip's launch registers to the row 3 banks, gained 27 ps
@@ -214,7 +214,7 @@ the routed bank now has the slice's scripted repair stage of its own
      - 2,493.3 um2
    * - top hold buffers, placed cells
      - 9,520, 53,094
-     - TOP_HOLD, SLICE_CELLS
+     - 10,564, 52,442
 
 Slack
 -----

@@ -474,3 +474,10 @@ The runs that moved the bank's memory clocks ahead of its registers, gave the
 slice the bank's port-register insertion, put the bank's port buffers beside
 their pins and derived its minimum budgets and hold margin from flat timing
 are described in *Closure of clocks, budgets and port buffers*.
+
+Release 1.0
+-----------
+
+The clean ``make signoff`` of de1e421 at the release bars, meant to make
+release 1.0, and the two steps that failed in it are described in *Release
+1.0*.

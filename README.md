@@ -56,7 +56,9 @@ Placed cells of each level by role, from `make targets` in the clean `make signo
 
 Closed by the closure work: the memories of the bank are clocked ahead of its registers and the bank's timing views give the slice the port registers' insertion, the bank's bus port buffers sit beside their pins, its minimum budgets and hold margin come from flat timing at the fast corner (*Closure of clocks, budgets and port buffers*, [runs/closure_budgets.rst](runs/closure_budgets.rst)), the timer disagreement is explained ([runs/timer_agreement.rst](runs/timer_agreement.rst)), every surviving mutant has a test or a written reason ([tb/README.rst](tb/README.rst)), and the hand-off views are built and read back ([doc/integration.rst](doc/integration.rst)).
 
-Open, and not blocking sign-off:
+Open:
+- The slice's full sign-off and one clean `make signoff` have not been run on 11c55e0, which leaves the asynchronous resets' removal out of mode `shift`; until they pass, the design is not signed off and release 1.0 is not made.
+- In mode `shift` the slice brings a bank's `cfg_clk` pin up to 74.0 ps before its `clk` pin at the slow corner, past the 60 ps that the bank's constraints allow (`make budgets`, listed in `signoff/pending`); flat hold in mode `shift` is met.
 - Four bank mutants and one slice mutant survive. Three bank mutants and the slice one are argued equivalent at the ports; the bank's inverted status-request synchronizer output is not equivalent, but it only copies status more often, which the interface allows, so no test at the ports can fail it ([tb/README.rst](tb/README.rst)). At a release the bank's own bench is not counted, and three bank control mutants that only it catches count as survivors (still above the bar).
 - Sign-off's DRC samples 342 of the slice's 1,710 windows (and a sample of the bank's); the rest was not checked.
 - The sign-off's timer reads a cell whose inputs carry one signal as if they switched one by one; timed together, as they do, the bank's setup margin is about 4 ps smaller and hold through such a cell can be flattered by 12 to 24 ps (*Timer agreement*). Every judged figure stays met either way.

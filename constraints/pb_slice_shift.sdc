@@ -42,8 +42,10 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# Drop the hold and removal checks of the asynchronous resets, as the functional constraints do: they
+# Bound the asynchronous resets by one core period into their synchronizers and drop their hold and
+# removal checks, as the functional constraints do: they
 # may arrive at any time, and each reaches its registers only through a two-stage synchronizer whose
 # first stage may resolve late (the reset crossings that sign-off checks). Timed against cfg_clk,
 # cfg_rst_n missed removal at u_ring_core_reset.stage_1, a clk register, by 24.9 ps at the fast corner.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

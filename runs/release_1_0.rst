@@ -15,8 +15,10 @@ figure, the removal check of ``cfg_rst_n`` into ``u_ring_core_reset.stage_1``
 in mode ``shift`` (-17.7 ps typical, -24.9 ps fast), which the functional
 constraints leave out. Commit 11c55e0 leaves it out in mode ``shift`` too;
 ``signoff run signoff/pb_slice.toml --only slack`` on the same layouts then
-passed 42 of 42 items (setup +21.2 ps, hold +5.2 ps), but the full sign-off
-and ``make signoff`` were not run again. The budget check missed the window of
+passed 42 of 42 items (setup +21.2 ps, hold +5.2 ps). The next commit bounds
+the resets by one core period in mode ``shift`` as in mode ``func``, which the
+early check asks for; it was checked by the early sign-off alone. The full
+sign-off and ``make signoff`` were not run again. The budget check missed the window of
 the ``cfg_clk`` pin in mode ``shift`` at the slow corner: 74.0 ps before the
 ``clk`` pin of ``u_bank_2`` against the bank's 60 ps (listed in
 ``signoff/pending``).

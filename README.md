@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_routed.png" width="200" alt="routed slice"> <img src="doc/images/pb_bank_routed.png" width="200" alt="routed bank">
 
-**Status: not signed off; release 1.0 is not made.** One `make signoff` from a clean checkout of de1e421 ran to its end at the release bars (`signoff run --release`) in 1 h 56 min on this machine ([runs/release_1_0.rst](runs/release_1_0.rst)). `pb_bank` ended in SIGNOFF PASS (29 checks). `pb_slice` (with the bank's GDS merged in) failed two checks, `slack` and `record`, on one figure: the removal check of `cfg_rst_n` into the `clk`-domain reset synchronizer in mode `shift`, -17.7 ps at the typical and -24.9 ps at the fast corner, a check that the functional constraints already leave out. Commit 11c55e0 leaves it out in mode `shift` too, with its reason, and sign-off's slack check alone then passes on the same layouts (setup +21.2 ps, hold +5.2 ps, `signoff run --only slack`); the full sign-off and `make signoff` have not been run again on 11c55e0. Of the project's own steps, the hand-off views and their read-back, the netlist simulations (scan shift at 0 and +-300 ps, reset, read latency), flat timing, the memory clock and feedthrough measurements, the target check and the bus plan passed; the budget check failed one of its seven checks (below). Every figure below comes from that run unless its row says otherwise.
+**Status: not signed off; release 1.0 is not made.** One `make signoff` from a clean checkout of de1e421 ran to its end at the release bars (`signoff run --release`) in 1 h 56 min on this machine ([runs/release_1_0.rst](runs/release_1_0.rst)). `pb_bank` ended in SIGNOFF PASS (29 checks). `pb_slice` (with the bank's GDS merged in) failed two checks, `slack` and `record`, on one figure: the removal check of `cfg_rst_n` into the `clk`-domain reset synchronizer in mode `shift`, -17.7 ps at the typical and -24.9 ps at the fast corner, a check that the functional constraints already leave out. Commit 11c55e0 leaves it out in mode `shift` too, with its reason, and sign-off's slack check alone then passes on the same layouts (setup +21.2 ps, hold +5.2 ps, `signoff run --only slack`); its following commit bounds those resets by one core period, as mode `func` does, which the early check asks for. The full sign-off and `make signoff` have not been run again on either. Of the project's own steps, the hand-off views and their read-back, the netlist simulations (scan shift at 0 and +-300 ps, reset, read latency), flat timing, the memory clock and feedthrough measurements, the target check and the bus plan passed; the budget check failed one of its seven checks (below). Every figure below comes from that run unless its row says otherwise.
 
 | target | goal | measured | run |
 |---|---|---|---|

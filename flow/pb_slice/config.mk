@@ -72,6 +72,9 @@ export CTS_ARGS = -max_skew 60 -root_buf BUFx24_ASAP7_75t_R \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export SLICE_BANK_INSERTION = $(SLICE_BANK_VIEWS)/pb_bank_slow.insertion
+# How far each bank's cfg_clk pin trails its clk pin at the slow corner (ps): the centre of the -60 to
+# +120 ps window of the bank's shift-mode constraints
+export SLICE_CFG_CLK_LAG = 30
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 15
 

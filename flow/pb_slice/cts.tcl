@@ -61,16 +61,19 @@ proc delay_bank_pin {block master bank pin_name round} {
   $buffer setPlacementStatus PLACED
 }
 
-# Bring each clk pin to the wanted arrival, then each cfg_clk pin to its bank's clk pin at the slow
-# corner. The banks' shift-mode constraints allow the two pins up to 60 ps apart either way, and the
-# cfg_clk tree reaches the banks about 80 ps before the clk tree does.
+# Bring each clk pin to the wanted arrival, then each cfg_clk pin to SLICE_CFG_CLK_LAG after its
+# bank's clk pin at the slow corner. The banks' shift-mode constraints allow the cfg_clk pin from
+# 60 ps before to 120 ps after the clk pin, and the early and late derates of two trees about 600 ps
+# deep spread the pair by about 60 ps either way at the slow corner, so the pins aim at the window's
+# centre. Unbuffered, the cfg_clk tree reaches the banks about 80 ps before the clk tree does.
+set cfg_lag $::env(SLICE_CFG_CLK_LAG)
 set added 0
 foreach clock {clk cfg_clk} {
   for {set round 0} {$round < 12} {incr round} {
     set late 0
     foreach pin [get_pins u_bank_*/$clock] {
       set cell [get_cells -of_objects $pin]
-      set target [expr {$clock eq "clk" ? $wanted : [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise]}]
+      set target [expr {$clock eq "clk" ? $wanted : [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise] + $cfg_lag}]
       set early [expr {$target - [get_property $pin arrival_max_rise]}]
       if {$early < 10.0} continue
       delay_bank_pin $block $delay_master [$block findInst [get_full_name $cell]] $clock $round

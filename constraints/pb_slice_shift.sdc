@@ -26,8 +26,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
-# Core ports, the resets among them
-set core_inputs [get_ports {rst_n wr_* qm_* sch_* scan_in*} -filter "direction == input"]
+# Core ports. The resets take no input delay here, as in mode func: they are bounded below.
+set core_inputs [get_ports {wr_* qm_* sch_* scan_in*} -filter "direction == input"]
 set core_outputs [get_ports {wr_* rd_* qm_* sch_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -35,7 +35,7 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ring ports
-set ring_inputs [get_ports {cfg_rst_n cfg_in_valid cfg_in_data*}]
+set ring_inputs [get_ports {cfg_in_valid cfg_in_data*}]
 set ring_outputs [get_ports {cfg_out_valid cfg_out_data*}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
@@ -47,5 +47,6 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # may arrive at any time, and each reaches its registers only through a two-stage synchronizer whose
 # first stage may resolve late (the reset crossings that sign-off checks). Timed against cfg_clk,
 # cfg_rst_n missed removal at u_ring_core_reset.stage_1, a clk register, by 24.9 ps at the fast corner.
+# With the shift budget of 4000 ps as their input delay, the bound failed recovery by 4.1 ns.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -10,22 +10,24 @@ with it in its views: you place the slice, not the banks. Its outline is
 behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
 guide does not repeat it except where the chip depends on it.
 
-The guide covers, in this order: the views and how to build them, the
-clocks, the port budgets, resets and the ring, scan, power, routing layers,
-placement, and what was not checked. It is the guide of release 1.0: its
-figures come from one run of the release commit, and section Sources of the
-figures names that run and where each figure was taken from. Section
-Refreshing the figures says how to take them again.
+This is the guide of release 1.0. Its figures come from one run of the
+release commit, and section Sources of the figures names that run and where
+each figure was taken from. Section Refreshing the figures says how to take
+them again.
 
 Sources of the figures
 ----------------------
 
 Every figure in this guide that comes from a run comes from the release run:
-``make signoff`` on de1e421, in a clean checkout of that commit with a build
-folder of its own, started at 04:32 UTC on 2026-12-23. It builds both levels
+``make signoff`` on 651748e, in a clean checkout of that commit with a build
+folder of its own, started at 07:58 UTC on 2026-12-23. It builds both levels
 from their RTL to GDS, signs each off at the release bars
 (``--release``), builds the hand-off views and reads them back, and runs the
-project's own checks of the final layouts, each as a step of its own. The
+project's own checks of the final layouts, each as a step of its own. The run
+took 93 min 51 s and ended at 09:31:55 UTC. Every step ran to its end. Eleven
+of the thirteen passed, and two failed: the slice sign-off, on its record
+check alone, and the budgets step, on the minimum budget of the bank's
+``dn_out_*`` ports (sections What was not checked and Port budgets). The
 text names the step after each figure, by the name in the first column, and
 the files are those of the release run's build folder.
 
@@ -55,46 +57,51 @@ the files are those of the release run's build folder.
        written from the slice layout, 1,470 on each rail
      - the run's log
    * - slice sign-off
-     - ``make slice-signoff`` at the release bars: SIGNOFF FAIL, 28
-       checks passed, 2 failed and 4 not applicable: slack, on the removal of
-       ``cfg_rst_n`` in mode ``shift`` (section Port budgets), and record, on
-       the same hold figure (-24.9 ps against the recorded +7.7 ps)
+     - ``make slice-signoff`` at the release bars: SIGNOFF FAIL, 29 checks
+       passed, 1 failed and 4 not applicable. The one that failed is record,
+       on the count of exceptions (12 against the recorded 10) and of the
+       endpoints they cover (328 against 316).
      - ``build/signoff/pb_slice.full/report.json``
    * - hand-off build
      - ``make handoff-views``, run by ``make handoff``, from the final
-       layout databases of both levels above: not run when the figures of
-       this guide were taken
+       layout databases of both levels above: 31 files with their manifest
      - ``build/handoff/`` and its ``MANIFEST.tsv``
    * - read-back
      - ``make handoff-check`` and ``make handoff-check-bad``, run by the same
-       ``make handoff``: not run when the figures of this guide were taken
+       ``make handoff``: 18 of 18 parts passed, and 4 of 4 bad views failed
+       as they must
      - ``build/handoff_scratch/check/``
    * - netlist simulations
      - ``make netlist-sim``, on netlists written from the final layout
-       databases of both levels: not run when the figures of this guide were
-       taken
+       databases of both levels: scan, reset, latency and fault cases passed
      - ``build/netlist_sim/``
    * - flat timing
      - ``make flat-timing``, from both sign-offs' netlists and extraction:
-       not run when the figures of this guide were taken
+       passed in both modes at both corners
      - ``build/flat_timing/``
    * - budgets
      - ``make budgets`` (*Bank port budgets*, which the step writes anew):
-       not run when the figures of this guide were taken
+       6 of 7 checks met, the ``dn_out_*`` minimum budget missed
      - ``build/budgets/``, and the page *Bank port budgets* of the release
        run's checkout
    * - memory clock
      - ``make memory-clock``, on the bank sign-off's netlist and extraction:
-       not run when the figures of this guide were taken
+       passed, a measurement that does not judge the window of the memory
+       clock
      - ``build/memory_clock/SS.log``, ``FF.log``
    * - feedthrough
-     - ``make feedthrough``, on the flat slice at the slow corner:
-       not run when the figures of this guide were taken
+     - ``make feedthrough``, on the flat slice at the slow corner: passed, a
+       measurement that does not judge the bound
      - ``build/flat_timing/feedthrough.log``
    * - target check
      - ``make targets`` on both sign-offs' final layouts, with the floorplan
-       check of the slice: not run when the figures of this guide were taken
+       check of the slice: 25 of 25 targets passed
      - ``build/targets/targets.txt``, ``cells.md``, ``floorplan.log``
+   * - bus plan
+     - ``make bus-plan`` (*Kelantan-PB bus plan*, which the step writes anew
+       from both sign-offs' layouts): passed
+     - ``build/bus_plan/``, and the page *Kelantan-PB bus plan* of the
+       release run's checkout
    * - edge measurement
      - the KLayout script of section Placing the slices, run on the GDS of
        both release layouts, which the hand-off build copies; not a step of
@@ -105,22 +112,8 @@ A figure that does not come from the release run names its own source where
 it stands: the constraints of both levels for the port budgets, *Timer
 agreement* for the tied inputs of the timer, and *Closure of clocks, budgets
 and port buffers* for what changed from the layouts of the first closure and
-for figures of the last closure's layouts, which are given only where the
-release run's own figure is missing and always say so.
+for the derivation of the bank's minimum budgets.
 Figures marked as arithmetic are worked out from figures of the release run.
-
-**Figures that the release run had not made.** When the figures of this guide
-were taken, the release run had finished the bank layout, the bank sign-off,
-the slice layout, the bump check and the slice sign-off (SIGNOFF FAIL), and
-the steps after it had not run: the hand-off build and read-back, the netlist
-simulations, flat timing, budgets, memory clock, feedthrough, target check and
-bus plan. The figures those steps make are marked *not yet measured* where
-they stand, and the text says where to take them. No figure of an earlier
-layout stands in for them unnamed: where the guide gives one, it names the
-record it comes from. The bank's views that this guide quotes are those that
-the slice layout step builds from the release bank layout into
-``build/pb_slice/bank/`` and that the slice's layout and sign-off read; the
-hand-off build writes the bank's views from the same layout database.
 
 Ports and lane order
 --------------------
@@ -180,9 +173,8 @@ bit 0 to the west.
    * - then, to the east
      - the other interfaces in the order of the table above
 
-In the slice layout's DEF of the release run, from which the hand-off build
-writes the slice's LEF, every signal pin is an M5 rectangle 24 nm wide and
-0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
+In the slice's LEF of the hand-off build every signal pin is an M5 rectangle
+24 nm wide and 0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
 tracks), from ``wr_data[0]`` at x = 3.744 um to ``cfg_rst_n`` at
 x = 290.808 um. ``clk`` stands at x = 290.064 um and ``cfg_clk`` at
 x = 290.544 um. The LEF marks the clock pins ``USE SIGNAL``, so name them as
@@ -201,8 +193,8 @@ you can run alone: ``make handoff-views`` builds, ``make handoff-check``
 reads back and ``make handoff-check-bad`` checks the read-back. The
 databases are ``6_final.odb`` of each level's layout build and the GDS files
 the ``6_final.gds`` beside them; to take others, give ``HANDOFF_BANK_DB`` and
-``HANDOFF_SLICE_DB``. The release run's ``make handoff`` had not run when
-the figures of this guide were taken, so its run time is not given.
+``HANDOFF_SLICE_DB``. In the release run the build took 227 s and the whole
+``make handoff`` 9 min 56 s (hand-off build).
 
 The table lists the files, with ``CORNER`` one of ``slow`` (SS), ``typical``
 (TT) and ``fast`` (FF).
@@ -313,9 +305,13 @@ A first bound of 20 ps failed at 21.38 ps (hold of ``dn_in_of_row[0]``,
 slow) on a read-back of the bank layout of the last closure, outside the
 release run.
 
-The release run's read-back had not run when the figures of this guide were
-taken, so no read-back figure of the release views is given here (*not yet
-measured*). Each ``compare_LEVEL_CORNER.log`` of
+On the views of the release run all 18 parts of the read-back pass, the six
+port comparisons among them (read-back). The most pessimistic figures are
+21.69 ps at the bank (hold of ``dn_in_of_row[0]``, slow), within the bound of
+25 ps, and 7.82 ps at the slice (setup of ``cfg_in_valid``, fast). The most
+optimistic are 0.33 ps at the bank (hold of ``cfg_out_data[4]``, slow) and
+0.42 ps at the slice (hold of ``rd_data[321]``, slow). Each
+``compare_LEVEL_CORNER.log`` of
 ``build/handoff_scratch/check/`` names the most pessimistic figure of its
 level and corner, and ``LEVEL_CORNER_ports.tsv`` gives, for each port group,
 the netlist's worst figure and the range of differences of the view.
@@ -328,14 +324,14 @@ latency inside the level in its arcs and carries no exception.
 bad view and passes only where it fails with the expected line: a bank LEF
 cut off inside its pins, a bank Liberty view cut to half its length, a bank
 Liberty view with the setup arc of one input 10 ps shorter, and a SPEF file
-missing from the folder. The release run's bad-view cases had not run either.
+missing from the folder. All four failed as expected in the release run
+(read-back).
 
 What the views of the release hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of the release run are built from layouts that hold every change
-of the last closure (*Closure of clocks, budgets and port buffers*) and the
-bank's ``dn_out`` minimum budget of de1e421:
+The views of the release run hold every change of the last closure
+(*Closure of clocks, budgets and port buffers*) and those made since:
 
 - the slice's supply straps and pins cut back to the die, so that the GDS
   stays inside the outline of the LEF (the edge measurement of the release
@@ -348,7 +344,13 @@ bank's ``dn_out`` minimum budget of de1e421:
   at ``dn_out``) and its mode ``shift`` window between its two clock pins,
   which the bank's constraints hold and from which the hand-off build
   writes ``pb_bank_func.sdc`` and ``pb_bank_shift.sdc`` (section Port
-  budgets).
+  budgets);
+- each bank's ``cfg_clk`` pin brought to 30 ps after its ``clk`` pin at the
+  slow corner by the slice's clock tree stage, the centre of that window
+  (section Port budgets);
+- the slice's resets bounded by one core period in mode ``shift``, as in mode
+  ``func``, with no hold or removal check, which ``pb_slice_shift.sdc`` holds
+  (section Port budgets).
 
 Clocks
 ------
@@ -367,7 +369,7 @@ Clock pins
 
    * - level
      - pin
-     - place (slice layout's DEF; the bank's LEF of the slice layout step)
+     - place (LEF of the hand-off build)
    * - slice
      - ``clk``
      - M5, south edge, x = 290.064 um
@@ -388,11 +390,11 @@ Insertion at each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mean clock arrival at the port registers, in ps from the clock pin, from the
-insertion files: the bank's from its views of the slice layout step
-(``build/pb_slice/bank/pb_bank_CORNER.insertion``), the slice's from the
-hand-off build, which had not run. The router's timer measures them on
-the extracted wires, and the count is of register clock pins behind the data
-ports.
+insertion files of the hand-off build. The bank's equal those of the bank
+views that the slice layout step builds from the same layout
+(``build/pb_slice/bank/pb_bank_CORNER.insertion``), which the slice's layout
+and sign-off read. The router's timer measures them on the extracted wires,
+and the count is of register clock pins behind the data ports.
 
 .. list-table::
    :header-rows: 1
@@ -403,15 +405,15 @@ ports.
      - fast
      - clock pins
    * - slice ``clk``
-     - not yet measured
-     -
-     -
-     -
+     - 669.3
+     - 499.7
+     - 400.3
+     - 4,856
    * - slice ``cfg_clk``
-     - not yet measured
-     -
-     -
-     -
+     - 462.6
+     - 354.6
+     - 289.6
+     - 21
    * - bank ``clk``
      - 240.8
      - 169.0
@@ -425,21 +427,24 @@ ports.
 
 The slice's own figures at the slow corner come from the final report of the
 slice layout, with the router's timer on its extraction: the mean ``clk``
-arrival at the 4,852 port registers is 689.4 ps, within a spread of 28.3 ps,
-and the mean ``cfg_clk`` arrival at the 21 port registers 478.6 ps, within 4.3
+arrival at the 4,852 port registers is 687.2 ps, within a spread of 28.6 ps,
+and the mean ``cfg_clk`` arrival at the 21 port registers 480.6 ps, within 8.9
 ps (slice layout). The slice sign-off, with the open timer on its own
-extraction, puts the mean ``clk`` arrival at the port registers at 645.9,
-485.2 and 389.9 ps and ``cfg_clk`` at 445.9, 339.9 and 276.5 ps at the slow,
+extraction, puts the mean ``clk`` arrival at the port registers at 642.4,
+482.2 and 387.3 ps and ``cfg_clk`` at 446.0, 340.1 and 276.7 ps at the slow,
 typical and fast corners (``clock_arrival_clk_func_*`` and
-``clock_arrival_cfg_clk_func_*`` of its report). The bank sign-off, over the
-1,892 ``clk`` and 106 ``cfg_clk`` registers that it counts as port registers
-(more than the insertion file's 1,674 and 50, which take only the registers
-behind the data ports), gives 231.6, 162.7 and 124.4 ps for ``clk`` and 77.5,
-54.1 and 41.0 ps for ``cfg_clk`` at the slow, typical and fast corners, with
-its port registers within 6.1 ps of their mean (``port_skew_ns``) and a skew
-of 13.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at
-the slow corner is 9.2 ps below the insertion file's; the two timers and the
-two sets of registers differ, and the difference was not traced.
+``clock_arrival_cfg_clk_func_*`` of its report). At the slow corner the
+sign-off's ``clk`` figure is 26.9 ps below the insertion file's and the final
+report's 17.9 ps above it. The bank sign-off, over the 1,892 ``clk`` and
+106 ``cfg_clk`` registers that it counts as port registers (more than the
+insertion file's 1,674 and 50, which take only the registers behind the data
+ports), gives 231.6, 162.7 and 124.4 ps for ``clk`` and 77.5, 54.1 and
+41.0 ps for ``cfg_clk`` at the slow, typical and fast corners, with its port
+registers within 6.1 ps of their mean (``port_skew_ns``) and a skew of
+13.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at
+the slow corner is 9.2 ps below the insertion file's. At both levels the
+timers, their extractions and their sets of registers differ, and the
+differences were not traced.
 
 The Liberty views also give each clock pin a clock tree path, which a tree
 builder may take as the pin's insertion. In the views of the release both
@@ -451,9 +456,8 @@ A tree builder that balances against these paths therefore balances each pin
 against the port registers, which is what the port budgets assume (below),
 and not against the level's earliest or latest sink. Rise of the maximum
 path, in ps, at the smallest and the largest input slew of the table, from
-the bank's Liberty views of the slice layout step
-(``build/pb_slice/bank/pb_bank_CORNER.lib``); the slice's views come from the
-hand-off build, which had not run:
+the Liberty views of the hand-off build (the bank's equal
+``build/pb_slice/bank/pb_bank_CORNER.lib`` of the slice layout step):
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +467,13 @@ hand-off build, which had not run:
      - typical
      - fast
    * - slice ``clk``
-     - not yet measured
-     -
-     -
+     - 669.3 to 743.9
+     - 499.7 to 555.2
+     - 400.3 to 438.3
    * - slice ``cfg_clk``
-     - not yet measured
-     -
-     -
+     - 462.6 to 536.8
+     - 354.6 to 409.7
+     - 289.6 to 327.4
    * - bank ``clk``
      - 240.8 to 299.3
      - 169.0 to 211.5
@@ -483,48 +487,51 @@ Before that shift, the timer's own paths of the bank's ``clk`` pin at the
 smallest slew ran from 178.9 ps (minimum) to 237.7 ps (maximum) at the slow
 corner (the insertion less each table's shift): the bank's latest sink no
 longer stands above its port registers, since its memories are clocked ahead
-of them (below). The slice's own views are moved the same way by the
-hand-off build.
+of them (below). The hand-off build moves the slice's views the same way.
+Before the shift, the slice's own paths at the smallest slew ran from
+569.9 ps to 668.9 ps for ``clk`` and from 392.4 ps to 545.2 ps for
+``cfg_clk`` at the slow corner.
 
 Inside the bank the memories are clocked ahead of the port registers, in the
 window of 15 to 80 ps that *Kelantan-PB design plan*, section Memory clock
-skew, sets at the slow corner. The memory clock pins' arrival against the
-registers and the slack of the memory paths, which the memory clock step
-measures on the bank sign-off's netlist and extraction, are *not yet
-measured* for the release bank layout (``build/memory_clock/SS.log`` and
-``FF.log``).
-On the bank layout of the last closure the pins stood 6.7 to 36.2 ps ahead
-of the registers at the slow corner (*Closure of clocks, budgets and port
-buffers*, section Memory clock skew), three of them closer than the window's
-15 ps after routing.
+skew, sets at the slow corner. The memory clock step measures the memory
+clock pins against the registers, and the slack of the memory paths, on the
+bank sign-off's netlist and extraction (memory clock). At the slow corner the
+bank's registers see ``clk`` at 223.4 ps on average and the memory clock pins
+stand 7.6 to 27.7 ps ahead of them, and at the fast corner 7.1 to 18.5 ps
+ahead. Three of them, the clock pins of ``u_data_1``, ``u_data_2`` and
+``u_check`` (7.6, 10.9 and 12.8 ps ahead), are closer than the window's
+15 ps at the slow corner. The memory paths keep at least +49.7 ps of setup
+(read, slow) and +12.0 ps of hold (write, fast).
 
 Inside the slice the banks are clocked by the slice's trees. At the clock
 tree stage the top's port registers stood at 721.5 ps by the placement
 estimate at the slow corner, and each bank's ``clk`` pin was wanted
-240.8 ps behind it, the bank view's clock tree path; the tree met that
-with 23 delay buffers on the bank clock pins (slice layout).
-After routing, by the router's extraction at the slow corner, the banks'
-``clk`` pins stand at 438.1 to 461.9 ps and their ``cfg_clk`` pins at 445.0
-to 461.7 ps, and the top's ``clk`` registers at 660.8 to 709.3 ps (slice
-layout, final report). The target check's figures of the banks' port
-registers against the top's, timed flat at both corners, are *not yet
-measured*.
+240.8 ps behind it, the bank view's clock tree path. The tree met that, and
+brought each bank's ``cfg_clk`` pin to 30 ps after its ``clk`` pin, with 33
+delay buffers on the bank clock pins (slice layout). After routing, by the
+router's extraction at the slow corner, the banks' ``clk`` pins stand at
+435.4 to 459.8 ps and their ``cfg_clk`` pins at 471.2 to 509.6 ps, and the
+top's ``clk`` registers at 657.1 to 705.7 ps (slice layout, final report).
+Timed flat, the mean ``clk`` arrival at each bank's registers stands 5.0 ps
+before to 17.2 ps after the top's mean at the slow corner and 15.9 ps before
+to 2.6 ps after it at the fast corner, against a limit of 47.2 ps (target
+check).
 
 The slice's clock tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
 By the router's extraction at the slow corner, the slice's ``clk`` reaches
-its 10,532 register clock pins at 660.8 to 709.3 ps (mean 690.6 ps, spread
-48.6 ps) and its 4,852 port registers at 679.3 to 707.6 ps (spread 28.3 ps,
-against a limit of 47.15 ps, 5% of the period, either side of the mean);
-``cfg_clk`` reaches its 64 register clock pins at 477.6 to 481.9 ps (slice
-layout, final report). The slice sign-off gives a ``clk`` latency of
-645.9 ps to its own registers at the slow corner, a skew of
-59.1 ps over all its clock pins, and a clock slew of at most
-38.1 ps at the typical corner (limit 60 ps). Its port registers stay
-within 15.4 ps of their mean for ``clk`` at the slow corner (10.0 ps
-typical, 10.5 ps fast; limit 47.15 ps) and within 7.4 ps for ``cfg_clk``
-(``port_skew`` items of its clocks check).
+its 10,532 register clock pins at 657.1 to 705.7 ps (mean 688.2 ps, spread
+48.6 ps) and its 4,852 port registers at 676.5 to 705.1 ps (spread 28.6 ps,
+against a limit of 47.15 ps, 5% of the period, either side of the mean).
+``cfg_clk`` reaches its 64 register clock pins at 479.2 to 488.0 ps (slice
+layout, final report). The slice sign-off gives a ``clk`` latency
+of 642.4 ps to its own registers at the slow corner, a skew of 58.6 ps over
+all its clock pins, and a clock slew of at most 36.1 ps at the typical corner
+(limit 60 ps). Its port registers stay within 13.4 ps of their mean for
+``clk`` at the slow corner (9.1 ps typical, 10.5 ps fast; limit 47.15 ps) and
+within 7.7 ps for ``cfg_clk`` (``port_skew`` items of its clocks check).
 
 Skew that the port budgets assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,15 +539,15 @@ Skew that the port budgets assume
 Every port budget of both levels counts from the mean clock arrival at the
 level's port registers, not from the clock pin. The budgets therefore assume
 that your registers at the other end of each port see the clock at that
-mean, with no skew between them: at the slow corner, about 689 ps after the
-slice's ``clk`` pin by the slice layout's final report, and 645.9 ps by the
-slice sign-off, whose open timer gives 43.5 ps less (the insertion file's
+mean, with no skew between them: at the slow corner, about 687 ps after the
+slice's ``clk`` pin by the slice layout's final report, and 642.4 ps by the
+slice sign-off, whose open timer gives 44.8 ps less (the insertion file's
 figure, which is also the clock tree path of the slice's Liberty view at the
-smallest slew, is *not yet measured*). If your register is clocked
-``s`` ps later than that mean, an input budget shrinks by ``s`` and an
-output budget grows by ``s``, and the reverse for a register clocked early;
-hold moves the other way. The slice's own port registers lie within the
-spread given above, which its sign-off covers.
+smallest slew, is 669.3 ps). If your register is clocked ``s`` ps later than
+that mean, an input budget shrinks by ``s`` and an output budget grows by
+``s``, and the reverse for a register clocked early; hold moves the other
+way. The slice's own port registers lie within the spread given above, which
+its sign-off covers.
 
 A Liberty view needs no such assumption for its data arcs: they run from the
 slice's clock pin and hold the slice's latency. The port timing at the pin,
@@ -554,9 +561,9 @@ The slice's mode ``shift`` constraints create both clocks in phase at its
 ports, so its sign-off covers a skew between the two ports only within its
 hold uncertainty and slack. ``make netlist-sim`` shifts every chain with
 ``cfg_clk`` 300 ps early, aligned and 300 ps late, without cell or wire
-delays; on the release netlists it had not run (*not yet measured*). A skew
-window for the slice's two ports, like the bank's in section
-Port budgets, has not been derived.
+delays, and on the release netlists every chain passed in all three cases
+(netlist simulations). A skew window for the slice's two ports, like the
+bank's in section Port budgets, has not been derived.
 
 Port budgets
 ------------
@@ -609,14 +616,13 @@ within that drive and load or buffer it next to the pin.
      - ``clk``
      - 471, 0, not timed
      - 471, 0, not timed
-   * - ``rst_n``, ``cfg_rst_n`` in mode ``func``
+   * - ``rst_n``, ``cfg_rst_n`` in both modes
      - none
      - at most 943 into the synchronizers, without clock latency; no hold
-       check
+       or removal check
      -
-   * - every port in mode ``shift``
-     - ``clk`` for the core ports and ``rst_n``, ``cfg_clk`` for the ring
-       ports and ``cfg_rst_n``
+   * - every other port in mode ``shift``
+     - ``clk`` for the core ports, ``cfg_clk`` for the ring ports
      - 4,000, 0
      - 4,000, 0
 
@@ -632,22 +638,17 @@ change as early as the mean clock edge at the slice's port registers, and at
 every output, your register may need no hold beyond that edge. Any minimum
 that your side can guarantee above 0 is margin that the slice does not use.
 
-The slice sign-off of the release run did not close at the ports: its slack
-check failed on the removal of ``cfg_rst_n`` into its synchronizer
-``u_ring_core_reset`` in mode ``shift``, by 17.7 ps at the typical corner and
-24.9 ps at the fast corner (2 of 6 endpoints miss at each), against the
-minimum budget of 0; the other 43 slack items passed (slice sign-off). That
-removal was the thinnest figure of the earlier sign-off too, +4.3 ps at the
-fast corner on the layouts of the first closure. Until it is closed, keep
-``cfg_rst_n`` steady while shifting and release it only with the shift clock
-stopped (section Scan). In mode ``func`` the worst setup path of the slice is
-+21.2 ps at the slow corner (``wr_valid`` to
-``u_ingress.g_word[6].g_part[3].u_gate.u_icg/ENA``), the worst output setup
-+71.9 ps (``u_chain_builder.desc_entry[2][33]$_DFFE_PP_/QN`` to
-``qm_desc[33]``, slow), the worst hold +5.2 ps (``qm_ready`` to
-``u_chain_builder.entry_done[0]$_DFF_P_/D``, fast) and the worst output hold
-+67.5 ps (``u_egress.rd_data[311]$_DFFE_PP_/QN`` to ``rd_data[311]``, fast)
-(slice sign-off).
+The slice sign-off of the release run closes at the ports in both modes, and
+its slack check passed all 42 items (slice sign-off). In mode ``func`` the
+worst setup path of the slice is +23.7 ps at the slow corner (``wr_valid`` to
+``u_ingress.g_word[1].g_part[3].u_gate.u_icg/ENA``), the worst output setup
++71.7 ps (``u_chain_builder.desc_entry[2][33]$_DFFE_PP_/QN`` to
+``qm_desc[33]``, slow), the worst hold +7.6 ps (``sch_valid`` to
+``u_read_sequencer.ready$_DFF_P_/D``, fast) and the worst output hold
++67.9 ps (``u_egress.rd_data[310]$_DFFE_PP_/QN`` to ``rd_data[310]``, fast).
+Mode ``shift`` has the same worst hold path. Neither reset has a hold or
+removal check in either mode, so the release of a reset is not timed against
+the shift clock: keep both resets high while shifting (section Scan).
 
 Port timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -658,8 +659,7 @@ which is the port timing that the Liberty views give.
 In ps from the clock edge at the slice's pin: for an input, the latest
 arrival that still meets setup and how long after the edge it must hold; for
 an output, its latest and earliest change. Worst of each group, from
-``pb_slice_slow_ports.tsv`` and ``pb_slice_fast_ports.tsv`` of the read-back,
-which had not run in the release run.
+``pb_slice_slow_ports.tsv`` and ``pb_slice_fast_ports.tsv`` of the read-back.
 
 .. list-table::
    :header-rows: 1
@@ -669,11 +669,46 @@ which had not run in the release run.
      - input: hold after the edge, slow and fast
      - output: latest change, slow
      - output: earliest change, fast
-   * - every port group
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+   * - ``wr_*`` inputs
+     - 1,129.1 (``wr_valid``), 1,041.4
+     - 571.4 (``wr_data``), 346.0
+     -
+     -
+   * - ``qm_ready``
+     - 1,229.8, 1,113.7
+     - 547.5, 338.1
+     -
+     -
+   * - ``sch_valid``, ``sch_req``
+     - 1,232.5, 1,125.4
+     - 553.8, 341.8
+     -
+     -
+   * - ``cfg_in_*``, on ``cfg_clk``
+     - 7,645.3, 7,850.8
+     - 254.9, 177.0
+     -
+     -
+   * - ``wr_ready``
+     -
+     -
+     - 934.7
+     - 445.9
+   * - ``rd_*``
+     -
+     -
+     - 1,083.3 (``rd_err``)
+     - 423.7 (``rd_data``)
+   * - ``qm_valid``, ``qm_desc``, ``sch_ready``
+     -
+     -
+     - 1,000.8 (``qm_desc``)
+     - 432.4 (``qm_desc``)
+   * - ``cfg_out_*``, on ``cfg_clk``
+     -
+     -
+     - 1,768.0
+     - 641.1
 
 These figures take in the slice's clock latency, so a clock-to-output can
 exceed the period at the slow corner. They hold only with
@@ -684,15 +719,14 @@ The bank's ports
 ~~~~~~~~~~~~~~~~
 
 The slice's layout is closed against the bank's budgets inside the slice. Flat
-timing of the release layouts, which checks both levels together, is *not yet
-measured* (``make flat-timing`` writes it to ``build/flat_timing/``); on the
-layouts of the last closure it passed at both corners in both modes, with
-+57.6 ps from top to bank registers in mode ``func`` at the slow corner and
-+8.7 ps of hold inside the banks at the fast (*Closure of clocks, budgets and
-port buffers*, section Slack). Its budgets matter to the chip only when the
-slice is timed flat with the banks by their Liberty views. In ps from the mean
-clock arrival at the bank's port registers, from the bank's constraints of
-mode ``func``; their derivation is in *Bank port budgets*.
+timing of the release layouts, which checks both levels together, passed at
+both corners in both modes, with +57.0 ps from top to bank registers in mode
+``func`` at the slow corner, +9.8 ps of hold inside the banks and +14.0 ps
+inside the top at the fast corner in either mode (flat timing). The bank's
+budgets matter to the chip only when the slice is timed flat with the banks
+by their Liberty views. In ps from the mean clock arrival at the bank's port
+registers, from the bank's constraints of mode ``func``; their derivation is
+in *Bank port budgets*.
 
 .. list-table::
    :header-rows: 1
@@ -742,19 +776,34 @@ mode ``func``; their derivation is in *Bank port budgets*.
      - 4,000 in and out
      - 0
 
-The minimum budgets of ``up_in_*`` and ``dn_in_*``, 3 and 8 ps, are the
-earliest arrival that the slice gives a bank's pins at the fast corner, less a
-guard of about 5 ps (*Closure of clocks, budgets and port buffers*, section
-Budgets and hold margin). Every other minimum is 0 but one: ``dn_out_*``
-has a minimum of -15 ps, because the slice's capture registers behind
-``dn_out`` need the data held 17.5 ps after the bank's mean clock at the fast
-corner, past the 8 ps of the bank's own hold uncertainty, and -15 ps keeps
-5 ps of guard (the bank's constraints of de1e421, from a measurement of
-*Bank port budgets* outside the release run). The arrivals and needs that
-``make budgets`` measures on the release layouts are *not yet measured*. The
-bank's layout works to a hold margin of 3.7 ps, the figure that fill and the
-final extraction took from the router's reading of hold on the slice, and no
-longer to a round 20 ps: its hold margin is not a reserve for the slice.
+The minimum budgets of ``up_in_*`` and ``dn_in_*``, 3 and 8 ps, were set
+from the earliest arrival that the slice gave a bank's pins at the fast corner
+when they were chosen, less a guard of about 5 ps (*Closure of clocks, budgets
+and port buffers*, section Budgets and hold margin). Every other minimum is 0
+but one: ``dn_out_*`` has a minimum of -15 ps, set in de1e421 because the
+slice's capture registers behind ``dn_out`` then needed the data held
+17.5 ps after the bank's mean clock at the fast corner, past the 8 ps of the
+bank's own hold uncertainty, with 5 ps of guard (the bank's constraints of
+de1e421, from a measurement of *Bank port budgets* outside the release run).
+
+On the release layouts ``make budgets`` measures the earliest arrival at a
+bank's ``up_in_*`` pins as 23.8 ps and at its ``dn_in_*`` pins as 15.6 ps
+(both in ``u_bank_4``), so the minimum budgets of 3 and 8 ps keep 20.8 and
+7.6 ps of guard. At ``dn_out_*`` the slice now needs the data held 27.6 ps
+after the bank's mean clock (``dn_out_lr_ptr1[10]`` of ``u_bank_4``, into
+the top), which allows a budget of at most -19.6 ps. The -15 ps set misses
+that by 4.6 ps, and the budgets step fails on it (budgets, and *Bank port
+budgets* of the release run's checkout, section Minimum budgets): the bank's
+own hold check at that pin is 4.6 ps less strict than the slice's need. Flat
+timing, which times the path itself, passed with at least +38.9 ps of hold
+from the banks into the top at the fast corner, so the release layouts meet
+hold there. The miss matters where the slice is timed with its banks by
+their Liberty views and constraints. The bank's layout works to a hold margin
+of 3.7 ps, the figure that fill and the final extraction took from the
+router's reading of hold on the slice, and no longer to a round 20 ps: its
+hold margin is not a reserve for the slice. The slice takes at most 0.01 ps
+of hold from any bank endpoint in either mode, within that margin
+(budgets).
 
 Every bus port of the bank has its input buffer or output driver packed into
 the free sites nearest its pin and held there. The floorplan check of the
@@ -763,10 +812,9 @@ where a buffer lies more than 20 um beyond the nearest point of the core that
 no memory covers: the worst is 18.42 um beyond it (``up_out_wr_data[173]``,
 21.34 um from its pin). The pin load of the bus inputs is therefore small and
 fixed, and the bank's bus pins can be driven straight from the abutting bank.
-The up-bus feedthrough of each bank in the flat slice (``make feedthrough``)
-is *not yet measured* on the release layouts; on those of the last closure
-it was 121.6 to 150.3 ps a bank at the slow corner (*Closure of clocks,
-budgets and port buffers*, section Bank port buffers).
+The up-bus feedthrough of each bank in the flat slice at the slow corner is
+118.3 to 146.4 ps a bank, the worst on ``wr_data[253]`` through ``u_bank_4``,
+against the bank's bound of 150 ps from pin to pin (feedthrough).
 
 In mode ``shift`` both bank clock pins carry the one shift clock, but the
 slice's two trees bring it to a bank's pins apart. The bank's constraints of
@@ -776,14 +824,23 @@ two clocks: 68 ps from ``cfg_clk`` to ``clk`` and 128 ps from ``clk`` to
 ``cfg_clk``, each the 8 ps of every clock and the window. The skew that the
 slice gives each bank's two clock pins in mode ``shift``, and whether it lies
 in that window, is measured by ``make budgets`` on the flat slice (*Bank port
-budgets*, section Clock pins in mode shift) and is *not yet measured* on the
-release layouts. At the clock tree stage of the release slice layout, by the
-placement estimate at the slow corner, each bank's ``cfg_clk`` pin stood
-between 7.5 ps before and 13.2 ps after its ``clk`` pin (slice layout), and
-after routing, by the router's extraction, between 8.2 ps before and 23.6 ps
-after it (slice layout, final report). A skew between the slice's own two
-clock ports adds to this in full; the slice's own paths between the two clocks
-were timed only in phase (section Clocks).
+budgets*, section Clock pins in mode shift). On the release layouts, with
+the early and late derates of the slice's trees, each bank's ``cfg_clk`` pin
+comes from 46.3 ps before (``u_bank_5``) to 108.0 ps after (``u_bank_4``) its
+``clk`` pin at the slow corner, and from 31.8 ps before to 53.0 ps after it
+at the fast corner, inside the window at both (budgets). The slice's clock
+tree stage aims each bank's ``cfg_clk`` pin 30 ps after its ``clk`` pin at
+the slow corner, the centre of that window, because the early and late
+derates of the two trees, each about 600 ps deep, spread the pair by about
+60 ps either way there. At the clock tree stage of the release slice layout,
+by the placement estimate at the slow corner, each bank's ``cfg_clk`` pin
+stood 20.6 to 41.3 ps after its ``clk`` pin (slice layout), and after
+routing, by the router's extraction, 22.1 to 57.4 ps after it (slice layout,
+final report). A skew between the slice's own two clock ports adds to this in
+full, so by the figures of the budgets step the bank's window leaves the
+slice's ``cfg_clk`` port at most 13.7 ps early or 12.0 ps late against its
+``clk`` port, both set by the slow corner (arithmetic). The slice's own paths between the two clocks were timed
+only in phase (section Clocks).
 
 What the slice assumes of its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -797,14 +854,16 @@ faces another slice, so no other minimum budget applies between slices.
   3.2 ns and no earlier than 0 ps after the mean ``cfg_clk`` arrival at the
   slice's port registers, and its ``cfg_out_*`` assume the node after them
   takes 3.2 ns and needs no hold past 0. The budgets alone do not compose
-  from one slice to the next (each side may use 4.77 ns of the 8 ns period).
-  Whether two slices in a row meet at the pins follows from the read-back's
-  port timing of ``cfg_out_*`` and ``cfg_in_*`` (section Port timing at the
-  pins), which is *not yet measured* on the release views: the receiver's
-  latest arrival less the sender's latest change at the slow corner is what
-  is left for the wire, and the sender's earliest change less the receiver's
-  hold at the fast corner is how much later the receiver's ``cfg_clk`` may
-  come than the sender's.
+  from one slice to the next (each side may use 4.77 ns of the 8 ns period),
+  but two slices in a row meet with large margins at the pins (read-back):
+  at the slow corner the sending slice's ``cfg_out`` changes at the latest
+  1,768.0 ps after the edge at its ``cfg_clk`` pin, and the receiving slice
+  needs the byte by 7,645.3 ps after the edge at its own pin. At the fast
+  corner ``cfg_out`` changes 641.1 ps after the edge at the earliest, and the
+  receiver needs it held until 177.0 ps. With the same ``cfg_clk`` edge at
+  both pins that leaves about 5.9 ns for the wire, and about 464 ps by which
+  the receiver's ``cfg_clk`` may come later than the sender's before hold
+  fails (arithmetic).
 - Scan. In mode ``shift`` every scan port has the budgets of every port,
   4.0 ns max and 0 min, on the 10 ns shift clock. The last lock-up latch of
   each chain drives ``scan_out`` and is open while ``cfg_clk`` is low, so
@@ -842,13 +901,11 @@ resets, with its parts Core reset alone and Ring reset alone:
   ring frame in flight is lost and ``cfg_out_valid`` is low. Traffic on the
   data ports goes on and stored packets are kept.
 
-Timing of the resets: in mode ``func`` each reset reaches its synchronizers
-within 943 ps without clock latency and has no hold check, and the slice
-sign-off gives +559.5 ps of recovery for ``rst_n`` at the slow corner. In mode
-``shift`` both resets are timed as data with the 4.0 ns budget, and the
-removal of ``cfg_rst_n`` fails in the release run's slice sign-off by 17.7 ps
-at the typical and 24.9 ps at the fast corner (section Port budgets). Hold
-both resets high while shifting, as the netlist simulations do.
+Timing of the resets: in both modes each reset reaches its synchronizers
+within 943 ps without clock latency and has no hold or removal check. The
+slice sign-off gives +566.8 ps of recovery at the slow corner in both modes,
+the worst being ``cfg_rst_n`` into ``u_ring_core_reset``. Hold both resets
+high while shifting, as the netlist simulations do.
 
 The ring
 ~~~~~~~~
@@ -968,8 +1025,7 @@ Lengths
    * - whole slice chain
      - 1,734 to 1,738; 27,790 registers on the 16 chains
      - 10 each
-     - arithmetic on the two rows above; the netlist simulations, which
-       trace the chains, are not yet measured
+     - netlist simulations, which trace the chains
 
 By the bank and top counts above, chains 4, 5, 12 and 13 hold 1,734
 registers, chains 0 and 8 hold 1,737, and the others 1,738. The scan
@@ -983,12 +1039,12 @@ What was verified
 ``make netlist-sim`` shifts a pattern through all 8 bank chains and all 16
 slice chains, with every register on a chain, at ``cfg_clk`` aligned with
 ``clk``, 300 ps late and 300 ps early, without cell or wire delays, and checks
-that every bit comes out as traced. In the release run it had not run (*not
-yet measured*), so the whole chain lengths above are those that the bank and
-top counts give, not yet traced on the release netlists. The floorplan checks
-of both release layouts report the bank and top lengths above (bank layout,
-slice layout). In the release run's slice sign-off, mode ``shift`` fails only
-on the removal of ``cfg_rst_n`` (section Port budgets), with +720.5 ps of
+that every bit comes out as traced. On the release netlists all 8 bank
+chains and all 16 slice chains passed in each of the three cases, with every
+one of the 27,790 scan registers of the slice on a traced chain (netlist
+simulations). The floorplan checks of both release layouts report the bank
+and top lengths above (bank layout, slice layout). In the release run's
+slice sign-off, mode ``shift`` passes at every corner, with +690.3 ps of
 output setup at the slow corner (``scan_lockup_15_cfg_clk/Q`` to
 ``scan_out[15]``). ``scan_out`` is not checked by the function tests, since
 the chains are stitched after the RTL.
@@ -996,8 +1052,8 @@ the chains are stitched after the RTL.
 ``scan_en`` reaches 10,632 pins of the top through a tree of one root, 14
 trunk and 491 leaf buffers (slice layout), and in each bank 2,152 pins
 through one root, 9 trunk and 72 leaf buffers (bank layout). The slice
-sign-off's worst slew over all pins is 308.0 ps at the slow corner, against
-a limit of 320 ps.
+sign-off's worst slew over all pins is 310.0 ps at the slow corner, on the
+test enable of a clock gate in the ingress, against a limit of 320 ps.
 
 Power
 -----
@@ -1120,9 +1176,9 @@ The bank routes signals on M2 to M6 with its supply pins on M6, and the
 slice routes signals on M2 to M7 with its supply pins on M9; both sign-offs
 check that no net lies above those layers. The bank's signal wire is
 22.7 mm on M2, 93.2 mm on M3, 27.9 mm on M4, 85.7 mm on M5 and 29.3 mm on
-M6, and none on M1 or above M6 (bank sign-off). The slice's is 94.6 mm on
-M2, 124.5 mm on M3, 145.3 mm on M4, 119.9 mm on M5, 90.0 mm on M6 and
-55.9 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
+M6, and none on M1 or above M6 (bank sign-off). The slice's is 96.6 mm on
+M2, 119.5 mm on M3, 141.5 mm on M4, 119.7 mm on M5, 91.7 mm on M6 and
+65.8 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
 scan returns and the up-bus repeaters use M7 over the banks (*Kelantan-PB bus
 plan*, sections Configuration ring and Scan chains).
 
@@ -1163,8 +1219,7 @@ Placing the slices
    * - signal pins
      - 1,197 on M5 at the south edge, x = 3.744 to 290.808 um
      - the floorplan check of the slice layout (1,197 of 1,197 ports on the
-       south edge); the places, from the slice's LEF of the hand-off build,
-       are not yet measured on the release views
+       south edge); the places from the slice's LEF of the hand-off build
 
 Orientation
 ~~~~~~~~~~~
@@ -1211,7 +1266,7 @@ Spacing and keep-out
        - M4 133 nm, M3 and M5 144 nm, M9 250 nm, M7 2.128 um
      * - east
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M7 352 nm, M9 374 nm, M4 1.303 um, M3 1.314 um, M5 1.572 um
+       - M7 352 nm, M9 374 nm, M4 1.303 um, M3 1.314 um, M5 1.416 um
 
 - Two slices side by side can therefore either abut at the same y in the
   same orientation, so that rows, wells, rails and the M6 and M8 straps meet
@@ -1274,8 +1329,8 @@ Each item says what was left out and why.
   bank's DRC ran on 39 of its 195 windows (bank sign-off); the other windows
   were not checked. Markers of rules that stock blocks also break are
   counted and not judged: 12,871 in 12 rules on the bank. The slice's DRC ran
-  on 342 of its 1,710 windows and took 51 minutes, with 525,046
-  markers in 17 such rules (slice sign-off).
+  on 342 of its 1,710 windows and finished 41 minutes into the sign-off,
+  with 529,482 markers in 17 such rules (slice sign-off).
 - **LVS without devices.** The kit has no LVS deck: the sign-off traces the
   GDS's metal and vias to every pin and extracts no device. At the slice
   level the banks are traced to their pins and not checked inside; each
@@ -1313,13 +1368,16 @@ Each item says what was left out and why.
   are not in it; the read-back leaves them out on both sides.
 - **The block by its views.** The slice's sign-off times the banks by their
   Liberty views, which leave out the paths inside them. Flat timing of both
-  final layouts covers those paths; on the release layouts it is *not yet
-  measured* (section Port budgets). The sign-off itself does not check that a
+  final layouts covers those paths, and on the release layouts it passed
+  (section Port budgets). The sign-off itself does not check that a
   view matches its layout, which the read-back does for the hand-off views.
 - **Minimum budgets.** The specification gives none, so every minimum budget
   of the slice is 0 (section Port budgets). Nothing was checked against the
   chip's real earliest arrivals or hold needs. The bank's minimum budgets of
   3 and 8 ps hold only inside the slice, which gives its pins those arrivals.
+  Its ``dn_out_*`` budget of -15 ps falls 4.6 ps short of what the release
+  slice needs, which flat timing covers but a timing of the banks by their
+  views does not (section Port budgets).
 - **Placement in the chip.** Abutment or any gap between slices, and the
   slice against the chip's own cells, was not checked by DRC. Only R0 was
   read back.
@@ -1331,16 +1389,19 @@ Each item says what was left out and why.
 - **Antenna.** The kit has no antenna rules, and the abstracts carry no
   antenna values, so nets from the chip into the slice's pins were not
   checked for antenna.
-- **The release views.** The hand-off views of the release run had not been
-  built or read back when the figures of this guide were taken, so no read-back
-  figure of them is given (section Views and how to build them).
 - **Netlist simulations.** The scan, reset and latency simulations run
-  without cell or wire delays, and had not run on the release netlists.
-- **Hold margin.** The release run's slice sign-off fails the removal of
-  ``cfg_rst_n`` in mode ``shift`` by 17.7 ps at the typical and 24.9 ps at
-  the fast corner (section Port budgets), so the slice is not signed off at
-  the release bars; the bank's own hold margin is +5.4 ps (mode ``shift``,
-  fast) and +8.4 ps in mode ``func`` at the fast corner (bank sign-off).
+  without cell or wire delays, so they check the function and the stitching
+  of the release netlists but no timing. All of them passed.
+- **Slice sign-off record.** The release run's slice sign-off passed 29
+  checks and failed one, record: the slice's recorded figures give 10
+  exceptions over 316 endpoints, from before the resets were bounded in mode
+  ``shift``, and the run counted 12 over 328. Every timing, power and layout
+  check passed, but the slice is not signed off at the release bars until
+  the record is renewed and a sign-off passes on it.
+- **Hold margin.** The thinnest hold figures of the release are +5.4 ps in
+  the bank (mode ``shift``, fast; +8.4 ps in mode ``func`` at the fast
+  corner, bank sign-off) and +7.6 ps in the slice (``sch_valid``, fast, in
+  both modes, slice sign-off).
 
 Refreshing the figures
 ----------------------

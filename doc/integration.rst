@@ -10,8 +10,10 @@ with it in its views: you place the slice, not the banks. Its outline is
 behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
 guide does not repeat it except where the chip depends on it.
 
-This is the guide of release 1.0. Its figures come from one run of the
-release commit, and section Sources of the figures names that run and where
+This guide goes with the layouts of dc8657d, the last candidate for release
+1.0, which one check keeps from release (section What was not checked, item
+Minimum budgets). Its figures come from one run of that commit, called the
+release run here, and section Sources of the figures names that run and where
 each figure was taken from. Section Refreshing the figures says how to take
 them again.
 
@@ -19,15 +21,15 @@ Sources of the figures
 ----------------------
 
 Every figure in this guide that comes from a run comes from the release run:
-``make signoff`` on 651748e, in a clean checkout of that commit with a build
-folder of its own, started at 07:58 UTC on 2026-12-23. It builds both levels
+``make signoff`` on dc8657d, in a clean checkout of that commit with a build
+folder of its own, started at 11:46 UTC on 2026-12-23. It builds both levels
 from their RTL to GDS, signs each off at the release bars
 (``--release``), builds the hand-off views and reads them back, and runs the
 project's own checks of the final layouts, each as a step of its own. The run
-took 93 min 51 s and ended at 09:31:55 UTC. Every step ran to its end. Eleven
-of the thirteen passed, and two failed: the slice sign-off, on its record
-check alone, and the budgets step, on the minimum budget of the bank's
-``dn_out_*`` ports (sections What was not checked and Port budgets). The
+took 96 min 32 s and ended at 13:22:39 UTC. Every step ran to its end. Twelve of the thirteen passed,
+and the budgets step failed on the minimum budget of the bank's ``dn_out_*``
+ports (sections What was not checked and Port budgets). Its layouts are
+byte for byte those of the earlier clean run of 651748e. The
 text names the step after each figure, by the name in the first column, and
 the files are those of the release run's build folder.
 
@@ -57,10 +59,8 @@ the files are those of the release run's build folder.
        written from the slice layout, 1,470 on each rail
      - the run's log
    * - slice sign-off
-     - ``make slice-signoff`` at the release bars: SIGNOFF FAIL, 29 checks
-       passed, 1 failed and 4 not applicable. The one that failed is record,
-       on the count of exceptions (12 against the recorded 10) and of the
-       endpoints they cover (328 against 316).
+     - ``make slice-signoff`` at the release bars: SIGNOFF PASS, 30 checks
+       passed and 4 not applicable
      - ``build/signoff/pb_slice.full/report.json``
    * - hand-off build
      - ``make handoff-views``, run by ``make handoff``, from the final
@@ -1377,7 +1377,12 @@ Each item says what was left out and why.
   3 and 8 ps hold only inside the slice, which gives its pins those arrivals.
   Its ``dn_out_*`` budget of -15 ps falls 4.6 ps short of what the release
   slice needs, which flat timing covers but a timing of the banks by their
-  views does not (section Port budgets).
+  views does not (section Port budgets). A lower budget moves the bank's
+  hold repair at the clock tree stage: rebuilt with -40 ps the bank missed
+  setup by 9.2 ps in its sign-off, and with -25 ps hold by 2.7 ps
+  (*Closure of clocks, budgets and port buffers*, section Release
+  corrections), so the budget stays at -15 ps until the bank is closed
+  again under a new one.
 - **Placement in the chip.** Abutment or any gap between slices, and the
   slice against the chip's own cells, was not checked by DRC. Only R0 was
   read back.
@@ -1392,12 +1397,6 @@ Each item says what was left out and why.
 - **Netlist simulations.** The scan, reset and latency simulations run
   without cell or wire delays, so they check the function and the stitching
   of the release netlists but no timing. All of them passed.
-- **Slice sign-off record.** The release run's slice sign-off passed 29
-  checks and failed one, record: the slice's recorded figures give 10
-  exceptions over 316 endpoints, from before the resets were bounded in mode
-  ``shift``, and the run counted 12 over 328. Every timing, power and layout
-  check passed, but the slice is not signed off at the release bars until
-  the record is renewed and a sign-off passes on it.
 - **Hold margin.** The thinnest hold figures of the release are +5.4 ps in
   the bank (mode ``shift``, fast; +8.4 ps in mode ``func`` at the fast
   corner, bank sign-off) and +7.6 ps in the slice (``sch_valid``, fast, in

@@ -252,6 +252,94 @@ Slack
      - not in that record
      - +14.0 ps
 
+Release corrections
+-------------------
+
+The clean ``make signoff`` of de1e421 (*Release 1.0*) failed on two faults,
+and the next clean run, of 651748e, on two more. Three were fixed at their
+cause, and the fourth is open.
+
+**The cfg_clk pin window at the slow corner.** The bank's shift constraints
+allow its ``cfg_clk`` pin from 60 ps before to 120 ps after its ``clk`` pin.
+The slice's clock tree stage brought each ``cfg_clk`` pin level with its
+``clk`` pin at the slow corner, so with the early and late derates of two
+trees about 600 ps deep the pair of ``u_bank_2`` reached 74.0 ps apart in
+``make budgets``. The stage now aims each ``cfg_clk`` pin 30 ps after its
+``clk`` pin (``SLICE_CFG_CLK_LAG``), the centre of the window, with delay
+buffers in front of the bank pins (33 in the slice). After routing the router's
+extraction put the pairs +22.1 to +57.4 ps apart at the slow corner.
+
+**The asynchronous resets in mode shift.** The slice's sign-off of de1e421
+failed the removal check of ``cfg_rst_n`` into ``u_ring_core_reset.stage_1``
+by 24.9 ps at the fast corner, timed against ``cfg_clk`` in mode shift. The
+functional constraints already bound both resets by one core period with
+``set_max_delay -ignore_clock_latency`` and drop their hold and removal checks,
+since each reaches its registers only through a two-stage synchronizer. Mode
+shift now does the same (11c55e0, 3c62957). Kept among the inputs with the
+4000 ps shift budget, the bound then failed recovery by 4.1 ns (``signoff run
+--only slack`` on the layouts of ae97ad4), so both resets take no input delay
+in mode shift, as in mode func (12ab734).
+
+**The slice's record.** The two reset exceptions of mode shift raised the
+slice's exceptions from 10 to 12 and the endpoints they cover from 316 to
+328, and the slice's sign-off of 651748e failed its ``record`` check on both,
+its only failure. ``runs/signoff.csv`` was recorded again from that run's
+layouts (``signoff run --only ... --record`` on the checks whose figures it
+holds, 928c546).
+
+**The dn_out minimum budget, still open.** On the slice layouts of 651748e,
+``make budgets`` found the slice's capture registers behind
+``dn_out_lr_ptr1[10]`` of ``u_bank_4`` needing the data 27.6 ps after the
+bank's mean clock at the fast corner, against -1.2 ps on the layouts of
+de1e421. The path runs into ``u_read_sequencer.u_link_1.return_data[21]``,
+whose clock arrives at 424.3 ps, 37 ps after the top's mean of 387.3 ps,
+while the bank's launching register is clocked at 364.0 ps. Flat hold on it is
++52.5 ps, but the budget of -15 ps misses the allowed -19.55 ps by 4.55 ps.
+
+A budget of -40 ps (63e4b89) passed ``make budgets`` on those layouts with a
+guard of 20.45 ps, and the bank's sign-off of its old layout under it passed
+``slack``, ``sdc``, ``constrained``, ``exceptions`` and ``clocks``. Rebuilt from
+clean with it, though, the bank's hold repair at the clock tree stage found
+115 endpoints instead of 90, and the rebuilt bank missed setup by 9.2 ps
+(``scan_lockup_6_1`` to ``scan_out[6]``, slow, func) and 2.0 ps in sign-off
+(the clean run of 928c546, stopped after that step). A budget of -25 ps, which
+keeps 5.45 ps of guard, moved the same repair to 105 endpoints, and the rebuilt
+bank missed hold by 2.7 ps (``up_in_wr_data[123]``, slow, shift) in
+``signoff run --only slack``. The likely cause is that the flow's hold repair at the
+clock tree stage times the ``dn_out`` ports against a clock that does not
+follow the tree, where sign-off times them against the bank's mean register
+clock, so a lower budget there costs hold buffers that sign-off does not ask
+for; this was not traced path by path. The budget is back
+at -15 ps (dc8657d), the bank and slice layouts are those of 651748e, and the
+miss stays in ``signoff/pending``. Closing it needs the flow to time the
+``dn_out`` ports against the same reference as sign-off, and a bank closure of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - de1e421
+     - 651748e and dc8657d (the same layouts)
+   * - ``cfg_clk`` against ``clk`` at the bank pins, slow (``make budgets``)
+     - -74.0 to +73.3 ps, missed
+     - -46.3 (``u_bank_5``) to +108.0 ps (``u_bank_4``), met
+   * - the same, fast
+     - -49.6 to +38.0 ps
+     - -31.8 to +53.0 ps
+   * - slice sign-off, setup and hold
+     - +21.2 ps, -24.9 ps (removal of ``cfg_rst_n``, fast, shift)
+     - +23.7 ps, +7.6 ps
+   * - slice sign-off, exceptions and their endpoints
+     - 10, 316
+     - 12, 328
+   * - ``dn_out`` budget set, allowed, guard
+     - -15, -7.6, +7.4 ps
+     - -15, -19.55, -4.55 ps (missed)
+   * - slice top placed cells, hold buffers, clock tree cells
+     - 51,306, 10,564, 608
+     - 51,121, 10,434, 618
+
 Runs
 ----
 

@@ -413,6 +413,46 @@ its own, named in the last column.
      - not run
      - see ``release_1_0.rst``
      - ``closure_budgets.rst``
+   * - slice with cfg_clk pins aimed, resets alike in both modes (clean run)
+     - 651748e
+     - GDS and full sign-off of both levels at the release bars; slice ``record`` failed
+     - slice +23.7, bank +16.2
+     - 0
+     - slice +7.6, bank +5.4 (FF, shift)
+     - 0
+     - pass, 342 of 1,710 windows
+     - top 51,121 cells, 10,434 hold buffers; bank unchanged
+     - ``closure_budgets.rst``, ``release_1_0.rst``
+   * - bank with a dn_out minimum budget of -40 ps (clean run, stopped)
+     - 928c546
+     - GDS and full sign-off of the bank, failed
+     - -9.2 (``scan_out[6]``, SS, func)
+     - -13.6 on three endpoints
+     - +9.5
+     - 0
+     - pass
+     - 2,566.8 um2 of cells
+     - ``closure_budgets.rst``
+   * - bank with a dn_out minimum budget of -25 ps
+     - working tree on f1bb458
+     - GDS, ``signoff run --only`` slack and other timing checks
+     - met
+     - 0
+     - -2.7 (``up_in_wr_data[123]``, SS, shift)
+     - 0
+     - not run
+     - not counted
+     - ``closure_budgets.rst``
+   * - both levels at the release bars (clean run)
+     - dc8657d
+     - the layouts of 651748e, GDS and full sign-off of both levels
+     - slice +23.7, bank +16.2
+     - 0
+     - slice +7.6, bank +5.4 (FF, shift)
+     - 0
+     - pass, 342 of 1,710 windows
+     - chip 218,105 cells, 20,522 hold buffers
+     - ``release_1_0.rst``
 
 Bank trial placement
 --------------------
@@ -478,6 +518,7 @@ are described in *Closure of clocks, budgets and port buffers*.
 Release 1.0
 -----------
 
-The clean ``make signoff`` of de1e421 at the release bars, meant to make
-release 1.0, and the two steps that failed in it are described in *Release
-1.0*.
+The clean runs of ``make signoff`` meant to make release 1.0, on de1e421,
+651748e, 928c546 and dc8657d, are described in *Release 1.0*, and the fixes
+between them in *Closure of clocks, budgets and port buffers*, section Release
+corrections.

@@ -50,10 +50,11 @@ set_false_path -from [get_clocks up_bus] -to [get_clocks {clk cfg_clk}]
 set_input_delay {*}$core -max 315 [get_ports dn_in_*]
 set_input_delay {*}$core -min 8 [get_ports dn_in_*]
 set_output_delay {*}$core -max 615 [get_ports dn_out_*]
-# The slice's capture registers behind dn_out need the data 17.5 ps after the bank's mean clock at
-# the fast corner, past the 8 ps of the bank's own hold uncertainty: a budget of -15 ps keeps 5 ps
-# of guard (Bank port budgets).
-set_output_delay {*}$core -min -15 [get_ports dn_out_*]
+# The slice's capture registers behind dn_out needed the data 27.6 ps after the bank's mean clock at
+# the fast corner on the slice layouts of release candidate dc8657d, and that figure moved 26 ps
+# between two slice layouts. A budget of -40 ps holds the data 48 ps after the mean, with the bank's
+# 8 ps of hold uncertainty, about 20 ps beyond that need (Bank port budgets).
+set_output_delay {*}$core -min -40 [get_ports dn_out_*]
 
 # Core resets and row strap
 set_input_delay {*}$core -max 350 [get_ports {rst_n cfg_core_rst_n}]

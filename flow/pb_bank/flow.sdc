@@ -14,9 +14,21 @@ set_false_path -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
+# Give cfg_clk eight core periods, with its falling edge half a core period from the core clock's
+# edges. Its rising edges then meet those of clk, as the one shift clock's do in mode shift, and the
+# lock-up latches, which open on its falling edge, keep the half period that they have in mode shift.
+# With the functional 8 ns the two clocks' edges drift apart over their common period, and in one
+# pair the falling edge of cfg_clk came 2 ps after a rising edge of clk, which made the repair pad
+# every lock-up latch's path to scan_out for a hold check that mode shift does not have.
+create_clock -name cfg_clk -period 7544 -waveform {0 3300.5} [get_ports cfg_clk]
+
 # In mode shift both pins carry the one shift clock, which the slice's two trees bring to a bank's
 # pins apart: the cfg_clk pin up to 60 ps before the clk pin or up to 120 ps after it (Bank port
 # budgets). Time the hold between the two clocks with that skew on top of the uncertainty, as the
 # shift constraints do.
 set_clock_uncertainty -hold 68 -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# Mode shift gives every core input a minimum budget of 0, below the functional 3 ps of the up bus and
+# 8 ps of the down bus, so the flow times the hold of those inputs at 0 as well.
+set_input_delay {*}$core -min 0 -add_delay [get_ports {up_in_* dn_in_*}]

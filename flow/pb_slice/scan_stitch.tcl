@@ -322,3 +322,6 @@ foreach inst [concat [list $root] $trunks [lmap leaf $leaves { lindex $leaf 0 }]
   }
 }
 puts "scan stitch: scan_en tree of one root, [llength $trunks] trunk and [llength $leaves] leaf buffers"
+
+# Buffer again the input ports whose buffers placement took out
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -19,7 +19,8 @@ HOW = {
     "registers": "flip-flops and latches (masters DFF*, SDF*, DLL*, DHL*, ASYNC_DFF*), scan lockup latches included",
     "logic": "other combinational cells with the synthesized names (_N_, u_*) or the repair's remap* names, "
              "synthesized buffers and inverters included",
-    "port buffers": "buffers named input* and output*, which the flow puts at the ports",
+    "port buffers": "buffers named input* and output*, which the flow puts at the ports, and port_buffer_*, "
+                    "which the slice flow puts back at an input port after placement",
     "repeaters": "buffers and inverters of the repair on signal nets (rebuffer*, load_slew*, max_cap*, max_length*, wire*, "
                  "split*, repeater*) and the scan-enable tree (scan_en_*)",
     "clock tree": "buffers, inverters and clock gates that drive a net of USE CLOCK (clkbuf_*, clkload*, the "
@@ -156,7 +157,7 @@ def role_of(instance, master, kind, clock_driver):
             return None
         if instance.startswith("hold"):
             return "hold buffers"
-        if re.match(r"^(input|output)\d+$", instance):
+        if re.match(r"^(input|output)\d+$", instance) or re.match(r"^port_buffer_\d+$", instance):
             return "port buffers"
         if re.match(r"^(rebuffer|load_slew|max_cap|max_length|wire|split|repeater)\d+$", instance) or \
                 re.match(r"^scan_en_(root|trunk_\d+|leaf_\d+)$", instance):

@@ -287,33 +287,97 @@ its only failure. ``runs/signoff.csv`` was recorded again from that run's
 layouts (``signoff run --only ... --record`` on the checks whose figures it
 holds, 928c546).
 
-**The dn_out minimum budget, still open.** On the slice layouts of 651748e,
+**The dn_out minimum budget.** On the slice layouts of 651748e,
 ``make budgets`` found the slice's capture registers behind
 ``dn_out_lr_ptr1[10]`` of ``u_bank_4`` needing the data 27.6 ps after the
 bank's mean clock at the fast corner, against -1.2 ps on the layouts of
 de1e421. The path runs into ``u_read_sequencer.u_link_1.return_data[21]``,
 whose clock arrives at 424.3 ps, 37 ps after the top's mean of 387.3 ps,
-while the bank's launching register is clocked at 364.0 ps. Flat hold on it is
-+52.5 ps, but the budget of -15 ps misses the allowed -19.55 ps by 4.55 ps.
+while the bank's launching register is clocked at 364.0 ps. Flat hold on it was
++52.5 ps, but the budget of -15 ps missed the allowed -19.55 ps by 4.55 ps,
+and the clean run of dc8657d failed its budgets step on it alone.
 
 A budget of -40 ps (63e4b89) passed ``make budgets`` on those layouts with a
-guard of 20.45 ps, and the bank's sign-off of its old layout under it passed
-``slack``, ``sdc``, ``constrained``, ``exceptions`` and ``clocks``. Rebuilt from
-clean with it, though, the bank's hold repair at the clock tree stage found
-115 endpoints instead of 90, and the rebuilt bank missed setup by 9.2 ps
-(``scan_lockup_6_1`` to ``scan_out[6]``, slow, func) and 2.0 ps in sign-off
-(the clean run of 928c546, stopped after that step). A budget of -25 ps, which
-keeps 5.45 ps of guard, moved the same repair to 105 endpoints, and the rebuilt
-bank missed hold by 2.7 ps (``up_in_wr_data[123]``, slow, shift) in
-``signoff run --only slack``. The likely cause is that the flow's hold repair at the
-clock tree stage times the ``dn_out`` ports against a clock that does not
-follow the tree, where sign-off times them against the bank's mean register
-clock, so a lower budget there costs hold buffers that sign-off does not ask
-for; this was not traced path by path. The budget is back
-at -15 ps (dc8657d), the bank and slice layouts are those of 651748e, and the
-miss stays in ``signoff/pending``. Closing it needs the flow to time the
-``dn_out`` ports against the same reference as sign-off, and a bank closure of
-its own.
+guard of 20.45 ps. Rebuilt from clean with it, though, the bank's hold repair
+at the clock tree stage found 115 endpoints instead of 90, and the rebuilt bank
+missed setup by 9.2 ps (``scan_lockup_6_1`` to ``scan_out[6]``, slow, func)
+and 2.0 ps in sign-off (the clean run of 928c546, stopped after that step). A
+budget of -25 ps missed hold by 2.7 ps (``up_in_wr_data[123]``, slow, shift)
+in ``signoff run --only slack``. Neither miss was on a ``dn_out`` path: the
+budget only moved the repair, and two paths that the flow timed otherwise than
+sign-off had no margin left to absorb the move.
+
+- *Lock-up latches to ``scan_out``.* The flow times the hold between ``clk``
+  and ``cfg_clk`` (which the functional constraints drop) because in mode
+  shift both pins carry the one shift clock. It did so with the functional
+  periods, 943 and 8000 ps, whose edges drift apart over their common period;
+  in one pair the falling edge of ``cfg_clk``, on which the lock-up latches
+  open, came 2 ps after a rising edge of ``clk``. Against that edge and the
+  68 ps of shift skew allowed, the repair padded every latch's path to its
+  ``scan_out`` pin with about 150 ps of delay cells (``hold8625``,
+  ``hold8613``, ``hold10657`` and others before ``scan_out[1]`` in the bank of
+  dc8657d), which left 17.8 ps of the 472 ps setup bound. In mode shift the
+  latches open half a shift period from any rising edge. The flow now gives
+  ``cfg_clk`` eight core periods, 7544 ps, with its falling edge half a core
+  period from the edges of ``clk``: the rising edges of the two clocks meet,
+  as in mode shift, and the latches keep half a period (timed on the bank of
+  dc8657d, the latch path's hold slack went from +16.8 to +486.3 ps at the
+  fast corner).
+- *Core inputs in mode shift.* Mode shift gives every core input a minimum
+  budget of 0, where the functional constraints that the flow reads give the
+  up bus 3 ps and the down bus 8 ps. The flow now times those inputs' hold at
+  0 as well (``flow/pb_bank/flow.sdc``).
+
+With both, the bank was rebuilt three ways from clean (``make bank-route`` and
+``signoff run --only slack``, each in a checkout of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dn_out`` budget, flow changes
+     - hold endpoints at the clock tree stage
+     - routed hold buffers (instances named ``hold*``)
+     - sign-off setup, hold
+   * - -15 ps, neither (dc8657d)
+     - 90
+     - 1,261
+     - +16.2 ps, +5.4 ps
+   * - -40 ps, both (kept, 0d822ae)
+     - 105
+     - 1,883
+     - +17.4 ps, +4.1 ps
+   * - -30 ps, both
+     - 107
+     - 1,543
+     - +12.7 ps, +4.6 ps
+   * - -40 ps, the clock only
+     - 99
+     - 1,896
+     - +11.5 ps, +1.5 ps
+
+The bank keeps -40 ps (0d822ae), which leaves about 20 ps of guard against the
+need measured on the slice of dc8657d, since that need moved by 26 ps between
+two slice layouts. Its full sign-off on the rebuilt layout passed (28 checks,
+``--record``).
+
+The slice rebuilt over that bank failed two things of its own. Sign-off's
+electrical check found ``wr_valid`` driving an AND gate with no buffer (the
+same run also failed power, IR and levels, which read the bank's sign-off
+report before the bank's run had written it). The
+flow buffers every input port before global placement, and the design repair
+inside timing-driven placement took that buffer out again. An input port left
+so now gets a buffer beside its pin after global placement, with the short net
+between them kept from repair (``flow/pb_slice/port_buffers.tcl``, 93ef31e).
+That buffer then cost the enable from ``wr_valid`` into the ingress clock gate
+of word 2, part 3 its setup (-11.8 ps after routing by the router's timer,
+slow): the slice's 34 clock gates were RVT, with a setup time of 64.5 ps, and
+see the clock well before the registers they gate. The slice now swaps them to
+SLVT before its clock trees, as the bank does (0712ee7). ``make budgets`` on the
+first of these slices, before the two fixes, passed the ``dn_out`` budget with
+37.75 ps of guard but put ``u_bank_4``'s ``cfg_clk`` pin 125.7 ps after its
+``clk`` pin at the slow corner, outside the window; on the final slice every
+one of its seven checks passes, the ``dn_out`` guard at 33.4 ps and the window
+at -38.8 to +118.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -321,24 +385,31 @@ its own.
    * - figure
      - de1e421
      - 651748e and dc8657d (the same layouts)
+     - 6b92e9d (bank of 0d822ae, slice of 0712ee7)
    * - ``cfg_clk`` against ``clk`` at the bank pins, slow (``make budgets``)
      - -74.0 to +73.3 ps, missed
      - -46.3 (``u_bank_5``) to +108.0 ps (``u_bank_4``), met
+     - -38.8 (``u_bank_5``) to +118.0 ps (``u_bank_0``), met
    * - the same, fast
      - -49.6 to +38.0 ps
      - -31.8 to +53.0 ps
+     - -23.0 to +69.7 ps
    * - slice sign-off, setup and hold
      - +21.2 ps, -24.9 ps (removal of ``cfg_rst_n``, fast, shift)
      - +23.7 ps, +7.6 ps
+     - +16.4 ps, +13.5 ps
    * - slice sign-off, exceptions and their endpoints
      - 10, 316
+     - 12, 328
      - 12, 328
    * - ``dn_out`` budget set, allowed, guard
      - -15, -7.6, +7.4 ps
      - -15, -19.55, -4.55 ps (missed)
+     - -40, -6.61, +33.39 ps
    * - slice top placed cells, hold buffers, clock tree cells
      - 51,306, 10,564, 608
      - 51,121, 10,434, 618
+     - 51,189, 11,140, 622
 
 Runs
 ----
@@ -352,3 +423,12 @@ Runs
   layouts: SIGNOFF PASS (29 checks), DRC on 342 of 1,710 windows.
 - ``make flat-timing``, ``make budgets``, ``make memory-clock``,
   ``make feedthrough`` and ``make netlist-sim`` on those layouts.
+- Release corrections: the bank of 0d822ae under the three settings above,
+  each by ``make bank-route`` and ``signoff run signoff/pb_bank.toml --only
+  slack`` in a checkout of its own, and ``signoff run signoff/pb_bank.toml
+  --record`` on the kept one, SIGNOFF PASS (28 checks). The slice of 0712ee7
+  over it, ``signoff run signoff/pb_slice.toml --record``, SIGNOFF PASS (29
+  checks), then ``make flat-timing``, ``make budgets`` (seven checks passed),
+  ``make memory-clock``, ``make feedthrough``, ``make targets``,
+  ``make bus-plan`` and ``make netlist-sim`` on those layouts. The clean
+  ``make signoff`` of 6b92e9d is recorded in *Release 1.0*.

@@ -10,28 +10,43 @@ with it in its views: you place the slice, not the banks. Its outline is
 behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
 guide does not repeat it except where the chip depends on it.
 
-This guide goes with the layouts of dc8657d, the last candidate for release
-1.0, which one check keeps from release (section What was not checked, item
-Minimum budgets). Its figures come from one run of that commit, called the
-release run here, and section Sources of the figures names that run and where
-each figure was taken from. Section Refreshing the figures says how to take
-them again.
+This guide goes with the layouts of efd7998, the candidate for release 1.0:
+the bank closed under a ``dn_out_*`` minimum budget of -40 ps (0d822ae) and
+the slice built on it with its input ports buffered again after placement
+(93ef31e) and its clock gates on SLVT cells (0712ee7). Its figures come from
+one run, called the release run here, and section Sources of the figures
+names that run and where each figure was taken from. Section Refreshing the
+figures says how to take them again.
 
 Sources of the figures
 ----------------------
 
-Every figure in this guide that comes from a run comes from the release run:
-``make signoff`` on dc8657d, in a clean checkout of that commit with a build
-folder of its own, started at 11:46 UTC on 2026-12-23. It builds both levels
-from their RTL to GDS, signs each off at the release bars
+Every figure in this guide that comes from a run comes from the release run,
+or for its last six steps from the preview layouts (below). The release run is
+``make signoff`` on 6b92e9d, in a clean checkout of that commit with a build
+folder of its own, started at 18:28 UTC on 2026-12-23. 6b92e9d follows
+efd7998 and changes only the script that counts the placed cells by role for
+the target check, so the layouts are those of efd7998. The run builds both
+levels from their RTL to GDS, signs each off at the release bars
 (``--release``), builds the hand-off views and reads them back, and runs the
-project's own checks of the final layouts, each as a step of its own. The run
-took 96 min 32 s and ended at 13:22:39 UTC. Every step ran to its end. Twelve of the thirteen passed,
-and the budgets step failed on the minimum budget of the bank's ``dn_out_*``
-ports (sections What was not checked and Port budgets). Its layouts are
-byte for byte those of the earlier clean run of 651748e. The
+project's own checks of the final layouts, each as a step of its own.
+The run had not ended when this guide was committed, at 20:08 UTC. By then
+its first seven steps had passed (bank layout, bank sign-off, slice layout,
+bump check, slice sign-off, hand-off build with the read-back, and netlist
+simulations), and flat timing was running. The figures of those seven steps
+are the release run's own. The figures of the steps that it had not yet
+finished (flat timing, budgets, memory clock, feedthrough, target check and
+bus plan) come from the same steps run on the same layouts before it: the
+sign-off record runs of the bank of 0d822ae and of the slice of 0712ee7, and
+the project's steps run on those layouts, called the preview layouts below.
+The release run reproduced those layouts byte for byte (its final layout
+databases and DEF files equal theirs, and its GDS files differ only in their
+time stamps), and every figure of this guide that both gave was the same.
+Whether the release run passes its last six steps was not known when the
+guide was committed. The
 text names the step after each figure, by the name in the first column, and
-the files are those of the release run's build folder.
+the files are those of the release run's build folder, or for the last six
+steps those of the same names in the build folder of the preview layouts.
 
 .. list-table::
    :header-rows: 1
@@ -77,29 +92,29 @@ the files are those of the release run's build folder.
      - ``build/netlist_sim/``
    * - flat timing
      - ``make flat-timing``, from both sign-offs' netlists and extraction:
-       passed in both modes at both corners
+       passed in both modes at both corners, on the preview layouts
      - ``build/flat_timing/``
    * - budgets
      - ``make budgets`` (*Bank port budgets*, which the step writes anew):
-       6 of 7 checks met, the ``dn_out_*`` minimum budget missed
+       all 7 checks met, on the preview layouts
      - ``build/budgets/``, and the page *Bank port budgets* of the release
        run's checkout
    * - memory clock
      - ``make memory-clock``, on the bank sign-off's netlist and extraction:
        passed, a measurement that does not judge the window of the memory
-       clock
+       clock, on the preview layouts
      - ``build/memory_clock/SS.log``, ``FF.log``
    * - feedthrough
      - ``make feedthrough``, on the flat slice at the slow corner: passed, a
-       measurement that does not judge the bound
+       measurement that does not judge the bound, on the preview layouts
      - ``build/flat_timing/feedthrough.log``
    * - target check
      - ``make targets`` on both sign-offs' final layouts, with the floorplan
-       check of the slice: 25 of 25 targets passed
+       check of the slice: 25 of 25 targets passed, on the preview layouts
      - ``build/targets/targets.txt``, ``cells.md``, ``floorplan.log``
    * - bus plan
      - ``make bus-plan`` (*Kelantan-PB bus plan*, which the step writes anew
-       from both sign-offs' layouts): passed
+       from both sign-offs' layouts): passed, on the preview layouts
      - ``build/bus_plan/``, and the page *Kelantan-PB bus plan* of the
        release run's checkout
    * - edge measurement
@@ -193,8 +208,8 @@ you can run alone: ``make handoff-views`` builds, ``make handoff-check``
 reads back and ``make handoff-check-bad`` checks the read-back. The
 databases are ``6_final.odb`` of each level's layout build and the GDS files
 the ``6_final.gds`` beside them; to take others, give ``HANDOFF_BANK_DB`` and
-``HANDOFF_SLICE_DB``. In the release run the build took 227 s and the whole
-``make handoff`` 9 min 56 s (hand-off build).
+``HANDOFF_SLICE_DB``. In the release run the build took 346 s and the whole
+``make handoff`` 13 min 49 s (hand-off build).
 
 The table lists the files, with ``CORNER`` one of ``slow`` (SS), ``typical``
 (TT) and ``fast`` (FF).
@@ -307,10 +322,10 @@ release run.
 
 On the views of the release run all 18 parts of the read-back pass, the six
 port comparisons among them (read-back). The most pessimistic figures are
-21.69 ps at the bank (hold of ``dn_in_of_row[0]``, slow), within the bound of
-25 ps, and 7.82 ps at the slice (setup of ``cfg_in_valid``, fast). The most
-optimistic are 0.33 ps at the bank (hold of ``cfg_out_data[4]``, slow) and
-0.42 ps at the slice (hold of ``rd_data[321]``, slow). Each
+23.09 ps at the bank (hold of ``dn_in_of_row[0]``, slow), within the bound of
+25 ps, and 13.30 ps at the slice (hold of ``cfg_in_valid``, slow). The most
+optimistic are 0.32 ps at the bank (setup of ``cfg_out_data[6]``, typical)
+and 0.27 ps at the slice (setup of ``rd_data[444]``, slow). Each
 ``compare_LEVEL_CORNER.log`` of
 ``build/handoff_scratch/check/`` names the most pessimistic figure of its
 level and corner, and ``LEVEL_CORNER_ports.tsv`` gives, for each port group,
@@ -340,17 +355,26 @@ The views of the release run hold every change of the last closure
   registers' mean insertion (section Clocks);
 - the bank's memories clocked ahead of its registers, and its bus port
   buffers beside their pins (sections Clocks and Port budgets);
-- the bank's minimum budgets (3 ps at ``up_in``, 8 ps at ``dn_in``, -15 ps
+- the bank's minimum budgets (3 ps at ``up_in``, 8 ps at ``dn_in``, -40 ps
   at ``dn_out``) and its mode ``shift`` window between its two clock pins,
   which the bank's constraints hold and from which the hand-off build
   writes ``pb_bank_func.sdc`` and ``pb_bank_shift.sdc`` (section Port
   budgets);
+- the bank laid out under those budgets, with its flow timing hold as mode
+  ``shift`` does: ``cfg_clk`` at 7,544 ps, eight core periods, with its
+  falling edge half a core period from the edges of ``clk``, and a minimum
+  budget of 0 at the core inputs (*Closure of clocks, budgets and port
+  buffers*, section Release corrections);
 - each bank's ``cfg_clk`` pin brought to 30 ps after its ``clk`` pin at the
   slow corner by the slice's clock tree stage, the centre of that window
   (section Port budgets);
 - the slice's resets bounded by one core period in mode ``shift``, as in mode
   ``func``, with no hold or removal check, which ``pb_slice_shift.sdc`` holds
-  (section Port budgets).
+  (section Port budgets);
+- a buffer beside the pin of each slice input that placement left driving
+  logic, which the slice's flow puts back after global placement (on the
+  release layout, ``wr_valid`` alone), and the slice's 34 clock gates on
+  SLVT cells from its clock tree stage on, as the bank's are.
 
 Clocks
 ------
@@ -405,44 +429,44 @@ and the count is of register clock pins behind the data ports.
      - fast
      - clock pins
    * - slice ``clk``
-     - 669.3
-     - 499.7
-     - 400.3
+     - 665.0
+     - 501.2
+     - 404.0
      - 4,856
    * - slice ``cfg_clk``
-     - 462.6
-     - 354.6
-     - 289.6
+     - 478.7
+     - 362.1
+     - 292.4
      - 21
    * - bank ``clk``
-     - 240.8
-     - 169.0
-     - 129.2
-     - 1,674
+     - 234.0
+     - 166.8
+     - 129.4
+     - 1,673
    * - bank ``cfg_clk``
-     - 66.8
-     - 47.1
-     - 36.2
+     - 75.2
+     - 53.1
+     - 40.7
      - 50
 
 The slice's own figures at the slow corner come from the final report of the
 slice layout, with the router's timer on its extraction: the mean ``clk``
-arrival at the 4,852 port registers is 687.2 ps, within a spread of 28.6 ps,
-and the mean ``cfg_clk`` arrival at the 21 port registers 480.6 ps, within 8.9
+arrival at the 4,852 port registers is 683.6 ps, within a spread of 41.7 ps,
+and the mean ``cfg_clk`` arrival at the 21 port registers 498.7 ps, within 3.7
 ps (slice layout). The slice sign-off, with the open timer on its own
-extraction, puts the mean ``clk`` arrival at the port registers at 642.4,
-482.2 and 387.3 ps and ``cfg_clk`` at 446.0, 340.1 and 276.7 ps at the slow,
+extraction, puts the mean ``clk`` arrival at the port registers at 626.3,
+470.2 and 377.7 ps and ``cfg_clk`` at 467.2, 351.5 and 282.5 ps at the slow,
 typical and fast corners (``clock_arrival_clk_func_*`` and
 ``clock_arrival_cfg_clk_func_*`` of its report). At the slow corner the
-sign-off's ``clk`` figure is 26.9 ps below the insertion file's and the final
-report's 17.9 ps above it. The bank sign-off, over the 1,892 ``clk`` and
+sign-off's ``clk`` figure is 38.7 ps below the insertion file's and the final
+report's 18.6 ps above it. The bank sign-off, over the 1,892 ``clk`` and
 106 ``cfg_clk`` registers that it counts as port registers (more than the
-insertion file's 1,674 and 50, which take only the registers behind the data
-ports), gives 231.6, 162.7 and 124.4 ps for ``clk`` and 77.5, 54.1 and
-41.0 ps for ``cfg_clk`` at the slow, typical and fast corners, with its port
-registers within 6.1 ps of their mean (``port_skew_ns``) and a skew of
-13.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at
-the slow corner is 9.2 ps below the insertion file's. At both levels the
+insertion file's 1,673 and 50, which take only the registers behind the data
+ports), gives 231.7, 163.9 and 125.9 ps for ``clk`` and 87.1, 60.2 and
+45.2 ps for ``cfg_clk`` at the slow, typical and fast corners, with its port
+registers within 9.3 ps of their mean (``port_skew_ns``) and a skew of
+15.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at
+the slow corner is 2.3 ps below the insertion file's. At both levels the
 timers, their extractions and their sets of registers differ, and the
 differences were not traced.
 
@@ -467,29 +491,29 @@ the Liberty views of the hand-off build (the bank's equal
      - typical
      - fast
    * - slice ``clk``
-     - 669.3 to 743.9
-     - 499.7 to 555.2
-     - 400.3 to 438.3
+     - 665.0 to 739.6
+     - 501.2 to 556.6
+     - 404.0 to 442.0
    * - slice ``cfg_clk``
-     - 462.6 to 536.8
-     - 354.6 to 409.7
-     - 289.6 to 327.4
+     - 478.7 to 553.1
+     - 362.1 to 417.2
+     - 292.4 to 330.2
    * - bank ``clk``
-     - 240.8 to 299.3
-     - 169.0 to 211.5
-     - 129.2 to 157.3
+     - 234.0 to 291.8
+     - 166.8 to 208.4
+     - 129.4 to 156.4
    * - bank ``cfg_clk``
-     - 66.8 to 124.5
-     - 47.1 to 88.6
-     - 36.2 to 63.5
+     - 75.2 to 145.0
+     - 53.1 to 105.0
+     - 40.7 to 76.3
 
 Before that shift, the timer's own paths of the bank's ``clk`` pin at the
-smallest slew ran from 178.9 ps (minimum) to 237.7 ps (maximum) at the slow
-corner (the insertion less each table's shift): the bank's latest sink no
-longer stands above its port registers, since its memories are clocked ahead
+smallest slew ran from 175.6 ps (minimum) to 234.3 ps (maximum) at the slow
+corner (the insertion less each table's shift): the bank's latest sink stands
+only 0.3 ps above its port registers, since its memories are clocked ahead
 of them (below). The hand-off build moves the slice's views the same way.
 Before the shift, the slice's own paths at the smallest slew ran from
-569.9 ps to 668.9 ps for ``clk`` and from 392.4 ps to 545.2 ps for
+558.8 ps to 665.9 ps for ``clk`` and from 408.3 ps to 552.4 ps for
 ``cfg_clk`` at the slow corner.
 
 Inside the bank the memories are clocked ahead of the port registers, in the
@@ -497,41 +521,40 @@ window of 15 to 80 ps that *Kelantan-PB design plan*, section Memory clock
 skew, sets at the slow corner. The memory clock step measures the memory
 clock pins against the registers, and the slack of the memory paths, on the
 bank sign-off's netlist and extraction (memory clock). At the slow corner the
-bank's registers see ``clk`` at 223.4 ps on average and the memory clock pins
-stand 7.6 to 27.7 ps ahead of them, and at the fast corner 7.1 to 18.5 ps
-ahead. Three of them, the clock pins of ``u_data_1``, ``u_data_2`` and
-``u_check`` (7.6, 10.9 and 12.8 ps ahead), are closer than the window's
-15 ps at the slow corner. The memory paths keep at least +49.7 ps of setup
-(read, slow) and +12.0 ps of hold (write, fast).
+bank's registers see ``clk`` at 223.9 ps on average and the memory clock pins
+stand 7.4 to 27.6 ps ahead of them, and at the fast corner 6.8 to 17.6 ps
+ahead. Two of them, the clock pins of ``u_data_2`` and ``u_check`` (7.4 and
+11.8 ps ahead), are closer than the window's 15 ps at the slow corner. The
+memory paths keep at least +62.1 ps of setup (read, slow) and +9.6 ps of
+hold (write, fast).
 
 Inside the slice the banks are clocked by the slice's trees. At the clock
-tree stage the top's port registers stood at 721.5 ps by the placement
+tree stage the top's port registers stood at 719.7 ps by the placement
 estimate at the slow corner, and each bank's ``clk`` pin was wanted
-240.8 ps behind it, the bank view's clock tree path. The tree met that, and
-brought each bank's ``cfg_clk`` pin to 30 ps after its ``clk`` pin, with 33
+234.0 ps behind it, the bank view's clock tree path. The tree met that, and
+brought each bank's ``cfg_clk`` pin to 30 ps after its ``clk`` pin, with 35
 delay buffers on the bank clock pins (slice layout). After routing, by the
 router's extraction at the slow corner, the banks' ``clk`` pins stand at
-435.4 to 459.8 ps and their ``cfg_clk`` pins at 471.2 to 509.6 ps, and the
-top's ``clk`` registers at 657.1 to 705.7 ps (slice layout, final report).
-Timed flat, the mean ``clk`` arrival at each bank's registers stands 5.0 ps
-before to 17.2 ps after the top's mean at the slow corner and 15.9 ps before
-to 2.6 ps after it at the fast corner, against a limit of 47.2 ps (target
-check).
+442.6 to 462.3 ps and their ``cfg_clk`` pins at 476.9 to 509.9 ps, and the
+top's ``clk`` registers at 644.9 to 700.8 ps (slice layout, final report).
+Timed flat, the mean ``clk`` arrival at each bank's registers stands 7.0 to
+27.1 ps after the top's mean at the slow corner and 9.1 ps before to 5.7 ps
+after it at the fast corner, against a limit of 47.2 ps (target check).
 
 The slice's clock tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
 By the router's extraction at the slow corner, the slice's ``clk`` reaches
-its 10,532 register clock pins at 657.1 to 705.7 ps (mean 688.2 ps, spread
-48.6 ps) and its 4,852 port registers at 676.5 to 705.1 ps (spread 28.6 ps,
+its 10,532 register clock pins at 644.9 to 700.8 ps (mean 676.4 ps, spread
+55.9 ps) and its 4,852 port registers at 659.0 to 700.8 ps (spread 41.7 ps,
 against a limit of 47.15 ps, 5% of the period, either side of the mean).
-``cfg_clk`` reaches its 64 register clock pins at 479.2 to 488.0 ps (slice
+``cfg_clk`` reaches its 64 register clock pins at 496.8 to 500.9 ps (slice
 layout, final report). The slice sign-off gives a ``clk`` latency
-of 642.4 ps to its own registers at the slow corner, a skew of 58.6 ps over
-all its clock pins, and a clock slew of at most 36.1 ps at the typical corner
-(limit 60 ps). Its port registers stay within 13.4 ps of their mean for
-``clk`` at the slow corner (9.1 ps typical, 10.5 ps fast; limit 47.15 ps) and
-within 7.7 ps for ``cfg_clk`` (``port_skew`` items of its clocks check).
+of 626.3 ps to its own registers at the slow corner, a skew of 57.8 ps over
+all its clock pins, and a clock slew of at most 31.3 ps at the typical corner
+(limit 60 ps). Its port registers stay within 21.8 ps of their mean for
+``clk`` at the slow corner (19.4 ps typical, 18.0 ps fast; limit 47.15 ps) and
+within 1.6 ps for ``cfg_clk`` (``port_skew`` items of its clocks check).
 
 Skew that the port budgets assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,11 +562,11 @@ Skew that the port budgets assume
 Every port budget of both levels counts from the mean clock arrival at the
 level's port registers, not from the clock pin. The budgets therefore assume
 that your registers at the other end of each port see the clock at that
-mean, with no skew between them: at the slow corner, about 687 ps after the
-slice's ``clk`` pin by the slice layout's final report, and 642.4 ps by the
-slice sign-off, whose open timer gives 44.8 ps less (the insertion file's
+mean, with no skew between them: at the slow corner, about 684 ps after the
+slice's ``clk`` pin by the slice layout's final report, and 626.3 ps by the
+slice sign-off, whose open timer gives 57.3 ps less (the insertion file's
 figure, which is also the clock tree path of the slice's Liberty view at the
-smallest slew, is 669.3 ps). If your register is clocked ``s`` ps later than
+smallest slew, is 665.0 ps). If your register is clocked ``s`` ps later than
 that mean, an input budget shrinks by ``s`` and an output budget grows by
 ``s``, and the reverse for a register clocked early; hold moves the other
 way. The slice's own port registers lie within the spread given above, which
@@ -640,13 +663,13 @@ that your side can guarantee above 0 is margin that the slice does not use.
 
 The slice sign-off of the release run closes at the ports in both modes, and
 its slack check passed all 42 items (slice sign-off). In mode ``func`` the
-worst setup path of the slice is +23.7 ps at the slow corner (``wr_valid`` to
-``u_ingress.g_word[1].g_part[3].u_gate.u_icg/ENA``), the worst output setup
-+71.7 ps (``u_chain_builder.desc_entry[2][33]$_DFFE_PP_/QN`` to
-``qm_desc[33]``, slow), the worst hold +7.6 ps (``sch_valid`` to
-``u_read_sequencer.ready$_DFF_P_/D``, fast) and the worst output hold
-+67.9 ps (``u_egress.rd_data[310]$_DFFE_PP_/QN`` to ``rd_data[310]``, fast).
-Mode ``shift`` has the same worst hold path. Neither reset has a hold or
+worst setup path of the slice is +16.4 ps at the slow corner (``qm_ready`` to
+``u_chain_builder.entry_used[1]$_DFF_P_/D``), the worst output setup
++123.5 ps (``u_chain_builder.entry_head[1]$_DFF_P_/QN`` to
+``qm_desc[16]``, slow), the worst hold +13.9 ps (``qm_ready`` to
+``u_chain_builder.entry_done[0]$_DFF_P_/D``, fast) and the worst output hold
++54.4 ps (``u_egress.rd_empty[5]$_DFF_P_/QN`` to ``rd_empty[5]``, fast).
+Mode ``shift`` has the same worst hold path, at +13.5 ps. Neither reset has a hold or
 removal check in either mode, so the release of a reset is not timed against
 the shift clock: keep both resets high while shifting (section Scan).
 
@@ -670,45 +693,45 @@ an output, its latest and earliest change. Worst of each group, from
      - output: latest change, slow
      - output: earliest change, fast
    * - ``wr_*`` inputs
-     - 1,129.1 (``wr_valid``), 1,041.4
-     - 571.4 (``wr_data``), 346.0
+     - 1,128.7 (``wr_data``), 1,041.2 (``wr_valid``)
+     - 519.5 (``wr_data``), 328.2
      -
      -
    * - ``qm_ready``
-     - 1,229.8, 1,113.7
-     - 547.5, 338.1
+     - 1,205.9, 1,109.3
+     - 517.3, 331.4
      -
      -
    * - ``sch_valid``, ``sch_req``
-     - 1,232.5, 1,125.4
-     - 553.8, 341.8
+     - 1,218.0, 1,103.7
+     - 530.5, 321.1
      -
      -
    * - ``cfg_in_*``, on ``cfg_clk``
-     - 7,645.3, 7,850.8
-     - 254.9, 177.0
+     - 7,672.6, 7,870.7
+     - 287.4, 186.9
      -
      -
    * - ``wr_ready``
      -
      -
-     - 934.7
-     - 445.9
+     - 958.9
+     - 480.9
    * - ``rd_*``
      -
      -
-     - 1,083.3 (``rd_err``)
-     - 423.7 (``rd_data``)
+     - 1,006.7 (``rd_data``)
+     - 410.2 (``rd_empty``)
    * - ``qm_valid``, ``qm_desc``, ``sch_ready``
      -
      -
-     - 1,000.8 (``qm_desc``)
-     - 432.4 (``qm_desc``)
+     - 934.0 (``qm_desc``)
+     - 429.4 (``sch_ready``)
    * - ``cfg_out_*``, on ``cfg_clk``
      -
      -
-     - 1,768.0
-     - 641.1
+     - 1,710.7
+     - 651.8
 
 These figures take in the slice's clock latency, so a clock-to-output can
 exceed the period at the slow corner. They hold only with
@@ -720,9 +743,10 @@ The bank's ports
 
 The slice's layout is closed against the bank's budgets inside the slice. Flat
 timing of the release layouts, which checks both levels together, passed at
-both corners in both modes, with +57.0 ps from top to bank registers in mode
-``func`` at the slow corner, +9.8 ps of hold inside the banks and +14.0 ps
-inside the top at the fast corner in either mode (flat timing). The bank's
+both corners in both modes, with +72.6 ps from top to bank registers in mode
+``func`` at the slow corner, and at the fast corner +6.6 ps of hold inside
+the banks (+8.4 ps in mode ``shift``) and +14.8 ps inside the top in either
+mode (flat timing). The bank's
 budgets matter to the chip only when the slice is timed flat with the banks
 by their Liberty views. In ps from the mean clock arrival at the bank's port
 registers, from the bank's constraints of mode ``func``; their derivation is
@@ -750,7 +774,7 @@ in *Bank port budgets*.
    * - ``dn_out_*``
      - ``clk``
      - 615 out
-     - -15 out
+     - -40 out
    * - ``rst_n``, ``cfg_core_rst_n``
      - ``clk``
      - 350 in
@@ -780,25 +804,29 @@ The minimum budgets of ``up_in_*`` and ``dn_in_*``, 3 and 8 ps, were set
 from the earliest arrival that the slice gave a bank's pins at the fast corner
 when they were chosen, less a guard of about 5 ps (*Closure of clocks, budgets
 and port buffers*, section Budgets and hold margin). Every other minimum is 0
-but one: ``dn_out_*`` has a minimum of -15 ps, set in de1e421 because the
-slice's capture registers behind ``dn_out`` then needed the data held
-17.5 ps after the bank's mean clock at the fast corner, past the 8 ps of the
-bank's own hold uncertainty, with 5 ps of guard (the bank's constraints of
-de1e421, from a measurement of *Bank port budgets* outside the release run).
+but one: ``dn_out_*`` has a minimum of -40 ps (0d822ae). On the slice layouts
+of dc8657d the slice's capture registers behind ``dn_out`` needed the data
+held 27.6 ps after the bank's mean clock at the fast corner, and that need
+had moved by 26 ps between two slice layouts. With the bank's own 8 ps of
+hold uncertainty, a budget of -40 ps holds the data 48 ps after the mean,
+about 20 ps beyond that need (the bank's constraints, from a measurement of
+*Bank port budgets* outside the release run). The budget of -15 ps that the
+bank had before fell 4.6 ps short of that need. The bank could be closed
+under -40 ps once its layout flow timed hold as mode ``shift`` does
+(*Closure of clocks, budgets and port buffers*, section Release
+corrections).
 
 On the release layouts ``make budgets`` measures the earliest arrival at a
-bank's ``up_in_*`` pins as 23.8 ps and at its ``dn_in_*`` pins as 15.6 ps
-(both in ``u_bank_4``), so the minimum budgets of 3 and 8 ps keep 20.8 and
-7.6 ps of guard. At ``dn_out_*`` the slice now needs the data held 27.6 ps
-after the bank's mean clock (``dn_out_lr_ptr1[10]`` of ``u_bank_4``, into
-the top), which allows a budget of at most -19.6 ps. The -15 ps set misses
-that by 4.6 ps, and the budgets step fails on it (budgets, and *Bank port
-budgets* of the release run's checkout, section Minimum budgets): the bank's
-own hold check at that pin is 4.6 ps less strict than the slice's need. Flat
-timing, which times the path itself, passed with at least +38.9 ps of hold
-from the banks into the top at the fast corner, so the release layouts meet
-hold there. The miss matters where the slice is timed with its banks by
-their Liberty views and constraints. The bank's layout works to a hold margin
+bank's ``up_in_*`` pins as 11.7 ps (in ``u_bank_4``) and at its ``dn_in_*``
+pins as 50.1 ps (in ``u_bank_1``), so the minimum budgets of 3 and 8 ps keep
+8.7 and 42.1 ps of guard. At ``dn_out_*`` the slice now needs the data held
+14.6 ps after the bank's mean clock (``dn_out_lr_ptr1[7]`` of ``u_bank_0``,
+into the top), which allows a budget of at most -6.6 ps. The -40 ps set keeps
+33.4 ps of guard, and the budgets step passes all seven of its checks
+(budgets, and *Bank port budgets* of the release run's checkout, section
+Minimum budgets). Flat timing, which times the path itself, passed with at
+least +45.9 ps of hold from the banks into the top at the fast corner. The
+bank's layout works to a hold margin
 of 3.7 ps, the figure that fill and the final extraction took from the
 router's reading of hold on the slice, and no longer to a round 20 ps: its
 hold margin is not a reserve for the slice. The slice takes at most 0.01 ps
@@ -813,7 +841,7 @@ no memory covers: the worst is 18.42 um beyond it (``up_out_wr_data[173]``,
 21.34 um from its pin). The pin load of the bus inputs is therefore small and
 fixed, and the bank's bus pins can be driven straight from the abutting bank.
 The up-bus feedthrough of each bank in the flat slice at the slow corner is
-118.3 to 146.4 ps a bank, the worst on ``wr_data[253]`` through ``u_bank_4``,
+117.0 to 146.8 ps a bank, the worst on ``wr_data[230]`` through ``u_bank_4``,
 against the bank's bound of 150 ps from pin to pin (feedthrough).
 
 In mode ``shift`` both bank clock pins carry the one shift clock, but the
@@ -826,19 +854,19 @@ slice gives each bank's two clock pins in mode ``shift``, and whether it lies
 in that window, is measured by ``make budgets`` on the flat slice (*Bank port
 budgets*, section Clock pins in mode shift). On the release layouts, with
 the early and late derates of the slice's trees, each bank's ``cfg_clk`` pin
-comes from 46.3 ps before (``u_bank_5``) to 108.0 ps after (``u_bank_4``) its
-``clk`` pin at the slow corner, and from 31.8 ps before to 53.0 ps after it
+comes from 38.8 ps before (``u_bank_5``) to 118.0 ps after (``u_bank_0``) its
+``clk`` pin at the slow corner, and from 23.0 ps before to 69.7 ps after it
 at the fast corner, inside the window at both (budgets). The slice's clock
 tree stage aims each bank's ``cfg_clk`` pin 30 ps after its ``clk`` pin at
 the slow corner, the centre of that window, because the early and late
 derates of the two trees, each about 600 ps deep, spread the pair by about
 60 ps either way there. At the clock tree stage of the release slice layout,
 by the placement estimate at the slow corner, each bank's ``cfg_clk`` pin
-stood 20.6 to 41.3 ps after its ``clk`` pin (slice layout), and after
-routing, by the router's extraction, 22.1 to 57.4 ps after it (slice layout,
+stood 22.7 to 42.8 ps after its ``clk`` pin (slice layout), and after
+routing, by the router's extraction, 20.9 to 56.7 ps after it (slice layout,
 final report). A skew between the slice's own two clock ports adds to this in
 full, so by the figures of the budgets step the bank's window leaves the
-slice's ``cfg_clk`` port at most 13.7 ps early or 12.0 ps late against its
+slice's ``cfg_clk`` port at most 21.2 ps early or 2.0 ps late against its
 ``clk`` port, both set by the slow corner (arithmetic). The slice's own paths between the two clocks were timed
 only in phase (section Clocks).
 
@@ -857,11 +885,11 @@ faces another slice, so no other minimum budget applies between slices.
   from one slice to the next (each side may use 4.77 ns of the 8 ns period),
   but two slices in a row meet with large margins at the pins (read-back):
   at the slow corner the sending slice's ``cfg_out`` changes at the latest
-  1,768.0 ps after the edge at its ``cfg_clk`` pin, and the receiving slice
-  needs the byte by 7,645.3 ps after the edge at its own pin. At the fast
-  corner ``cfg_out`` changes 641.1 ps after the edge at the earliest, and the
-  receiver needs it held until 177.0 ps. With the same ``cfg_clk`` edge at
-  both pins that leaves about 5.9 ns for the wire, and about 464 ps by which
+  1,710.7 ps after the edge at its ``cfg_clk`` pin, and the receiving slice
+  needs the byte by 7,672.6 ps after the edge at its own pin. At the fast
+  corner ``cfg_out`` changes 651.8 ps after the edge at the earliest, and the
+  receiver needs it held until 186.9 ps. With the same ``cfg_clk`` edge at
+  both pins that leaves about 6.0 ns for the wire, and about 465 ps by which
   the receiver's ``cfg_clk`` may come later than the sender's before hold
   fails (arithmetic).
 - Scan. In mode ``shift`` every scan port has the budgets of every port,
@@ -903,8 +931,8 @@ resets, with its parts Core reset alone and Ring reset alone:
 
 Timing of the resets: in both modes each reset reaches its synchronizers
 within 943 ps without clock latency and has no hold or removal check. The
-slice sign-off gives +566.8 ps of recovery at the slow corner in both modes,
-the worst being ``cfg_rst_n`` into ``u_ring_core_reset``. Hold both resets
+slice sign-off gives +481.9 ps of recovery at the slow corner in both modes,
+the worst being ``rst_n`` into ``u_core_reset``. Hold both resets
 high while shifting, as the netlist simulations do.
 
 The ring
@@ -1044,16 +1072,17 @@ chains and all 16 slice chains passed in each of the three cases, with every
 one of the 27,790 scan registers of the slice on a traced chain (netlist
 simulations). The floorplan checks of both release layouts report the bank
 and top lengths above (bank layout, slice layout). In the release run's
-slice sign-off, mode ``shift`` passes at every corner, with +690.3 ps of
-output setup at the slow corner (``scan_lockup_15_cfg_clk/Q`` to
-``scan_out[15]``). ``scan_out`` is not checked by the function tests, since
+slice sign-off, mode ``shift`` passes at every corner, with +748.3 ps of
+output setup at the slow corner (``scan_lockup_8_cfg_clk/Q`` to
+``scan_out[8]``). ``scan_out`` is not checked by the function tests, since
 the chains are stitched after the RTL.
 
-``scan_en`` reaches 10,632 pins of the top through a tree of one root, 14
-trunk and 491 leaf buffers (slice layout), and in each bank 2,152 pins
+``scan_en`` reaches 10,632 pins of the top through a tree of one root, 13
+trunk and 490 leaf buffers (slice layout), and in each bank 2,152 pins
 through one root, 9 trunk and 72 leaf buffers (bank layout). The slice
-sign-off's worst slew over all pins is 310.0 ps at the slow corner, on the
-test enable of a clock gate in the ingress, against a limit of 320 ps.
+sign-off's worst slew over all pins is 288.9 ps at the slow corner, at the
+input of a leaf buffer of that tree (``scan_en_leaf_175``), against a limit
+of 320 ps.
 
 Power
 -----
@@ -1121,9 +1150,9 @@ Power):
      - arithmetic
 
 The analysis takes the typical corner's 0.7 V supply and the power of the
-workload run on the final netlist. Each bank's own run gives 56.25 mW (bank
-sign-off), so the eight banks take about 450 mW (arithmetic); the slice
-sign-off gives 469.0 mW for the whole slice.
+workload run on the final netlist. Each bank's own run gives 56.34 mW (bank
+sign-off), so the eight banks take about 451 mW (arithmetic); the slice
+sign-off gives 469.3 mW for the whole slice.
 
 What this leaves for the chip's grid: the analysis holds every feed point at
 the ideal supply, so nothing of the 3% is set aside above the bumps. The
@@ -1175,10 +1204,10 @@ Routing layers
 The bank routes signals on M2 to M6 with its supply pins on M6, and the
 slice routes signals on M2 to M7 with its supply pins on M9; both sign-offs
 check that no net lies above those layers. The bank's signal wire is
-22.7 mm on M2, 93.2 mm on M3, 27.9 mm on M4, 85.7 mm on M5 and 29.3 mm on
-M6, and none on M1 or above M6 (bank sign-off). The slice's is 96.6 mm on
-M2, 119.5 mm on M3, 141.5 mm on M4, 119.7 mm on M5, 91.7 mm on M6 and
-65.8 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
+23.1 mm on M2, 90.6 mm on M3, 29.2 mm on M4, 91.5 mm on M5 and 30.1 mm on
+M6, and none on M1 or above M6 (bank sign-off). The slice's is 97.7 mm on
+M2, 100.5 mm on M3, 139.7 mm on M4, 111.0 mm on M5, 91.9 mm on M6 and
+58.5 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
 scan returns and the up-bus repeaters use M7 over the banks (*Kelantan-PB bus
 plan*, sections Configuration ring and Scan chains).
 
@@ -1259,14 +1288,14 @@ Spacing and keep-out
          M1 531 nm
      * - north
        - M9 straps
-       - M5 517 nm, M3 523 nm, M4 528 nm, M1 and M2 531 nm, M6 580 nm,
+       - M5 517 nm, M3 523 nm, M4 528 nm, M1 and M2 531 nm, M6 772 nm,
          M7 900 nm, M8 1.81 um
      * - west
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M4 133 nm, M3 and M5 144 nm, M9 250 nm, M7 2.128 um
+       - M9 250 nm, M5 1.140 um, M4 1.148 um, M3 1.155 um, M7 2.128 um
      * - east
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M7 352 nm, M9 374 nm, M4 1.303 um, M3 1.314 um, M5 1.416 um
+       - M7 352 nm, M9 374 nm, M5 1.572 um, M4 1.580 um, M3 1.587 um
 
 - Two slices side by side can therefore either abut at the same y in the
   same orientation, so that rows, wells, rails and the M6 and M8 straps meet
@@ -1328,9 +1357,9 @@ Each item says what was left out and why.
   it checks 36 of them or a fifth, whichever is more. The
   bank's DRC ran on 39 of its 195 windows (bank sign-off); the other windows
   were not checked. Markers of rules that stock blocks also break are
-  counted and not judged: 12,871 in 12 rules on the bank. The slice's DRC ran
-  on 342 of its 1,710 windows and finished 41 minutes into the sign-off,
-  with 529,482 markers in 17 such rules (slice sign-off).
+  counted and not judged: 11,935 in 9 rules on the bank. The slice's DRC ran
+  on 342 of its 1,710 windows and finished 53 minutes into the sign-off,
+  with 523,556 markers in 16 such rules (slice sign-off).
 - **LVS without devices.** The kit has no LVS deck: the sign-off traces the
   GDS's metal and vias to every pin and extracts no device. At the slice
   level the banks are traced to their pins and not checked inside; each
@@ -1375,14 +1404,10 @@ Each item says what was left out and why.
   of the slice is 0 (section Port budgets). Nothing was checked against the
   chip's real earliest arrivals or hold needs. The bank's minimum budgets of
   3 and 8 ps hold only inside the slice, which gives its pins those arrivals.
-  Its ``dn_out_*`` budget of -15 ps falls 4.6 ps short of what the release
-  slice needs, which flat timing covers but a timing of the banks by their
-  views does not (section Port budgets). A lower budget moves the bank's
-  hold repair at the clock tree stage: rebuilt with -40 ps the bank missed
-  setup by 9.2 ps in its sign-off, and with -25 ps hold by 2.7 ps
-  (*Closure of clocks, budgets and port buffers*, section Release
-  corrections), so the budget stays at -15 ps until the bank is closed
-  again under a new one.
+  Its ``dn_out_*`` budget of -40 ps keeps 33.4 ps of guard over what the
+  release slice needs (section Port budgets), but that need depends on the
+  slice's layout, and it moved by 26 ps between two earlier slice layouts.
+  ``make budgets`` measures it again on every new slice layout.
 - **Placement in the chip.** Abutment or any gap between slices, and the
   slice against the chip's own cells, was not checked by DRC. Only R0 was
   read back.
@@ -1397,10 +1422,10 @@ Each item says what was left out and why.
 - **Netlist simulations.** The scan, reset and latency simulations run
   without cell or wire delays, so they check the function and the stitching
   of the release netlists but no timing. All of them passed.
-- **Hold margin.** The thinnest hold figures of the release are +5.4 ps in
-  the bank (mode ``shift``, fast; +8.4 ps in mode ``func`` at the fast
-  corner, bank sign-off) and +7.6 ps in the slice (``sch_valid``, fast, in
-  both modes, slice sign-off).
+- **Hold margin.** The thinnest hold figures of the release are +4.1 ps in
+  the bank (mode ``shift``, typical; +6.6 ps in mode ``func`` at the fast
+  corner, bank sign-off) and +13.5 ps in the slice (``qm_ready``, fast, mode
+  ``shift``; +13.9 ps in mode ``func``, slice sign-off).
 
 Refreshing the figures
 ----------------------

@@ -10,7 +10,7 @@ with it in its views: you place the slice, not the banks. Its outline is
 behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
 guide does not repeat it except where the chip depends on it.
 
-This guide goes with the layouts of efd7998, the candidate for release 1.0:
+This guide goes with release 1.0 (6b92e9d, the layouts of efd7998):
 the bank closed under a ``dn_out_*`` minimum budget of -40 ps (0d822ae) and
 the slice built on it with its input ports buffered again after placement
 (93ef31e) and its clock gates on SLVT cells (0712ee7). Its figures come from
@@ -21,32 +21,22 @@ figures says how to take them again.
 Sources of the figures
 ----------------------
 
-Every figure in this guide that comes from a run comes from the release run,
-or for its last six steps from the preview layouts (below). The release run is
+Every figure in this guide that comes from a run comes from the release run:
 ``make signoff`` on 6b92e9d, in a clean checkout of that commit with a build
 folder of its own, started at 18:28 UTC on 2026-12-23. 6b92e9d follows
 efd7998 and changes only the script that counts the placed cells by role for
 the target check, so the layouts are those of efd7998. The run builds both
 levels from their RTL to GDS, signs each off at the release bars
 (``--release``), builds the hand-off views and reads them back, and runs the
-project's own checks of the final layouts, each as a step of its own.
-The run had not ended when this guide was committed, at 20:08 UTC. By then
-its first seven steps had passed (bank layout, bank sign-off, slice layout,
-bump check, slice sign-off, hand-off build with the read-back, and netlist
-simulations), and flat timing was running. The figures of those seven steps
-are the release run's own. The figures of the steps that it had not yet
-finished (flat timing, budgets, memory clock, feedthrough, target check and
-bus plan) come from the same steps run on the same layouts before it: the
-sign-off record runs of the bank of 0d822ae and of the slice of 0712ee7, and
-the project's steps run on those layouts, called the preview layouts below.
-The release run reproduced those layouts byte for byte (its final layout
-databases and DEF files equal theirs, and its GDS files differ only in their
-time stamps), and every figure of this guide that both gave was the same.
-Whether the release run passes its last six steps was not known when the
-guide was committed. The
-text names the step after each figure, by the name in the first column, and
-the files are those of the release run's build folder, or for the last six
-steps those of the same names in the build folder of the preview layouts.
+project's own checks of the final layouts, each as a step of its own. It took
+125 min 35 s, ended at 20:34 UTC, and every one of its thirteen steps passed.
+Its layouts are byte for byte those of the sign-off record runs of the bank of
+0d822ae and the slice of 0712ee7 (the final layout databases and DEF files are
+equal, and the GDS files differ only in their time stamps), and the figures of
+the last six steps, first taken from those record runs' layouts, were checked
+against the release run's own outputs and are the same. The text names the
+step after each figure, by the name in the first column, and the files are
+those of the release run's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -92,29 +82,29 @@ steps those of the same names in the build folder of the preview layouts.
      - ``build/netlist_sim/``
    * - flat timing
      - ``make flat-timing``, from both sign-offs' netlists and extraction:
-       passed in both modes at both corners, on the preview layouts
+       passed in both modes at both corners
      - ``build/flat_timing/``
    * - budgets
      - ``make budgets`` (*Bank port budgets*, which the step writes anew):
-       all 7 checks met, on the preview layouts
+       all 7 checks met
      - ``build/budgets/``, and the page *Bank port budgets* of the release
        run's checkout
    * - memory clock
      - ``make memory-clock``, on the bank sign-off's netlist and extraction:
        passed, a measurement that does not judge the window of the memory
-       clock, on the preview layouts
+       clock
      - ``build/memory_clock/SS.log``, ``FF.log``
    * - feedthrough
      - ``make feedthrough``, on the flat slice at the slow corner: passed, a
-       measurement that does not judge the bound, on the preview layouts
+       measurement that does not judge the bound
      - ``build/flat_timing/feedthrough.log``
    * - target check
      - ``make targets`` on both sign-offs' final layouts, with the floorplan
-       check of the slice: 25 of 25 targets passed, on the preview layouts
+       check of the slice: 25 of 25 targets passed
      - ``build/targets/targets.txt``, ``cells.md``, ``floorplan.log``
    * - bus plan
      - ``make bus-plan`` (*Kelantan-PB bus plan*, which the step writes anew
-       from both sign-offs' layouts): passed, on the preview layouts
+       from both sign-offs' layouts): passed
      - ``build/bus_plan/``, and the page *Kelantan-PB bus plan* of the
        release run's checkout
    * - edge measurement

@@ -453,6 +453,76 @@ its own, named in the last column.
      - pass, 342 of 1,710 windows
      - chip 218,105 cells, 20,522 hold buffers
      - ``release_1_0.rst``
+   * - bank, flow hold as in mode shift, dn_out at -40 ps
+     - 0d822ae
+     - GDS and full sign-off (``--record``)
+     - +17.4 (up-bus feedthrough, SS)
+     - 0
+     - +4.1 (TT, shift)
+     - 0
+     - pass
+     - 22,009 cells without taps and tie cells, 1,883 hold buffers, 2,567.3 um2 of cells
+     - ``closure_budgets.rst``
+   * - bank, the same at -30 ps
+     - working tree on 07daec8
+     - GDS, ``signoff run --only slack``
+     - +12.7
+     - 0
+     - +4.6
+     - 0
+     - not run
+     - 1,543 hold buffers
+     - ``closure_budgets.rst``
+   * - bank, -40 ps with the clock change alone
+     - working tree on 07daec8
+     - GDS, ``signoff run --only slack``
+     - +11.5
+     - 0
+     - +1.5
+     - 0
+     - not run
+     - 1,896 hold buffers
+     - ``closure_budgets.rst``
+   * - slice on that bank
+     - working tree on 0d822ae
+     - GDS and full sign-off (``--record``), failed
+     - +26.3
+     - 0
+     - +14.7
+     - 0
+     - pass
+     - electrical failed on ``wr_valid``; power, IR and levels ran before the bank's report existed
+     - ``closure_budgets.rst``
+   * - slice, wr_valid buffered again
+     - 93ef31e
+     - route, stopped
+     - -12.2 (router's reading, ingress clock gate)
+     - -39.7
+     - +10.3
+     - 0
+     - not run
+     - not counted
+     - ``closure_budgets.rst``
+   * - slice, clock gates SLVT
+     - 0712ee7
+     - GDS and full sign-off (``--record``)
+     - +16.4
+     - 0
+     - +13.5 (FF, shift)
+     - 0
+     - pass, 342 of 1,710 windows
+     - 51,189 top cells without taps and tie cells, 11,140 hold buffers
+     - ``closure_budgets.rst``
+   * - release 1.0 (clean run)
+     - 6b92e9d
+     - GDS and full sign-off of both levels at the release bars, every project step
+     - slice +16.4, bank +17.4
+     - 0
+     - slice +13.5 (FF, shift), bank +4.1 (TT, shift)
+     - 0
+     - pass, 342 of 1,710 windows
+     - chip 227,261 cells, 26,204 hold buffers
+     - ``release_1_0.rst``
 
 Bank trial placement
 --------------------
@@ -519,6 +589,7 @@ Release 1.0
 -----------
 
 The clean runs of ``make signoff`` meant to make release 1.0, on de1e421,
-651748e, 928c546 and dc8657d, are described in *Release 1.0*, and the fixes
+651748e, 928c546 and dc8657d, and the run of 6b92e9d that made it, are
+described in *Release 1.0*, and the fixes
 between them in *Closure of clocks, budgets and port buffers*, section Release
 corrections.

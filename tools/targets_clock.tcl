@@ -78,6 +78,7 @@ set result [open $out.new w]
 foreach clock {clk cfg_clk} {
   set all {}
   set ports {}
+  set late_ports {}
   set in_banks [dict create]
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -92,6 +93,7 @@ foreach clock {clk cfg_clk} {
     lappend all $time
     if {[dict exists $at_ports [get_full_name $cell]]} {
       lappend ports [list $name $time]
+      lappend late_ports [get_property $pin arrival_max_rise]
     }
   }
   if {[llength $all] == 0} {
@@ -113,6 +115,10 @@ foreach clock {clk cfg_clk} {
       worst [format %.2f [lindex $worst 1]] at [lindex $worst 0]"
     puts [format "clock: %s at %d port registers, %.1f to %.1f ps, worst %.1f ps off the mean at %s" \
       $clock [llength $ports] [lindex $times 0] [lindex $times end] [lindex $worst 1] [lindex $worst 0]]
+
+    # Give their late arrival too, as the clock tree stage balances it
+    puts $result "$clock port_registers_late [llength $late_ports] mean [format %.2f [mean $late_ports]]"
+    puts [format "clock: %s at %d port registers, late mean %.1f ps" $clock [llength $late_ports] [mean $late_ports]]
   }
 
   # Give the slice's arrival at each bank's clock pin, and in the flat slice at each bank's registers

@@ -219,12 +219,14 @@ budgets:
 	exit $$status
 
 # Targets that sign-off does not measure, on the final layouts that the full sign-off of each level
-# writes, with the read latency from the log of latency-flat. Every step runs past a failure, so that
-# the table shows each figure, and a figure that could not be measured fails.
+# writes, with the bank's insertion from its slow timing view and the read latency from the log of
+# latency-flat. Every step runs past a failure, so that the table shows each figure, and a figure that
+# could not be measured fails.
 TARGETS_LATENCY_LOG ?= $(NETSIM_BUILD)/latency/latency.log
+TARGETS_BANK_INSERTION ?= $(TARGETS_BANK_VIEWS)/pb_bank_slow.insertion
 TARGETS_CHECK = --limits signoff/pb_slice.limits.toml --bank-def $(TARGETS_BANK_DEF) --slice-def $(TARGETS_SLICE_DEF) \
 	$(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb_bank.lef) --floorplan-log $(TARGETS_BUILD)/floorplan.log \
-	--clock-dir $(TARGETS_BUILD) --latency-log $(TARGETS_LATENCY_LOG)
+	--clock-dir $(TARGETS_BUILD) --bank-insertion $(TARGETS_BANK_INSERTION) --latency-log $(TARGETS_LATENCY_LOG)
 
 # Placed cells of both levels by role, beside their synthesized netlists, as a Markdown table
 TARGETS_BANK_SYNTH ?= $(BANK_BUILD)/synth.v
@@ -237,7 +239,7 @@ TARGETS_CELLS = $(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb
 .PHONY: targets
 targets:
 	mkdir -p $(TARGETS_BUILD)
-	rm -f $(TARGETS_BUILD)/floorplan.log $(TARGETS_BUILD)/targets.txt
+	rm -f $(TARGETS_BUILD)/floorplan.log $(TARGETS_BUILD)/targets.txt $(TARGETS_BUILD)/cells.txt
 	-CHECK_LEVEL=pb_slice CHECK_DEF=$(TARGETS_SLICE_DEF) CHECK_LEFS="$(TARGETS_SLICE_LEFS)" \
 		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl > $(TARGETS_BUILD)/floorplan.log 2>&1
 	-$(MAKE) --no-print-directory targets-clock
@@ -246,7 +248,8 @@ targets:
 		TARGETS_GOOD=$(TARGETS_BUILD)/targets.txt TARGETS_SCRATCH=$(TARGETS_FAULTS) \
 		scripts/check_targets_bad.sh $(TARGETS_CHECK) || status=1; \
 		python3 scripts/cells_by_role.py $(TARGETS_CELLS) | tee $(TARGETS_BUILD)/cells.txt || status=1; \
-		CELLS_SCRATCH=$(TARGETS_FAULTS)/cells scripts/cells_by_role_bad.sh $(TARGETS_CELLS) || status=1; exit $$status
+		CELLS_GOOD=$(TARGETS_BUILD)/cells.txt CELLS_SCRATCH=$(TARGETS_FAULTS)/cells \
+		scripts/cells_by_role_bad.sh $(TARGETS_CELLS) || status=1; exit $$status
 # Bus plan from the routed layouts of both levels, as sign-off exported them
 BUS_SLICE_DEF ?= $(SIGNOFF_OUT)/pb_slice.full/layout/final.def
 BUS_BANK_DEF ?= $(SIGNOFF_OUT)/pb_bank.full/layout/final.def

@@ -4,12 +4,17 @@ each level's synthesized netlist, with the chip total of the top and its eight b
 
 Each placed cell takes one role, from its master's class and name, the name that the flow gave the
 instance and the nets that it drives. A cell that no rule takes, or that two rules claim, fails the
-check, and so does a missing or unreadable input."""
+check, and so does a missing or unreadable input. The chip's hold buffers and its cells without taps,
+tie cells, fill, decap and macros are held to limits, which a count that cannot be trusted fails."""
 
 import argparse
 import os
 import re
 import sys
+
+# Release 1.1 limits on the chip, from Clocking in the design plan
+CHIP_HOLD_BUFFERS_MAX = 13_000
+CHIP_CELLS_MAX = 215_000
 
 ROLES = ("registers", "logic", "port buffers", "repeaters", "clock tree", "hold buffers",
          "taps and tie cells", "fill", "decap", "macros")
@@ -36,6 +41,9 @@ SEQUENTIAL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DLL|DHL|DLH)")
 BUFFERS = re.compile(r"^(BUF|INV|HB[0-9]|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNTHESIZED = re.compile(r"^(_\d+_|u_.*)$")
+ACTIVE = [role for role in ROLES if role not in ("fill", "decap", "macros", "taps and tie cells")]
+LIMITS = (("hold buffers, chip", CHIP_HOLD_BUFFERS_MAX),
+          ("cells without taps, tie cells, fill, decap and macros, chip", CHIP_CELLS_MAX))
 
 
 class Bad(Exception):
@@ -226,6 +234,20 @@ def read_synth(path, masters):
     return counts
 
 
+def check_limits(figures, reason=None):
+    """The chip's figures against their limits, each not measured where a reason is given."""
+    failed = False
+    for (target, limit), value in zip(LIMITS, figures or (None, None)):
+        if reason is not None:
+            print(f"cells: FAIL {target}: not measured, {reason} (at most {limit:,})")
+            failed = True
+            continue
+        passed = value <= limit
+        failed = failed or not passed
+        print(f"cells: {'PASS' if passed else 'FAIL'} {target}: {value:,} (at most {limit:,})")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", default=[], required=True)
@@ -247,17 +269,21 @@ def main():
         top_synth = read_synth(options.slice_synth, masters)
     except Bad as error:
         print(f"cells: FAIL, {error}")
+        check_limits(None, str(error))
         return 1
 
     failed = False
+    reason = None
     for level, bad in (("pb_bank", bank_bad), ("pb_slice", top_bad)):
         if bad:
             failed = True
             print(f"cells: FAIL, {len(bad)} placed cells of {level} take no role, such as {'; '.join(bad[:5])}")
+            reason = reason or f"{len(bad)} placed cells of {level} take no role"
     copies = top_macros.get("pb_bank", 0)
     if copies != 8:
         failed = True
         print(f"cells: FAIL, the slice places {copies} banks, not 8")
+        reason = f"the slice places {copies} banks, not 8"
 
     # The slice top leaves its banks out of its macros; the chip counts each bank by its cells
     top = dict(top)
@@ -270,15 +296,15 @@ def main():
         if sum(counts.values()) != total and not failed:
             failed = True
             print(f"cells: FAIL, {level} counts {sum(counts.values())} of {total} cells")
+            reason = reason or f"{level} counts {sum(counts.values())} of {total} cells"
 
     header = ["role", "pb_bank placed", "pb_bank synthesized", "slice top placed", "slice top synthesized",
               f"chip placed (top + {copies} x bank)", f"chip synthesized"]
     rows = []
     for role in ROLES:
         rows.append([role, bank[role], bank_synth[role], top[role], top_synth[role], chip[role], chip_synth[role]])
-    active = [role for role in ROLES if role not in ("fill", "decap", "macros", "taps and tie cells")]
     rows.append(["cells without taps, tie cells, fill, decap and macros"] +
-                [sum(column[role] for role in active) for column in (bank, bank_synth, top, top_synth, chip, chip_synth)])
+                [sum(column[role] for role in ACTIVE) for column in (bank, bank_synth, top, top_synth, chip, chip_synth)])
     rows.append(["all instances"] +
                 [sum(column.values()) for column in (bank, bank_synth, top, top_synth, chip, chip_synth)])
 
@@ -308,10 +334,15 @@ def main():
     with open(options.markdown, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"cells: table written to {options.markdown}")
+
+    # Check the chip against its limits
+    print()
+    if check_limits((chip["hold buffers"], sum(chip[role] for role in ACTIVE)), reason):
+        failed = True
     if failed:
         print("cells: FAIL")
         return 1
-    print("cells: pass, every placed cell has one role")
+    print("cells: pass, every placed cell has one role and the chip is within its limits")
     return 0
 
 

@@ -5,6 +5,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 scratch=${CELLS_SCRATCH:-$root/build/targets/faults/cells}
+good_log=${CELLS_GOOD:-$root/build/targets/cells.txt}
 arguments=("$@")
 mkdir -p "$scratch"
 passed=0
@@ -54,6 +55,36 @@ expect_failure() {
   fi
 }
 
+# Expect a limit of the chip to fail where the good run passes it
+expect_limit_failure() {
+  local name=$1 target=$2
+  shift 2
+  if ! grep -qF "cells: PASS $target: " "$good_log" 2>/dev/null; then
+    echo "case: $name"
+    fail "$name: the good run does not pass '$target', see $good_log"
+    return
+  fi
+  expect_failure "$name" "cells: FAIL $target: " "$@"
+}
+
+# Give a limit of the check, by its name in the script
+limit() {
+  awk -v name="$1" '$1 == name && $2 == "=" { gsub(/_/, "", $3); print $3 }' "$root/scripts/cells_by_role.py"
+}
+
+# Add cells of one master to a layout, named as the flow names a role's cells
+add_components() {
+  awk -v count="$3" -v name="$4" -v master="$5" '
+    { print }
+    $1 == "COMPONENTS" && !done {
+      for (number = 0; number < count; number++) {
+        printf "    - %s %s + PLACED ( 0 0 ) N ;\n", sprintf(name, 90000000 + number), master
+      }
+      done = 1
+    }
+  ' "$1" > "$2"
+}
+
 # Change the components of a layout with an awk program on each component line
 edit_components() {
   awk -v program="$3" '
@@ -86,7 +117,26 @@ else
   # The clock nets marked as signal nets, which leaves the tree's buffers without a clock net
   sed 's/+ USE CLOCK/+ USE SIGNAL/' "$bank_def" > "$scratch/no_clock_nets.def"
   expect_failure no_clock_nets "take no role, such as clkbuf_" --bank-def "$scratch/no_clock_nets.def"
-  rm -f "$scratch/stray_name.def" "$scratch/unknown_master.def" "$scratch/no_clock_nets.def"
+
+  # A layout without components, which leaves the chip's figures unmeasured
+  awk '$1 == "COMPONENTS" { inside = 1; print; next } $1 == "END" && $2 == "COMPONENTS" { inside = 0 } !inside { print }' \
+    "$bank_def" > "$scratch/no_components.def"
+  expect_failure no_components "cells: FAIL hold buffers, chip: not measured" --bank-def "$scratch/no_components.def"
+
+  # Enough cells added to each bank to take the chip past a limit by themselves
+  hold_limit=$(limit CHIP_HOLD_BUFFERS_MAX)
+  cells_limit=$(limit CHIP_CELLS_MAX)
+  if [ -z "$hold_limit" ] || [ -z "$cells_limit" ]; then
+    fail "no limits CHIP_HOLD_BUFFERS_MAX and CHIP_CELLS_MAX in cells_by_role.py"
+  else
+    add_components "$bank_def" "$scratch/more_hold.def" $((hold_limit / 8 + 1)) "hold%d" HB1xp67_ASAP7_75t_R
+    expect_limit_failure more_hold "hold buffers, chip" --bank-def "$scratch/more_hold.def"
+    add_components "$bank_def" "$scratch/more_logic.def" $((cells_limit / 8 + 1)) "_%d_" INVx1_ASAP7_75t_R
+    expect_limit_failure more_logic "cells without taps, tie cells, fill, decap and macros, chip" \
+      --bank-def "$scratch/more_logic.def"
+  fi
+  rm -f "$scratch/stray_name.def" "$scratch/unknown_master.def" "$scratch/no_clock_nets.def" "$scratch/no_components.def" \
+    "$scratch/more_hold.def" "$scratch/more_logic.def"
 fi
 
 echo "cells bad inputs: $passed passed, $failed failed"

@@ -15,6 +15,10 @@ SKEW_FLOOR_PS = 30.0
 CORNERS = ("slow", "fast")
 CLOCKS = ("clk", "cfg_clk")
 
+# Release 1.1 clock limits, from Clocking in the design plan
+TOP_PORT_LATE_MAX_PS = 400.0
+BANK_PORT_INSERTION_MAX_PS = 160.0
+
 rows = []
 
 
@@ -195,6 +199,9 @@ def read_clock(path):
                 entry["ports"] = int(words[2])
                 entry["min"], entry["max"], entry["worst"] = float(words[4]), float(words[6]), float(words[8])
                 entry["worst_pin"] = words[10]
+            elif kind == "port_registers_late" and len(words) >= 5:
+                entry["late_ports"] = int(words[2])
+                entry["late"] = float(words[4])
             elif kind == "bank":
                 entry["banks"][words[2]] = float(words[3]) if len(words) >= 4 else None
             elif kind == "bank_registers" and len(words) >= 6:
@@ -231,6 +238,16 @@ def check_clocks(args, periods):
                        f"{entry['worst']:.1f} ps off a mean insertion of {entry['mean']:.1f} ps "
                        f"({entry['ports']:,} of {entry['count']:,} registers)",
                        entry["worst"] <= limit_ps)
+
+    # Late arrival at the top's clk port registers, which the clock tree stage balances
+    target = "clk port registers, pb_slice, slow, late mean"
+    limit = f"at most {TOP_PORT_LATE_MAX_PS:.0f} ps"
+    entry = figures["pb_slice", "slow"].get("clk", {})
+    if "late" not in entry:
+        unmeasured(target, limit, figures["pb_slice", "slow"].get("error", "no late arrivals in the clock report"))
+    else:
+        record(target, limit, f"{entry['late']:.1f} ps late (max) arrival, mean of {entry['late_ports']:,} registers",
+               entry["late_ports"] > 0 and entry["late"] <= TOP_PORT_LATE_MAX_PS)
 
     # Bank registers of every copy against the top's, by the slice's arrival at the pin and the bank's insertion
     for clock in CLOCKS:
@@ -275,6 +292,30 @@ def check_clocks(args, periods):
                    f"{worst} {offsets[worst]:+.1f} ps ({len(offsets)} banks from {min(offsets.values()):+.1f} to "
                    f"{max(offsets.values()):+.1f}, top mean {flat['mean']:.1f})",
                    abs(offsets[worst]) <= limit_ps)
+
+
+def check_insertion(args):
+    target = "clk port registers, pb_bank, slow view, behind the pin"
+    limit = f"at most {BANK_PORT_INSERTION_MAX_PS:.0f} ps"
+    means = {}
+    try:
+        with open(args.bank_insertion) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 3 or words[0] not in CLOCKS:
+                    raise ValueError(f"unread line '{line.strip()}'")
+                means[words[0]] = (float(words[1]), int(words[2]))
+    except (OSError, ValueError) as error:
+        unmeasured(target, limit, f"{args.bank_insertion}: {error}")
+        return
+    if "clk" not in means:
+        unmeasured(target, limit, f"no clk insertion in {args.bank_insertion}")
+        return
+    mean, count = means["clk"]
+    record(target, limit, f"{mean:.1f} ps mean of {count:,} registers",
+           count > 0 and mean <= BANK_PORT_INSERTION_MAX_PS)
 
 
 def check_latency(args, goals):
@@ -325,6 +366,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--floorplan-log", required=True)
     parser.add_argument("--clock-dir", required=True)
+    parser.add_argument("--bank-insertion", required=True)
     parser.add_argument("--latency-log", required=True)
     args = parser.parse_args()
 
@@ -335,6 +377,7 @@ def main():
     check_layouts(args)
     check_floorplan(args)
     check_clocks(args, periods)
+    check_insertion(args)
     check_latency(args, goals)
 
     # Print the table

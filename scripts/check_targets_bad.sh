@@ -58,6 +58,24 @@ expect_failure() {
   fi
 }
 
+# Give a limit of the check, by its name in the script
+limit() {
+  awk -v name="$1" '$1 == name && $2 == "=" { print $3 }' "$root/scripts/check_targets.py"
+}
+
+# Copy the clock reports of a folder, with the slice's at the slow corner passed through awk and the
+# arguments given
+edit_clock() {
+  local from=$1 to=$2 report
+  shift 2
+  mkdir -p "$to"
+  rm -f "$to"/*.txt
+  for report in {pb_bank,pb_slice,flat}_{slow,fast}.txt; do
+    [ -r "$from/$report" ] && cp "$from/$report" "$to/"
+  done
+  awk "$@" "$from/pb_slice_slow.txt" > "$to/pb_slice_slow.txt"
+}
+
 # Give every logic cell of a layout its SLVT twin
 to_slvt() {
   awk '
@@ -84,6 +102,38 @@ else
     expect_failure bank_clock_net "clk port registers, pb_bank, slow" "ps off a mean" --clock-dir "$scratch/clock"
   else
     fail "bank_clock_net: no arrivals in $scratch/clock, see make targets-clock-fault"
+  fi
+
+  # The top's late arrival at its port registers moved past the limit, and left out of the report
+  clock_dir=$(option --clock-dir)
+  top_limit=$(limit TOP_PORT_LATE_MAX_PS)
+  if [ -r "$clock_dir/pb_slice_slow.txt" ] && [ -n "$top_limit" ]; then
+    edit_clock "$clock_dir" "$scratch/top_late" -v limit="$top_limit" \
+      '$1 == "clk" && $2 == "port_registers_late" { $5 = sprintf("%.2f", $5 + limit) } { print }'
+    expect_failure top_late "clk port registers, pb_slice, slow, late mean" "ps late (max) arrival" \
+      --clock-dir "$scratch/top_late"
+    edit_clock "$clock_dir" "$scratch/top_no_late" '$2 != "port_registers_late" { print }'
+    expect_failure top_no_late "clk port registers, pb_slice, slow, late mean" "not measured, no late arrivals" \
+      --clock-dir "$scratch/top_no_late"
+  else
+    fail "top_late: no slice arrivals in '$clock_dir', or no TOP_PORT_LATE_MAX_PS in check_targets.py"
+  fi
+
+  # The bank's slow view insertion missing, unreadable, and with its port registers moved past the limit
+  insertion=$(option --bank-insertion)
+  bank_limit=$(limit BANK_PORT_INSERTION_MAX_PS)
+  expect_failure insertion_missing "clk port registers, pb_bank, slow view, behind the pin" "not measured" \
+    --bank-insertion "$scratch/no_such_view/pb_bank_slow.insertion"
+  if [ -r "$insertion" ] && [ -n "$bank_limit" ]; then
+    awk '$1 == "clk" { $2 = $2 "ps" } { print }' "$insertion" > "$scratch/insertion_units.insertion"
+    expect_failure insertion_units "clk port registers, pb_bank, slow view, behind the pin" "not measured, " \
+      --bank-insertion "$scratch/insertion_units.insertion"
+    awk -v limit="$bank_limit" '$1 == "clk" { $2 = sprintf("%.1f", $2 + limit) } { print }' "$insertion" \
+      > "$scratch/insertion_late.insertion"
+    expect_failure insertion_late "clk port registers, pb_bank, slow view, behind the pin" "ps mean of" \
+      --bank-insertion "$scratch/insertion_late.insertion"
+  else
+    fail "insertion_late: no insertion file '$insertion', or no BANK_PORT_INSERTION_MAX_PS in check_targets.py"
   fi
 
   bank_def=$(option --bank-def)

@@ -50,11 +50,10 @@ set_false_path -from [get_clocks up_bus] -to [get_clocks {clk cfg_clk}]
 set_input_delay {*}$core -max 315 [get_ports dn_in_*]
 set_input_delay {*}$core -min 8 [get_ports dn_in_*]
 set_output_delay {*}$core -max 615 [get_ports dn_out_*]
-# The slice's capture registers behind dn_out needed the data 27.6 ps after the bank's mean clock at
-# the fast corner on the slice layouts of release candidate dc8657d, and that figure moved 26 ps
-# between two slice layouts. A budget of -40 ps holds the data 48 ps after the mean, with the bank's
-# 8 ps of hold uncertainty, about 20 ps beyond that need (Bank port budgets).
-set_output_delay {*}$core -min -40 [get_ports dn_out_*]
+# Hold the down bus output for no time after the mean clock. Between banks the slice needs far less
+# (Bank port budgets), and where the top's read sequencer captures the bottom row's output, the slice
+# repairs that hold on its own side of the pin, once in two banks rather than in all eight.
+set_output_delay {*}$core -min 0 [get_ports dn_out_*]
 
 # Core resets and row strap
 set_input_delay {*}$core -max 350 [get_ports {rst_n cfg_core_rst_n}]

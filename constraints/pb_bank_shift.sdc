@@ -30,7 +30,12 @@ set ring [at_mean_arrival cfg_clk]
 set core_inputs [get_ports {up_in_* dn_in_* rst_n cfg_core_rst_n bank_row* scan_in*}]
 set core_outputs [get_ports {up_out_* dn_out_* scan_out*}]
 set_input_delay {*}$core -max 4000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min 0 [get_ports {rst_n cfg_core_rst_n bank_row* scan_in*}]
+
+# The buses reach the pins through the same launch registers and wires as in mode func, so their
+# minimum budgets are the functional ones (Bank port budgets).
+set_input_delay {*}$core -min 3 [get_ports up_in_*]
+set_input_delay {*}$core -min 8 [get_ports dn_in_*]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

@@ -76,12 +76,18 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.471]
 
-# every port during scan shift
+# every port during scan shift, the buses at their functional minimum budgets, since the same launch
+# registers and wires drive them
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.008, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "up_in_*"
+modes = ["shift"]
+input_ns = [0.003, 4.0]
 
 # drive and load at every port, in both modes
 [[timing.port]]

@@ -28,7 +28,3 @@ create_clock -name cfg_clk -period 7544 -waveform {0 3300.5} [get_ports cfg_clk]
 # shift constraints do.
 set_clock_uncertainty -hold 68 -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 128 -from [get_clocks clk] -to [get_clocks cfg_clk]
-
-# Mode shift gives every core input a minimum budget of 0, below the functional 3 ps of the up bus and
-# 8 ps of the down bus, so the flow times the hold of those inputs at 0 as well.
-set_input_delay {*}$core -min 0 -add_delay [get_ports {up_in_* dn_in_*}]

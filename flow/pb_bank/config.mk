@@ -54,8 +54,12 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 
 # Clock tree and repair, with the budgets taken again once the tree stands. The skew bound keeps the
 # builder from spending skew on timing, since the slice balances its tree against the bank's view.
+# SLVT cells from 12 to 24 drives, clusters of 40 registers within 60 um, and the root at the pin
+# (Clocking in the plan).
 export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -root_buf BUFx24_ASAP7_75t_SL \
+	-sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+	-buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
 

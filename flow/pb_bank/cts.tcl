@@ -1,49 +1,19 @@
 # Bank repair after the clock tree
 
-# Hang the memory clock pins on the register tree of their clock, ahead of the registers within the
-# window that Bank floorplan and clocks in the plan sets for them. Each pin gets a buffer of its own beside
-# it, fed by a tap buffer beside a tree buffer, so that the long wire to the pin loads neither the
-# tree nor the pin. The tap starts on the parents of the leaves nearest to the pin and climbs a level
-# at a time, towards the root, until the pin's arrival at the slow corner falls within the window.
+# Hang the memory clock pins on branches of their own beside the clock pin, ahead of the registers
+# within the window that Bank floorplan and clocks in the plan sets for them. The memory pins stand
+# at the north ends of the memories, about 115 um from the clock pin, and their wires alone take
+# about 60 ps at the slow corner. Taps on the register tree, or a branch behind the tree's root,
+# reached them 10 to 30 ps after the registers. So each pin gets a buffer beside it, and the pin
+# buffers of up to four neighbouring memories share a branch buffer that stands beside the root on
+# the pin's own net, two cells from the pin where the registers are four.
+source [file join [file dirname [info script]] .. clock_tree.tcl]
 set block [ord::get_db_block]
 set earliest $::env(BANK_MACRO_CLOCK_EARLIEST)
 set latest $::env(BANK_MACRO_CLOCK_LATEST)
 
-proc bank_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return "NULL"
-}
-
 proc bank_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Walk each clock's buffer tree from its port, a level at a time, up to the first gate or register
-proc bank_tree_levels {port} {
-  set block [ord::get_db_block]
-  set levels {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  for {set level 0} {[llength $nets] > 0 && $level < 32} {incr level} {
-    set buffers {}
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
-        set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL"} continue
-        lappend buffers $inst
-        lappend next $out
-      }
-    }
-    if {[llength $buffers] == 0} break
-    lappend levels $buffers
-    set nets $next
-  }
-  return $levels
 }
 
 # Mean late arrival at the registers of a clock, which a session with both corners reads at the slow one
@@ -66,34 +36,18 @@ proc bank_pin_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The buffer of a level nearest to a point
-proc bank_nearest {buffers x y} {
-  set best ""
-  foreach inst $buffers {
-    lassign [bank_centre [$inst getBBox]] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $inst $distance]
-    }
-  }
-  return [lindex $best 0]
-}
-
-set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+# Place a pin buffer one micron clear of the memory's pin edge
+set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set clearance [ord::microns_to_dbu 1.0]
 set added 0
+set branch_loads [dict create]
+set macro_pins {}
 foreach entry $::bank_macro_clocks {
   lassign $entry inst_name pin_name port
   set macro [$block findInst $inst_name]
   set iterm [$macro findITerm $pin_name]
   lassign [bank_centre [$iterm getBBox]] x y
-  set levels [bank_tree_levels $port]
-  if {[llength $levels] < 2} {
-    error "clock tree: $port has a tree of [llength $levels] levels"
-  }
-
-  # Pin buffer one micron clear of the memory's pin edge, tap net to it
   set buffer [odb::dbInst_create $block $pin_master clkbuf_macro_$added]
   set net [odb::dbNet_create $block clknet_macro_$added]
   $net setSigType CLOCK
@@ -107,34 +61,40 @@ foreach entry $::bank_macro_clocks {
   }
   $buffer setLocation $buffer_x [expr {$y - $clearance}]
   $buffer setPlacementStatus PLACED
-  set tap [odb::dbInst_create $block $tap_master clkbuf_macro_tap_$added]
-  set tap_net [odb::dbNet_create $block clknet_macro_tap_$added]
-  $tap_net setSigType CLOCK
-  [$tap findITerm Y] connect $tap_net
-  [$buffer findITerm A] connect $tap_net
+  dict lappend branch_loads $port [tree_load [$buffer findITerm A]]
+  lappend macro_pins [list $inst_name $pin_name $port $iterm]
+  incr added
+}
 
-  # Climb from the parents of the leaves until the pin is early enough
-  set level [expr {[llength $levels] - 2}]
-  while {1} {
-    set source [bank_nearest [lindex $levels $level] $x $y]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect [[$source findITerm Y] getNet]
-    lassign [$source getLocation] sx sy
-    $tap setLocation $sx [expr {$sy + [[$source getMaster] getHeight]}]
-    $tap setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set registers [bank_register_arrival $port]
-    set skew [expr {[bank_pin_arrival $iterm] - $registers}]
-    puts [format "clock tree: %s/%s on level %d from %s, %.1f ps from the registers' mean of %.1f" \
-      $inst_name $pin_name $level [$source getName] $skew $registers]
-    if {$skew <= $latest || $level == 0} break
-    incr level -1
+# Share a branch buffer among up to four pin buffers, beside the root on the pin's net
+dict for {port loads} $branch_loads {
+  set root ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set root [$iterm getInst] }
   }
+  if {$root eq ""} {
+    error "clock tree: $port has no root buffer"
+  }
+  set inputs [tree_level $loads 4 $branch_master clktree_${port}_memory]
+  lassign [$root getLocation] root_x root_y
+  foreach input $inputs {
+    [[lindex $input 2] getInst] setLocation $root_x $root_y
+  }
+  tree_connect [$root findITerm A] $inputs
+  puts "clock tree: [llength $loads] memory clock pins of $port on [llength $inputs] branch buffers"
+}
+
+# Check each pin against the window at the slow corner
+estimate_parasitics -placement
+foreach entry $macro_pins {
+  lassign $entry inst_name pin_name port iterm
+  set registers [bank_register_arrival $port]
+  set skew [expr {[bank_pin_arrival $iterm] - $registers}]
+  puts [format "clock tree: %s/%s %.1f ps from the registers' mean of %.1f" $inst_name $pin_name $skew $registers]
   if {$skew < $earliest || $skew > $latest} {
     error [format "clock tree: %s/%s is %.1f ps from the registers, outside %.0f to %.0f ps" \
       $inst_name $pin_name $skew $earliest $latest]
   }
-  incr added
 }
 
 # Read the constraints again, so that the port budgets count from the built tree

@@ -17,8 +17,10 @@ foreach port {clk cfg_clk} {
 }
 puts "clock tree: [llength $::bank_macro_clocks] memory clock pins taken off the tree"
 
-# Swap each clock gate for its SLVT twin. The gates sit near the root and see the clock about 170 ps
-# before the registers, so the up-bus enable misses their setup time, which is 25 ps shorter in SLVT.
+# Swap each clock gate for its SLVT twin. The gates sit near the root and see the clock well before
+# the registers, so the up-bus enable misses their setup time, which is 25 ps shorter in SLVT. The
+# strongest gate cell took 17 ps off the clock of the gated registers at the slow corner, but the
+# repair then added about 570 hold buffers to the bank, and a gate of four drives about 440.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

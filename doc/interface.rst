@@ -64,14 +64,15 @@ Slice pins
 
 Every slice port is on the south edge. The data lanes come first from the west
 corner, in the order ``wr_data[63:0]``, ``rd_data[63:0]``, ``wr_data[127:64]``,
-``rd_data[127:64]`` and so on up to ``rd_data[511:448]``. The other ports follow
-to the east in this order: ``wr_valid``, ``wr_ready``, ``wr_sop``, ``wr_eop``,
-``wr_empty``, ``wr_len``, ``rd_valid``, ``rd_sop``, ``rd_eop``, ``rd_empty``,
-``rd_err``, ``qm_valid``, ``qm_ready``, ``qm_desc``, ``sch_valid``,
-``sch_ready``, ``sch_req``, ``cfg_in_valid``, ``cfg_in_data``,
+``rd_data[127:64]`` and so on up to ``rd_data[511:448]``. ``clk`` and
+``cfg_clk`` stand in the middle of the lanes, between ``rd_data[255:192]`` and
+``wr_data[319:256]``, below the channel between the bank columns. The other
+ports follow the lanes to the east in this order: ``wr_valid``, ``wr_ready``,
+``wr_sop``, ``wr_eop``, ``wr_empty``, ``wr_len``, ``rd_valid``, ``rd_sop``,
+``rd_eop``, ``rd_empty``, ``rd_err``, ``qm_valid``, ``qm_ready``, ``qm_desc``,
+``sch_valid``, ``sch_ready``, ``sch_req``, ``cfg_in_valid``, ``cfg_in_data``,
 ``cfg_out_valid``, ``cfg_out_data``, ``scan_en``, ``scan_in``, ``scan_out``,
-``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n``. Every bus has bit 0 to the
-west.
+``rst_n`` and ``cfg_rst_n``. Every bus has bit 0 to the west.
 
 Write interface
 ---------------

@@ -930,6 +930,9 @@ proc check_slice {root tables} {
       }
     }
   }
+  # Both clocks stand between the fourth and fifth data lanes
+  dict set slots clk 7.25
+  dict set slots cfg_clk 7.5
   set ports [signal_ports]
   set wrong {}
   foreach bterm $ports {

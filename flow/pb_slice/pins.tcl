@@ -34,11 +34,15 @@ set control {
   sch_valid sch_ready sch_req
   cfg_in_valid cfg_in_data cfg_out_valid cfg_out_data
   scan_en scan_in scan_out
-  clk rst_n cfg_clk cfg_rst_n
+  rst_n cfg_rst_n
 }
 foreach name $control {
   lappend slots {*}[slice_bits $name]
 }
+
+# Put both clocks between the fourth and fifth data lanes, near the middle of the edge and below the
+# channel between the bank columns, where their trunks to the banks and the strip's trees start
+set slots [linsert $slots 512 clk cfg_clk]
 set port_count [llength [get_ports *]]
 if {[llength [lsort -unique $slots]] != [llength $slots] || [llength $slots] != $port_count} {
   error "pins: [llength $slots] slots for $port_count ports"
@@ -68,4 +72,4 @@ foreach name $slots {
   place_pin -pin_name $name -layer M5 -location [list $x $die_bottom] -pin_size {0.024 0.4} -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
-puts "pins: data lanes end at x = [format %.3f [expr {$first + $pitch * 1023}]] um, control ports at x = [format %.3f [expr {$x - $pitch}]] um"
+puts "pins: data lanes end at x = [format %.3f [expr {$first + $pitch * 1025}]] um, control ports at x = [format %.3f [expr {$x - $pitch}]] um"

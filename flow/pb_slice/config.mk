@@ -64,11 +64,13 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 
 # Clock trees, with the budgets taken again once they stand and hold repaired at the fast corner. The
-# trunks climb 480 um to the top banks, and the strong buffers take about 100 ps off their insertion.
-# The setup margin covers what extraction takes from the global routes' estimate.
+# tree builder makes the strip's own trees from SLVT cells, and the hooks add the trunks to the bank
+# pins and balance the strip against the banks (Clocking in the plan). The setup margin covers what
+# extraction takes from the global routes' estimate.
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
-export CTS_ARGS = -max_skew 60 -root_buf BUFx24_ASAP7_75t_R \
-	-buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R"
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
+	-sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+	-buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export SLICE_BANK_INSERTION = $(SLICE_BANK_VIEWS)/pb_bank_slow.insertion
@@ -76,7 +78,10 @@ export SLICE_BANK_INSERTION = $(SLICE_BANK_VIEWS)/pb_bank_slow.insertion
 # +120 ps window of the bank's shift-mode constraints
 export SLICE_CFG_CLK_LAG = 30
 export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 15
+# Hold margin as the repair on the routed slice keeps it. At 15 ps the earlier stages buffered most
+# scan shift links whose slack lay between 8 and 15 ps, and the routed repair corrects the few whose
+# routes take more than the estimate.
+export HOLD_SLACK_MARGIN = 8
 
 # Final stage, with the bank's GDS merged in and the memories inside it left empty as in the bank
 export ADDITIONAL_GDS = $(SLICE_BANK_GDS)

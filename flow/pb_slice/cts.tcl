@@ -12,82 +12,117 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Delay each bank's clk pin until the bank's port registers see the clock when the top's do. The
-# tree builder balances the pins against the view's clock tree path, which gives the bank's port
-# registers' mean insertion; the tree's own spread at the pins is what is left to take up.
+# Build the trunks to the bank pins, and bring each row's pins level with the top row's
+source [file join [file dirname [info script]] trunks.tcl]
+create_ndr -name trunk_double -width {M6:M7 *2} -spacing {M6:M7 *2}
+set block [ord::get_db_block]
+set banks [slice_banks $block]
+set trunk_rows [dict create]
+foreach clock {clk cfg_clk} {
+  dict set trunk_rows $clock [trunk_build $clock $banks]
+}
+
+# Give each clock port one buffer beside its pin, which drives the trunk's source and the strip's
+# tree. The port's own driver is weak, and the wire to the source alone took about 50 ps.
+foreach clock {clk cfg_clk} {
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set port_buffer [tree_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ${clock}_port_buffer \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]]
+  set loads [lmap iterm [$net getITerms] { tree_load $iterm }]
+  tree_connect [$port_buffer findITerm Y] $loads
+  [$port_buffer findITerm A] connect $net
+}
+estimate_parasitics -placement
+foreach clock {clk cfg_clk} {
+  trunk_level $clock $banks [dict get $trunk_rows $clock]
+}
+
+# The strip trees part from the trunks at the port's buffer. Hung on the trunk after row 0's delay
+# buffers, the strip's port registers saw the clock 38 ps later (449 ps against 411 ps, routed),
+# since the strip's own tree is about 190 ps deep and row 0's buffer took the extra load.
+set strip_roots [dict create]
+foreach clock {clk cfg_clk} {
+  foreach iterm [[[[$block findInst ${clock}_port_buffer] findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getName] ne "${clock}_trunk_source"} { dict set strip_roots $clock [$iterm getInst] }
+  }
+  if {![dict exists $strip_roots $clock]} {
+    error "cts: no strip tree on $clock"
+  }
+}
+
+# The bank's view gives the mean clock arrival at its port registers behind its pin
 set source [open $::env(SLICE_BANK_INSERTION)]
-set bank_insertion ""
+set bank_insertion [dict create]
 foreach line [split [read $source] "\n"] {
-  if {[lindex $line 0] eq "clk"} { set bank_insertion [lindex $line 1] }
+  if {[llength $line] >= 2} { dict set bank_insertion [lindex $line 0] [lindex $line 1] }
 }
 close $source
-if {$bank_insertion eq ""} {
-  error "cts: no clk insertion in $::env(SLICE_BANK_INSERTION)"
-}
-set data_inputs [get_ports -filter "direction == input" {wr_* qm_* sch_*}]
-set on_clock [dict create]
-foreach cell [get_cells -filter "ref_name != pb_bank" [all_registers -clock clk -edge_triggered]] {
-  dict set on_clock [get_full_name $cell] 1
-}
-set top_arrivals {}
-foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  if {![dict exists $on_clock [get_full_name $cell]]} continue
-  foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
-    lappend top_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-set wanted [expr {$top_mean - $bank_insertion}]
-puts [format "cts: top port registers at %.1f ps, bank port registers %.1f ps behind their pin, so bank pins wanted at %.1f ps" \
-  $top_mean $bank_insertion $wanted]
-
-set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-
-# Put one delay buffer between a bank clock pin and its net
-proc delay_bank_pin {block master bank pin_name round} {
-  set iterm [$bank findITerm $pin_name]
-  set name [$bank getName]_${pin_name}_delay_$round
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_y]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm Y] connect $output
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
-  $buffer setPlacementStatus PLACED
-}
-
-# Bring each clk pin to the wanted arrival, then each cfg_clk pin to SLICE_CFG_CLK_LAG after its
-# bank's clk pin at the slow corner. The banks' shift-mode constraints allow the cfg_clk pin from
-# 60 ps before to 120 ps after the clk pin, and the early and late derates of two trees about 600 ps
-# deep spread the pair by about 60 ps either way at the slow corner, so the pins aim at the window's
-# centre. Unbuffered, the cfg_clk tree reaches the banks about 80 ps before the clk tree does.
-set cfg_lag $::env(SLICE_CFG_CLK_LAG)
-set added 0
 foreach clock {clk cfg_clk} {
-  for {set round 0} {$round < 12} {incr round} {
-    set late 0
-    foreach pin [get_pins u_bank_*/$clock] {
-      set cell [get_cells -of_objects $pin]
-      set target [expr {$clock eq "clk" ? $wanted : [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise] + $cfg_lag}]
-      set early [expr {$target - [get_property $pin arrival_max_rise]}]
-      if {$early < 10.0} continue
-      delay_bank_pin $block $delay_master [$block findInst [get_full_name $cell]] $clock $round
-      incr added
-      incr late
-    }
-    if {$late == 0} break
-    estimate_parasitics -placement
+  if {![dict exists $bank_insertion $clock]} {
+    error "cts: no $clock insertion in $::env(SLICE_BANK_INSERTION)"
   }
+}
+
+# Mean arrival at the top's port registers of each clock, and at the bank pins
+set ::data_inputs [get_ports -filter "direction == input" {wr_* qm_* sch_*}]
+proc slice_top_mean {} {
+  set on_clock [dict create]
+  foreach cell [get_cells -filter "ref_name != pb_bank" [all_registers -clock clk -edge_triggered]] {
+    dict set on_clock [get_full_name $cell] 1
+  }
+  set arrivals {}
+  foreach cell [concat [get_fanout -from $::data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    if {![dict exists $on_clock [get_full_name $cell]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc slice_cfg_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name != pb_bank" [all_registers -clock cfg_clk -edge_triggered]] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc slice_pin_mean {clock} {
+  set arrivals [lmap pin [get_pins u_bank_*/$clock] { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc slice_cfg_clk_pin_mean {} { return [slice_pin_mean cfg_clk] }
+
+# Balance the strip against the banks at one point. The top's port registers should see the clock
+# when the banks' port registers do, so the strip tree's root takes delay buffers in front of it.
+estimate_parasitics -placement
+set top_mean [slice_top_mean]
+set wanted [expr {[slice_pin_mean clk] + [dict get $bank_insertion clk]}]
+puts [format "cts: top port registers at %.1f ps, bank port registers at %.1f ps" $top_mean $wanted]
+if {$top_mean > $wanted + 8.0} {
+  error [format "cts: the strip's port registers at %.1f ps are later than the banks' at %.1f ps" $top_mean $wanted]
+}
+trunk_balance [dict get $strip_roots clk] clk_strip_delay $wanted slice_top_mean
+
+# Bring cfg_clk's pins SLICE_CFG_CLK_LAG after clk's, the centre of the window that the banks' shift
+# constraints allow, by delay buffers in front of the cfg_clk trunk's source, and balance its strip
+# against its banks as above
+trunk_balance [$block findInst cfg_clk_trunk_source] cfg_clk_trunk_delay \
+  [expr {[slice_pin_mean clk] + $::env(SLICE_CFG_CLK_LAG)}] slice_cfg_clk_pin_mean
+set cfg_wanted [expr {[slice_pin_mean cfg_clk] + [dict get $bank_insertion cfg_clk]}]
+if {[slice_cfg_mean] < $cfg_wanted} {
+  trunk_balance [dict get $strip_roots cfg_clk] cfg_clk_strip_delay $cfg_wanted slice_cfg_mean
 }
 foreach pin [concat [get_pins u_bank_*/clk] [get_pins u_bank_*/cfg_clk]] {
   puts [format "cts: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
-puts "cts: $added delay buffers on the bank clock pins"
+puts [format "cts: top port registers at %.1f ps, cfg_clk registers at %.1f ps" [slice_top_mean] [slice_cfg_mean]]
+
+# Take each scan segment in the order of the strip tree's leaves
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Repair and legalize
 repair_timing_helper

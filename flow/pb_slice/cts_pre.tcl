@@ -20,3 +20,17 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "clock tree: $swapped clock gates swapped to SLVT"
+
+# Take the banks' clock pins off both clocks, so that the tree builder makes compact trees of the
+# strip's own registers. The trunks to the banks are built once those trees stand, and the top
+# layers are kept for trunk nets, which reach no register.
+set ::slice_bank_pins 0
+foreach port {clk cfg_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    $iterm disconnect
+    incr ::slice_bank_pins
+  }
+}
+puts "clock tree: $::slice_bank_pins bank clock pins taken off the trees"
+set_routing_layers -signal M2-M7 -clock M6-M7

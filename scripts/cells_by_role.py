@@ -28,8 +28,9 @@ HOW = {
                     "which the slice flow puts back at an input port after placement",
     "repeaters": "buffers and inverters of the repair on signal nets (rebuffer*, load_slew*, max_cap*, max_length*, wire*, "
                  "split*, repeater*) and the scan-enable tree (scan_en_*)",
-    "clock tree": "buffers, inverters and clock gates that drive a net of USE CLOCK (clkbuf_*, clkload*, the "
-                  "bank pins' *_clk_delay_* buffers, ICG*)",
+    "clock tree": "buffers, inverters and clock gates that drive a net of USE CLOCK (clkbuf_*, clkload*, "
+                  "clktree_*, the clock ports' *_port_buffer, the trunks' *_trunk_* and the strips' "
+                  "*_strip_delay_* buffers, ICG*)",
     "hold buffers": "buffers and delay cells named hold*, which the hold repair inserts",
     "taps and tie cells": "masters of class CORE WELLTAP (TAP_*, PHY_EDGE_ROW_*) and CORE TIEHIGH/TIELOW",
     "fill": "FILLER* masters of class CORE SPACER",
@@ -157,7 +158,8 @@ def role_of(instance, master, kind, clock_driver):
     if CLOCK_GATE.match(master):
         return "clock tree" if clock_driver else None
     if BUFFERS.match(master):
-        named_clock = re.match(r"^(clkbuf_|clkload)", instance) or re.search(r"_clk_delay_\d+$", instance)
+        named_clock = (re.match(r"^(clkbuf_|clkload|clktree_)", instance)
+                       or re.match(r"^(clk|cfg_clk)_(port_buffer$|trunk_|strip_delay_\d+$)", instance))
         if clock_driver:
             # A buffer on a clock net that carries another role's name is a fault of the flow or of the rules
             return "clock tree" if named_clock or SYNTHESIZED.match(instance) else None

@@ -4,24 +4,31 @@ measurements of bank_budgets.tcl.
 
 Reads, for each mode, the flat measurement of the slice with its banks and the hold slack of the bank
 alone, and for each corner the flat measurement of the clock pins in mode shift. Reads the budgets
-that the bank sets: the -min input delays of up_in_* and dn_in_*, the -min output delay of dn_out_*
-and the hold uncertainty from the functional constraints, the window of the cfg_clk pin against the
-clk pin from the shift constraints (hold uncertainty between cfg_clk and clk beyond that of every
-clock, or a source latency of cfg_clk), and HOLD_SLACK_MARGIN from the bank's flow configuration.
-Then checks that
+that the bank sets in each mode, from the functional and the shift constraints: the -min input
+delays of up_in_* and dn_in_*, the -min output delay of dn_out_* and the hold uncertainty. Reads the
+window of the cfg_clk pin against the clk pin from the shift constraints (hold uncertainty between
+cfg_clk and clk beyond that of every clock, or a source latency of cfg_clk), and HOLD_SLACK_MARGIN
+from the bank's flow configuration. Then checks, in each mode, that
 
 - each input minimum budget is no later than the earliest arrival measured at that group's pins in
   any bank;
-- each output minimum budget is no larger than the smallest output budget measured (bank reference
-  less the latest hold requirement at the pin's driver) plus the hold uncertainty: the bank's own
-  check asks for arrival >= reference - budget + uncertainty at the pin, while the measured
-  requirement already holds the slice's uncertainty, so the bank's check is at least as strict as
-  the slice's when budget <= measured + uncertainty;
+- the output minimum budget is no larger than the smallest output budget measured (bank reference
+  less the latest hold requirement at the pin's driver) at the dn_out_* pins that another bank
+  captures, plus the hold uncertainty: the bank's own check asks for arrival >= reference - budget
+  + uncertainty at the pin, while the measured requirement already holds the slice's uncertainty,
+  so the bank's check is at least as strict as the slice's when budget <= measured + uncertainty;
+- the dn_out_* pins that no bank captures, those of the bottom row, which the top captures and
+  repairs for hold on its own side, have no negative hold slack in the slice;
+
+and, at both corners, that
+
 - the bound of the skew between each bank's cfg_clk and clk pins, the early cfg_clk arrival less
   the late clk arrival and the late cfg_clk arrival less the early clk arrival, lies within the
-  window at both corners;
-- the hold loss of one-clock register paths, the slack alone less the worst slack of the same
-  endpoint in the eight banks, is no larger than HOLD_SLACK_MARGIN in each mode.
+  window;
+- that bound also lies WINDOW_MARGIN inside both ends of the window;
+
+and that the hold loss of one-clock register paths, the slack alone less the worst slack of the same
+endpoint in the eight banks, is no larger than HOLD_SLACK_MARGIN in each mode.
 
 Prints one line for each check and writes every figure to --json. Exits 1 on any miss, on a missing,
 cut or unreadable file, on a line it cannot parse, on a group without figures or an unchecked pin.
@@ -38,13 +45,18 @@ import statistics
 import sys
 
 GROUPS = ("up_in", "dn_in", "dn_out")
+MODES = ("func", "shift")
+CORNERS = ("FF", "SS")
 CLOCK_PINS = ("clk", "cfg_clk")
 # The clocks of the slice's and the bank's constraints, and none for an unclocked end
 CLOCKS = ("clk", "cfg_clk", "up_bus", "none")
-FIELDS = {"search": 2, "reference": 4, "input": 5, "output": 5, "endpoint": 6, "unchecked": 3,
+FIELDS = {"search": 2, "reference": 4, "input": 5, "output": 6, "endpoint": 6, "unchecked": 3,
           "tied": 3, "clock": 9, "end": 2}
-NUMBERS = {"search": [1], "reference": [2, 3], "input": [3], "output": [3], "endpoint": [2],
+NUMBERS = {"search": [1], "reference": [2, 3], "input": [3], "output": [3, 5], "endpoint": [2],
            "clock": [3, 4, 5, 6], "end": [1]}
+# Keep the skew bound of the clock pins this far inside both ends of their window (Kelantan-PB design
+# plan, Clocking)
+WINDOW_MARGIN = 20.0
 
 
 def fail(message):
@@ -152,16 +164,27 @@ def object_patterns(path, number, command, token, kind):
 
 
 def read_budgets(path):
-    """Minimum budgets of the bus groups against the core clock, and the hold uncertainty."""
+    """Minimum budgets of the bus groups against the core clock, and the hold uncertainty. A port list
+    may be given through a variable set to [get_ports ...] earlier in the file."""
     budgets = collections.defaultdict(list)
     uncertainty = []
     core_reference = False
+    variables = {}
     for number, command in sdc_commands(path):
         words = command.split()
         if re.fullmatch(r"set\s+core\s+\[at_mean_arrival\s+clk\]", command):
             core_reference = True
+        if words[0] == "set" and len(words) > 2 and words[2].startswith("[get_ports"):
+            tokens = split_command(path, number, command)
+            if len(tokens) != 3 or not re.fullmatch(r"\w+", tokens[1]):
+                fail(f"{path}:{number}: cannot parse '{command}'")
+            variables[tokens[1]] = object_patterns(path, number, command, tokens[2], "get_ports")
+            continue
         if words[0] == "set_clock_uncertainty":
             tokens = split_command(path, number, command)
+            if len(tokens) == 7 and tokens[1] in ("-setup", "-hold") and tokens[3] == "-from" and tokens[5] == "-to":
+                # between two clocks, which read_window takes as the window of the clock pins
+                continue
             if len(tokens) != 4 or tokens[1] not in ("-setup", "-hold") or tokens[3] not in ("[all_clocks]",):
                 fail(f"{path}:{number}: cannot parse '{command}'")
             try:
@@ -194,6 +217,8 @@ def read_budgets(path):
                 pass
             elif token.startswith("[get_ports") and ports is None:
                 ports = object_patterns(path, number, command, token, "get_ports")
+            elif token.startswith("$") and token[1:] in variables and ports is None:
+                ports = variables[token[1:]]
             else:
                 fail(f"{path}:{number}: cannot parse '{command}'")
             index += 1
@@ -309,6 +334,103 @@ def pairs(items, what):
     return found
 
 
+def bus_groups(mode, path, budgets, uncertainty, result, check):
+    """Check the minimum budgets of one mode against its flat measurement."""
+    rows, _ = read_rows(path)
+    unchecked = [row for row in rows if row[0] == "unchecked"]
+    if unchecked:
+        fail(f"{mode}: {len(unchecked)} bus pins without a timed driver, such as {unchecked[0][2]} of {unchecked[0][1]}")
+    references = {row[1]: float(row[2]) for row in rows if row[0] == "reference"}
+    if len(references) != 8:
+        fail(f"{mode}: {len(references)} bank references, not 8")
+    banks = sorted(references)
+
+    # A dn_out pin whose driver also drives another bank's dn_in pin is captured in that bank; the
+    # others are the bottom row's, which the top captures
+    bank_drivers = {row[4] for row in rows if row[0] == "input" and group_of(row[2]) == "dn_in"}
+    figures = collections.defaultdict(list)
+    top = collections.defaultdict(list)
+    tied = collections.defaultdict(int)
+    for row in rows:
+        if row[0] == "input":
+            figures[(group_of(row[2]), row[1])].append((float(row[3]), row[2], row[4]))
+        elif row[0] == "output":
+            if group_of(row[2]) != "dn_out":
+                fail(f"{mode}: output figure of {row[2]} of {row[1]}, which is no dn_out pin")
+            if row[4] in bank_drivers:
+                figures[("dn_out", row[1])].append((float(row[3]), row[2], row[4]))
+            else:
+                top[row[1]].append((float(row[5]), float(row[3]), row[2], row[4]))
+        elif row[0] == "tied":
+            tied[(group_of(row[2]), row[1])] += 1
+
+    groups = {}
+    for group in GROUPS:
+        per_bank = {}
+        for bank in banks:
+            values = figures.get((group, bank), [])
+            if group == "dn_out" and not values and top.get(bank):
+                per_bank[bank] = {"top": len(top[bank])}
+                continue
+            if not values and not tied[(group, bank)]:
+                fail(f"{mode}: no {group} figures in {bank}")
+            if values and tied[(group, bank)]:
+                fail(f"{mode}: {group} of {bank} is tied in part")
+            if values:
+                # inputs: the earliest arrival binds; outputs: the latest requirement, written as the
+                # output budget, where the smallest binds
+                value, port, driver = min(values)
+                per_bank[bank] = {"pins": len(values), "worst": value, "port": port, "driver": driver}
+                if group == "dn_out" and top.get(bank):
+                    per_bank[bank]["top"] = len(top[bank])
+                print(f"{mode}\t{group}\t{bank}\t{len(values)} pins\tworst {value:.1f}\t{port}\t{driver}")
+            else:
+                per_bank[bank] = {"tied": tied[(group, bank)]}
+                print(f"{mode}\t{group}\t{bank}\t{tied[(group, bank)]} pins tied")
+        measured = [(entry["worst"], bank) for bank, entry in per_bank.items() if "worst" in entry]
+        if not measured:
+            what = " captured in another bank" if group == "dn_out" else ""
+            fail(f"{mode}: no figures for {group}{what}")
+        worst_value, worst_bank = min(measured)
+        worst = per_bank[worst_bank]
+        budget = budgets[group]
+        allowed = worst_value + (uncertainty if group == "dn_out" else 0.0)
+        guard = allowed - budget
+        groups[group] = {"banks": per_bank, "worst": worst_value, "bank": worst_bank, "port": worst["port"],
+                         "driver": worst["driver"], "allowed": allowed, "budget": budget, "guard": guard}
+        if group == "dn_out":
+            text = (f"{mode} {group} minimum budget {budget:g} ps, smallest measured between banks "
+                    f"{worst_value:.2f} ps + hold uncertainty {uncertainty:g} ps = {allowed:.2f} ps, guard "
+                    f"{guard:.2f} ps ({worst['port']} of {worst_bank} driven by {worst['driver']})")
+        else:
+            text = (f"{mode} {group} minimum budget {budget:g} ps, earliest arrival {worst_value:.2f} ps, "
+                    f"guard {guard:.2f} ps ({worst['port']} of {worst_bank} from {worst['driver']})")
+        check(f"budget {group} {mode}", guard >= 0, text)
+    result["groups"][mode] = groups
+
+    # The top's capture of the bottom row, which the slice repairs for hold on its own side of the pin
+    if not top:
+        fail(f"{mode}: every dn_out pin is captured in a bank, none in the top")
+    per_bank = {}
+    for bank in sorted(top):
+        slack, value, port, driver = min(top[bank])
+        budget_value, budget_port = min((item[1], item[2]) for item in top[bank])
+        per_bank[bank] = {"pins": len(top[bank]), "slack": slack, "port": port, "driver": driver,
+                          "worst": budget_value, "worst_port": budget_port}
+        print(f"{mode}\tdn_out to the top\t{bank}\t{len(top[bank])} pins\tworst slack {slack:.1f}\t{port}\t"
+              f"worst {budget_value:.1f}\t{budget_port}")
+    slack_bank = min(per_bank, key=lambda bank: per_bank[bank]["slack"])
+    budget_bank = min(per_bank, key=lambda bank: per_bank[bank]["worst"])
+    entry = per_bank[slack_bank]
+    result["top"][mode] = {"banks": per_bank, "slack": entry["slack"], "bank": slack_bank, "port": entry["port"],
+                           "worst": per_bank[budget_bank]["worst"], "worst_bank": budget_bank,
+                           "allowed": per_bank[budget_bank]["worst"] + uncertainty}
+    check(f"top capture {mode}", entry["slack"] >= 0,
+          f"{mode} dn_out captured in the top, worst hold slack in the slice {entry['slack']:.2f} ps at "
+          f"{entry['port']} of {slack_bank}, smallest output budget measured {per_bank[budget_bank]['worst']:.2f} ps "
+          f"({per_bank[budget_bank]['worst_port']} of {budget_bank}), which the top repairs")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--flat", nargs="+", required=True, help="MODE=FILE from the flat measurement")
@@ -317,79 +439,37 @@ def main():
     parser.add_argument("--bank-sdc", required=True, help="the bank's functional constraints")
     parser.add_argument("--shift-sdc", required=True, help="the bank's shift constraints")
     parser.add_argument("--config", required=True, help="the bank's flow configuration")
-    parser.add_argument("--bus-mode", default="func", help="the mode that times the bus pins")
     parser.add_argument("--json", help="write every figure and check here")
     args = parser.parse_args()
 
     flat = pairs(args.flat, "MODE")
     alone = pairs(args.alone, "MODE")
     clock_files = pairs(args.clocks, "CORNER")
-    if set(flat) != set(alone):
-        fail(f"modes differ: flat {sorted(flat)}, alone {sorted(alone)}")
-    if args.bus_mode not in flat:
-        fail(f"no flat measurement of mode {args.bus_mode}")
-    budgets, uncertainty = read_budgets(args.bank_sdc)
+    if set(clock_files) != set(CORNERS):
+        fail(f"clock pins must be measured at {' and '.join(CORNERS)}, not {' and '.join(sorted(clock_files)) or 'none'}")
+    if set(flat) != set(MODES) or set(alone) != set(MODES):
+        fail(f"modes must be {' and '.join(MODES)}: flat {sorted(flat)}, alone {sorted(alone)}")
+    sdc = {"func": args.bank_sdc, "shift": args.shift_sdc}
+    budgets, uncertainty = {}, {}
+    for mode in MODES:
+        budgets[mode], uncertainty[mode] = read_budgets(sdc[mode])
     window = read_window(args.shift_sdc)
     margin = read_margin(args.config)
 
     result = {"inputs": {"flat": flat, "alone": alone, "clocks": clock_files, "bank_sdc": args.bank_sdc,
                          "shift_sdc": args.shift_sdc, "config": args.config},
               "budgets": budgets, "hold_uncertainty": uncertainty, "window": window, "margin": margin,
-              "groups": {}, "clocks": {}, "hold": {}, "checks": []}
+              "window_margin": {"margin": WINDOW_MARGIN, "early": window["early"] + WINDOW_MARGIN,
+                                "late": window["late"] - WINDOW_MARGIN, "corners": {}},
+              "groups": {}, "top": {}, "clocks": {}, "hold": {}, "checks": []}
 
     def check(name, passed, text):
         result["checks"].append({"name": name, "pass": passed, "text": text})
         print(f"bank budgets: {'PASS' if passed else 'MISS'}, {text}")
 
-    # Bus groups in the mode that times them
-    rows, flat_search = read_rows(flat[args.bus_mode])
-    unchecked = [row for row in rows if row[0] == "unchecked"]
-    if unchecked:
-        fail(f"{args.bus_mode}: {len(unchecked)} bus pins without a timed driver, such as {unchecked[0][2]} of {unchecked[0][1]}")
-    references = {row[1]: float(row[2]) for row in rows if row[0] == "reference"}
-    if len(references) != 8:
-        fail(f"{args.bus_mode}: {len(references)} bank references, not 8")
-    banks = sorted(references)
-    figures = collections.defaultdict(list)
-    tied = collections.defaultdict(int)
-    for row in rows:
-        if row[0] in ("input", "output"):
-            figures[(group_of(row[2]), row[1])].append((float(row[3]), row[2], row[4]))
-        elif row[0] == "tied":
-            tied[(group_of(row[2]), row[1])] += 1
-    for group in GROUPS:
-        per_bank = {}
-        for bank in banks:
-            values = figures.get((group, bank), [])
-            if not values and not tied[(group, bank)]:
-                fail(f"{args.bus_mode}: no {group} figures in {bank}")
-            if values and tied[(group, bank)]:
-                fail(f"{args.bus_mode}: {group} of {bank} is tied in part")
-            if values:
-                # inputs: the earliest arrival binds; outputs: the latest requirement, written as the
-                # output budget, where the smallest binds
-                value, port, driver = min(values)
-                per_bank[bank] = {"pins": len(values), "worst": value, "port": port, "driver": driver}
-                print(f"{args.bus_mode}\t{group}\t{bank}\t{len(values)} pins\tworst {value:.1f}\t{port}\t{driver}")
-            else:
-                per_bank[bank] = {"tied": tied[(group, bank)]}
-                print(f"{args.bus_mode}\t{group}\t{bank}\t{tied[(group, bank)]} pins tied")
-        measured = [entry for entry in per_bank.values() if "worst" in entry]
-        if not measured:
-            fail(f"{args.bus_mode}: no figures for {group}")
-        worst = min(measured, key=lambda entry: entry["worst"])
-        allowed = worst["worst"] + (uncertainty if group == "dn_out" else 0.0)
-        guard = allowed - budgets[group]
-        result["groups"][group] = {"banks": per_bank, "worst": worst["worst"], "allowed": allowed,
-                                   "budget": budgets[group], "guard": guard}
-        if group == "dn_out":
-            text = (f"{group} minimum budget {budgets[group]:g} ps, smallest measured {worst['worst']:.2f} ps "
-                    f"+ hold uncertainty {uncertainty:g} ps = {allowed:.2f} ps, guard {guard:.2f} ps "
-                    f"({worst['port']} driven by {worst['driver']})")
-        else:
-            text = (f"{group} minimum budget {budgets[group]:g} ps, earliest arrival {worst['worst']:.2f} ps, "
-                    f"guard {guard:.2f} ps ({worst['port']} from {worst['driver']})")
-        check(f"budget {group}", guard >= 0, text)
+    # Bus groups in each mode
+    for mode in MODES:
+        bus_groups(mode, flat[mode], budgets[mode], uncertainty[mode], result, check)
 
     # Skew between the clock pins of each bank, at each corner
     for corner in sorted(clock_files):
@@ -427,6 +507,15 @@ def main():
         check(f"clock window {corner}", window["early"] <= low and high <= window["late"],
               f"{corner} cfg_clk against clk at the bank pins {low:.2f} ({low_bank}) to {high:.2f} ps ({high_bank}), "
               f"window {window['early']:g} to {window['late']:g} ps")
+        inner = result["window_margin"]
+        low_guard = low - inner["early"]
+        high_guard = inner["late"] - high
+        inner["corners"][corner] = {"low": low, "low_bank": low_bank, "high": high, "high_bank": high_bank,
+                                    "low_guard": low_guard, "high_guard": high_guard}
+        check(f"clock margin {corner}", low_guard >= 0 and high_guard >= 0,
+              f"{corner} clock pins {WINDOW_MARGIN:g} ps inside their window, bound {low:.2f} ({low_bank}) to "
+              f"{high:.2f} ps ({high_bank}) within {inner['early']:g} to {inner['late']:g} ps, "
+              f"guard {low_guard:.2f} ps early and {high_guard:.2f} ps late")
 
     # Hold loss of one-clock register paths, bank alone against the same endpoint in the slice
     def same_clock(row):

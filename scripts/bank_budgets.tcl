@@ -1,6 +1,6 @@
 # Measure what the slice gives each bank pin at the fast corner: the earliest arrival at the bank's
-# bus inputs and the hold requirement behind its bus outputs, both from the bank's own mean register
-# clock arrival, and the hold slack of every register endpoint inside the banks. The figures feed the
+# bus inputs and the hold requirement and hold slack behind its bus outputs, both from the bank's own
+# mean register clock arrival, and the hold slack of every register endpoint inside the banks. The figures feed the
 # bank's minimum budgets and hold margin (Bank port budgets). At the flat level it also gives, for each
 # bank, the arrival of clk and cfg_clk at the driver outside each clock pin and at the first leaf pin
 # inside it, since the timer gives no arrival at a hierarchical pin. With BUDGET_LEVEL=bank it reads
@@ -240,30 +240,34 @@ if {[catch {
     exit 0
   }
 
-  # Only the functional mode times the bus pins; in mode shift each scan flop takes its scan input
-  foreach bank [expr {$mode eq "func" ? $banks : {}}] {
+  # Bus pins of every bank, in either mode
+  foreach bank $banks {
     foreach pin [get_pins [list $bank/up_in_* $bank/dn_in_* $bank/dn_out_*]] {
       set port [string range [get_full_name $pin] [string length $bank/] end]
       if {[string match dn_out_* $port]} {
         set driver [inner_driver $pin]
         # The hold requirement of each edge is required = arrival - slack at the driver, and the later
         # of the two binds. It is written as an output budget, reference - required, in which the
-        # smallest binds. The pin lies on the driver's net, a buffer placed beside it.
+        # smallest binds, with the worst hold slack through the driver. The pin lies on the driver's
+        # net, a buffer placed beside it.
         set required {}
+        set slacks {}
         foreach rf {rise fall} {
           set early [get_property $driver arrival_min_$rf]
           set slack [get_property $driver slack_min_$rf]
           if {[string is double -strict $early] && [string is double -strict $slack]
               && abs($early) < 1e6 && abs($slack) < 1e6} {
             lappend required [expr {$early - $slack}]
+            lappend slacks $slack
           }
         }
         if {![llength $required]} {
           record $file [format "unchecked\t%s\t%s" $bank $port]
           continue
         }
-        record $file [format "output\t%s\t%s\t%.2f\t%s" $bank $port \
-          [expr {$reference($bank) - [tcl::mathfunc::max {*}$required]}] [get_full_name $driver]]
+        record $file [format "output\t%s\t%s\t%.2f\t%s\t%.2f" $bank $port \
+          [expr {$reference($bank) - [tcl::mathfunc::max {*}$required]}] [get_full_name $driver] \
+          [tcl::mathfunc::min {*}$slacks]]
       } else {
         set driver [outer_driver $pin]
         if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {

@@ -78,28 +78,50 @@ func_sdc=$(value_of --bank-sdc)
 shift_sdc=$(value_of --shift-sdc)
 config=$(value_of --config)
 flat_func=$(value_of --flat func)
+flat_shift=$(value_of --flat shift)
 alone_shift=$(value_of --alone shift)
-for file in "$func_sdc" "$shift_sdc" "$config" "$flat_func" "$alone_shift"; do
+for file in "$func_sdc" "$shift_sdc" "$config" "$flat_func" "$flat_shift" "$alone_shift"; do
   if [ -z "$file" ] || [ ! -r "$file" ]; then
     echo "bank budgets bad: FAIL, cannot find the input '$file' among the arguments"
     exit 1
   fi
 done
 
-# Each bus budget raised 1 ps above what the slice allows
-for group in up_in dn_in dn_out; do
-  allowed=$(figure "d['groups']['$group']['allowed']")
-  raised=$(python3 -c "import math, sys; print(math.floor(float(sys.argv[1])) + 1)" "$allowed")
-  delay=$([ $group = dn_out ] && echo set_output_delay || echo set_input_delay)
-  sed -E "s/^($delay \{\*\}\\\$core -min )[-0-9.]+( \[get_ports ${group}_\*\])/\1$raised\2/" "$func_sdc" > "$scratch/${group}_raised.sdc"
-  if cmp -s "$func_sdc" "$scratch/${group}_raised.sdc"; then
-    echo "bank budgets bad: FAIL, cannot raise the budget of $group in a copy of $func_sdc"
-    failed=1
-    continue
-  fi
-  swap "$func_sdc" "$scratch/${group}_raised.sdc"
-  expect "${group}_raised" "MISS, $group minimum budget $raised ps" "${swapped[@]}"
+# Each bus budget of each mode raised 1 ps above what the slice allows. Mode shift may give the
+# ports through the lists $core_inputs and $core_outputs.
+for mode in func shift; do
+  sdc=$([ $mode = func ] && echo "$func_sdc" || echo "$shift_sdc")
+  for group in up_in dn_in dn_out; do
+    allowed=$(figure "d['groups']['$mode']['$group']['allowed']")
+    raised=$(python3 -c "import math, sys; print(math.floor(float(sys.argv[1])) + 1)" "$allowed")
+    delay=$([ $group = dn_out ] && echo set_output_delay || echo set_input_delay)
+    list=$([ $group = dn_out ] && echo core_outputs || echo core_inputs)
+    sed -E "s/^($delay \{\*\}\\\$core -min )[-0-9.]+( (\[get_ports ${group}_\*\]|\\\$$list))$/\1$raised\2/" \
+      "$sdc" > "$scratch/${mode}_${group}_raised.sdc"
+    if cmp -s "$sdc" "$scratch/${mode}_${group}_raised.sdc"; then
+      echo "bank budgets bad: FAIL, cannot raise the budget of $group in a copy of $sdc"
+      failed=1
+      continue
+    fi
+    swap "$sdc" "$scratch/${mode}_${group}_raised.sdc"
+    expect "${mode}_${group}_raised" "MISS, $mode $group minimum budget $raised ps" "${swapped[@]}"
+  done
 done
+
+# The up bus budget of mode shift left out
+grep -Ev '^set_input_delay .* -min .*up_in_\*' "$shift_sdc" > "$scratch/shift_up_in_unset.sdc"
+swap "$shift_sdc" "$scratch/shift_up_in_unset.sdc"
+expect shift_up_in_unset "FAIL, .*shift_up_in_unset.sdc: 0 minimum budgets of up_in_\* on the core clock" "${swapped[@]}"
+
+# The bottom row's dn_out pin with the least hold slack in the top given a negative slack
+read bank port < <(python3 -c "
+import json, sys
+data = json.load(open(sys.argv[1]))
+print(data['top']['func']['bank'], data['top']['func']['port'])" "$scratch/good.json")
+awk -F '\t' -v bank="$bank" -v port="$port" 'BEGIN { OFS = "\t" } $1 == "output" && $2 == bank && $3 == port { $6 = "-1.50" } { print }' \
+  "$flat_func" > "$scratch/top_slack.txt"
+swap "$flat_func" "$scratch/top_slack.txt"
+expect top_slack_negative "MISS, func dn_out captured in the top, worst hold slack in the slice -1.50 ps" "${swapped[@]}"
 
 # A budget written in a form the check does not read
 sed -E 's/^(set_input_delay \{\*\}\$core -min )[-0-9.]+( \[get_ports dn_in_\*\])/\1$dn_in_min\2/' "$func_sdc" > "$scratch/unread.sdc"
@@ -151,6 +173,28 @@ if cmp -s "$shift_sdc" "$scratch/window_narrow.sdc"; then
 fi
 swap "$shift_sdc" "$scratch/window_narrow.sdc"
 expect window_narrowed "MISS, FF cfg_clk against clk .* window -$narrow to $narrow ps" "${swapped[@]}"
+
+# The window set 10 ps outside the fast corner's bound at each end, which holds the bound but not
+# the margin inside it
+read early late base < <(python3 -c "
+import json, math, sys
+data = json.load(open(sys.argv[1]))
+entry = data['clocks']['FF']
+print(math.floor(entry['low']) - 10, math.ceil(entry['high']) + 10, data['window']['base'])" "$scratch/good.json")
+from_cfg=$(python3 -c "import sys; print(float(sys.argv[1]) - float(sys.argv[2]))" "$base" "$early")
+from_clk=$(python3 -c "import sys; print(float(sys.argv[1]) + float(sys.argv[2]))" "$base" "$late")
+sed -E "s/^set_clock_uncertainty -hold [0-9.]+ -from (\[get_clocks cfg_clk\] -to \[get_clocks clk\])$/set_clock_uncertainty -hold $from_cfg -from \1/; s/^set_clock_uncertainty -hold [0-9.]+ -from (\[get_clocks clk\] -to \[get_clocks cfg_clk\])$/set_clock_uncertainty -hold $from_clk -from \1/; /^set_clock_latency -source /d" \
+  "$shift_sdc" > "$scratch/window_tight.sdc"
+if cmp -s "$shift_sdc" "$scratch/window_tight.sdc"; then
+  echo "bank budgets bad: FAIL, cannot tighten the window in a copy of $shift_sdc"
+  failed=1
+fi
+swap "$shift_sdc" "$scratch/window_tight.sdc"
+expect window_margin "MISS, FF clock pins [0-9.]+ ps inside their window, .* within $((early + 20)) to $((late - 20)) ps" "${swapped[@]}"
+if ! grep -q "PASS, FF cfg_clk against clk .* window $early to $late ps" "$scratch/window_margin.txt"; then
+  echo "bank budgets bad: FAIL, window_margin: the bound at FF does not lie within the window $early to $late ps, see $scratch/window_margin.txt"
+  failed=1
+fi
 
 # A measurement session without its parasitics
 BUDGET_LEVEL=bank BUDGET_MODE=func BUDGET_BANK_NETLIST="$func_sdc" BUDGET_SPEF="$scratch/no_such.spef" \

@@ -15,6 +15,7 @@ import sys
 import textwrap
 
 GROUPS = ("up_in", "dn_in", "dn_out")
+MODES = ("func", "shift")
 PARTS = ("PROVENANCE", "MINIMUM_BUDGETS", "CLOCK_WINDOW", "HOLD_MARGIN")
 
 
@@ -92,28 +93,93 @@ extraction ``parasitics/FF.spef``. {verdict}
     return wrap(text)
 
 
-def minimum_budgets(data):
-    groups = data["groups"]
+def names(banks):
+    quoted = [f"``{bank}``" for bank in banks]
+    return ", ".join(quoted[:-1]) + " and " + quoted[-1] if len(quoted) > 1 else "".join(quoted)
+
+
+def mode_table(data, mode):
+    groups = data["groups"][mode]
     banks = sorted(groups["up_in"]["banks"])
-    unc = data["hold_uncertainty"]
+    unc = data["hold_uncertainty"][mode]
     rows = []
     for bank in banks:
         row = [f"``{bank}``"]
         for group in GROUPS:
             entry = groups[group]["banks"][bank]
-            row.append("tied" if "worst" not in entry else f"{ps(entry['worst'])} (``{entry['port']}``)")
+            if "worst" in entry:
+                row.append(f"{ps(entry['worst'])} (``{entry['port']}``)")
+            else:
+                row.append("top" if "top" in entry else "tied")
         rows.append(row)
     rows.append(["worst"] + [ps(groups[group]["worst"]) for group in GROUPS])
     rows.append(["hold uncertainty added", "", "", f"+{ps(unc)}"])
     rows.append(["budget allowed"] + [ps(groups[group]["allowed"]) for group in GROUPS])
     rows.append(["budget set (``-min``)"] + [f"{groups[group]['budget']:g}" for group in GROUPS])
     rows.append(["guard"] + [ps(groups[group]["guard"]) for group in GROUPS])
-    rows.append(["check"] + [outcome(data["checks"], f"budget {group}") for group in GROUPS])
-    tied = [bank for bank in banks if "worst" not in groups["dn_in"]["banks"][bank]]
-    names = ['``' + bank + '``' for bank in tied]
-    names = ", ".join(names[:-1]) + " and " + names[-1] if len(names) > 1 else "".join(names)
-    tied_text = (f" The ``dn_in_*`` pins of {names} are tied in the top,"
-                 " since no bank lies above, and are not measured." if tied else "")
+    rows.append(["check"] + [outcome(data["checks"], f"budget {group} {mode}") for group in GROUPS])
+    return table(["bank", "``up_in_*`` earliest arrival", "``dn_in_*`` earliest arrival",
+                  "``dn_out_*`` output budget, between banks"], rows)
+
+
+def minimum_budgets(data):
+    groups, top = data["groups"], data["top"]
+    func, shift = groups["func"], groups["shift"]
+    budgets = data["budgets"]
+    unc = data["hold_uncertainty"]["func"]
+    banks = sorted(func["up_in"]["banks"])
+    tied = [bank for bank in banks if "tied" in func["dn_in"]["banks"][bank]]
+    bottom = sorted(top["func"]["banks"])
+    tied_text = (f" The ``dn_in_*`` pins of {names(tied)} are tied in the top, since no bank lies above,"
+                 " and are not measured." if tied else "")
+
+    # The top's capture of the bottom row
+    top_rows = []
+    for mode in MODES:
+        for bank in sorted(top[mode]["banks"]):
+            entry = top[mode]["banks"][bank]
+            top_rows.append([mode, f"``{bank}``", f"{entry['pins']:,}", f"{ps(entry['worst'])} (``{entry['worst_port']}``)",
+                             f"{ps(entry['slack'], 2)} (``{entry['port']}``)", outcome(data["checks"], f"top capture {mode}")])
+    need = top["func"]["worst"]
+    if need < 0:
+        need_text = (f"needs the bottom row's output held until {ps(-need)} ps after the bank's mean clock arrival, "
+                     f"which a bank budget of at most {ps(top['func']['allowed'])} ps would cover")
+    else:
+        need_text = (f"needs the bottom row's output held for no time after the bank's mean clock arrival "
+                     f"(smallest output budget {ps(need)} ps)")
+
+    # Mode shift against mode func
+    same = all(budgets["shift"][group] == budgets["func"][group] for group in GROUPS)
+    set_text = ", ".join(f"{budgets['shift'][group]:g} ps on ``{group}_*``" for group in GROUPS)
+    if same:
+        shift_text = (f"Mode shift sets the functional budgets as well ({set_text}). The buses reach the pins "
+                      "through the same launch registers and wires in both modes, so mode shift needs no smaller "
+                      "budget, and a smaller one would only make the bank's layout flow add hold buffers that "
+                      "mode func does not need.")
+    else:
+        shift_text = (f"Mode shift sets {set_text}, which differs from mode func. The buses reach the pins "
+                      "through the same launch registers and wires in both modes.")
+    shifts = [abs(shift[group]["worst"] - func[group]["worst"]) for group in GROUPS]
+    shift_text += (f" On the flat slice the worst figure of each group in mode shift lies within "
+                   f"{ps(max(shifts))} ps of that in mode func.")
+
+    between = func["dn_out"]
+    dn_budget = budgets["func"]["dn_out"]
+    if between["guard"] >= 0:
+        between_text = (f"so the bank could promise up to {ps(between['allowed'])} ps, and its budget of "
+                        f"{dn_budget:g} ps leaves a guard of {ps(between['guard'])} ps")
+    else:
+        between_text = (f"so the bank could promise no more than {ps(between['allowed'])} ps, which its budget of "
+                        f"{dn_budget:g} ps exceeds by {ps(-between['guard'])} ps")
+    count = {1: "one", 2: "two", 3: "three", 4: "four"}.get(len(bottom), str(len(bottom)))
+    if top["func"]["allowed"] < dn_budget:
+        repair_text = ("A budget that covered it would make every bank hold its outputs longer, at the cost of "
+                       f"hold buffers in all eight. The bank therefore sets {dn_budget:g} ps, and the slice's "
+                       "layout flow repairs the hold of that capture on its own side of the pin, in the "
+                       f"{count} banks of the bottom row only.")
+    else:
+        repair_text = (f"The budget of {dn_budget:g} ps covers that as well, and the slice's layout flow still "
+                       "repairs the hold of that capture on its own side of the pin.")
     text = f"""
 Minimum budgets
 ---------------
@@ -126,28 +192,48 @@ bank. If the slice delivers earlier than the bank was told, a path that the
 bank repaired for hold alone can fail in the slice.
 
 The figures come from flat timing of the slice with its eight banks at the fast
-corner in functional mode, with the slice's constraints and propagated clocks.
-For each input pin the earliest arrival is read at its driver outside the bank,
-which lies before the pin on its net, so the pin itself sees nothing earlier.
-It is given less the bank's mean clock arrival. For each ``dn_out_*`` pin the
-hold requirement, arrival less hold slack, is read at its driver inside the
-bank, a buffer placed beside the pin, on each edge, and the later binds. It is
-given as an output budget, the bank's mean clock arrival less the requirement,
-so that the smallest binds.
+corner, in each mode with the slice's constraints of that mode and propagated
+clocks. For each input pin the earliest arrival is read at its driver outside
+the bank, which lies before the pin on its net, so the pin itself sees nothing
+earlier. It is given less the bank's mean clock arrival. For each ``dn_out_*``
+pin the hold requirement, arrival less hold slack, is read at its driver inside
+the bank, a buffer placed beside the pin, on each edge, and the later binds. It
+is given as an output budget, the bank's mean clock arrival less the
+requirement, so that the smallest binds.
 
-The bank's own hold check asks the arrival at an output to be no earlier than
-the mean clock arrival less the budget, plus the hold uncertainty of
-{ps(unc, 0)} ps. The requirement measured in the slice already holds the
-slice's own uncertainty, so the bank is at least as strict as the slice where
-the budget is no larger than the measured figure plus {ps(unc, 0)} ps. For the
-inputs the budget must be no later than the earliest arrival. The guard is what
-is left: allowed less set. The budgets set are the ``-min`` delays against
-``clk`` in the bank's functional constraints.
+For the inputs the budget must be no later than the earliest arrival. The
+bank's own hold check asks the arrival at an output to be no earlier than the
+mean clock arrival less the budget, plus the hold uncertainty of {ps(unc, 0)} ps.
+The requirement measured in the slice already holds the slice's own
+uncertainty, so the bank is at least as strict as the slice where the budget is
+no larger than the measured figure plus {ps(unc, 0)} ps. The guard is what is
+left: allowed less set. The budgets set are the ``-min`` delays against ``clk``
+in the bank's constraints of each mode.
 
-The table gives, for each bank, the worst pin of each group, then the worst of
-all banks.{tied_text}
+The ``dn_out_*`` pins of most banks are captured by the bank below, at its
+``dn_in_*`` pins. Those of the bottom row, {names(bottom)}, are captured by the
+top's read sequencer. Between banks the smallest output budget measured is
+{ps(between['worst'])} ps in mode func (``{between['port']}`` of ``{between['bank']}``),
+{between_text}. The read sequencer {need_text}. {repair_text} For those pins
+the check asks the flat slice to have no negative hold slack instead.
 
-{table(['bank', '``up_in_*`` earliest arrival', '``dn_in_*`` earliest arrival', '``dn_out_*`` output budget'], rows)}
+{shift_text}
+
+For each bank the tables give you the worst pin of each group, then the worst
+of all banks. A ``dn_out_*`` entry of "top" is a bank of the bottom row, whose
+output is listed with the top's capture.{tied_text}
+
+In mode func:
+
+{mode_table(data, "func")}
+
+In mode shift:
+
+{mode_table(data, "shift")}
+
+The top's capture of the bottom row's ``dn_out_*`` pins:
+
+{table(['mode', 'bank', 'pins', 'smallest output budget', 'worst hold slack', 'check'], top_rows)}
 """
     return wrap(text)
 
@@ -189,7 +275,13 @@ def clock_window(data):
         entry = data["clocks"][corner]
         worst += ["", f"{ps(entry['low'])} to {ps(entry['high'])}"]
     rows.append(worst)
-    rows.append(["check"] + sum([["", outcome(data["checks"], f"clock window {corner}")] for corner in corners], []))
+    rows.append(["check, window"] + sum([["", outcome(data["checks"], f"clock window {corner}")] for corner in corners], []))
+    inner = data["window_margin"]
+    rows.append([f"guard to {ps(inner['early'], 0)} and {ps(inner['late'], 0)}"]
+                + sum([["", f"{ps(inner['corners'][corner]['low_guard'])} and {ps(inner['corners'][corner]['high_guard'])}"]
+                       for corner in corners], []))
+    rows.append([f"check, {ps(inner['margin'], 0)} ps inside"]
+                + sum([["", outcome(data["checks"], f"clock margin {corner}")] for corner in corners], []))
     header = ["bank"] + sum([[f"{corner} mean skew", f"{corner} bound"] for corner in corners], [])
     spreads = []
     for corner in corners:
@@ -199,6 +291,7 @@ def clock_window(data):
         spreads.append(f"at {corner} the mean skew is at most {ps(mean)} ps either way, and the derates widen "
                        f"the bound by up to {ps(spread)} ps on each side of it")
     spread_text = "; ".join(spreads)
+    inner = data["window_margin"]
     text = f"""
 Clock pins in mode shift
 ------------------------
@@ -218,7 +311,10 @@ and late. The bound takes the earliest ``cfg_clk`` arrival less the latest
 ``clk`` arrival, and the latest ``cfg_clk`` arrival less the earliest ``clk``
 arrival, each from whichever end of the net gives the wider figure, so that it
 holds the pins' skew with the early and late derates of the slice's trees. The
-check asks each bound to lie within the window. Of the figures below, {spread_text}.
+check asks each bound to lie within the window, and a second check asks it to
+lie {ps(inner['margin'], 0)} ps inside both ends, from {ps(inner['early'], 0)} to {ps(inner['late'], 0)} ps, which
+leaves room for a later change to either tree. The guard is the distance of the
+bound from those inner limits. Of the figures below, {spread_text}.
 
 {table(header, rows)}
 """
@@ -287,11 +383,15 @@ def main():
             template = handle.read()
     except OSError as error:
         fail(f"cannot read {args.template}: {error.strerror}")
-    for key in ("groups", "clocks", "hold", "checks", "window", "margin", "hold_uncertainty", "written"):
+    for key in ("groups", "top", "clocks", "hold", "checks", "window", "window_margin", "margin", "budgets",
+                "hold_uncertainty", "written"):
         if key not in data:
             fail(f"{args.measurements} has no '{key}'")
-    if set(data["groups"]) != set(GROUPS) or len(data["clocks"]) < 2 or not data["hold"]:
-        fail(f"{args.measurements} lacks a bus group, a corner of the clock pins or a mode of the hold loss")
+    if (set(data["groups"]) != set(MODES) or any(set(data["groups"][mode]) != set(GROUPS) for mode in MODES)
+            or set(data["top"]) != set(MODES) or len(data["clocks"]) < 2
+            or set(data["window_margin"].get("corners", {})) != set(data["clocks"]) or not data["hold"]):
+        fail(f"{args.measurements} lacks a mode or group of the budgets, a corner of the clock pins or a mode of "
+             "the hold loss")
 
     lines = template.split("\n")
     for name in PARTS:

@@ -345,6 +345,34 @@ def check_latency(args, goals):
     record(target, limit, measured, result.returncode == 0)
 
 
+def slug(target):
+    return "targets-" + re.sub(r"[^a-z0-9]+", "-", target.lower()).strip("-")
+
+
+def apply_pending(path):
+    """Rows of the pending list keyed targets-SLUG leave a failing target open. A row whose target passes
+    or is missing fails, as sign-off treats its own rows."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        record("pending list", "readable", f"cannot read {path}: {error.strerror}", False)
+        return
+    keys = {line.split()[0] for line in lines if line.strip() and line.split()[0].startswith("targets-")}
+    by_slug = {slug(row[0]): index for index, row in enumerate(rows)}
+    for key in sorted(keys):
+        if key not in by_slug:
+            record(f"pending row {key}", "names a target", "no target of that name", False)
+            continue
+        index = by_slug[key]
+        target, limit, measured, state = rows[index]
+        if state == "PASS":
+            record(f"pending row {key}", "a target that fails", f"{target} passes, so the row must go", False)
+        else:
+            rows[index] = (target, limit, measured, "OPEN")
+            print(f"targets: OPEN {target}: listed as {key} in {path}")
+
+
 def read_limits(path):
     with open(path, "rb") as handle:
         limits = tomllib.load(handle)
@@ -368,6 +396,7 @@ def main():
     parser.add_argument("--clock-dir", required=True)
     parser.add_argument("--bank-insertion", required=True)
     parser.add_argument("--latency-log", required=True)
+    parser.add_argument("--pending", help="the pending list, whose targets-* rows leave failing targets open")
     args = parser.parse_args()
 
     periods, goals = read_limits(args.limits)
@@ -379,6 +408,8 @@ def main():
     check_clocks(args, periods)
     check_insertion(args)
     check_latency(args, goals)
+    if args.pending:
+        apply_pending(args.pending)
 
     # Print the table
     widths = [max(len(row[column]) for row in rows + [("target", "limit", "measured", "result")]) for column in range(4)]
@@ -386,7 +417,8 @@ def main():
     for row in [("target", "limit", "measured", "result")] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     failed = sum(row[3] == "FAIL" for row in rows)
-    print(f"targets: {len(rows) - failed} passed, {failed} failed")
+    opened = sum(row[3] == "OPEN" for row in rows)
+    print(f"targets: {len(rows) - failed - opened} passed, {opened} open, {failed} failed")
     return 1 if failed else 0
 
 

@@ -5,7 +5,18 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 scratch=${TARGETS_SCRATCH:-$root/build/targets/faults}
 good_log=${TARGETS_GOOD:-$root/build/targets/targets.txt}
-arguments=("$@")
+# The fault cases judge every target on its own, without the pending list
+arguments=()
+pending=""
+while [ $# -gt 0 ]; do
+  if [ "$1" = "--pending" ]; then
+    pending=$2
+    shift 2
+  else
+    arguments+=("$1")
+    shift
+  fi
+done
 mkdir -p "$scratch"
 passed=0
 failed=0
@@ -32,8 +43,8 @@ expect_failure() {
   local name=$1 target=$2 message=$3 name_of_option=$4 value=$5
   local log=$scratch/$name.log changed=() index
   echo "case: $name"
-  if ! grep -qF "targets: PASS $target: " "$good_log"; then
-    fail "$name: the good run does not pass '$target', see $good_log"
+  if ! grep -qF "targets: PASS $target: " "$good_log" && ! grep -qF "targets: OPEN $target: " "$good_log"; then
+    fail "$name: the good run neither passes '$target' nor lists it as open, see $good_log"
     return
   fi
   for ((index = 0; index < ${#arguments[@]}; index++)); do
@@ -143,6 +154,23 @@ else
   else
     fail "bank_slvt: no bank layout '$bank_def'"
   fi
+fi
+
+# A pending row whose target passes must fail, as sign-off's own rows do
+echo "case: pending_passing"
+printf 'targets-slvt-share-bank  a target that passes\n' > "$scratch/pending_passing"
+python3 "$root/scripts/check_targets.py" "${arguments[@]}" --pending "$scratch/pending_passing" \
+  > "$scratch/pending_passing.log" 2>&1
+status=$?
+line=$(grep -F "targets: FAIL pending row targets-slvt-share-bank: " "$scratch/pending_passing.log")
+if ! grep -qF "targets: PASS SLVT share, bank: " "$good_log"; then
+  fail "pending_passing: the good run does not pass 'SLVT share, bank', see $good_log"
+elif [ $status -eq 0 ] || ! grep -qF "passes, so the row must go" <<< "$line"; then
+  fail "pending_passing: the check did not fail on the row, see $scratch/pending_passing.log"
+else
+  echo "$line"
+  echo "pass: pending_passing, exit $status"
+  passed=$((passed + 1))
 fi
 
 echo "bad inputs: $passed passed, $failed failed"

@@ -36,7 +36,8 @@ proc bank_pin_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Place a pin buffer one micron clear of the memory's pin edge
+# Place a pin buffer one micron clear of the memory's pin edge. A pin buffer of twelve drives there
+# raised the IR drop at the north end of the memory over the bank's 1%.
 set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set clearance [ord::microns_to_dbu 1.0]

@@ -36,7 +36,7 @@ First review
      - The return register is removed, and the station of row 0 feeds the
        column merge directly.
      - ``+test=latency``, and a flat netlist simulation of each bank's latency
-       (not yet run)
+       (``make netlist-sim``)
    * - Only the word that resumed a paused large cell was checked against the
        read schedule. A later word of the same cell could then meet a read on a
        single-port SRAM.
@@ -131,6 +131,110 @@ cases held against the plan, and each led to a fix.
      - The netlist simulations shift every chain of both levels with
        ``cfg_clk`` 300 ps early and late against ``clk``, and fail when a
        lock-up latch is bypassed
+
+Clocking review
+---------------
+
+The clock structure of release 1.1 (*Kelantan-PB design plan*, section
+Clocking) was reviewed by a reviewer who was given only the requirement and
+the plan, before the layouts that the release is built from. The reviewer
+estimated the delays that the plan did not state. Of the twelve findings, the
+table gives each with what was done and the run that covers it. Figures are
+from the routed layouts named in *Clock trees of release 1.1*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - finding
+     - severity
+     - fix
+     - test or run
+   * - Both clocks were placed in the middle of the south edge, which falls
+       inside the data lane ``rd_data[319:256]`` and splits the lane order of
+       the interface.
+     - must fix
+     - Both clocks stand between the fourth and fifth data lanes, 21 um west
+       of the column channel. The interface's *Slice pins* and the floorplan
+       check give that order.
+     - ``make slice-route``, floorplan check *port order*
+   * - With about 400 ps of insertion on the strip's I/O registers, port
+       budgets counted from the port would leave no time on the queue-manager
+       and scheduler links.
+     - must fix
+     - No change of design. Every port budget counts from the mean clock
+       arrival at the slice's registers, as the constraints state. The plan
+       now says so, and the integration guide gives the insertion at both
+       corners, which the chip's clock must deliver ahead of the slice's
+       ports.
+     - slice sign-off, timing check of the port budgets
+   * - The insertion table did not add up (15 + 250 + 160 is not 400), and it
+       gave the bank's view as 160 ps in one place and 165 in another.
+     - must fix
+     - The table gives the measured figure of each part, and the strip's
+       delay chain is set from the routed bank's own view in every run.
+     - ``make targets``, rows of the top's and the bank's port registers
+   * - The budgets were given at the slow corner only, and a strip made of
+       delay cells and banks reached through long wires would part at the
+       fast corner.
+     - must fix
+     - The plan gives every part at both corners. The balance is checked at
+       both corners on the flat slice.
+     - ``make targets``, *top to bank registers* at both corners, and ``make
+       flat-timing``
+   * - The strip and the trunks part at the port, so hold checks between the
+       strip and the banks carry the derates of about 400 ps of clock path on
+       each side. The reviewer proposed hanging the strip on the trunk after
+       row 0's delay buffers.
+     - must fix
+     - Tried: the strip's port registers then saw the clock at 449 ps
+       instead of 411 ps, routed, because the strip's own tree is about
+       190 ps deep. The strip parts at the port, and the layout flow repairs
+       the hold that the derates cost, on both sides of the bank pins.
+     - ``make flat-timing``, hold at the fast corner in both modes
+   * - The memory clock window was stated at the slow corner only, against
+       the registers' mean, while the hold it protects is checked at the fast
+       corner.
+     - must fix
+     - The memory clock check measures the window at both corners, and the
+       plan gives both.
+     - ``make memory-clock``
+   * - Skew between bank rows was not budgeted, and rows 1 and 2 part at the
+       trunk's source.
+     - should fix
+     - The lower rows are brought level with row 3 by delay buffers at the
+       clock tree stage. The skew left between rows after routing is
+       measured on the flat slice at both corners and covered by flat timing
+       of the down bus.
+     - ``make flat-timing``, ``make targets``
+   * - The ``cfg_clk`` window at the bank pins had no stated basis and left no
+       room for skew between the slice's two clock ports.
+     - should fix
+     - The window is that of the bank's shift constraints (*Bank port
+       budgets*). The integration guide states that in mode shift both slice
+       clock ports carry one clock from one point.
+     - ``make budgets``, window with 20 ps inside each end
+   * - The driver and slew at the bank's clock pin in its view differ from
+       the row buffer that drives it in the slice.
+     - should fix
+     - No change. The view is written without a driving cell, and the slice's
+       own timing of the bank pins uses the row buffers as built.
+     - flat timing across the bank pins
+   * - Cells, thresholds and layers of each part of the trees were missing.
+     - should fix
+     - The plan gives a table of the parts with their cells and layers.
+     - plan
+   * - The channel buffers had no placement or power plan.
+     - should fix
+     - The rows of the channels between bank rows, with their taps and rails,
+       are kept for the trunks' buffers, delay buffers and repairs.
+     - slice sign-off, placement and power grid checks
+   * - Clock power, the SLVT share and the clock figures were missing from the
+       main figures, and three figures there disagreed with the body.
+     - note
+     - The main figures give the clock figures, and the three figures now
+       match the body.
+     - ``make targets``, SLVT share; slice sign-off, power
 
 Figures found sound
 -------------------

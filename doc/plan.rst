@@ -460,15 +460,141 @@ same cycle. It is estimated at about 540 ps.
 Clocking
 --------
 
-The top builds one ``clk`` tree for its own registers and the eight bank clock
-pins, balanced against the clock insertion delay that the bank's timing view
-gives. That insertion is the mean clock arrival at the bank's port registers,
-the registers that the top's own port registers exchange data with, and not
-the latest of all the bank's sinks. The ``cfg_clk`` tree is built in the same
-way. The two clocks are
-asynchronous. A ring setting that the core uses crosses to ``clk`` through a
-request and acknowledge handshake with two-stage synchronizers, and every
-crossing is bounded to one ``clk`` period in the constraints.
+Both clocks enter the slice between its fourth and fifth data lanes, near the
+middle of the south edge and below the channel between the two bank columns.
+Each clock has two parts in the top: a compact tree for the strip's own
+registers, and a trunk that carries the clock up that channel to the eight bank
+pins. Each bank has its own tree behind its pins. The strip and the banks are
+balanced at one point, the root of the strip's tree, and not along every path.
+The two clocks are asynchronous. A ring setting that the core uses crosses to
+``clk`` through a request and acknowledge handshake with two-stage
+synchronizers, and every crossing is bounded to one ``clk`` period in the
+constraints.
+
+Every port budget of both levels counts from the mean clock arrival at that
+level's registers, as the constraints set them. The insertion of the slice, at
+both corners, is therefore part of its interface: the chip's clock must reach
+the slice's clock ports that much ahead of the registers that drive and take
+the slice's ports. The integration notes give it for each corner.
+
+Each picosecond of clock path below the point where two registers' paths part
+is derated by 5% both ways, so a hold check between them loses a tenth of that
+depth. The structure therefore keeps the trees shallow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - layers
+     - placed
+   * - slice port buffer
+     - ``BUFx16f``, SLVT
+     - signal layers
+     - beside each clock pin
+   * - trunk source and spine
+     - ``BUFx24``, SLVT
+     - M6 and M7, double width and spacing
+     - top of the strip, and the channel below row 2, at the column channel
+   * - row buffers and their delay buffers
+     - ``BUFx24`` and ``BUFx4f``, SLVT
+     - signal layers to the bank pins
+     - the strip's top and the channels between bank rows
+   * - strip trees and their delay buffers
+     - ``BUFx12f``, ``BUFx16f``, ``BUFx24`` and ``BUFx4f``, SLVT
+     - signal layers
+     - the strip
+   * - bank tree
+     - ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, SLVT; clock gates ``ICGx1``,
+       SLVT
+     - M2 to M6
+     - the bank
+   * - bank memory branches
+     - ``BUFx24`` beside the root, ``BUFx6f`` beside each memory pin, SLVT
+     - M2 to M6
+     - the bank
+
+The channels between bank rows hold rows with taps and rails across the full
+width of the slice, which the global placer leaves to the trunks, the delay
+buffers and repairs.
+
+Bank tree
+~~~~~~~~~
+
+The bank's pins stand in the middle of its south edge. The tree builder makes
+the register tree from the SLVT buffers in the table, with its root beside the
+pin. Registers are clustered 40 at most within 60 um, and the skew between
+them is bounded at 30 ps, which the builder takes in six levels. The two
+clock gates are SLVT cells of the size that synthesis gave them. A gate of
+eight drives took about 17 ps off its registers' clock at the slow corner but
+cost the bank about 570 more hold buffers, so the gates keep their size.
+
+The memory clock pins are at the north ends of the memories, about 115 um
+from the clock pin, and their wires alone take about 60 ps at the slow corner.
+They hang on branches of their own beside the root, on the pin's net: a pin
+buffer beside each memory pin, and a branch buffer for up to four pin buffers.
+The pin buffers are of six drives, since a buffer of twelve drives beside the
+north end of a memory raised the bank's IR drop to 1.12%, over its 1% share.
+The memories are then two cells from the pin where the registers are six or
+seven.
+
+Slice trunks
+~~~~~~~~~~~~
+
+A buffer beside each clock pin takes the clock from the port's weak driver
+and drives both the trunk and the strip's tree. The column channel has no
+rows, so the trunk's buffers stand in the strip and in the channels between
+bank rows. The trunk's source at the top of the strip
+drives the row buffers of rows 0 and 1 and a spine buffer in the channel below
+row 2, which drives the row buffers of rows 2 and 3. On M6 and M7 a wire of
+250 um is about as fast as two of 125 um with a buffer between them, so the
+trunk stops only where it splits. Each row buffer drives the clock pins of the
+two banks of its row, 70 to 80 um to either side. Delay buffers in front of the
+lower rows' buffers bring their pins level with row 3 at the clock tree stage,
+within 8 ps of the estimate. What routing leaves between rows is measured on
+the flat slice.
+
+``cfg_clk`` has a trunk of the same shape beside that of ``clk``. The bank's
+shift constraints let its ``cfg_clk`` pin arrive from 60 ps before to 120 ps
+after its ``clk`` pin (*Bank port budgets*), so delay buffers in front of the
+``cfg_clk`` trunk's source bring its pins 30 ps after those of ``clk`` at the
+slow corner, the middle of that window. With the derates of both trunks every
+pin must stay at least 20 ps inside each end at both corners. In mode shift
+both slice clock ports must carry the one shift clock from one point.
+
+Strip trees and balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder makes the strip's ``clk`` tree from the SLVT buffers in the
+table, with clusters of 40 within 60 um and skew bounded at 40 ps. The strip's
+port registers must see the clock when the banks' port registers do, which is
+the bank pins' mean arrival plus the insertion that the bank's view gives. The
+strip's own tree is much shorter, so a chain of delay buffers in front of its
+root makes up the difference. Every strip register lies behind that chain, so
+the chain adds no skew between them. The ``cfg_clk`` strip tree, 80
+registers, is balanced against its banks the same way. Hung on the trunk after
+row 0's delay buffers instead of at the port's buffer, the strip's port
+registers saw the clock about 38 ps later, since the strip's own tree is about
+190 ps deep.
+
+The budgets below are the release's targets. The figures of the release
+layouts are in *Clock trees of release 1.1*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - slow corner
+     - fast corner
+   * - port to the bank pins
+     - 240 ps
+     - 150 ps
+   * - bank pin to the bank's port registers, view
+     - 160 ps
+     - 110 ps
+   * - port to the strip's port registers
+     - 400 ps
+     - 260 ps
 
 Memory clock skew
 ~~~~~~~~~~~~~~~~~
@@ -494,11 +620,9 @@ the slow corner, 50 to 55 ps at the fast one), the SRAMs took 1,981 of the
 bank's 4,404 hold buffers on their write data and were the latest sink of the
 bank's timing view, which the slice's tree then balanced against. At least
 15 ps ahead, write data needs almost no delay cells; at most 80 ps ahead, the
-write path keeps well over 100 ps of setup slack. The layout hangs each SRAM
-clock pin on the register tree through a tap buffer beside a tree buffer and a
-buffer beside the pin, and moves the tap towards the root until the pin lies
-in the window. The figures of the final layout are in *Closure of clocks,
-budgets and port buffers*.
+write path keeps well over 100 ps of setup slack. The branches of *Bank tree*
+put the SRAM clock pins in the window, and the layout flow stops if a pin
+falls outside it.
 
 In mode ``shift`` both clock ports carry the 10 ns shift clock. Clock gates use
 the platform's ICG cell through a wrapper, with its test enable on
@@ -573,7 +697,10 @@ The two clock ports can arrive with skew in shift mode, since each has its own
 tree. Within every level the chains are therefore grouped by clock, and a
 lock-up latch is placed at each change of clock domain along a chain,
 including the changes at bank boundaries. The chains inside each level are
-stitched by the layout flow.
+stitched by the layout flow. In the slice, once the strip's trees stand, each
+segment between lock-up latches takes its flops again leaf by leaf of the
+tree, so that neighbouring flops share their clock path and their shift links
+need no hold buffers.
 
 In the bank, the flow stitches the chains after the first global placement.
 The ``clk`` registers and the ``cfg_clk`` registers are each cut into eight
@@ -609,14 +736,23 @@ Main figures
      - about 540 ps
      - estimate
    * - bank utilization at start
-     - 51%
+     - 50%
      - estimate of the logic area
    * - M5 use of the feedthrough
-     - about 39%
-     - bus widths and track pitch
+     - about 37%
+     - bus widths and track pitch at the frozen outline
    * - crossing tracks in the top strip
-     - about 56%
+     - about 52%
      - estimate
+   * - ``clk`` insertion at the top's port registers
+     - at most 400 ps, slow corner
+     - *Clocking*
+   * - ``clk`` insertion at the bank's port registers, from its pin
+     - at most 160 ps in the slow view
+     - *Clocking*
+   * - memory clock pins ahead of the bank's registers
+     - 15 to 80 ps, slow corner
+     - *Memory clock skew*
    * - offers against demand
      - two messages per cycle for one cell per cycle
      - offer slots

@@ -1,0 +1,229 @@
+Clock trees of release 1.1
+==========================
+
+This record covers the decisions that took the clock structure of release 1.0
+(*Clock trees of release 1.0*) to that of release 1.1 (*Kelantan-PB design
+plan*, section Clocking). Each section gives what failed or cost too much, the
+fix and the figures before and after. Unless a table says otherwise, the
+figures are late arrivals of the rising edge at the slow corner, with the 5%
+late derate, read by the flow's own reports: the clock tree stage's estimate,
+or the router's extraction of the final layout (``make bank-route``,
+``make slice-route`` and its ``6_final`` report). All runs were made on this
+machine on 2026-12-24 in working trees on top of d022510; the release's own
+figures are in *Release 1.1*.
+
+Bank tree
+---------
+
+Release 1.0 built the bank's ``clk`` tree with the tree builder's default
+buffers. It took six levels of RVT buffers of about 40 ps each, 236.7 to
+244.0 ps, and the bank's slow view gave its port registers 234.0 ps.
+
+**A scripted tree of four stages.** A builder of our own split the registers
+by recursive bisection into leaves of 24, two levels of fanout four to six and
+a root beside the pin, all SLVT. The free registers came to 126 to 170 ps, but
+each clock gate, which drives about 500 registers spread over the bank's
+width from near its south edge, clocked its registers 40 to 60 ps after the
+free ones: with the gate driving its own leaves directly, through one strong
+buffer, or moved to the middle of its registers, the gated registers stayed at
+180 to 215 ps. The skew of 70 ps cost 1,167 to 2,814 hold buffers at the clock
+tree stage alone, against 378 in release 1.0. The builder was dropped.
+
+**The tree builder with SLVT cells.** With SLVT buffers of 12, 16 and 24
+drives, the root beside the pin, clusters of 40 within 60 um and skew bounded
+at 30 ps, the builder took six levels again, at 171.1 to 179.3 ps with 8.1 ps
+of skew. The bank's slow view gives its port registers 164.8 ps. Clusters of
+30 within 30 um gave 174.0 to 181.6 ps, clusters of 64 within 80 um
+170.6 to 178.5 ps, a slew aim of 60 ps 173.0 to 183.1 ps, and buffers of 16
+and 24 drives alone with skew bounded at 50 ps 176.1 to 189.9 ps.
+
+**Clock gate size.** The two gates drive about 500 registers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - tree at the clock tree stage
+     - bank hold buffers, final
+   * - ``ICGx1``, SLVT
+     - 171.1 to 179.3 ps
+     - 960
+   * - ``ICGx4``, SLVT
+     - 168.0 to 176.3 ps
+     - 1,402
+   * - ``ICGx8DC``, SLVT
+     - 154.3 to 160.9 ps
+     - 1,534
+
+The strongest gate would bring the view under 160 ps, but 574 more hold
+buffers in each bank, 4,592 in the chip, would break the chip's hold buffer
+target. The gates keep the size that synthesis gave them, and the bank's view
+stays at 164.8 ps, over the target of 160 ps. That target stays open.
+
+Memory clock pins
+-----------------
+
+The memory clock pins stand at the north ends of the memories, about 115 um
+from the clock pin, and their wires alone take about 60 ps. Release 1.0 hung
+each on a tap of the register tree. With the six-level SLVT tree, taps on the
+tree reached the memories 10 to 30 ps after the registers' mean, outside the
+window of 15 to 80 ps ahead, and a branch behind the tree's root loaded the
+root with 160 um of wire, which moved the registers to 164 ps and the memories
+to 10 to 19 ps after them.
+
+The memories now hang on two branch buffers beside the root, on the pin's own
+net, each feeding the pin buffers of up to four memories: two cells from the
+pin where the registers are six or seven. The pin buffer's size was set by the
+bank's IR drop and the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin buffers
+     - memory pins ahead of the registers' mean
+     - IR drop, VSS
+     - bank hold buffers
+   * - ``BUFx12f``, SLVT, one micron below the memory pin
+     - 48.6 to 65.4 ps
+     - 1.12%, failed, at the pin buffer of ``u_data_0``
+     - 960
+   * - ``BUFx12f``, SLVT, four microns below
+     - 48.6 to 65.4 ps
+     - 1.02%, failed, at the same buffer
+     - 972
+   * - ``BUFx6f``, RVT
+     - 14.1 to 30.7 ps, outside the window
+     - not run
+     - not run
+   * - ``BUFx6f``, SLVT
+     - 50.2 to 63.6 ps
+     - 0.95%
+     - 1,138
+
+The bank takes the last. The IR drop is the sign-off's own check (``signoff
+run signoff/pb_bank.toml --only power,ir``), the window the clock tree
+stage's estimate.
+
+Bank minimum budgets
+--------------------
+
+Of release 1.0's 1,883 bank hold buffers, 916 served the ``dn_out_*`` outputs
+under their minimum output budget of -40 ps, and 576 the ``up_in_*`` inputs,
+which the bank's flow timed at a minimum input delay of 0, as mode shift gave
+it (*Clock trees of release 1.0*). Between banks the slice needs far less than
+-40 ps: the smallest output budget that the flat slice of release 1.0 measured
+between banks was 37.5 ps. Only the bottom row's outputs, which the top's read
+sequencer captures, needed more, and the slice can repair that hold on its own
+side of the pin, in two banks rather than in all eight. The ``dn_out_*``
+budget is now 0. Mode shift drives the buses through the same launch
+registers and wires as mode func, so it now gives ``up_in_*`` and ``dn_in_*``
+the functional budgets of 3 and 8 ps, and the bank's flow no longer times them
+at 0. *Bank port budgets* checks both modes against the flat slice.
+
+With the SLVT tree and these budgets the bank took 349 hold buffers at the
+clock tree stage and 611 at global route, 960 in all.
+
+Slice trunks
+------------
+
+Release 1.0's slice tree reached the strip's registers through a path that
+climbed to the middle of the die and came back, four stages that served no
+strip register, and its bank pins were reached at 443 to 462 ps behind delay
+buffers. The strip's port registers saw the clock at 683.5 ps.
+
+The banks' clock pins now leave the tree builder's reach: the builder makes
+compact trees of the strip's registers alone, and the hooks build the trunks
+and balance the strip against the banks at the strip tree's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk
+     - bank pins, routed
+     - top's port registers, routed
+   * - source beside the port, a buffer in the strip and in every channel
+       between rows, clock pins at the east end of the edge, hold margin 15 ps
+     - not read
+     - 452.4 ps
+   * - source at the strip's top, one spine buffer below row 2, clock pins in
+       the middle of the edge inside lane 4, hold margin 8 ps
+     - 216.1 to 245.7 ps
+     - 394.4 ps
+   * - the same, clock pins between lanes 3 and 4
+     - 232.5 to 257.9 ps
+     - 411.1 ps
+   * - the same, strip tree hung on the trunk after row 0's delay buffers
+     - 248.3 to 295.0 ps
+     - 449.2 ps
+   * - the same as the third, rows levelled to whichever row the estimate put
+       latest
+     - 254.2 to 279.6 ps
+     - 441.8 ps
+   * - the third with a buffer beside each clock port
+     - 201.1 to 233.0 ps
+     - 374.7 ps
+   * - the same on the bank with ``BUFx6f`` memory pin buffers, scan segments
+       in clock tree order
+     - 189.2 to 234.5 ps
+     - 374.1 ps
+
+A wire of 250 um on M7 takes about as long as two of 125 um with a buffer
+between, so the trunk stops only where it splits. The clock pins first stood
+in the exact middle of the south edge, inside the lane ``rd_data[319:256]``;
+between the fourth and fifth lanes they stand 21 um from the column channel,
+which cost 17 ps. The port's own driver is a 2-drive buffer, and the 70 um to
+the trunk's source took 45 to 54 ps: a ``BUFx16f`` beside each clock pin took
+36 ps off the strip's port registers. The router's extraction of the trunk's
+nets tapered their double-width rule to the default width. The rule stays,
+since the placement estimate that balances the strip against the banks reads
+it: without it the estimate put the bank pins 35 ps later than with it, and
+the routed strip 30 ps later than the routed banks needed.
+
+Hold margin of the slice
+------------------------
+
+The slice's flow repaired hold to 15 ps at the clock tree stage and global
+route, and the repair on the routed slice to 8 ps. At 15 ps the early stages
+buffered most scan shift links whose slack lay between 8 and 15 ps: 3,434 of
+the 4,375 hold buffers of the first trunk layout's clock tree stage ended on a
+scan input. At 8 ps the clock tree stage inserted 1,704 hold buffers in the
+same slice, and the routed slice held 4,522 in all, against 11,140 in
+release 1.0.
+
+Scan order in the strip
+-----------------------
+
+The chains are stitched by place after the first global placement, before the
+trees stand, so neighbouring flops of a chain often hang on different leaves
+of the strip's tree. Of the 4,882 hold buffers of the slice with the port
+buffers, 3,096 ended on a scan input behind another scan flop. After the tree
+is built, each of the 32 segments between lock-up latches now keeps its flops
+and its ends and takes them again leaf by leaf (``flow/pb_slice/scan_order.tcl``):
+10,248 flops moved, and 199 buffers that repairs had put on the links were
+taken out. The lock-up latch behind a segment takes the clock net of its new
+last flop. The slice then held 2,068 hold buffers, 202 of them on scan
+inputs. ``make netlist-sim`` shifted all 16 chains of the slice and its banks
+at 0 and +-300 ps of ``cfg_clk`` against ``clk``, and the reset and flat
+latency simulations passed on the same netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 layouts
+   * - hold buffers, bank
+     - 1,883
+     - 1,138
+   * - hold buffers, slice top
+     - 11,140
+     - 2,068
+   * - hold buffers, chip
+     - 26,204
+     - 11,172
+   * - placed cells, chip, without taps, tie cells, fill, decap and macros
+     - 227,261
+     - 213,792
+
+The last two rows are ``scripts/cells_by_role.py`` on the flow's final layouts
+of both levels (``6_final.def``); *Release 1.1* gives the same from sign-off.

@@ -337,9 +337,15 @@ def pairs(items, what):
 def bus_groups(mode, path, budgets, uncertainty, result, check):
     """Check the minimum budgets of one mode against its flat measurement."""
     rows, _ = read_rows(path)
+    # In mode shift every scan flop takes its scan input, so most bus pins reach no timed endpoint in
+    # either level, and their budgets bind nothing there. In mode func every bus pin must be timed.
     unchecked = [row for row in rows if row[0] == "unchecked"]
-    if unchecked:
+    shift = mode == "shift"
+    if unchecked and not shift:
         fail(f"{mode}: {len(unchecked)} bus pins without a timed driver, such as {unchecked[0][2]} of {unchecked[0][1]}")
+    if unchecked:
+        print(f"{mode}	{len(unchecked)} bus pins reach no timed endpoint, such as {unchecked[0][2]} of {unchecked[0][1]}")
+    result.setdefault("untimed", {})[mode] = len(unchecked)
     references = {row[1]: float(row[2]) for row in rows if row[0] == "reference"}
     if len(references) != 8:
         fail(f"{mode}: {len(references)} bank references, not 8")
@@ -373,6 +379,10 @@ def bus_groups(mode, path, budgets, uncertainty, result, check):
                 per_bank[bank] = {"top": len(top[bank])}
                 continue
             if not values and not tied[(group, bank)]:
+                if shift:
+                    per_bank[bank] = {"untimed": True}
+                    print(f"{mode}\t{group}\t{bank}\tno pin timed")
+                    continue
                 fail(f"{mode}: no {group} figures in {bank}")
             if values and tied[(group, bank)]:
                 fail(f"{mode}: {group} of {bank} is tied in part")
@@ -391,6 +401,8 @@ def bus_groups(mode, path, budgets, uncertainty, result, check):
         if not measured:
             what = " captured in another bank" if group == "dn_out" else ""
             fail(f"{mode}: no figures for {group}{what}")
+        if shift and len(measured) < 2:
+            fail(f"{mode}: {group} is timed in {len(measured)} bank, too few to judge its budget")
         worst_value, worst_bank = min(measured)
         worst = per_bank[worst_bank]
         budget = budgets[group]

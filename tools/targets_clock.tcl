@@ -116,9 +116,13 @@ foreach clock {clk cfg_clk} {
     puts [format "clock: %s at %d port registers, %.1f to %.1f ps, worst %.1f ps off the mean at %s" \
       $clock [llength $ports] [lindex $times 0] [lindex $times end] [lindex $worst 1] [lindex $worst 0]]
 
-    # Give their late arrival too, as the clock tree stage balances it
+    # Give their mean, as sign-off takes its clock latency, and their late arrival, as the clock tree
+    # stage balances it
+    set port_mean [mean [lmap item $ports { lindex $item 1 }]]
+    puts $result "$clock port_registers_mean [llength $ports] mean [format %.2f $port_mean]"
     puts $result "$clock port_registers_late [llength $late_ports] mean [format %.2f [mean $late_ports]]"
-    puts [format "clock: %s at %d port registers, late mean %.1f ps" $clock [llength $late_ports] [mean $late_ports]]
+    puts [format "clock: %s at %d port registers, mean %.1f ps, late mean %.1f ps" $clock [llength $late_ports] \
+      $port_mean [mean $late_ports]]
   }
 
   # Give the slice's arrival at each bank's clock pin, and in the flat slice at each bank's registers

@@ -14,7 +14,6 @@ report_worst_slack -min
 
 # Build the trunks to the bank pins, and bring each row's pins level with the top row's
 source [file join [file dirname [info script]] trunks.tcl]
-create_ndr -name trunk_double -width {M6:M7 *2} -spacing {M6:M7 *2}
 set block [ord::get_db_block]
 set banks [slice_banks $block]
 set trunk_rows [dict create]

@@ -29,8 +29,10 @@ proc trunk_delay {buffer name} {
 # stand in the strip and in the channels between bank rows, and a row buffer below each bank row
 # drives the clock pins of the two banks beside it. On the top layers a wire of 250 um is about as
 # fast as two of 125 um with a buffer between, so the source drives the two lower rows' buffers and a
-# spine buffer two rows up, which drives the two upper rows' buffers. The long nets take a rule of
-# double width and spacing. Returns the row buffers, lowest row first.
+# spine buffer two rows up, which drives the two upper rows' buffers. The trunk's nets keep the default
+# width: the router tapered a rule of double width to it, while the placement estimate, which levels
+# the rows, read the rule and put rows 2 and 3 about 40 ps early. Returns the row buffers, lowest row
+# first.
 proc trunk_build {port banks} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
@@ -61,9 +63,6 @@ proc trunk_build {port banks} {
       $iterm connect [[$row_buffer findITerm Y] getNet]
     }
     lappend rows $row_buffer
-  }
-  foreach buffer [list $source $spine] {
-    assign_ndr -ndr trunk_double -net [[[$buffer findITerm Y] getNet] getName]
   }
   puts "trunk: $port from [$source getName] up the channel at x = [format %.1f $channel_x] um"
   return $rows

@@ -16,7 +16,7 @@ CORNERS = ("slow", "fast")
 CLOCKS = ("clk", "cfg_clk")
 
 # Release 1.1 clock limits, from Clocking in the design plan
-TOP_PORT_LATE_MAX_PS = 400.0
+TOP_PORT_MAX_PS = 400.0
 BANK_PORT_INSERTION_MAX_PS = 160.0
 
 rows = []
@@ -199,6 +199,9 @@ def read_clock(path):
                 entry["ports"] = int(words[2])
                 entry["min"], entry["max"], entry["worst"] = float(words[4]), float(words[6]), float(words[8])
                 entry["worst_pin"] = words[10]
+            elif kind == "port_registers_mean" and len(words) >= 5:
+                entry["mean_ports"] = int(words[2])
+                entry["port_mean"] = float(words[4])
             elif kind == "port_registers_late" and len(words) >= 5:
                 entry["late_ports"] = int(words[2])
                 entry["late"] = float(words[4])
@@ -239,15 +242,16 @@ def check_clocks(args, periods):
                        f"({entry['ports']:,} of {entry['count']:,} registers)",
                        entry["worst"] <= limit_ps)
 
-    # Late arrival at the top's clk port registers, which the clock tree stage balances
-    target = "clk port registers, pb_slice, slow, late mean"
-    limit = f"at most {TOP_PORT_LATE_MAX_PS:.0f} ps"
+    # Mean arrival at the top's clk port registers, midway between early and late as sign-off takes its
+    # clock latency, with the late mean that the clock tree stage balances beside it
+    target = "clk port registers, pb_slice, slow, mean"
+    limit = f"at most {TOP_PORT_MAX_PS:.0f} ps"
     entry = figures["pb_slice", "slow"].get("clk", {})
-    if "late" not in entry:
-        unmeasured(target, limit, figures["pb_slice", "slow"].get("error", "no late arrivals in the clock report"))
+    if "port_mean" not in entry or "late" not in entry:
+        unmeasured(target, limit, figures["pb_slice", "slow"].get("error", "no port register means in the clock report"))
     else:
-        record(target, limit, f"{entry['late']:.1f} ps late (max) arrival, mean of {entry['late_ports']:,} registers",
-               entry["late_ports"] > 0 and entry["late"] <= TOP_PORT_LATE_MAX_PS)
+        record(target, limit, f"{entry['port_mean']:.1f} ps mean of {entry['mean_ports']:,} registers "
+               f"({entry['late']:.1f} ps late)", entry["mean_ports"] > 0 and entry["port_mean"] <= TOP_PORT_MAX_PS)
 
     # Bank registers of every copy against the top's, by the slice's arrival at the pin and the bank's insertion
     for clock in CLOCKS:

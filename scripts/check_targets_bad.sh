@@ -115,19 +115,19 @@ else
     fail "bank_clock_net: no arrivals in $scratch/clock, see make targets-clock-fault"
   fi
 
-  # The top's late arrival at its port registers moved past the limit, and left out of the report
+  # The top's mean arrival at its port registers moved past the limit, and left out of the report
   clock_dir=$(option --clock-dir)
-  top_limit=$(limit TOP_PORT_LATE_MAX_PS)
+  top_limit=$(limit TOP_PORT_MAX_PS)
   if [ -r "$clock_dir/pb_slice_slow.txt" ] && [ -n "$top_limit" ]; then
     edit_clock "$clock_dir" "$scratch/top_late" -v limit="$top_limit" \
-      '$1 == "clk" && $2 == "port_registers_late" { $5 = sprintf("%.2f", $5 + limit) } { print }'
-    expect_failure top_late "clk port registers, pb_slice, slow, late mean" "ps late (max) arrival" \
+      '$1 == "clk" && $2 == "port_registers_mean" { $5 = sprintf("%.2f", $5 + limit) } { print }'
+    expect_failure top_late "clk port registers, pb_slice, slow, mean" "ps mean of" \
       --clock-dir "$scratch/top_late"
-    edit_clock "$clock_dir" "$scratch/top_no_late" '$2 != "port_registers_late" { print }'
-    expect_failure top_no_late "clk port registers, pb_slice, slow, late mean" "not measured, no late arrivals" \
-      --clock-dir "$scratch/top_no_late"
+    edit_clock "$clock_dir" "$scratch/top_no_mean" '$2 != "port_registers_mean" { print }'
+    expect_failure top_no_mean "clk port registers, pb_slice, slow, mean" "not measured, no port register means" \
+      --clock-dir "$scratch/top_no_mean"
   else
-    fail "top_late: no slice arrivals in '$clock_dir', or no TOP_PORT_LATE_MAX_PS in check_targets.py"
+    fail "top_late: no slice arrivals in '$clock_dir', or no TOP_PORT_MAX_PS in check_targets.py"
   fi
 
   # The bank's slow view insertion missing, unreadable, and with its port registers moved past the limit

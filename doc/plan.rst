@@ -494,7 +494,7 @@ depth. The structure therefore keeps the trees shallow.
      - beside each clock pin
    * - trunk source and spine
      - ``BUFx24``, SLVT
-     - M6 and M7, double width and spacing
+     - M6 and M7, which the router keeps for nets that reach no register
      - top of the strip, and the channel below row 2, at the column channel
    * - row buffers and their delay buffers
      - ``BUFx24`` and ``BUFx4f``, SLVT

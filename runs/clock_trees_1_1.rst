@@ -32,7 +32,8 @@ tree stage alone, against 378 in release 1.0. The builder was dropped.
 **The tree builder with SLVT cells.** With SLVT buffers of 12, 16 and 24
 drives, the root beside the pin, clusters of 40 within 60 um and skew bounded
 at 30 ps, the builder took six levels again, at 171.1 to 179.3 ps with 8.1 ps
-of skew. The bank's slow view gives its port registers 164.8 ps. Clusters of
+of skew. The bank's slow view gives its port registers 164.8 ps (164.4 ps with
+the memory pin buffers that the bank keeps, below). Clusters of
 30 within 30 um gave 174.0 to 181.6 ps, clusters of 64 within 80 um
 170.6 to 178.5 ps, a slew aim of 60 ps 173.0 to 183.1 ps, and buffers of 16
 and 24 drives alone with skew bounded at 50 ps 176.1 to 189.9 ps.
@@ -58,7 +59,7 @@ and 24 drives alone with skew bounded at 50 ps 176.1 to 189.9 ps.
 The strongest gate would bring the view under 160 ps, but 574 more hold
 buffers in each bank, 4,592 in the chip, would break the chip's hold buffer
 target. The gates keep the size that synthesis gave them, and the bank's view
-stays at 164.8 ps, over the target of 160 ps. That target stays open.
+stays at 164.4 ps, over the target of 160 ps. That target stays open.
 
 Memory clock pins
 -----------------
@@ -174,10 +175,35 @@ between the fourth and fifth lanes they stand 21 um from the column channel,
 which cost 17 ps. The port's own driver is a 2-drive buffer, and the 70 um to
 the trunk's source took 45 to 54 ps: a ``BUFx16f`` beside each clock pin took
 36 ps off the strip's port registers. The router's extraction of the trunk's
-nets tapered their double-width rule to the default width. The rule stays,
-since the placement estimate that balances the strip against the banks reads
-it: without it the estimate put the bank pins 35 ps later than with it, and
-the routed strip 30 ps later than the routed banks needed.
+nets tapered a rule of double width and spacing to the default width, while
+the placement estimate read the rule. With it the rows were levelled against
+too fast a spine: on the layouts of the record runs the routed pins of rows 2
+and 3 came 40 ps after those of rows 0 and 1, the strip was balanced against
+the estimate, and in the flat slice the registers of ``u_bank_7`` saw the
+clock 54.7 ps after the top's mean at the slow corner and 60.3 ps at the fast,
+against the 47.2 ps of the target (``make targets``). Without the rule the
+estimate reads the spine as it is routed, and the routed pins lie within
+24 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk rule
+     - bank pins, routed
+     - top's port registers, routed, late
+     - top's port registers, sign-off mean
+   * - double width and spacing
+     - 189.2 to 234.5 ps
+     - 374.1 ps
+     - 343.7 ps
+   * - default
+     - 226.0 to 249.8 ps
+     - 402.5 ps
+     - 370.8 ps (*Release 1.1*)
+
+The sign-off mean is midway between early and late, as sign-off reads its
+clock latency and as release 1.0's 626.3 ps was read; ``make targets`` judges
+that figure against the 400 ps target.
 
 Hold margin of the slice
 ------------------------
@@ -226,4 +252,6 @@ latency simulations passed on the same netlists.
      - 213,792
 
 The last two rows are ``scripts/cells_by_role.py`` on the flow's final layouts
-of both levels (``6_final.def``); *Release 1.1* gives the same from sign-off.
+of both levels (``6_final.def``) with the trunks' double-width rule. Without
+it the release's slice holds 2,177 hold buffers, and the chip 11,281 and
+213,965 cells (*Release 1.1*).

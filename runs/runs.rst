@@ -523,6 +523,76 @@ its own, named in the last column.
      - pass, 342 of 1,710 windows
      - chip 227,261 cells, 26,204 hold buffers
      - ``release_1_0.rst``
+   * - bank, scripted tree of four stages
+     - working tree on d022510
+     - clock tree, stopped
+     - not read
+     - not read
+     - 1,167 to 2,814 hold buffers at the clock tree stage
+     - not run
+     - not run
+     - registers 126 to 215 ps (slow), gated ones 40 to 60 ps late
+     - ``clock_trees_1_1.rst``
+   * - bank, SLVT tree, gates of one, four and eight drives
+     - working trees on d022510
+     - GDS
+     - not read
+     - not read
+     - 960, 1,402 and 1,534 hold buffers
+     - not read
+     - not read
+     - tree 171.1 to 179.3, 168.0 to 176.3 and 154.3 to 160.9 ps (slow)
+     - ``clock_trees_1_1.rst``
+   * - bank, memory pin buffers of twelve and six drives
+     - working trees on d022510
+     - GDS, ``signoff run --only power,ir``
+     - not read
+     - not read
+     - 972 and 1,138 hold buffers
+     - not read
+     - not read
+     - IR drop 1.02% (failed) and 0.95%
+     - ``clock_trees_1_1.rst``
+   * - slice trunks, seven variants
+     - working trees on d022510 to 7df6ec1
+     - GDS
+     - router's reading, +4.6 to +56.1
+     - 0
+     - router's reading, +7.9 to +14.6 (fast)
+     - not read
+     - not run
+     - top's port registers 452.4 to 374.1 ps; top 43,481 to 48,496 cells
+     - ``clock_trees_1_1.rst``
+   * - bank, release 1.1 layouts
+     - 7df6ec1
+     - GDS and full sign-off (``--record``)
+     - +14.0
+     - 0
+     - +7.5 (FF)
+     - 0
+     - pass
+     - 21,431 cells without taps and tie cells, 1,138 hold buffers, 2,548.0 um2 of cells
+     - ``clock_trees_1_1.rst``
+   * - slice, release 1.1 layouts
+     - 7df6ec1
+     - GDS and full sign-off (``--record``)
+     - +61.4
+     - 0
+     - +11.7 (FF)
+     - 0
+     - pass
+     - 42,344 top cells without taps and tie cells, 2,068 hold buffers
+     - ``clock_trees_1_1.rst``
+   * - release 1.1 (clean run)
+     - 13097f4
+     - GDS and full sign-off of both levels at the release bars, every project step
+     - slice +52.0, bank +14.0
+     - 0
+     - slice +12.4 (FF), bank +7.5 (FF)
+     - 0
+     - pass, 342 of 1,710 windows
+     - chip 213,965 cells, 11,281 hold buffers; target check failed one row
+     - ``release_1_1.rst``
 
 Bank trial placement
 --------------------

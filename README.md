@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_routed.png" width="200" alt="routed slice"> <img src="doc/images/pb_bank_routed.png" width="200" alt="routed bank">
 
-**Status: release 1.0, commit 6b92e9d.** One `make signoff` from a clean checkout of 6b92e9d ran to its end in 2 h 5 min (125 min 35 s) on this machine ([runs/release_1_0.rst](runs/release_1_0.rst)). `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), with nothing open, and every project step passed: the hand-off views and their read-back, the netlist simulations (scan shift at 0 and +-300 ps, reset, read latency), flat timing, the bank's budgets, the memory clock and feedthrough measurements, the target check and the bus plan. Every figure below comes from that run unless its row says otherwise.
+**Status: release 1.1, commit 13097f4** (release 1.0 was 6b92e9d). Release 1.1 gives both levels clock trees designed from the floorplan (*Kelantan-PB design plan*, section Clocking): a port buffer beside each slice clock pin, now between the fourth and fifth data lanes, trunks up the channel between the bank columns to the bank pins, a compact strip tree balanced against the banks at its root, a bank tree of SLVT buffers with its memories on branches beside the root, scan segments taken again in the order of the tree's leaves, and bank minimum budgets derived from the slice. One `make signoff` from a clean checkout of 13097f4 ran to its end in 1 h 54 min (114 min 4 s) on this machine ([runs/release_1_1.rst](runs/release_1_1.rst)). `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed but the target check, which failed one row: the estimate of the skew between the top's and the banks' registers from the bank pins' arrival and the bank's own insertion, +50.5 ps at the slow corner against 47.2 ps, while the flat slice measures the same skew at +32.9 ps and passes (see *Closed and open*). Every figure below comes from that run unless its row says otherwise.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -13,58 +13,73 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 | read latency | at most 15 cycles, equal for every bank | 14 cycles, every bank, in the RTL and in the flat routed netlist | sign-off's bench; `make netlist-sim` |
 | coverage | 90% of lines and branches | slice 99.6% and 99.1%, bank 100% and 99.4% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 30 of 30 and 19 of 20, bank 27 of 30 and 17 of 20 (the bank's own bench not counted at a release) | sign-off |
-| bank timing, routed | met at every corner and mode | setup +17.4 ps (up-bus feedthrough, slow), hold +4.1 ps (typical, shift) | bank sign-off |
+| bank timing, routed | met at every corner and mode | setup +14.0 ps (up-bus feedthrough, slow), hold +7.5 ps (fast) | bank sign-off |
 | bank IR drop | at most 1% (the bank's share) | 0.95% (VSS), 0.86% (VDD) | same |
 | bank outline | 144.382 x 121.601 um, frozen | goal met, 17,557 um2 | same |
 | bank DRC and LVS | no class of error beyond a stock block's | pass | same |
-| slice timing, routed | met at every corner and mode | setup +16.4 ps, hold +13.5 ps (fast, shift); banks by their views | slice sign-off |
+| slice timing, routed | met at every corner and mode, setup margin no less than release 1.0's +16.4 ps | setup +52.0 ps, hold +12.4 ps (fast); banks by their views | slice sign-off |
 | slice IR drop | at most 2% (the top's share) | 1.86% (VSS), 1.84% (VDD) | same |
 | slice outline | 294.624 x 561.060 um, frozen | goal met, 165,302 um2 | same |
 | slice DRC and LVS | no class of error beyond a stock block's | pass, DRC on 342 of 1,710 windows | same |
-| flat timing across the bank boundary | met at every corner and mode | setup +72.6 ps top to bank and +139.4 ps bank to top (slow, func); hold +6.6 ps inside the banks, +14.8 ps inside the top, +30.3 ps top to bank, +45.9 ps bank to top (fast) | `make flat-timing` |
-| bank minimum budgets and hold margin | each budget within what the slice gives | guards of +8.7 ps (`up_in`, 3 ps set), +42.1 ps (`dn_in`, 8 ps set) and +33.4 ps (`dn_out`, -40 ps set where -6.6 ps would do); the `cfg_clk` pin -38.8 to +118.0 ps from the `clk` pin at the slow corner and -23.0 to +69.7 ps at the fast, inside -60 to +120; worst hold loss in the slice 0.01 ps against the 3.7 ps margin | `make budgets`, [doc/budgets.rst](doc/budgets.rst) |
-| SLVT share | at most 35% of cells | bank 19.1%, top 5.8%, chip 16.0% | `make targets`, runs/targets.rst |
-| utilization | starting 50%, held within 45 to 60% | bank 54.4%, slice 49.5% with the banks by their contents | same |
+| flat timing across the bank boundary | met at every corner and mode | setup +78.5 ps top to bank and +151.0 ps bank to top (slow, func); hold +7.5 ps inside the banks, +12.4 ps inside the top, +23.5 ps top to bank, +29.3 ps bank to top (fast, both modes) | `make flat-timing` |
+| bank minimum budgets and hold margin | each budget within what the slice gives, in both modes | all 14 checks met: guards of +6.2 ps (`up_in`, 3 ps set), +22.9 ps (`dn_in`, 8 ps set) and +40.4 ps (`dn_out` between banks, 0 ps set) in mode func, +8.3, +29.8 and +39.1 ps in mode shift; the bottom row's `dn_out` into the top held +29.3 ps in the flat slice; worst hold loss 1.62 ps against the 3.7 ps margin | `make budgets`, [doc/budgets.rst](doc/budgets.rst) |
+| `cfg_clk` pin window at the bank pins | at least 20 ps inside -60 to +120 ps at both corners | -19.7 to +94.0 ps at the slow corner and -25.4 to +66.9 ps at the fast (26.0 and 34.6 ps inside at the tightest ends) | `make budgets` |
+| SLVT share | at most 35% of cells | bank 18.6%, top 5.5%, chip 16.0% | `make targets`, runs/targets.rst |
+| utilization | starting 50%, held within 45 to 60% | bank 54.3%, slice 49.0% with the banks by their contents | same |
 | channels between banks | at most 10 um | 5.5 to 5.8 um | same |
-| clock skew at port registers | within 5% of the period of the mean | bank 9.2 ps, top 21.8 ps of `clk` at the slow corner | same |
-| clock skew, top to bank registers | the same | +7.0 to +27.1 ps of `clk` at the slow corner, -9.1 to +5.7 ps at the fast, in the flat slice | same |
+| clock skew at port registers | within 5% of the period of the mean | bank 6.0 ps, top 22.7 ps of `clk` at the slow corner | same |
+| clock skew, top to bank registers | the same | +7.1 to +32.9 ps of `clk` at the slow corner, +16.3 to +32.1 ps at the fast, in the flat slice; **+50.5 ps at the slow corner by the bank pins' arrival and the bank's own insertion, failed** | same |
 | scan shift | every chain, clocks skewed both ways | 8 bank and 16 slice chains pass at 0 and +-300 ps | `make netlist-sim` |
 | hand-off views | every view built and read back | 31 files with a manifest; read-back 18 of 18 parts pass, 4 bad views fail as they must | `make handoff` |
-| placed cells | about 200,000 (the plan's estimate) | 227,261 without taps, tie cells, fill, decap and macros: 8 x 22,009 in the banks and 51,189 in the top, of them 26,204 hold buffers; 155,919 synthesized; 624,164 instances with fill and decap (table below) | `make targets` |
+
+## Release 1.1 targets
+
+The clock structure of release 1.1 was judged against these targets. Each release 1.1 figure comes from the run above; release 1.0's from its own release run (*Release 1.0*), and its power split from the sign-off power check on the rebuilt release 1.0 layouts (*Clock trees of release 1.0*).
+
+| figure | release 1.0 | release 1.1 target | release 1.1 | run |
+|---|---|---|---|---|
+| mean `clk` arrival at the top's port registers, slow corner | 626.3 ps | at most 400 ps | 373.5 ps (402.3 ps late) | `make targets`; sign-off's clock latency 370.8 ps |
+| mean `clk` arrival at the bank's port registers behind its pin, slow view | 234.0 ps (240.8 ps in sign-off) | at most 160 ps | 164.4 ps, **open** | `make targets`, bank view |
+| hold buffers, chip (top and eight banks) | 26,204 | at most 13,000 | 11,281 | `make targets` |
+| placed cells, chip, without taps, tie cells, fill, decap and macros | 227,261 | at most 215,000 | 213,965 | `make targets` |
+| `cfg_clk` pin window at the bank pins, slow and fast | -38.8 to +118.0 ps | at least 20 ps inside -60 to +120 ps | -19.7 to +94.0 ps at the slow corner and -25.4 to +66.9 ps at the fast (26.0 and 34.6 ps inside at the tightest ends) | `make budgets` |
+| slice setup and hold slack at sign-off | +16.4 ps, +13.5 ps | met, setup no less than release 1.0 | +52.0 ps, +12.4 ps | slice sign-off |
+| slice `clk` insertion at sign-off, slow, typical, fast | 626.3, 470.2, 377.7 ps | | 370.8, 292.9, 252.7 ps | slice sign-off |
+| bank `clk` insertion at sign-off, slow, typical, fast | 231.7, 163.9, 125.9 ps | | 187.3, 143.3, 120.1 ps | bank sign-off |
+| slice power at sign-off (typical, workload) | 469.34 mW | must not rise | 469.47 mW, **+0.13 mW** | both sign-offs |
+| the top's power: clock network, registers, logic, hold buffers | 4.43, 8.91, 3.89, 1.38 mW (18.60 mW) | | 4.58, 8.89, 4.24, 0.39 mW (18.11 mW) | `scripts/power_split.py` on the slice's power check |
+| each bank's power: clock network, registers, logic, hold buffers, memories | 0.96, 1.80, 1.70, 0.08, 20.81 mW (56.34 mW with the memories' stated power) | | 1.00, 1.81, 1.77, 0.04, 20.81 mW (56.42 mW) | same, on the bank's |
 
 ## Cells by role
 
-Placed cells of each level by role, from `make targets` in the clean `make signoff` of 6b92e9d, beside the cells of each level's synthesized netlist (copied from `build/targets/cells.md`, which `scripts/cells_by_role.py` writes; how each role is recognized is in *Target check*, section *Cells by role*). The chip counts the top and eight banks.
+Placed cells of each level by role, from `make targets` in the clean `make signoff` of 13097f4, beside the cells of each level's synthesized netlist (copied from `build/targets/cells.md`, which `scripts/cells_by_role.py` writes; how each role is recognized is in *Target check*, section *Cells by role*). The chip counts the top and eight banks.
 
 | role | pb_bank placed | pb_bank synthesized | slice top placed | slice top synthesized | chip placed (top + 8 x bank) | chip synthesized |
 |---|---:|---:|---:|---:|---:|---:|
 | registers | 2,166 | 2,150 | 10,628 | 10,596 | 27,956 | 27,796 |
-| logic | 12,709 | 13,072 | 23,372 | 23,497 | 125,044 | 128,073 |
-| port buffers | 2,133 | 0 | 1,143 | 0 | 18,207 | 0 |
-| repeaters | 2,980 | 0 | 4,284 | 0 | 28,124 | 0 |
-| clock tree | 138 | 2 | 622 | 34 | 1,726 | 50 |
-| hold buffers | 1,883 | 0 | 11,140 | 0 | 26,204 | 0 |
-| taps and tie cells | 2,586 | 1 | 3,097 | 2 | 23,785 | 10 |
-| fill | 10,357 | 0 | 25,953 | 0 | 108,809 | 0 |
-| decap | 26,773 | 0 | 50,078 | 0 | 264,262 | 0 |
+| logic | 12,978 | 13,072 | 23,424 | 23,594 | 127,248 | 128,170 |
+| port buffers | 2,133 | 0 | 1,150 | 0 | 18,214 | 0 |
+| repeaters | 2,924 | 0 | 4,577 | 0 | 27,969 | 0 |
+| clock tree | 92 | 2 | 561 | 34 | 1,297 | 50 |
+| hold buffers | 1,138 | 0 | 2,177 | 0 | 11,281 | 0 |
+| taps and tie cells | 2,586 | 1 | 3,099 | 2 | 23,787 | 10 |
+| fill | 10,214 | 0 | 24,234 | 0 | 105,946 | 0 |
+| decap | 26,809 | 0 | 52,081 | 0 | 266,553 | 0 |
 | macros | 6 | 6 | 0 | 0 | 48 | 48 |
-| cells without taps, tie cells, fill, decap and macros | 22,009 | 15,224 | 51,189 | 34,127 | 227,261 | 155,919 |
-| all instances | 61,731 | 15,231 | 130,317 | 34,129 | 624,165 | 155,977 |
-
+| cells without taps, tie cells, fill, decap and macros | 21,431 | 15,224 | 42,517 | 34,224 | 213,965 | 156,016 |
+| all instances | 61,046 | 15,231 | 121,931 | 34,226 | 610,299 | 156,074 |
 
 ## Closed and open
 
-Closed by the closure work: the memories of the bank are clocked ahead of its registers and the bank's timing views give the slice the port registers' insertion, the bank's bus port buffers sit beside their pins, its minimum budgets and hold margin come from flat timing at the fast corner, each bank's `cfg_clk` pin is aimed at the centre of its shift-mode window, and the asynchronous resets are constrained alike in both modes (*Closure of clocks, budgets and port buffers*, [runs/closure_budgets.rst](runs/closure_budgets.rst)). The bank's `dn_out` minimum budget is -40 ps, which the bank closes since its flow times hold between its two clocks and at its core inputs as mode shift does, and the slice's input ports keep their buffers (same record, section Release corrections). The timer disagreement is explained ([runs/timer_agreement.rst](runs/timer_agreement.rst)), every surviving mutant has a test or a written reason ([tb/README.rst](tb/README.rst)), and the hand-off views are built and read back ([doc/integration.rst](doc/integration.rst)).
+Closed by release 1.1 (*Clock trees of release 1.1*, [runs/clock_trees_1_1.rst](runs/clock_trees_1_1.rst)): the slice's strip no longer reaches its registers through a path that climbs into the bank rows and comes back, the top's port registers see `clk` at 370.8 ps instead of 626.3 ps, the bank's tree is six levels of SLVT buffers with its memories on branches beside the root, the bank's `dn_out` minimum budget is 0 and mode shift's bus budgets are the functional ones, both derived from the slice, the scan segments of the strip follow the tree's leaves, and the chip holds 11,281 hold buffers instead of 26,204. The plan's new Clocking section was reviewed by a reviewer who had only the requirement and the plan; each finding, its fix and its covering run are in *Kelantan-PB design review* ([doc/design_review.rst](doc/design_review.rst)).
 
-Open (none of these is a failed check):
-- Four bank mutants and one slice mutant survive. Three bank mutants and the slice one are argued equivalent at the ports; the bank's inverted status-request synchronizer output is not equivalent, but it only copies status more often, which the interface allows, so no test at the ports can fail it ([tb/README.rst](tb/README.rst)). At a release the bank's own bench is not counted, and three bank control mutants that only it catches count as survivors (still above the bar).
-- Sign-off's DRC samples 342 of the slice's 1,710 windows (and a sample of the bank's); the rest was not checked.
-- The sign-off's timer reads a cell whose inputs carry one signal as if they switched one by one; timed together, as they do, the bank's setup margin is about 4 ps smaller and hold through such a cell can be flattered by 12 to 24 ps (*Timer agreement*). Every judged figure stays met either way.
-- The memory clock and feedthrough steps measure and do not judge. After routing, two of the bank's memory clock pins sit 7.4 and 11.8 ps ahead of the registers at the slow corner, short of the 15 ps that the plan's window asks (the flow meets it at the clock tree stage only), and the worst up-bus feedthrough is 146.8 ps (`u_bank_4`) against its 150 ps bound.
-- The `cfg_clk` pin window at the slow corner is met with 2.0 ps to spare (+118.0 ps at `u_bank_0` against +120 ps).
-- The slice's clock tree is still about 630 ps deep at the slow corner (626.3 ps mean insertion at the top's port registers), set by the trunks to the upper banks plus the bank's own insertion.
-- The bank's hold repair now times its core inputs at a minimum budget of 0, as mode shift asks, and the `dn_out` budget of -40 ps, so the bank holds 1,883 hold buffers against 1,261 before, and the chip's placed cells rose from 218,105 to 227,261.
-- The slice's own ports keep a minimum budget of 0, since the specification gives none. Flat timing reads 10.0 ps of hold at `qm_ready` at the fast corner with the joined extraction, against +13.5 ps in the slice's sign-off; port paths are not judged there.
+Open:
+- The target check's estimate of the skew between the top's and the banks' `clk` registers from the bank pins' arrival and the bank's own insertion reads +50.5 ps at `u_bank_4` at the slow corner, over the 47.2 ps limit, and failed the release run's target step. The bank's own sign-off drives its clock pin with a 2-drive buffer, which takes about 18 ps longer over the pin's net (the root and the two memory branch buffers) than the row buffer that drives it in the slice; the flat slice, which times the row buffers as built, puts every bank's registers +7.1 to +32.9 ps from the top's and passes. Listed in `signoff/pending`.
+- The bank's slow view gives its port registers 164.4 ps behind the pin, over the 160 ps target (listed in `signoff/pending`; `make targets` shows it as open). Clock gates of four and eight drives would meet it but cost 442 and 574 more hold buffers in each bank, and a scripted tree of four stages clocked the gated registers 40 to 60 ps late.
+- The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise.
+- The bank's setup margin fell from +17.4 to +14.0 ps (still met); the target on setup margin is the slice's, +52.0 ps against +16.4 ps.
+- The slice's clock pins moved between the fourth and fifth data lanes, which the interface now gives; a chip that placed release 1.0's pins must follow.
+- Four bank mutants and one slice mutant survive, argued in [tb/README.rst](tb/README.rst); sign-off's DRC samples 342 of the slice's 1,710 windows; the timer-agreement findings of release 1.0 stand (*Timer agreement*); the memory clock and feedthrough steps measure and do not judge (memory clock pins 30.4 to 45.7 ps ahead of the registers at the slow corner, inside the plan's window, and 8.5 to 22.9 ps at the fast, with the SRAM write hold at +15.1 ps; worst up-bus feedthrough 142.4 ps against 150 ps).
 - The hand-off LEF and Liberty views are built by `make handoff` and not committed.
 
 ## RTL freeze

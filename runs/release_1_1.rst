@@ -82,9 +82,11 @@ target check: 25 of its rows passed, the bank view's insertion stood open as
 ``signoff/pending`` listed it, and one row failed, the estimate of the skew
 between the top's and the banks' ``clk`` registers from the bank pins' arrival
 and the bank's own insertion, +50.5 ps at ``u_bank_4`` at the slow corner
-against 47.2 ps. The bank's sign-off drives its clock pin with a 2-drive
-buffer, which is about 18 ps slower over the pin's net than the row buffer that
-drives it in the slice; the flat slice, which times the row buffers as built,
+against 47.2 ps. The estimate takes the bank's insertion from its own
+sign-off, which drives the clock pin with a 2-drive buffer where the slice has
+a row buffer; the bank's clock tree stage put the pin's net about 18 ps slower
+under the 2-drive buffer, which would account for the gap, though it was not
+traced on the routed slice. The flat slice, which times the row buffers as built,
 puts the same skew at +7.1 to +32.9 ps and passes. The row is now listed in
 ``signoff/pending``. The budgets step passed all 14 of its checks, and its
 ``cfg_clk`` pin window, -19.68 to +93.97 ps at the slow corner and -25.36 to

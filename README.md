@@ -74,7 +74,7 @@ Placed cells of each level by role, from `make targets` in the clean `make signo
 Closed by release 1.1 (*Clock trees of release 1.1*, [runs/clock_trees_1_1.rst](runs/clock_trees_1_1.rst)): the slice's strip no longer reaches its registers through a path that climbs into the bank rows and comes back, the top's port registers see `clk` at 370.8 ps instead of 626.3 ps, the bank's tree is six levels of SLVT buffers with its memories on branches beside the root, the bank's `dn_out` minimum budget is 0 and mode shift's bus budgets are the functional ones, both derived from the slice, the scan segments of the strip follow the tree's leaves, and the chip holds 11,281 hold buffers instead of 26,204. The plan's new Clocking section was reviewed by a reviewer who had only the requirement and the plan; each finding, its fix and its covering run are in *Kelantan-PB design review* ([doc/design_review.rst](doc/design_review.rst)).
 
 Open:
-- The target check's estimate of the skew between the top's and the banks' `clk` registers from the bank pins' arrival and the bank's own insertion reads +50.5 ps at `u_bank_4` at the slow corner, over the 47.2 ps limit, and failed the release run's target step. The bank's own sign-off drives its clock pin with a 2-drive buffer, which takes about 18 ps longer over the pin's net (the root and the two memory branch buffers) than the row buffer that drives it in the slice; the flat slice, which times the row buffers as built, puts every bank's registers +7.1 to +32.9 ps from the top's and passes. Listed in `signoff/pending`.
+- The target check's estimate of the skew between the top's and the banks' `clk` registers from the bank pins' arrival and the bank's own insertion reads +50.5 ps at `u_bank_4` at the slow corner, over the 47.2 ps limit, and failed the release run's target step. The estimate takes the bank's insertion from its own sign-off, which drives the clock pin with a 2-drive buffer over the pin's net (the root and the two memory branch buffers); in the slice a row buffer drives it, and the bank's clock tree stage put that net about 18 ps slower under the 2-drive buffer, which would account for the gap (not traced on the routed slice). The flat slice, which times the row buffers as built, puts every bank's registers +7.1 to +32.9 ps from the top's and passes. Listed in `signoff/pending`.
 - The bank's slow view gives its port registers 164.4 ps behind the pin, over the 160 ps target (listed in `signoff/pending`; `make targets` shows it as open). Clock gates of four and eight drives would meet it but cost 442 and 574 more hold buffers in each bank, and a scripted tree of four stages clocked the gated registers 40 to 60 ps late.
 - The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise.
 - The bank's setup margin fell from +17.4 to +14.0 ps (still met); the target on setup margin is the slice's, +52.0 ps against +16.4 ps.

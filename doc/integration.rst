@@ -10,115 +10,142 @@ with it in its views: you place the slice, not the banks. Its outline is
 behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
 guide does not repeat it except where the chip depends on it.
 
-This guide goes with release 1.0 (6b92e9d, the layouts of efd7998):
-the bank closed under a ``dn_out_*`` minimum budget of -40 ps (0d822ae) and
-the slice built on it with its input ports buffered again after placement
-(93ef31e) and its clock gates on SLVT cells (0712ee7). Its figures come from
-one run, called the release run here, and section Sources of the figures
-names that run and where each figure was taken from. Section Refreshing the
-figures says how to take them again.
+This guide goes with release 1.1 (13097f4: the bank layout of 7df6ec1 and
+the slice layout of 2f7d191). Release 1.1 changes the clocks of both levels
+and nothing at the data ports: the slice's ``clk`` and ``cfg_clk`` pins stand
+between the fourth and fifth data lanes, a trunk carries each clock up the
+channel between the bank columns to the bank pins, the strip's own tree is
+balanced against the banks at its root, and the bank has a tree of SLVT
+buffers with its memories on branches of their own. The slice's port
+registers see ``clk`` 402.5 ps after its pin at the slow corner, where
+release 1.0 took 683.6 ps (section Clocks), and the bank's ``dn_out_*``
+minimum budget is 0 ps (it was -40 ps). The guide's figures come from one
+run, called the release run here. Section Sources of the figures names that
+run and where each figure was taken from, and section Refreshing the figures
+says how to take them again.
 
 Sources of the figures
 ----------------------
 
 Every figure in this guide that comes from a run comes from the release run:
-``make signoff`` on 6b92e9d, in a clean checkout of that commit with a build
-folder of its own, started at 18:28 UTC on 2026-12-23. 6b92e9d follows
-efd7998 and changes only the script that counts the placed cells by role for
-the target check, so the layouts are those of efd7998. The run builds both
+``make signoff`` on 13097f4, in a clean clone of that commit with a build
+folder of its own, started at 03:06:25 UTC on 2026-12-24. The run builds both
 levels from their RTL to GDS, signs each off at the release bars
 (``--release``), builds the hand-off views and reads them back, and runs the
 project's own checks of the final layouts, each as a step of its own. It took
-125 min 35 s, ended at 20:34 UTC, and every one of its thirteen steps passed.
-Its layouts are byte for byte those of the sign-off record runs of the bank of
-0d822ae and the slice of 0712ee7 (the final layout databases and DEF files are
-equal, and the GDS files differ only in their time stamps), and the figures of
-the last six steps, first taken from those record runs' layouts, were checked
-against the release run's own outputs and are the same. The text names the
-step after each figure, by the name in the first column, and the files are
-those of the release run's build folder.
+114 min 4 s and ended at 05:00:29 UTC. Every step passed but the target
+check, in which one target failed (section Clocks), so ``make signoff``
+ended with an error.
+
+The bank's flow has not changed since 7df6ec1 but for a comment, and the
+release run's final bank layout database and DEF file are byte for byte those
+of the bank's sign-off record run of 7df6ec1 in the project's working build
+folder, which ended at 00:54 UTC on 2026-12-24 (the GDS files differ only in
+their time stamps). The release run's bank sign-off gives the same figures as
+that record run but its mutation and simulation time figures. The release
+run's slice layout is byte for byte the layout of 2f7d191 in the working build
+folder (the final layout databases and DEF files are equal). The text names
+the step after each figure, by the name in the first column, and the files
+are those of the build folder of the run in the third column.
 
 .. list-table::
    :header-rows: 1
 
    * - name
-     - step of the release run
+     - step
+     - run
      - output
    * - bank layout
      - ``make bank-route``: synthesis, layout flow and GDS of the bank, with
        the floorplan check of the routed bank (14 passed)
-     - ``build/pb_bank/logs/asap7/pb_bank/base/3_3_place_gp.log`` and the
+     - release run
+     - ``build/pb_bank/logs/asap7/pb_bank/base/4_1_cts.log`` and the
        run's log
    * - bank sign-off
      - ``make bank-signoff`` at the release bars: SIGNOFF PASS, 29 checks
        passed and 5 not applicable
+     - release run
      - ``build/signoff/pb_bank.full/report.json``
    * - slice layout
      - ``make slice-route``: the bank's views from the bank layout above, then
        synthesis, layout flow and GDS of the slice, with its floorplan check
        (12 passed)
-     - ``build/pb_slice/logs/asap7/pb_slice/base/3_3_place_gp.log``,
-       ``4_1_cts.log``, and the final report ``build/pb_slice/6_final.log``
+     - release run
+     - ``build/pb_slice/logs/asap7/pb_slice/base/4_1_cts.log``, the final
+       report ``build/pb_slice/6_final.log`` and the run's log
    * - bump check
      - ``make bumps-check``: the committed bump feed points equal those
        written from the slice layout, 1,470 on each rail
+     - release run
      - the run's log
    * - slice sign-off
      - ``make slice-signoff`` at the release bars: SIGNOFF PASS, 30 checks
        passed and 4 not applicable
+     - release run
      - ``build/signoff/pb_slice.full/report.json``
    * - hand-off build
-     - ``make handoff-views``, run by ``make handoff``, from the final
-       layout databases of both levels above: 31 files with their manifest
+     - ``make handoff-views``, run by ``make handoff``, from the final layout
+       databases of both levels above: 31 files with their manifest
+     - release run
      - ``build/handoff/`` and its ``MANIFEST.tsv``
    * - read-back
      - ``make handoff-check`` and ``make handoff-check-bad``, run by the same
        ``make handoff``: 18 of 18 parts passed, and 4 of 4 bad views failed
        as they must
+     - release run
      - ``build/handoff_scratch/check/``
    * - netlist simulations
      - ``make netlist-sim``, on netlists written from the final layout
        databases of both levels: scan, reset, latency and fault cases passed
+     - release run
      - ``build/netlist_sim/``
    * - flat timing
      - ``make flat-timing``, from both sign-offs' netlists and extraction:
        passed in both modes at both corners
+     - release run
      - ``build/flat_timing/``
    * - budgets
      - ``make budgets`` (*Bank port budgets*, which the step writes anew):
-       all 7 checks met
-     - ``build/budgets/``, and the page *Bank port budgets* of the release
-       run's checkout
+       all 14 checks passed
+     - release run
+     - ``build/budgets/``
    * - memory clock
      - ``make memory-clock``, on the bank sign-off's netlist and extraction:
        passed, a measurement that does not judge the window of the memory
        clock
+     - release run
      - ``build/memory_clock/SS.log``, ``FF.log``
    * - feedthrough
      - ``make feedthrough``, on the flat slice at the slow corner: passed, a
        measurement that does not judge the bound
+     - release run
      - ``build/flat_timing/feedthrough.log``
    * - target check
      - ``make targets`` on both sign-offs' final layouts, with the floorplan
-       check of the slice: 25 of 25 targets passed
+       check of the slice: 25 targets passed, 1 failed (section Clocks) and 1
+       is open
+     - release run
      - ``build/targets/targets.txt``, ``cells.md``, ``floorplan.log``
    * - bus plan
      - ``make bus-plan`` (*Kelantan-PB bus plan*, which the step writes anew
        from both sign-offs' layouts): passed
-     - ``build/bus_plan/``, and the page *Kelantan-PB bus plan* of the
-       release run's checkout
+     - release run
+     - ``build/bus_plan/``
    * - edge measurement
      - the KLayout script of section Placing the slices, run on the GDS of
-       both release layouts, which the hand-off build copies; not a step of
-       ``make signoff``
+       both layouts of the release run, which the hand-off build copies; not
+       a step of ``make signoff``
+     - release run's layouts
      - printed
 
-A figure that does not come from the release run names its own source where
-it stands: the constraints of both levels for the port budgets, *Timer
-agreement* for the tied inputs of the timer, and *Closure of clocks, budgets
-and port buffers* for what changed from the layouts of the first closure and
-for the derivation of the bank's minimum budgets.
-Figures marked as arithmetic are worked out from figures of the release run.
+A figure that does not come from the release run names its own source where it
+stands: the constraints of both levels for the port budgets, *Timer
+agreement* for the tied inputs of the timer, *Clock trees of release 1.1*
+for the clock tree stage's trials, this guide as it stood for release 1.0
+(6b92e9d) for the figures of release 1.0 given for comparison, and *Closure of clocks, budgets and port
+buffers* for the derivation of the bank's minimum budgets of the up and down
+buses. Figures marked as arithmetic are worked out from the figures named
+beside them.
 
 Ports and lane order
 --------------------
@@ -156,9 +183,10 @@ Ports and lane order
 
 All 1,197 pins are on the south edge, in the pin order of the ingress and
 egress block. The data lanes of 64 bits come first from the west corner, with
-the write and read lanes interleaved, and the other ports follow to the east
-in the order of *Kelantan-PB interfaces*, section Slice pins. Every bus has
-bit 0 to the west.
+the write and read lanes interleaved, and ``clk`` and ``cfg_clk`` stand in
+the middle of them, below the channel between the bank columns. The other
+ports follow the lanes to the east in the order of *Kelantan-PB interfaces*,
+section Slice pins. Every bus has bit 0 to the west.
 
 .. list-table::
    :header-rows: 1
@@ -173,17 +201,28 @@ bit 0 to the west.
      - ``wr_data[127:64]``
    * - 4
      - ``rd_data[127:64]``
-   * - 5 to 16
-     - the same pattern up to ``rd_data[511:448]``
+   * - 5 to 8
+     - the same pattern up to ``rd_data[255:192]``
+   * - 9
+     - ``clk``, then ``cfg_clk``
+   * - 10 to 17
+     - ``wr_data[319:256]``, ``rd_data[319:256]`` and the same pattern up to
+       ``rd_data[511:448]``
    * - then, to the east
-     - the other interfaces in the order of the table above
+     - the other interfaces in the order of the table above, ending with
+       ``rst_n`` and ``cfg_rst_n``
 
-In the slice's LEF of the hand-off build every signal pin is an M5 rectangle
-24 nm wide and 0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
+In the slice layout's final DEF every signal pin is an M5 rectangle 24 nm
+wide and 0.4 um deep at the south edge, at a pitch of 0.24 um (five M5
 tracks), from ``wr_data[0]`` at x = 3.744 um to ``cfg_rst_n`` at
-x = 290.808 um. ``clk`` stands at x = 290.064 um and ``cfg_clk`` at
-x = 290.544 um. The LEF marks the clock pins ``USE SIGNAL``, so name them as
-clocks in your constraints.
+x = 290.808 um (slice layout). ``clk`` stands at x = 126.624 um and
+``cfg_clk`` at x = 126.864 um, between ``rd_data[255]`` at x = 126.384 um and
+``wr_data[256]`` at x = 127.104 um. Release 1.0 had the clock pins at the
+east end of the edge, at x = 290.064 and 290.544 um, so a chip floorplan made
+for release 1.0 must bring its clocks to the new places. The slice's LEF of
+the hand-off build has the same 1,197 pins at the same places (hand-off
+build). The DEF and the LEF mark the clock pins ``USE SIGNAL``, so name them
+as clocks in your constraints.
 
 ``wr_empty`` and ``sch_req[39:37]`` are not read, and ``qm_desc[39:36]`` are
 constant 0, as the interface specifies; the sign-off lists them as allowed.
@@ -198,8 +237,8 @@ you can run alone: ``make handoff-views`` builds, ``make handoff-check``
 reads back and ``make handoff-check-bad`` checks the read-back. The
 databases are ``6_final.odb`` of each level's layout build and the GDS files
 the ``6_final.gds`` beside them; to take others, give ``HANDOFF_BANK_DB`` and
-``HANDOFF_SLICE_DB``. In the release run the build took 346 s and the whole
-``make handoff`` 13 min 49 s (hand-off build).
+``HANDOFF_SLICE_DB``. In the release run the build took 241 s and the whole
+``make handoff`` 11 min 26 s (hand-off build).
 
 The table lists the files, with ``CORNER`` one of ``slow`` (SS), ``typical``
 (TT) and ``fast`` (FF).
@@ -218,8 +257,10 @@ The table lists the files, with ``CORNER`` one of ``slow`` (SS), ``typical``
      - ``pb_slice.lef``
    * - Liberty, timed on the extracted wires
      - ``pb_bank_CORNER.lib``
-     - ``pb_slice_CORNER.lib``, timed with the bank's Liberty of the same corner
-   * - clock insertion: mean ``clk`` and ``cfg_clk`` arrival at the port registers
+     - ``pb_slice_CORNER.lib``, timed with the bank's Liberty of the same
+       corner
+   * - clock insertion: mean ``clk`` and ``cfg_clk`` arrival at the port
+       registers
      - ``pb_bank_CORNER.insertion``
      - ``pb_slice_CORNER.insertion``
    * - Verilog netlist with the scan chains
@@ -307,15 +348,15 @@ up to 22.5 ps off the early arrival of a falling edge at one such cell,
 where the open timer does not (*Timer agreement*), so the view is
 pessimistic on hold by about that much; the bound is that figure rounded up.
 A first bound of 20 ps failed at 21.38 ps (hold of ``dn_in_of_row[0]``,
-slow) on a read-back of the bank layout of the last closure, outside the
-release run.
+slow) on a read-back of the bank layout of the last closure before release
+1.0, outside its release run.
 
 On the views of the release run all 18 parts of the read-back pass, the six
 port comparisons among them (read-back). The most pessimistic figures are
-23.09 ps at the bank (hold of ``dn_in_of_row[0]``, slow), within the bound of
-25 ps, and 13.30 ps at the slice (hold of ``cfg_in_valid``, slow). The most
-optimistic are 0.32 ps at the bank (setup of ``cfg_out_data[6]``, typical)
-and 0.27 ps at the slice (setup of ``rd_data[444]``, slow). Each
+23.16 ps at the bank (hold of ``dn_in_of_row[1]``, slow), within the bound of
+25 ps, and 10.20 ps at the slice (hold of ``sch_req[31]``, slow). The most
+optimistic are 0.22 ps at the bank (setup of ``cfg_out_data[5]``, fast) and
+0.38 ps at the slice (latest change of ``scan_out[4]``, slow). Each
 ``compare_LEVEL_CORNER.log`` of
 ``build/handoff_scratch/check/`` names the most pessimistic figure of its
 level and corner, and ``LEVEL_CORNER_ports.tsv`` gives, for each port group,
@@ -332,39 +373,41 @@ Liberty view with the setup arc of one input 10 ps shorter, and a SPEF file
 missing from the folder. All four failed as expected in the release run
 (read-back).
 
-What the views of the release hold
+What the views of release 1.1 hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of the release run hold every change of the last closure
-(*Closure of clocks, budgets and port buffers*) and those made since:
+The views that the hand-off build writes from the layouts of release 1.1 hold
+every change of release 1.0 and those of release 1.1 (*Clock trees of release
+1.1*):
 
-- the slice's supply straps and pins cut back to the die, so that the GDS
-  stays inside the outline of the LEF (the edge measurement of the release
-  slice layout's GDS finds no shape outside the outline);
+- the slice's ``clk`` and ``cfg_clk`` pins between ``rd_data[255]`` and
+  ``wr_data[256]``, with a ``BUFx16f`` beside each, and the two trunks up the
+  channel between the bank columns to the bank pins (section Clocks);
+- the strip's trees balanced against the banks' view at their roots by
+  chains of delay buffers, and the strip's scan segments taken leaf by leaf
+  of those trees (sections Clocks and Scan);
+- the bank's tree of SLVT buffers with its root beside the pin, and its
+  memories on two branch buffers beside the root, ahead of its registers
+  (section Clocks);
 - the clock tree paths of both levels' Liberty views on their port
   registers' mean insertion (section Clocks);
-- the bank's memories clocked ahead of its registers, and its bus port
-  buffers beside their pins (sections Clocks and Port budgets);
-- the bank's minimum budgets (3 ps at ``up_in``, 8 ps at ``dn_in``, -40 ps
-  at ``dn_out``) and its mode ``shift`` window between its two clock pins,
-  which the bank's constraints hold and from which the hand-off build
-  writes ``pb_bank_func.sdc`` and ``pb_bank_shift.sdc`` (section Port
-  budgets);
-- the bank laid out under those budgets, with its flow timing hold as mode
-  ``shift`` does: ``cfg_clk`` at 7,544 ps, eight core periods, with its
-  falling edge half a core period from the edges of ``clk``, and a minimum
-  budget of 0 at the core inputs (*Closure of clocks, budgets and port
-  buffers*, section Release corrections);
+- the bank's minimum budgets (3 ps at ``up_in``, 8 ps at ``dn_in``, 0 at
+  ``dn_out``), the same bus budgets in mode ``shift``, and its mode
+  ``shift`` window between its two clock pins, which the bank's constraints
+  hold and from which the hand-off build writes ``pb_bank_func.sdc`` and
+  ``pb_bank_shift.sdc`` (section Port budgets);
 - each bank's ``cfg_clk`` pin brought to 30 ps after its ``clk`` pin at the
-  slow corner by the slice's clock tree stage, the centre of that window
-  (section Port budgets);
+  slow corner by delay buffers in front of the ``cfg_clk`` trunk, the centre
+  of that window (section Port budgets);
+- the slice's hold repaired to a margin of 8 ps at every stage, where release
+  1.0 kept 15 ps before routing;
 - the slice's resets bounded by one core period in mode ``shift``, as in mode
   ``func``, with no hold or removal check, which ``pb_slice_shift.sdc`` holds
   (section Port budgets);
 - a buffer beside the pin of each slice input that placement left driving
   logic, which the slice's flow puts back after global placement (on the
   release layout, ``wr_valid`` alone), and the slice's 34 clock gates on
-  SLVT cells from its clock tree stage on, as the bank's are.
+  SLVT cells from its clock tree stage on, as the bank's are (slice layout).
 
 Clocks
 ------
@@ -375,6 +418,14 @@ the one 10 ns shift clock (*Kelantan-PB interfaces*, section Clocks and
 resets). Both levels are timed with an uncertainty of 28 ps for setup and
 8 ps for hold on every clock.
 
+Inside the slice each clock has two parts, which are balanced at one point
+(*Kelantan-PB design plan*, section Clocking). A buffer beside the clock pin
+drives a trunk up the channel between the bank columns, whose row buffers
+drive the clock pins of the two banks of each row, and the compact tree of
+the strip's own registers, behind a chain of delay buffers that makes the
+strip's port registers see the clock when the banks' port registers do.
+Each bank has its own tree behind its pins.
+
 Clock pins
 ~~~~~~~~~~
 
@@ -383,13 +434,15 @@ Clock pins
 
    * - level
      - pin
-     - place (LEF of the hand-off build)
+     - place
    * - slice
      - ``clk``
-     - M5, south edge, x = 290.064 um
+     - M5, south edge, x = 126.624 um, between ``rd_data[255]`` and
+       ``cfg_clk``
    * - slice
      - ``cfg_clk``
-     - M5, south edge, x = 290.544 um
+     - M5, south edge, x = 126.864 um, between ``clk`` and
+       ``wr_data[256]``
    * - bank
      - ``clk``
      - M5, south edge, x = 77.424 um
@@ -397,18 +450,22 @@ Clock pins
      - ``cfg_clk``
      - M5, south edge, x = 77.520 um
 
-The bank's clock pins are driven by the slice's trees; you do not reach
-them.
+The places are the lower left corners of the pin shapes in the final DEF of
+each level's layout (slice layout, bank layout). The slice's clock
+pins stand about 20 um west of the middle of the channel between the bank
+columns (x = 147.1 um), where both trunks start. The bank's clock pins are
+driven by the slice's trunks; you do not reach them.
 
 Insertion at each corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mean clock arrival at the port registers, in ps from the clock pin, from the
-insertion files of the hand-off build. The bank's equal those of the bank
-views that the slice layout step builds from the same layout
-(``build/pb_slice/bank/pb_bank_CORNER.insertion``), which the slice's layout
-and sign-off read. The router's timer measures them on the extracted wires,
-and the count is of register clock pins behind the data ports.
+Mean clock arrival at the port registers, in ps from the clock pin. The
+slice's rows are from the insertion files of the hand-off build. The bank's
+are from the bank views that the slice layout step builds from the bank
+layout (``build/pb_slice/bank/pb_bank_CORNER.insertion``), which the slice's
+layout and sign-off read and which the hand-off build writes again from the
+same database. The router's timer measures them on the extracted wires, and
+the count is of register clock pins behind the data ports.
 
 .. list-table::
    :header-rows: 1
@@ -418,60 +475,68 @@ and the count is of register clock pins behind the data ports.
      - typical
      - fast
      - clock pins
-   * - slice ``clk``
-     - 665.0
-     - 501.2
-     - 404.0
-     - 4,856
-   * - slice ``cfg_clk``
-     - 478.7
-     - 362.1
-     - 292.4
-     - 21
    * - bank ``clk``
-     - 234.0
-     - 166.8
-     - 129.4
+     - 164.4
+     - 128.6
+     - 110.0
      - 1,673
    * - bank ``cfg_clk``
-     - 75.2
-     - 53.1
-     - 40.7
+     - 47.7
+     - 37.7
+     - 32.7
      - 50
+   * - slice ``clk``
+     - 386.7
+     - 305.8
+     - 264.0
+     - 4,856
+   * - slice ``cfg_clk``
+     - 306.2
+     - 233.9
+     - 195.6
+     - 21
+
+Release 1.0 gave 665.0 ps for the slice's ``clk`` and 234.0 ps for the
+bank's at the slow corner. The slice's 386.7 ps is 15.8 ps below the mean of
+the slice layout's final report (below), which counts 4,852 port registers
+where the insertion file counts 4,856 clock pins. The bank's 164.4 ps is
+over the release 1.1 target of 160 ps, which stays open (*Clock trees of
+release 1.1*, section Bank tree).
 
 The slice's own figures at the slow corner come from the final report of the
 slice layout, with the router's timer on its extraction: the mean ``clk``
-arrival at the 4,852 port registers is 683.6 ps, within a spread of 41.7 ps,
-and the mean ``cfg_clk`` arrival at the 21 port registers 498.7 ps, within 3.7
-ps (slice layout). The slice sign-off, with the open timer on its own
-extraction, puts the mean ``clk`` arrival at the port registers at 626.3,
-470.2 and 377.7 ps and ``cfg_clk`` at 467.2, 351.5 and 282.5 ps at the slow,
-typical and fast corners (``clock_arrival_clk_func_*`` and
-``clock_arrival_cfg_clk_func_*`` of its report). At the slow corner the
-sign-off's ``clk`` figure is 38.7 ps below the insertion file's and the final
-report's 18.6 ps above it. The bank sign-off, over the 1,892 ``clk`` and
-106 ``cfg_clk`` registers that it counts as port registers (more than the
-insertion file's 1,673 and 50, which take only the registers behind the data
-ports), gives 231.7, 163.9 and 125.9 ps for ``clk`` and 87.1, 60.2 and
-45.2 ps for ``cfg_clk`` at the slow, typical and fast corners, with its port
-registers within 9.3 ps of their mean (``port_skew_ns``) and a skew of
-15.6 ps over all its clock pins (``clock_skew_ns``). Its ``clk`` figure at
-the slow corner is 2.3 ps below the insertion file's. At both levels the
-timers, their extractions and their sets of registers differ, and the
-differences were not traced.
+arrival at the 4,852 port registers is 402.5 ps, within a spread of 33.5 ps,
+and the mean ``cfg_clk`` arrival at the 21 port registers 322.1 ps, within
+2.1 ps (slice layout). The slice sign-off, with the open timer on its own
+extraction, puts the mean ``clk`` arrival at the port registers at 370.8,
+292.9 and 252.7 ps and the mean ``cfg_clk`` arrival at 305.2, 230.7 and
+191.4 ps at the slow, typical and fast corners (``clock_arrival_clk_func_*``
+and ``clock_arrival_cfg_clk_func_*`` of its report). At the slow corner that
+is 31.7 ps below the final report's ``clk`` figure and 16.9 ps below its
+``cfg_clk`` figure (arithmetic). The bank
+sign-off, over the 1,892 ``clk`` and 106 ``cfg_clk`` registers that it counts
+as port registers (more than the insertion file's 1,673 and 50, which take
+only the registers behind the data ports), gives 187.3, 143.3 and 120.1 ps
+for ``clk`` and 60.8, 45.7 and 37.8 ps for ``cfg_clk`` at the slow, typical
+and fast corners, with its port registers within 6.0 ps of their mean
+(``port_skew_ns``) and a skew of 11.3 ps over all its clock pins
+(``clock_skew_ns``). Its ``clk`` figure at the slow corner is 22.9 ps above
+the insertion file's, where release 1.0 had them 2.3 ps apart. At both
+levels the timers, their extractions and their sets of registers differ, and
+the differences were not traced.
 
 The Liberty views also give each clock pin a clock tree path, which a tree
-builder may take as the pin's insertion. In the views of the release both
-levels' paths are set on the port registers' mean insertion: the minimum and
-the maximum path of each clock pin start, at the smallest input slew (0 ps),
-from the figure of the insertion file, and keep the rise with slew of the
-tables that the timer wrote (the comment beside each table gives the shift).
-A tree builder that balances against these paths therefore balances each pin
-against the port registers, which is what the port budgets assume (below),
-and not against the level's earliest or latest sink. Rise of the maximum
-path, in ps, at the smallest and the largest input slew of the table, from
-the Liberty views of the hand-off build (the bank's equal
-``build/pb_slice/bank/pb_bank_CORNER.lib`` of the slice layout step):
+builder may take as the pin's insertion. Both levels' paths are set on the
+port registers' mean insertion: the minimum and the maximum path of each
+clock pin start, at the smallest input slew (0 ps), from the figure of the
+insertion file, and keep the rise with slew of the tables that the timer
+wrote (the comment beside each table gives the shift). A tree builder that
+balances against these paths therefore balances each pin against the port
+registers, which is what the port budgets assume (below), and not against
+the level's earliest or latest sink. Rise of the maximum path, in ps, at the
+smallest and the largest input slew of the table. The bank's rows are from
+``build/pb_slice/bank/pb_bank_CORNER.lib`` of the slice layout step, and the
+slice's from its Liberty views of the hand-off build.
 
 .. list-table::
    :header-rows: 1
@@ -480,71 +545,95 @@ the Liberty views of the hand-off build (the bank's equal
      - slow
      - typical
      - fast
-   * - slice ``clk``
-     - 665.0 to 739.6
-     - 501.2 to 556.6
-     - 404.0 to 442.0
-   * - slice ``cfg_clk``
-     - 478.7 to 553.1
-     - 362.1 to 417.2
-     - 292.4 to 330.2
    * - bank ``clk``
-     - 234.0 to 291.8
-     - 166.8 to 208.4
-     - 129.4 to 156.4
+     - 164.4 to 194.9
+     - 128.6 to 150.9
+     - 110.0 to 127.2
    * - bank ``cfg_clk``
-     - 75.2 to 145.0
-     - 53.1 to 105.0
-     - 40.7 to 76.3
+     - 47.7 to 77.6
+     - 37.7 to 59.2
+     - 32.7 to 49.0
+   * - slice ``clk``
+     - 386.7 to 412.0
+     - 305.8 to 323.7
+     - 264.0 to 277.6
+   * - slice ``cfg_clk``
+     - 306.2 to 330.3
+     - 233.9 to 251.1
+     - 195.6 to 208.6
 
 Before that shift, the timer's own paths of the bank's ``clk`` pin at the
-smallest slew ran from 175.6 ps (minimum) to 234.3 ps (maximum) at the slow
-corner (the insertion less each table's shift): the bank's latest sink stands
-only 0.3 ps above its port registers, since its memories are clocked ahead
-of them (below). The hand-off build moves the slice's views the same way.
-Before the shift, the slice's own paths at the smallest slew ran from
-558.8 ps to 665.9 ps for ``clk`` and from 408.3 ps to 552.4 ps for
-``cfg_clk`` at the slow corner.
+smallest slew ran from 96.5 ps (minimum) to 164.5 ps (maximum) at the slow
+corner (the insertion less each table's shift). The bank's latest sink stands
+only 0.2 ps above its port registers, and its earliest sink about 68 ps
+ahead of them. The slice's own paths of its ``clk`` pin ran from 338.3 to
+404.0 ps at the slow corner, so its latest sink stands 17.2 ps above its port
+registers and its earliest about 48 ps ahead of them (hand-off build).
 
-Inside the bank the memories are clocked ahead of the port registers, in the
-window of 15 to 80 ps that *Kelantan-PB design plan*, section Memory clock
-skew, sets at the slow corner. The memory clock step measures the memory
-clock pins against the registers, and the slack of the memory paths, on the
-bank sign-off's netlist and extraction (memory clock). At the slow corner the
-bank's registers see ``clk`` at 223.9 ps on average and the memory clock pins
-stand 7.4 to 27.6 ps ahead of them, and at the fast corner 6.8 to 17.6 ps
-ahead. Two of them, the clock pins of ``u_data_2`` and ``u_check`` (7.4 and
-11.8 ps ahead), are closer than the window's 15 ps at the slow corner. The
-memory paths keep at least +62.1 ps of setup (read, slow) and +9.6 ps of
-hold (write, fast).
+The bank's ``clk`` tree has six levels of SLVT buffers from a root beside the
+pin, and at the clock tree stage, by the placement estimate at the slow
+corner, it reached the registers at 171.1 to 179.3 ps with 8.1 ps of skew
+(bank layout). Inside the bank the memories are clocked ahead of the port
+registers, in the window of 15 to 80 ps that *Kelantan-PB design plan*,
+section Memory clock skew, sets at the slow corner. They hang on two branch
+buffers beside the root of the bank's tree, on the pin's own net, with a pin
+buffer beside each memory, so they are two cells from the pin where the
+registers are six or seven. At the clock tree stage, by the placement
+estimate, they stood 50.2 to 63.6 ps ahead of the registers' mean at the slow
+corner (bank layout). The memory clock step measures the memory clock pins
+against the registers, and the slack of the memory paths, on the bank
+sign-off's netlist and extraction (memory clock). At the slow corner the
+bank's 2,168 registers see ``clk`` at 180.6 ps on average and the seven memory
+clock pins stand 30.4 to 45.7 ps ahead of them, and at the fast corner 8.5 to
+22.9 ps ahead. Every pin is inside the window at the slow corner. Release 1.0
+had two pins, 7.4 and 11.8 ps ahead, short of it. The memory paths keep at
+least +59.0 ps of setup (read, slow) and +15.1 ps of hold (write, fast).
 
-Inside the slice the banks are clocked by the slice's trees. At the clock
-tree stage the top's port registers stood at 719.7 ps by the placement
-estimate at the slow corner, and each bank's ``clk`` pin was wanted
-234.0 ps behind it, the bank view's clock tree path. The tree met that, and
-brought each bank's ``cfg_clk`` pin to 30 ps after its ``clk`` pin, with 35
-delay buffers on the bank clock pins (slice layout). After routing, by the
-router's extraction at the slow corner, the banks' ``clk`` pins stand at
-442.6 to 462.3 ps and their ``cfg_clk`` pins at 476.9 to 509.9 ps, and the
-top's ``clk`` registers at 644.9 to 700.8 ps (slice layout, final report).
-Timed flat, the mean ``clk`` arrival at each bank's registers stands 7.0 to
-27.1 ps after the top's mean at the slow corner and 9.1 ps before to 5.7 ps
-after it at the fast corner, against a limit of 47.2 ps (target check).
+Inside the slice the banks are clocked by the trunks. At the clock tree stage,
+by the placement estimate at the slow corner, the ``clk`` trunk brought the
+banks' ``clk`` pins to 239.7 to 252.9 ps, with 14 delay buffers in front of
+the row buffers. The banks' port registers were then wanted at 411.9 ps, the
+pins' mean and the bank view's 164.4 ps, and three delay buffers at the root
+of the strip's tree brought the top's port registers to 408.4 ps. The
+``cfg_clk`` trunk, behind three delay buffers, brought each bank's ``cfg_clk``
+pin 34.8 to 35.9 ps after its ``clk`` pin, and 13 delay buffers at the root of
+the strip's ``cfg_clk`` tree brought the top's ``cfg_clk`` registers to 323.1
+ps (slice layout). After routing, by the router's extraction at the slow
+corner, the banks' ``clk`` pins stand at 226.0 to 249.8 ps and their
+``cfg_clk`` pins at 267.0 to 279.9 ps (slice layout, final report): the eight
+``clk`` pins lie within 23.8 ps of each other, row 0 (``u_bank_0``,
+``u_bank_4``) the latest, and each bank's ``cfg_clk`` pin stands 30.1 to 41.0
+ps after its ``clk`` pin (arithmetic). The trunks are routed with the default
+rule. The router had tapered a double-width rule to the default width while
+the placement estimate still read it, so the rows were levelled against too
+fast a trunk, and on the slice layout of 7df6ec1 the routed banks of rows 2
+and 3 saw the clock up to 55 ps after the top's registers, timed flat
+(2f7d191). Timed flat, the mean ``clk`` arrival at each bank's registers of
+the release run's layouts stands 7.1 to 32.9 ps after the top's port
+registers at the slow corner (``u_bank_4`` the latest) and 16.3 to 32.1 ps
+after them at the fast corner, within the 47.2 ps of the target check. The
+check also estimates the same from each bank pin's arrival and the bank
+view's insertion of 187.3 ps, and by that estimate ``u_bank_4`` stands
+50.5 ps after the top's registers at the slow corner, so that target fails
+(41.1 ps at the fast corner, which passes). The estimate and the flat figure
+of ``u_bank_4`` differ by 17.6 ps at the slow corner, and the difference was
+not traced (target check).
 
 The slice's clock tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
 By the router's extraction at the slow corner, the slice's ``clk`` reaches
-its 10,532 register clock pins at 644.9 to 700.8 ps (mean 676.4 ps, spread
-55.9 ps) and its 4,852 port registers at 659.0 to 700.8 ps (spread 41.7 ps,
+its 10,532 register clock pins at 381.2 to 426.6 ps (mean 399.5 ps, spread
+45.3 ps) and its 4,852 port registers at 388.5 to 422.0 ps (spread 33.5 ps,
 against a limit of 47.15 ps, 5% of the period, either side of the mean).
-``cfg_clk`` reaches its 64 register clock pins at 496.8 to 500.9 ps (slice
-layout, final report). The slice sign-off gives a ``clk`` latency
-of 626.3 ps to its own registers at the slow corner, a skew of 57.8 ps over
-all its clock pins, and a clock slew of at most 31.3 ps at the typical corner
-(limit 60 ps). Its port registers stay within 21.8 ps of their mean for
-``clk`` at the slow corner (19.4 ps typical, 18.0 ps fast; limit 47.15 ps) and
-within 1.6 ps for ``cfg_clk`` (``port_skew`` items of its clocks check).
+``cfg_clk`` reaches its 64 register clock pins at 320.1 to 323.5 ps (slice
+layout, final report). The ``clocks`` check of the slice sign-off gives a
+skew of 56.7 ps over all 10,644 clock pins at the slow corner and a worst
+clock slew of 30.2 ps at the typical corner, against a limit of 60 ps. The
+4,852 ``clk`` port registers lie within 22.7, 19.6 and 17.9 ps of their mean
+at the slow, typical and fast corners, against the limit of 47.15 ps, and
+the 21 ``cfg_clk`` port registers within 5.4 ps of theirs at the slow corner
+(slice sign-off).
 
 Skew that the port budgets assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,15 +641,12 @@ Skew that the port budgets assume
 Every port budget of both levels counts from the mean clock arrival at the
 level's port registers, not from the clock pin. The budgets therefore assume
 that your registers at the other end of each port see the clock at that
-mean, with no skew between them: at the slow corner, about 684 ps after the
-slice's ``clk`` pin by the slice layout's final report, and 626.3 ps by the
-slice sign-off, whose open timer gives 57.3 ps less (the insertion file's
-figure, which is also the clock tree path of the slice's Liberty view at the
-smallest slew, is 665.0 ps). If your register is clocked ``s`` ps later than
-that mean, an input budget shrinks by ``s`` and an output budget grows by
-``s``, and the reverse for a register clocked early; hold moves the other
-way. The slice's own port registers lie within the spread given above, which
-its sign-off covers.
+mean, with no skew between them: at the slow corner, about 402 ps after the
+slice's ``clk`` pin by the slice layout's final report. If your
+register is clocked ``s`` ps later than that mean, an input budget shrinks by
+``s`` and an output budget grows by ``s``, and the reverse for a register
+clocked early; hold moves the other way. The slice's own port registers lie
+within the spread given above, which its sign-off covers.
 
 A Liberty view needs no such assumption for its data arcs: they run from the
 slice's clock pin and hold the slice's latency. The port timing at the pin,
@@ -569,14 +655,16 @@ as the views give it, is in section Port budgets.
 Clocks in mode shift
 ~~~~~~~~~~~~~~~~~~~~
 
-Drive both clock ports from the one shift clock while ``scan_en`` is high.
-The slice's mode ``shift`` constraints create both clocks in phase at its
-ports, so its sign-off covers a skew between the two ports only within its
-hold uncertainty and slack. ``make netlist-sim`` shifts every chain with
+Drive both clock ports from the one shift clock while ``scan_en`` is high. The
+slice's mode ``shift`` constraints create both clocks in phase at its ports,
+so its sign-off covers a skew between the two ports only within its hold
+uncertainty and slack. ``make netlist-sim`` shifts every chain with
 ``cfg_clk`` 300 ps early, aligned and 300 ps late, without cell or wire
-delays, and on the release netlists every chain passed in all three cases
-(netlist simulations). A skew window for the slice's two ports, like the
-bank's in section Port budgets, has not been derived.
+delays, and on the netlists of the release run every chain passed in all
+three cases (netlist simulations). What the
+bank's window leaves for a skew between the slice's two ports is in section
+Port budgets. A skew window of the slice's own paths between the two ports has
+not been derived.
 
 Port budgets
 ------------
@@ -651,15 +739,17 @@ change as early as the mean clock edge at the slice's port registers, and at
 every output, your register may need no hold beyond that edge. Any minimum
 that your side can guarantee above 0 is margin that the slice does not use.
 
-The slice sign-off of the release run closes at the ports in both modes, and
-its slack check passed all 42 items (slice sign-off). In mode ``func`` the
-worst setup path of the slice is +16.4 ps at the slow corner (``qm_ready`` to
-``u_chain_builder.entry_used[1]$_DFF_P_/D``), the worst output setup
-+123.5 ps (``u_chain_builder.entry_head[1]$_DFF_P_/QN`` to
-``qm_desc[16]``, slow), the worst hold +13.9 ps (``qm_ready`` to
-``u_chain_builder.entry_done[0]$_DFF_P_/D``, fast) and the worst output hold
-+54.4 ps (``u_egress.rd_empty[5]$_DFF_P_/QN`` to ``rd_empty[5]``, fast).
-Mode ``shift`` has the same worst hold path, at +13.5 ps. Neither reset has a hold or
+The slice sign-off's slack check passed all 42 items (slice sign-off). In
+mode ``func`` the worst setup path of the slice is +52.0 ps at the slow
+corner (``qm_ready`` to ``u_chain_builder.entry_used[1]$_DFF_P_/D``), the
+worst output setup +105.3 ps
+(``u_chain_builder.entry_head[0]$_DFF_P_/QN`` to ``qm_desc[12]``, slow), the
+worst hold +12.4 ps (a scan link inside the strip,
+``u_ingress.word_head[5]$_DFFE_PP_/QN`` to
+``u_ingress.word_head[2]$_DFFE_PP_/SI``, fast) and the worst output hold +61.2
+ps (``u_egress.rd_empty[5]$_DFF_P_/QN`` to ``rd_empty[5]``, fast). Mode
+``shift`` has the same worst hold path, at +12.4 ps. Release 1.0 had +16.4 ps
+of setup and +13.9 ps of hold at the ports. Neither reset has a hold or
 removal check in either mode, so the release of a reset is not timed against
 the shift clock: keep both resets high while shifting (section Scan).
 
@@ -670,8 +760,8 @@ The read-back times the slice's netlist with its clock trees propagated and
 every budget set to 0 and counted from the clock edge at the slice's pin,
 which is the port timing that the Liberty views give.
 In ps from the clock edge at the slice's pin: for an input, the latest
-arrival that still meets setup and how long after the edge it must hold; for
-an output, its latest and earliest change. Worst of each group, from
+arrival that still meets setup and how long after the edge it must hold, and
+for an output, its latest and earliest change. Worst of each group, from
 ``pb_slice_slow_ports.tsv`` and ``pb_slice_fast_ports.tsv`` of the read-back.
 
 .. list-table::
@@ -683,64 +773,63 @@ an output, its latest and earliest change. Worst of each group, from
      - output: latest change, slow
      - output: earliest change, fast
    * - ``wr_*`` inputs
-     - 1,128.7 (``wr_data``), 1,041.2 (``wr_valid``)
-     - 519.5 (``wr_data``), 328.2
+     - 885.3 (``wr_data``), 935.2 (``wr_valid``)
+     - 285.1, 218.2 (``wr_data``)
      -
      -
    * - ``qm_ready``
-     - 1,205.9, 1,109.3
-     - 517.3, 331.4
+     - 988.2, 1,001.0
+     - 273.0, 203.2
      -
      -
    * - ``sch_valid``, ``sch_req``
-     - 1,218.0, 1,103.7
-     - 530.5, 321.1
+     - 963.7, 999.2 (``sch_valid``)
+     - 248.6 (``sch_valid``), 197.9 (``sch_req``)
      -
      -
    * - ``cfg_in_*``, on ``cfg_clk``
-     - 7,672.6, 7,870.7
-     - 287.4, 186.9
+     - 7,436.2, 7,760.3 (``cfg_in_data``)
+     - 94.9, 72.5 (``cfg_in_data``)
      -
      -
    * - ``wr_ready``
      -
      -
-     - 958.9
-     - 480.9
+     - 762.8
+     - 382.9
    * - ``rd_*``
      -
      -
-     - 1,006.7 (``rd_data``)
-     - 410.2 (``rd_empty``)
+     - 789.7 (``rd_data``)
+     - 298.2 (``rd_empty``)
    * - ``qm_valid``, ``qm_desc``, ``sch_ready``
      -
      -
-     - 934.0 (``qm_desc``)
-     - 429.4 (``sch_ready``)
+     - 680.9 (``qm_desc``)
+     - 299.1 (``qm_desc``)
    * - ``cfg_out_*``, on ``cfg_clk``
      -
      -
-     - 1,710.7
-     - 651.8
+     - 1,532.3 (``cfg_out_data``)
+     - 594.2 (``cfg_out_data``)
 
-These figures take in the slice's clock latency, so a clock-to-output can
-exceed the period at the slow corner. They hold only with
-the chip's registers clocked in step with the slice's port registers, as in
+These figures take in the slice's clock latency. They hold only with the
+chip's registers clocked in step with the slice's port registers, as in
 section Clocks.
 
 The bank's ports
 ~~~~~~~~~~~~~~~~
 
-The slice's layout is closed against the bank's budgets inside the slice. Flat
-timing of the release layouts, which checks both levels together, passed at
-both corners in both modes, with +72.6 ps from top to bank registers in mode
-``func`` at the slow corner, and at the fast corner +6.6 ps of hold inside
-the banks (+8.4 ps in mode ``shift``) and +14.8 ps inside the top in either
-mode (flat timing). The bank's
-budgets matter to the chip only when the slice is timed flat with the banks
-by their Liberty views. In ps from the mean clock arrival at the bank's port
-registers, from the bank's constraints of mode ``func``; their derivation is
-in *Bank port budgets*.
+The slice's layout is closed against the bank's budgets inside the slice.
+Flat timing of the release run's layouts, which checks both levels together,
+passed at both corners in both modes, with +78.5 ps from top to bank
+registers in mode ``func`` at the slow corner, and at the fast corner +7.5 ps
+of hold inside the banks (+9.6 ps in mode ``shift``), +12.4 ps inside the top
+and +23.5 ps from top to bank registers in either mode (flat timing). The
+bank's budgets matter to the chip only when the slice is timed flat with the
+banks by their Liberty views. In ps from the mean clock arrival at the bank's
+port registers, from the bank's constraints of modes ``func`` and ``shift``;
+their derivation is in *Bank port budgets*.
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +853,7 @@ in *Bank port budgets*.
    * - ``dn_out_*``
      - ``clk``
      - 615 out
-     - -40 out
+     - 0 out
    * - ``rst_n``, ``cfg_core_rst_n``
      - ``clk``
      - 350 in
@@ -785,7 +874,11 @@ in *Bank port budgets*.
      - ``clk``
      - 471 in and out
      - 0
-   * - every port in mode ``shift``
+   * - ``up_in_*`` and ``dn_in_*`` in mode ``shift``
+     - ``clk``
+     - 4,000 in
+     - 3 and 8 in
+   * - every other port in mode ``shift``
      - both
      - 4,000 in and out
      - 0
@@ -793,35 +886,34 @@ in *Bank port budgets*.
 The minimum budgets of ``up_in_*`` and ``dn_in_*``, 3 and 8 ps, were set
 from the earliest arrival that the slice gave a bank's pins at the fast corner
 when they were chosen, less a guard of about 5 ps (*Closure of clocks, budgets
-and port buffers*, section Budgets and hold margin). Every other minimum is 0
-but one: ``dn_out_*`` has a minimum of -40 ps (0d822ae). On the slice layouts
-of dc8657d the slice's capture registers behind ``dn_out`` needed the data
-held 27.6 ps after the bank's mean clock at the fast corner, and that need
-had moved by 26 ps between two slice layouts. With the bank's own 8 ps of
-hold uncertainty, a budget of -40 ps holds the data 48 ps after the mean,
-about 20 ps beyond that need (the bank's constraints, from a measurement of
-*Bank port budgets* outside the release run). The budget of -15 ps that the
-bank had before fell 4.6 ps short of that need. The bank could be closed
-under -40 ps once its layout flow timed hold as mode ``shift`` does
-(*Closure of clocks, budgets and port buffers*, section Release
-corrections).
+and port buffers*, section Budgets and hold margin). Mode ``shift`` now gives
+the buses the same minimum budgets, since the same launch registers and wires
+drive them in both modes. Release 1.0 gave them 0 in mode ``shift``. Every
+other minimum is 0, ``dn_out_*`` included, where release 1.0 set -40 ps.
+Between banks the slice needs far less than -40 ps, and where the top's read
+sequencer captures the bottom row's ``dn_out_*``, the slice repairs that hold
+on its own side of the pin, in two banks rather than in all eight (the bank's
+constraints, and *Clock trees of release 1.1*, section Bank minimum budgets).
 
-On the release layouts ``make budgets`` measures the earliest arrival at a
-bank's ``up_in_*`` pins as 11.7 ps (in ``u_bank_4``) and at its ``dn_in_*``
-pins as 50.1 ps (in ``u_bank_1``), so the minimum budgets of 3 and 8 ps keep
-8.7 and 42.1 ps of guard. At ``dn_out_*`` the slice now needs the data held
-14.6 ps after the bank's mean clock (``dn_out_lr_ptr1[7]`` of ``u_bank_0``,
-into the top), which allows a budget of at most -6.6 ps. The -40 ps set keeps
-33.4 ps of guard, and the budgets step passes all seven of its checks
-(budgets, and *Bank port budgets* of the release run's checkout, section
-Minimum budgets). Flat timing, which times the path itself, passed with at
-least +45.9 ps of hold from the banks into the top at the fast corner. The
-bank's layout works to a hold margin
-of 3.7 ps, the figure that fill and the final extraction took from the
-router's reading of hold on the slice, and no longer to a round 20 ps: its
-hold margin is not a reserve for the slice. The slice takes at most 0.01 ps
-of hold from any bank endpoint in either mode, within that margin
-(budgets).
+``make budgets`` measures on the flat slice the earliest arrival at the
+bank's ``up_in_*`` and ``dn_in_*`` pins, the smallest ``dn_out_*`` budget
+between banks, the slice's hold slack where the top captures the bottom
+row's ``dn_out_*``, and the hold that the slice takes from the bank's
+endpoints, in both modes, and checks each against the bank's constraints and
+its hold margin of 3.7 ps (*Bank port budgets*, section Minimum budgets). On
+the release run's layouts the earliest arrival at a bank's ``up_in_*`` pins
+is 9.2 ps (in ``u_bank_4``) and at its ``dn_in_*`` pins 30.9 ps (in
+``u_bank_0``) in mode ``func``, so the minimum budgets of 3 and 8 ps keep 6.2
+and 22.9 ps of guard (8.3 and 29.8 ps in mode ``shift``). Between banks the
+``dn_out_*`` budget of 0 keeps at least 40.4 ps of guard, hold uncertainty
+included (39.1 ps in mode ``shift``). Where the top captures the bottom row's
+``dn_out_*`` the slice keeps at least +29.3 ps of hold, on its own side of an
+output budget that would otherwise be as small as -17.6 ps (-19.8 ps in mode
+``shift``, ``dn_out_lr_ptr1[1]`` of ``u_bank_0``). The slice takes at most
+1.62 ps of hold from any bank endpoint in either mode, and the budgets step
+passes all 14 of its checks (budgets). The bank's layout
+works to that margin, which is the figure of its flow and not a reserve for
+the slice.
 
 Every bus port of the bank has its input buffer or output driver packed into
 the free sites nearest its pin and held there. The floorplan check of the
@@ -831,34 +923,36 @@ no memory covers: the worst is 18.42 um beyond it (``up_out_wr_data[173]``,
 21.34 um from its pin). The pin load of the bus inputs is therefore small and
 fixed, and the bank's bus pins can be driven straight from the abutting bank.
 The up-bus feedthrough of each bank in the flat slice at the slow corner is
-117.0 to 146.8 ps a bank, the worst on ``wr_data[230]`` through ``u_bank_4``,
+121.9 to 142.4 ps a bank, the worst on ``wr_data[108]`` through ``u_bank_4``,
 against the bank's bound of 150 ps from pin to pin (feedthrough).
 
 In mode ``shift`` both bank clock pins carry the one shift clock, but the
-slice's two trees bring it to a bank's pins apart. The bank's constraints of
+slice's two trunks bring it to a bank's pins apart. The bank's constraints of
 mode ``shift`` allow the ``cfg_clk`` pin to come up to 60 ps before the
 ``clk`` pin or up to 120 ps after it, timed as hold uncertainty between the
 two clocks: 68 ps from ``cfg_clk`` to ``clk`` and 128 ps from ``clk`` to
-``cfg_clk``, each the 8 ps of every clock and the window. The skew that the
-slice gives each bank's two clock pins in mode ``shift``, and whether it lies
-in that window, is measured by ``make budgets`` on the flat slice (*Bank port
-budgets*, section Clock pins in mode shift). On the release layouts, with
-the early and late derates of the slice's trees, each bank's ``cfg_clk`` pin
-comes from 38.8 ps before (``u_bank_5``) to 118.0 ps after (``u_bank_0``) its
-``clk`` pin at the slow corner, and from 23.0 ps before to 69.7 ps after it
-at the fast corner, inside the window at both (budgets). The slice's clock
-tree stage aims each bank's ``cfg_clk`` pin 30 ps after its ``clk`` pin at
-the slow corner, the centre of that window, because the early and late
-derates of the two trees, each about 600 ps deep, spread the pair by about
-60 ps either way there. At the clock tree stage of the release slice layout,
-by the placement estimate at the slow corner, each bank's ``cfg_clk`` pin
-stood 22.7 to 42.8 ps after its ``clk`` pin (slice layout), and after
-routing, by the router's extraction, 20.9 to 56.7 ps after it (slice layout,
-final report). A skew between the slice's own two clock ports adds to this in
-full, so by the figures of the budgets step the bank's window leaves the
-slice's ``cfg_clk`` port at most 21.2 ps early or 2.0 ps late against its
-``clk`` port, both set by the slow corner (arithmetic). The slice's own paths between the two clocks were timed
-only in phase (section Clocks).
+``cfg_clk``, each the 8 ps of every clock and the window. The slice must keep
+each bank's pair at least 20 ps inside both ends of that window at both
+corners, from 40 ps before to 100 ps after (*Kelantan-PB design plan*, section
+Slice trunks), and ``make budgets`` checks that on the flat slice (*Bank port
+budgets*, section Clock pins in mode shift). The slice's clock tree stage aims
+each bank's ``cfg_clk`` pin 30 ps after its ``clk`` pin at the slow corner,
+the centre of the window. At the clock tree stage, by the placement estimate
+at the slow corner, each bank's ``cfg_clk`` pin stood 34.8 to 35.9 ps after
+its ``clk`` pin, and after routing, by the router's extraction, 30.1 to 41.0
+ps after it (slice layout, final report). With the early and late derates
+of the trunks, each bank's ``cfg_clk`` pin comes from 19.7 ps before
+(``u_bank_4``) to 94.0 ps after (``u_bank_6``) its ``clk`` pin at the slow
+corner, and from 25.4 ps before to 66.9 ps after it at the fast corner, so
+every pair keeps 20 ps inside the window at both corners, with 6.0 ps to
+spare at the late end at the slow corner (budgets). A skew between the
+slice's own two clock ports adds to the pair's in full, so the bank's window
+leaves the slice's ``cfg_clk`` port at most 34.6 ps early (fast corner) or
+26.0 ps late (slow corner) against its ``clk`` port, and 14.6 and 6.0 ps
+with the 20 ps kept (arithmetic). Release 1.0 left the slice's
+``cfg_clk`` port 21.2 ps early and 2.0 ps late against its ``clk`` port. The
+slice's own paths between the two clocks were timed only in phase (section
+Clocks).
 
 What the slice assumes of its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -873,15 +967,15 @@ faces another slice, so no other minimum budget applies between slices.
   slice's port registers, and its ``cfg_out_*`` assume the node after them
   takes 3.2 ns and needs no hold past 0. The budgets alone do not compose
   from one slice to the next (each side may use 4.77 ns of the 8 ns period),
-  but two slices in a row meet with large margins at the pins (read-back):
-  at the slow corner the sending slice's ``cfg_out`` changes at the latest
-  1,710.7 ps after the edge at its ``cfg_clk`` pin, and the receiving slice
-  needs the byte by 7,672.6 ps after the edge at its own pin. At the fast
-  corner ``cfg_out`` changes 651.8 ps after the edge at the earliest, and the
-  receiver needs it held until 186.9 ps. With the same ``cfg_clk`` edge at
-  both pins that leaves about 6.0 ns for the wire, and about 465 ps by which
-  the receiver's ``cfg_clk`` may come later than the sender's before hold
-  fails (arithmetic).
+  but two slices in a row meet with margin at the pins (section Port timing
+  at the pins). At the slow corner the sending slice's ``cfg_out`` changes at
+  the latest 1,532.3 ps after the edge at its ``cfg_clk`` pin, and the
+  receiving slice needs the byte by 7,436.2 ps after the edge at its own pin.
+  At the fast corner ``cfg_out`` changes 594.2 ps after the edge at the
+  earliest, and the receiver needs it held until 72.5 ps. With the same
+  ``cfg_clk`` edge at both pins that leaves about 5.9 ns for the wire, and
+  about 520 ps by which the receiver's ``cfg_clk`` may come later than the
+  sender's before hold fails (arithmetic).
 - Scan. In mode ``shift`` every scan port has the budgets of every port,
   4.0 ns max and 0 min, on the 10 ns shift clock. The last lock-up latch of
   each chain drives ``scan_out`` and is open while ``cfg_clk`` is low, so
@@ -921,8 +1015,8 @@ resets, with its parts Core reset alone and Ring reset alone:
 
 Timing of the resets: in both modes each reset reaches its synchronizers
 within 943 ps without clock latency and has no hold or removal check. The
-slice sign-off gives +481.9 ps of recovery at the slow corner in both modes,
-the worst being ``rst_n`` into ``u_core_reset``. Hold both resets
+slice sign-off gives +549.4 ps of recovery at the slow corner in both modes,
+the worst being ``cfg_rst_n`` into ``u_ring_core_reset``. Hold both resets
 high while shifting, as the netlist simulations do.
 
 The ring
@@ -1013,11 +1107,16 @@ cut into eight strips from west to east, and the chains, taken west to east by
 their ``scan_in`` pins, take one strip of each. A bank chain runs through its
 ``clk`` strip from south to north, a lock-up latch on ``clk``, its ``cfg_clk``
 strip from south to north and a lock-up latch on ``cfg_clk``, which drives the
-bank's ``scan_out`` pin of that chain. In the top segment the registers of
-each clock run south to north in bands two rows high, snaking west and east.
-Each lock-up latch is a ``DLLx1_ASAP7_75t_R`` on the clock net of the register
-before it, open while that clock is low (*Kelantan-PB design plan*, section
-Scan). A synchronizer's first stage is never the last register of a strip.
+bank's ``scan_out`` pin of that chain. The top's segments are first stitched
+by place after global placement. Once the strip's trees stand, each segment
+between lock-up latches keeps its registers and its ends and takes the
+registers again leaf by leaf of the tree, so that neighbouring registers share
+their clock path; on the release layout 10,248 registers moved and 199 link
+buffers were taken out (slice layout). Each lock-up latch is a
+``DLLx1_ASAP7_75t_R`` on the clock net of the register before it, open while
+that clock is low (*Kelantan-PB design plan*, section Scan); in the top it
+takes the clock net of its segment's new last register. A synchronizer's first
+stage is never the last register of a strip.
 
 Lengths
 ~~~~~~~
@@ -1043,7 +1142,7 @@ Lengths
    * - whole slice chain
      - 1,734 to 1,738; 27,790 registers on the 16 chains
      - 10 each
-     - netlist simulations, which trace the chains
+     - arithmetic on the rows above; the netlist simulations trace them
 
 By the bank and top counts above, chains 4, 5, 12 and 13 hold 1,734
 registers, chains 0 and 8 hold 1,737, and the others 1,738. The scan
@@ -1057,22 +1156,24 @@ What was verified
 ``make netlist-sim`` shifts a pattern through all 8 bank chains and all 16
 slice chains, with every register on a chain, at ``cfg_clk`` aligned with
 ``clk``, 300 ps late and 300 ps early, without cell or wire delays, and checks
-that every bit comes out as traced. On the release netlists all 8 bank
-chains and all 16 slice chains passed in each of the three cases, with every
-one of the 27,790 scan registers of the slice on a traced chain (netlist
-simulations). The floorplan checks of both release layouts report the bank
-and top lengths above (bank layout, slice layout). In the release run's
-slice sign-off, mode ``shift`` passes at every corner, with +748.3 ps of
-output setup at the slow corner (``scan_lockup_8_cfg_clk/Q`` to
-``scan_out[8]``). ``scan_out`` is not checked by the function tests, since
-the chains are stitched after the RTL.
+that every bit comes out as traced. On the netlists of the release run all 8
+bank chains and all 16 slice chains passed in each of the three cases, with
+every one of the 27,790 scan registers of the slice on a traced chain, and
+the traced lengths are those of the table above (netlist simulations). The
+floorplan checks of both layouts report the bank and top
+lengths above (bank layout, slice layout). In the slice sign-off, mode
+``shift`` meets its slack at every corner, with +505.7 ps of output setup at
+the slow corner (``scan_lockup_15_cfg_clk/Q`` to ``scan_out[15]``).
+``scan_out`` is not checked by the function tests, since the chains are
+stitched after the RTL.
 
-``scan_en`` reaches 10,632 pins of the top through a tree of one root, 13
+``scan_en`` reaches 10,632 pins of the top through a tree of one root, 14
 trunk and 490 leaf buffers (slice layout), and in each bank 2,152 pins
 through one root, 9 trunk and 72 leaf buffers (bank layout). The slice
-sign-off's worst slew over all pins is 288.9 ps at the slow corner, at the
-input of a leaf buffer of that tree (``scan_en_leaf_175``), against a limit
-of 320 ps.
+sign-off's worst slew over all pins is 282.2 ps at the slow corner, at the
+``scan_in[7]`` pin of ``u_bank_7``, against a limit of 314.5 ps. At the fast
+corner the worst is 238.6 ps, at the input of a trunk buffer of the
+``scan_en`` tree (``scan_en_trunk_5``), against a limit of 320 ps.
 
 Power
 -----
@@ -1136,13 +1237,14 @@ Power):
      - slice sign-off
    * - both
      - 3% (21 mV)
-     - at most 2.80% (19.6 mV), adding the worst figure of each level
+     - at most 2.81% (19.6 mV), adding the worst figure of each level
      - arithmetic
 
 The analysis takes the typical corner's 0.7 V supply and the power of the
-workload run on the final netlist. Each bank's own run gives 56.34 mW (bank
-sign-off), so the eight banks take about 451 mW (arithmetic); the slice
-sign-off gives 469.3 mW for the whole slice.
+workload run on the final netlist. Each bank's own run gives 56.42 mW (bank
+sign-off), so the eight banks take about 451 mW (arithmetic). The slice
+sign-off gives 469.5 mW for the whole slice, of which 451.4 mW is in the
+banks.
 
 What this leaves for the chip's grid: the analysis holds every feed point at
 the ideal supply, so nothing of the 3% is set aside above the bumps. The
@@ -1176,11 +1278,11 @@ Routing layers
      - signals, every signal pin, and supply straps in the strip
    * - M6
      - signals, and the supply pins: horizontal straps every 5.4 um
-     - signals, and supply straps in the strip
+     - signals, supply straps in the strip, and the clock trunks
    * - M7
      - not used
-     - signals, and upright supply straps 0.544 um wide every 5.4 um over the
-       whole die, joined to each bank's M6 pins
+     - signals, the clock trunks, and upright supply straps 0.544 um wide
+       every 5.4 um over the whole die, joined to each bank's M6 pins
    * - M8
      - not used
      - supply mesh only: a 1.5 um strap of each rail every 5 um
@@ -1194,10 +1296,10 @@ Routing layers
 The bank routes signals on M2 to M6 with its supply pins on M6, and the
 slice routes signals on M2 to M7 with its supply pins on M9; both sign-offs
 check that no net lies above those layers. The bank's signal wire is
-23.1 mm on M2, 90.6 mm on M3, 29.2 mm on M4, 91.5 mm on M5 and 30.1 mm on
+22.9 mm on M2, 91.7 mm on M3, 29.0 mm on M4, 89.8 mm on M5 and 30.1 mm on
 M6, and none on M1 or above M6 (bank sign-off). The slice's is 97.7 mm on
-M2, 100.5 mm on M3, 139.7 mm on M4, 111.0 mm on M5, 91.9 mm on M6 and
-58.5 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
+M2, 104.5 mm on M3, 138.6 mm on M4, 111.5 mm on M5, 91.5 mm on M6 and
+60.9 mm on M7, and none on M1, M8 or M9 (slice sign-off). The ring and
 scan returns and the up-bus repeaters use M7 over the banks (*Kelantan-PB bus
 plan*, sections Configuration ring and Scan chains).
 
@@ -1238,7 +1340,13 @@ Placing the slices
    * - signal pins
      - 1,197 on M5 at the south edge, x = 3.744 to 290.808 um
      - the floorplan check of the slice layout (1,197 of 1,197 ports on the
-       south edge); the places from the slice's LEF of the hand-off build
+       south edge); the places from the slice layout's DEF
+   * - placed cells, without taps, tie cells, fill, decap and memories
+     - bank 21,431 (1,138 hold buffers, 92 clock tree cells), slice top
+       42,517 (2,177 hold buffers, 561 clock tree cells), chip 213,965 with
+       11,281 hold buffers, against limits of 215,000 cells and 13,000 hold
+       buffers
+     - the table of cells by role of the target check (``cells.md``)
 
 Orientation
 ~~~~~~~~~~~
@@ -1260,11 +1368,11 @@ Spacing and keep-out
   in x), so its wells, cells and M1 and M2 rails reach the west and east
   edges, and its M6 and M8 straps reach them too. Its M9 straps reach the
   south and north edges, and its signal pins lie on the south edge.
-- The table gives, for each edge of the release slice layout's GDS, which the
-  hand-off build copies as ``pb_slice.gds``, what reaches the edge and how far
-  the nearest other metal stands from it (edge measurement, below). Inside the
-  bank every metal keeps at least 1.012 um from its west and east edges, and
-  its M5 pins reach its south and north edges.
+- The table gives, for each edge of the slice layout's GDS in the release run,
+  which the hand-off build copies as ``pb_slice.gds``, what reaches the edge
+  and how far the nearest other metal stands from it (edge measurement,
+  below). Inside the bank every metal keeps at least 1.012 um from its west
+  and east edges, and its M5 pins reach its south and north edges.
 
   .. list-table::
      :header-rows: 1
@@ -1278,14 +1386,18 @@ Spacing and keep-out
          M1 531 nm
      * - north
        - M9 straps
-       - M5 517 nm, M3 523 nm, M4 528 nm, M1 and M2 531 nm, M6 772 nm,
-         M7 900 nm, M8 1.81 um
+       - M5 517 nm, M3 523 nm, M4 528 nm, M1 and M2 531 nm, M6 644 nm,
+         M7 761 nm, M8 1.81 um
      * - west
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M9 250 nm, M5 1.140 um, M4 1.148 um, M3 1.155 um, M7 2.128 um
+       - M4 133 nm, M3 144 nm, M5 and M7 192 nm, M9 250 nm
      * - east
        - M1 and M2 rails, M6 and M8 straps, cells and wells
-       - M7 352 nm, M9 374 nm, M5 1.572 um, M4 1.580 um, M3 1.587 um
+       - M7 192 nm, M4 367 nm, M9 374 nm, M3 378 nm, M5 552 nm
+
+  In release 1.1 other metal on M3, M4, M5 and M7 comes within 133 to
+  192 nm of the west edge and 192 to 552 nm of the east edge, where release
+  1.0 kept it at least 1.140 um and 0.352 um away.
 
 - Two slices side by side can therefore either abut at the same y in the
   same orientation, so that rows, wells, rails and the M6 and M8 straps meet
@@ -1333,9 +1445,10 @@ within 3 um of it.
                print(metals[info.layer], info.datatype, edge, f"{min(gaps):.3f}")
 
 For the slice give the GDS, ``294.624 561.06``, for the bank the GDS,
-``144.382 121.601``. On the release slice layout no shape lies outside the
-outline: the M9 straps read 0.000 um at the south and north edges (on the
-layouts of the first closure they read -0.009 um, 9 nm past the die).
+``144.382 121.601``. On the slice layout of release 1.1 the M9 straps read
+0.000 um at the south edge and -0.000 um at the north edge, so no shape lies
+more than half a nanometre outside the outline (on the layouts of the first
+closure they read -0.009 um, 9 nm past the die).
 
 What was not checked
 --------------------
@@ -1347,9 +1460,9 @@ Each item says what was left out and why.
   it checks 36 of them or a fifth, whichever is more. The
   bank's DRC ran on 39 of its 195 windows (bank sign-off); the other windows
   were not checked. Markers of rules that stock blocks also break are
-  counted and not judged: 11,935 in 9 rules on the bank. The slice's DRC ran
-  on 342 of its 1,710 windows and finished 53 minutes into the sign-off,
-  with 523,556 markers in 16 such rules (slice sign-off).
+  counted and not judged: 12,283 in 9 rules on the bank. The slice's DRC ran
+  on 342 of its 1,710 windows, with 523,080 markers in 16 such rules (slice
+  sign-off).
 - **LVS without devices.** The kit has no LVS deck: the sign-off traces the
   GDS's metal and vias to every pin and extracts no device. At the slice
   level the banks are traced to their pins and not checked inside; each
@@ -1367,15 +1480,15 @@ Each item says what was left out and why.
 - **Tied inputs in the timer.** The sign-off's timer times the inputs of a
   cell that carry one signal as switching one by one, as the tables are made,
   while a circuit simulation of the kit's cell shows them switching together
-  to be slower on a rising edge and faster on a falling one. On the layouts
-  of the first closure, timed together, the bank's setup margin was 3.8 ps
+  to be slower on a rising edge and faster on a falling one. On the layouts of
+  the first closure, timed together, the bank's setup margin was 3.8 ps
   smaller (+14.7 against +18.5 ps in the router's timer), hold inside the
   banks in mode ``shift`` 1.5 ps smaller, and other worst figures moved by at
   most 1.2 ps; hold paths through such cells read up to 19.7 ps too
-  optimistic, though none of them was a worst path (*Timer agreement*,
-  section Which figure is optimistic). That comparison was not repeated on
-  the layouts of the release. The Liberty views are written by the router's
-  timer, which times such inputs together.
+  optimistic, though none of them was a worst path (*Timer agreement*, section
+  Which figure is optimistic). That comparison was not repeated on the layouts
+  of release 1.0 or 1.1. The Liberty views are written by the router's timer,
+  which times such inputs together.
 - **Mode shift in the views.** The Liberty views are written from mode
   ``func`` alone, so no Liberty view holds mode ``shift`` timing of any port.
   Time a chain joined across slices, and the skew between the two clock
@@ -1387,17 +1500,19 @@ Each item says what was left out and why.
   are not in it; the read-back leaves them out on both sides.
 - **The block by its views.** The slice's sign-off times the banks by their
   Liberty views, which leave out the paths inside them. Flat timing of both
-  final layouts covers those paths, and on the release layouts it passed
-  (section Port budgets). The sign-off itself does not check that a
-  view matches its layout, which the read-back does for the hand-off views.
+  final layouts covers those paths, and on the layouts of the release run it
+  passed (section Port budgets). The sign-off itself
+  does not check that a view matches its layout, which the read-back does for
+  the hand-off views.
 - **Minimum budgets.** The specification gives none, so every minimum budget
   of the slice is 0 (section Port budgets). Nothing was checked against the
   chip's real earliest arrivals or hold needs. The bank's minimum budgets of
   3 and 8 ps hold only inside the slice, which gives its pins those arrivals.
-  Its ``dn_out_*`` budget of -40 ps keeps 33.4 ps of guard over what the
-  release slice needs (section Port budgets), but that need depends on the
-  slice's layout, and it moved by 26 ps between two earlier slice layouts.
-  ``make budgets`` measures it again on every new slice layout.
+  Its ``dn_out_*`` budget of 0 relies on the slice needing far less between
+  banks and on the top repairing its own capture of the bottom row (section
+  Port budgets). Both depend on the slice's layout, and ``make budgets``
+  measures them again on every new slice layout. On the release run's
+  layouts every one of its checks passed (section Port budgets).
 - **Placement in the chip.** Abutment or any gap between slices, and the
   slice against the chip's own cells, was not checked by DRC. Only R0 was
   read back.
@@ -1409,24 +1524,36 @@ Each item says what was left out and why.
 - **Antenna.** The kit has no antenna rules, and the abstracts carry no
   antenna values, so nets from the chip into the slice's pins were not
   checked for antenna.
-- **Netlist simulations.** The scan, reset and latency simulations run
-  without cell or wire delays, so they check the function and the stitching
-  of the release netlists but no timing. All of them passed.
-- **Hold margin.** The thinnest hold figures of the release are +4.1 ps in
-  the bank (mode ``shift``, typical; +6.6 ps in mode ``func`` at the fast
-  corner, bank sign-off) and +13.5 ps in the slice (``qm_ready``, fast, mode
-  ``shift``; +13.9 ps in mode ``func``, slice sign-off).
+- **Netlist simulations.** The scan, reset and latency simulations run without
+  cell or wire delays, so they check the function and the stitching of the
+  netlists but no timing. On the netlists of the release run all of them
+  passed, the read latency of every bank being 14 cycles, and each of the six
+  fault cases failed as it must (netlist simulations).
+- **Hold margin.** The thinnest hold figures are +7.5 ps in the bank (fast
+  corner, the same path in modes ``func`` and ``shift``, bank sign-off) and
+  +12.4 ps in the slice (a scan link inside the strip, fast corner, both
+  modes, slice sign-off).
+- **Skew between the top and the banks.** The target check holds the mean
+  ``clk`` arrival at each bank's registers, timed flat, within 47.2 ps of the
+  top's port registers. On the slice layout of 7df6ec1 the northmost row of
+  banks stood up to 54.7 ps (slow) and 60.3 ps (fast) after them (the target
+  check on those layouts in the working build at 02:49 UTC). On the layouts
+  of the release run they stand at most 32.9 ps (slow) and 32.1 ps (fast)
+  after them, timed flat, while the check's estimate from the bank pins
+  gives 50.5 ps at the slow corner and fails (target check, section Clocks).
 
 Refreshing the figures
 ----------------------
 
 After new layouts, run ``make signoff`` in a clean checkout, which runs every
-step of section Sources of the figures in turn and goes on past a failed
-step, and the edge measurement script on the new hand-off GDS; then take each
-figure from the output named there. The figures that move with a layout are:
-the outline-dependent pin places, the insertion files and Liberty clock tree
-paths, the sign-off's clock arrivals, skews and slacks, the read-back's
-differences and port timing at the pins, the bank clock pins' arrivals and
-skew, the memory clock skew, the feedthrough, the measured bank budgets and
-clock pin skew, the IR drop and power, the wire per layer, the DRC windows
-and markers, the chain lengths, and the edge measurement.
+step of section Sources of the figures in turn and goes on past a failed step,
+and the edge measurement script on the new hand-off GDS; then take each figure
+from the output named there. The figures that move with a layout are: the
+outline-dependent pin places, the clock tree stage's arrivals and delay
+buffers, the final report's clock figures, the insertion files and Liberty
+clock tree paths, the sign-off's clock arrivals, skews and slacks, the
+read-back's differences and port timing at the pins, the bank clock pins'
+arrivals and skew, the skew between the top and the banks, the memory clock
+skew, the feedthrough, the measured bank budgets and clock pin skew, the IR
+drop and power, the wire per layer, the DRC windows and markers, the chain
+lengths, and the edge measurement.

@@ -42,9 +42,28 @@ if {$level eq "flat"} {
 
 report_parasitic_annotation
 
-# Read the functional constraints with the trees as built
+# Read the functional constraints with the trees as built. The bank alone is read without its driving
+# cells, as its timing views are: in the slice its clock pins are driven by the slice's row buffers,
+# whose delay the slice's arrival at the pin already holds, and not by the 2-drive buffer of the bank's
+# own constraints, which would add its delay and slow edge to the bank's insertion behind the pin. The
+# edge that each bank's pin sees in the slice is given to it further down.
 set ::clock_tree_built 1
-read_sdc $::env(TARGETS_SDC)
+set sdc $::env(TARGETS_SDC)
+if {$level eq "pb_bank"} {
+  set source [open $sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+  if {[llength $kept] == [llength $lines]} {
+    error "clock: no driving cell in $sdc to leave out"
+  }
+  set sdc $out.sdc
+  set copy [open $sdc w]
+  puts $copy [join $kept "\n"]
+  close $copy
+  puts "clock: [expr {[llength $lines] - [llength $kept]}] driving-cell lines left out of the bank's constraints"
+}
+read_sdc $sdc
 set_propagated_clock [get_clocks {clk cfg_clk}]
 
 # Take each clock pin midway between its early and late arrival, as the port budgets do
@@ -125,11 +144,21 @@ foreach clock {clk cfg_clk} {
       $port_mean [mean $late_ports]]
   }
 
-  # Give the slice's arrival at each bank's clock pin, and in the flat slice at each bank's registers
+  # Give the slice's arrival at each bank's clock pin and the edge there, rising and falling at the late
+  # and early corner of the derate, and in the flat slice the arrival at each bank's registers
   foreach pin [get_pins -quiet u_bank_*/$clock] {
     set time [arrival $pin]
-    puts $result "$clock bank [get_full_name [get_cells -of_objects $pin]] $time"
+    set bank [get_full_name [get_cells -of_objects $pin]]
+    puts $result "$clock bank $bank $time"
     puts [format "clock: %s at %s %s ps" $clock [get_full_name $pin] [expr {$time eq "" ? "none" : [format %.1f $time]}]]
+    if {$level eq "pb_slice"} {
+      set slews [lmap property {slew_max_rise slew_min_rise slew_max_fall slew_min_fall} {
+        get_property $pin $property
+      }]
+      puts $result "$clock bank_slew $bank [join [lmap slew $slews { format %.2f $slew }]]"
+      puts [format "clock: %s edge at %s %.1f ps late, %.1f ps early (rising)" $clock [get_full_name $pin] \
+        [lindex $slews 0] [lindex $slews 1]]
+    }
   }
   foreach bank [lsort -dictionary [dict keys $in_banks]] {
     set times [dict get $in_banks $bank]
@@ -137,6 +166,52 @@ foreach clock {clk cfg_clk} {
     puts [format "clock: %s at %d registers of %s, mean %.1f ps" $clock [llength $times] $bank [mean $times]]
   }
 }
+
+# The bank's mean insertion behind its pin with the edge that each bank's pin sees in the slice, from
+# the slice's report of the same corner
+if {$level eq "pb_bank"} {
+  set slice_report $::env(TARGETS_PIN_SLEWS)
+  set source [open $slice_report]
+  set lines [split [read $source] "\n"]
+  close $source
+  foreach clock {clk cfg_clk} {
+    set registers [lmap pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      if {[regexp {^(fakeram|fakeregfile|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set pin
+    }]
+    set banks 0
+    foreach line $lines {
+      if {[lindex $line 0] ne $clock || [lindex $line 1] ne "bank_slew"} continue
+      if {[llength $line] != 7} {
+        error "clock: unreadable line in $slice_report: $line"
+      }
+      lassign [lrange $line 2 end] bank rise_late rise_early fall_late fall_early
+      set port [get_ports $clock]
+      set_input_transition -rise -max $rise_late $port
+      set_input_transition -rise -min $rise_early $port
+      set_input_transition -fall -max $fall_late $port
+      set_input_transition -fall -min $fall_early $port
+      set times {}
+      foreach pin $registers {
+        set time [arrival $pin]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+      if {[llength $times] == 0} {
+        error "clock: $clock reaches no register with the edge of $bank"
+      }
+      puts $result "$clock insertion $bank [llength $times] mean [format %.2f [mean $times]]"
+      puts [format "clock: %s at %d registers with the edge of %s (%.1f ps late), mean %.1f ps" $clock \
+        [llength $times] $bank $rise_late [mean $times]]
+      incr banks
+    }
+    if {$banks == 0} {
+      error "clock: no $clock edges at the bank pins in $slice_report"
+    }
+  }
+}
+
 close $result
 file rename -force $out.new $out
 puts "clock: written to $out"

@@ -209,6 +209,8 @@ def read_clock(path):
                 entry["banks"][words[2]] = float(words[3]) if len(words) >= 4 else None
             elif kind == "bank_registers" and len(words) >= 6:
                 entry.setdefault("bank_means", {})[words[2]] = float(words[5])
+            elif kind == "insertion" and len(words) >= 6:
+                entry.setdefault("insertions", {})[words[2]] = float(words[5])
     return figures
 
 
@@ -253,7 +255,8 @@ def check_clocks(args, periods):
         record(target, limit, f"{entry['port_mean']:.1f} ps mean of {entry['mean_ports']:,} registers "
                f"({entry['late']:.1f} ps late)", entry["mean_ports"] > 0 and entry["port_mean"] <= TOP_PORT_MAX_PS)
 
-    # Bank registers of every copy against the top's, by the slice's arrival at the pin and the bank's insertion
+    # Bank registers of every copy against the top's, by the slice's arrival at the pin and the bank's
+    # insertion behind it, timed alone with the edge that the slice gives that bank's pin
     for clock in CLOCKS:
         for corner in CORNERS:
             limit_ps = skew_limit(periods[clock])
@@ -261,19 +264,24 @@ def check_clocks(args, periods):
             limit = f"within {limit_ps:.1f} ps"
             top = figures["pb_slice", corner].get(clock, {})
             bank = figures["pb_bank", corner].get(clock, {})
-            if "mean" not in top or "mean" not in bank or "port" not in bank or not top.get("banks"):
+            if "mean" not in top or "port" not in bank or not top.get("banks"):
                 unmeasured(target, limit, "no arrivals at both levels")
                 continue
             if None in top["banks"].values():
                 unmeasured(target, limit, "no arrival at " + ", ".join(name for name, pin in top["banks"].items() if pin is None))
                 continue
-            insertion = bank["mean"] - bank["port"]
-            offsets = {name: pin + insertion - top["mean"] for name, pin in top["banks"].items()}
+            insertions = bank.get("insertions", {})
+            missing = sorted(set(top["banks"]) - set(insertions))
+            if missing:
+                unmeasured(target, limit, "no bank insertion with the edge of " + ", ".join(missing))
+                continue
+            offsets = {name: pin + insertions[name] - bank["port"] - top["mean"] for name, pin in top["banks"].items()}
             worst = max(offsets, key=lambda name: abs(offsets[name]))
             pins = sorted(top["banks"].values())
+            behind = sorted(insertions[name] - bank["port"] for name in top["banks"])
             record(target, limit,
                    f"{worst} {offsets[worst]:+.1f} ps ({len(offsets)} banks: pins at {pins[0]:.1f} to {pins[-1]:.1f}, "
-                   f"bank insertion {insertion:.1f}, top mean {top['mean']:.1f})",
+                   f"bank insertion {behind[0]:.1f} to {behind[-1]:.1f}, top mean {top['mean']:.1f})",
                    len(offsets) > 0 and abs(offsets[worst]) <= limit_ps)
 
     # The same from the flat slice, where each bank's wires are read under its instance

@@ -87,6 +87,18 @@ edit_clock() {
   awk "$@" "$from/pb_slice_slow.txt" > "$to/pb_slice_slow.txt"
 }
 
+# Copy the clock reports of a folder, with one report passed through awk and the arguments given
+edit_report() {
+  local from=$1 to=$2 edited=$3 report
+  shift 3
+  mkdir -p "$to"
+  rm -f "$to"/*.txt
+  for report in {pb_bank,pb_slice,flat}_{slow,fast}.txt; do
+    [ -r "$from/$report" ] && cp "$from/$report" "$to/"
+  done
+  awk "$@" "$from/$edited" > "$to/$edited"
+}
+
 # Give every logic cell of a layout its SLVT twin
 to_slvt() {
   awk '
@@ -128,6 +140,20 @@ else
       --clock-dir "$scratch/top_no_mean"
   else
     fail "top_late: no slice arrivals in '$clock_dir', or no TOP_PORT_MAX_PS in check_targets.py"
+  fi
+
+  # The bank's insertion behind one pin made later by the skew limit, and the insertions left out
+  skew_floor=$(limit SKEW_FLOOR_PS)
+  if [ -r "$clock_dir/pb_bank_slow.txt" ] && [ -n "$skew_floor" ]; then
+    edit_report "$clock_dir" "$scratch/bank_pin_late" pb_bank_slow.txt -v limit="$skew_floor" \
+      '$1 == "clk" && $2 == "insertion" && !done { $6 = sprintf("%.2f", $6 + 2 * limit); done = 1 } { print }'
+    expect_failure bank_pin_late "clk top to bank registers, slow, pin and insertion" "ps (8 banks: pins at" \
+      --clock-dir "$scratch/bank_pin_late"
+    edit_report "$clock_dir" "$scratch/bank_no_insertion" pb_bank_slow.txt '$2 != "insertion" { print }'
+    expect_failure bank_no_insertion "clk top to bank registers, slow, pin and insertion" \
+      "not measured, no bank insertion with the edge of u_bank_0" --clock-dir "$scratch/bank_no_insertion"
+  else
+    fail "bank_pin_late: no bank arrivals in '$clock_dir', or no SKEW_FLOOR_PS in check_targets.py"
   fi
 
   # The bank's slow view insertion missing, unreadable, and with its port registers moved past the limit

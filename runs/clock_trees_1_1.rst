@@ -255,3 +255,87 @@ The last two rows are ``scripts/cells_by_role.py`` on the flow's final layouts
 of both levels (``6_final.def``) with the trunks' double-width rule. Without
 it the release's slice holds 2,177 hold buffers, and the chip 11,281 and
 213,965 cells (*Release 1.1*).
+
+Skew estimate of the target check
+---------------------------------
+
+The target check estimates the skew between the top's and each bank's
+``clk`` registers from the slice's arrival at the bank's clock pin and the
+bank's own insertion behind it, beside the flat slice's measurement of the
+same skew. In the release run of 13097f4 the estimate read +50.5 ps at
+``u_bank_4`` at the slow corner, over the 47.2 ps limit, while the flat slice
+read +32.9 ps. The bank's insertion was timed with the bank's own constraints,
+whose 2-drive driving cell on ``clk`` adds its delay and a slow edge to the
+pin's net (the root buffer and the two memory branch buffers), where in the
+slice a row buffer drives the pin and the slice's arrival at the pin already
+holds its delay. The slice gives the pins of the bottom row a slower edge than
+the others (about 100 ps against 52 to 57 ps at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank insertion behind the pin, slow corner, layouts of 13097f4
+     - mean over the bank's ``clk`` registers
+   * - bank's own constraints (2-drive driving cell)
+     - 187.3 ps
+   * - no driving cell, an ideal edge at the pin
+     - 152.6 ps
+   * - the edge that the slice gives each pin
+     - 163.4 to 169.7 ps
+   * - the flat slice (registers less pin), ``u_bank_0`` to ``u_bank_7``
+     - 163.0 to 169.3 ps
+
+The check now times the bank without its driving cells, as its timing views
+are written, and once for each bank pin with the slice's edge at that pin
+(both edges, early and late), which the slice's report now gives
+(``tools/targets_clock.tcl``). On the layouts of 13097f4 the estimate then
+read +32.9 ps at ``u_bank_4`` (slow) and +32.1 ps at ``u_bank_7`` (fast),
+equal to the flat slice's +32.9 and +32.1 ps within 0.1 ps, and the row left
+``signoff/pending``. Two fault cases of the check (one bank's insertion made
+late by twice the 30 ps skew floor, and the insertions left out) fail as they
+should.
+
+Leakage of the bank
+-------------------
+
+In the release run of 13097f4 the slice's power at sign-off was 469.47 mW,
+0.13 mW over release 1.0's 469.34 mW, which the targets asked not to rise: the
+top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW.
+Of a bank's 1.77 mW of logic, 0.050 mW was leakage, and 0.052 mW of the
+bank's cell leakage came from its 3,995 SLVT cells (8,200 SLVT instances with
+fill and decaps, out of 61,046), against 0.005 mW from its LVT cells. Many of
+those SLVT cells sat on paths with slack to spare: 3,612 of them off the
+clock nets kept more than 25 ps of setup slack on the routed bank, where the
+worst path keeps +11.6 ps on the stage's own extraction (+14.0 ps at
+sign-off).
+
+After the timing repair on the routed bank, each SLVT cell off the clock nets
+now takes its LVT twin, which has the same outline and pins, so that no wire
+changes, where its paths keep 20 ps of setup slack after the swap
+(``flow/pb_bank/vt_recover.tcl``, called from the routed bank's repair step).
+The cells are tried one at a time from the most slack down, each only with
+5 ps more than the margin, and a swap is taken back where later swaps left
+its paths under the margin. The clock tree is not touched, so the bank's
+insertion and its views' clock arrivals stay as they were, and a slower data
+cell only adds to hold slack. In the clean ``make signoff`` of 3340e45 the
+step swapped 2,522 cells, took back 286 of 2,808 tries, and left the routed
+bank's worst setup slack at +11.6 ps on its own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, bank sign-off
+     - 13097f4
+     - 3340e45
+   * - setup, hold
+     - +14.0 ps, +7.5 ps
+     - +14.0 ps, +7.5 ps
+   * - SLVT and LVT instances, fill and decaps included
+     - 8,200 and 8,965
+     - 3,872 and 13,293
+   * - logic: internal, switching, leakage
+     - 0.499, 1.217, 0.050 mW (1.766 mW)
+     - 0.472, 1.215, 0.026 mW (1.714 mW)
+   * - power (memories at their stated power)
+     - 56.42 mW
+     - 56.37 mW

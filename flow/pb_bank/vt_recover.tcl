@@ -1,7 +1,8 @@
 # Leakage recovery on the routed bank: SLVT cells whose paths keep setup slack to spare take their LVT
 # twin, which has the same outline and pins, so that no wire changes. Cells on clock nets are left as
-# they are, so that the tree and its insertion stay as built; a slower data cell only adds to hold
-# slack. The timer must hold the routed design's parasitics and its constraints.
+# they are, so that the tree and its insertion stay as built, and so are cells on the paths from the
+# data inputs and to the outputs, so that the bank's timing views stay as they were; a slower data cell
+# only adds to hold slack. The timer must hold the routed design's parasitics and its constraints.
 
 # Worst setup slack through an instance, over its pins; a pin on no timed path gives none
 proc vt_recover_slack {inst} {
@@ -22,11 +23,33 @@ proc vt_recover {margin headroom} {
   set block [ord::get_db_block]
   set before [sta::worst_slack -max]
 
-  # The SLVT cells off the clock nets, with an LVT twin in the libraries
+  # The cells on paths from the data inputs or to the outputs, whose delays the bank's timing views
+  # give the slice: slowing them would hand the slice's paths into and out of the bank less slack
+  set on_ports [dict create]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set port
+  }]
+  foreach cell [concat [get_fanout -from $inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
+    dict set on_ports [get_full_name $cell] 1
+  }
+
+  # The SLVT cells off the clock nets and the port paths, with an LVT twin in the libraries
   set candidates {}
+  set port_cells 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_SL$} $master -> stem]} continue
+    if {[dict exists $on_ports [$inst getName]]} {
+      incr port_cells
+      continue
+    }
     set on_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -41,8 +64,8 @@ proc vt_recover {margin headroom} {
     if {$slack eq "" || $slack < $margin + $headroom} continue
     lappend candidates [list [$inst getName] $master [get_name $twin] $slack]
   }
-  puts [format "vt recover: %d SLVT cells with over %.1f ps of setup slack, worst slack %.1f ps" \
-    [llength $candidates] [expr {$margin + $headroom}] $before]
+  puts [format "vt recover: %d SLVT cells on port paths left out, %d others with over %.1f ps of setup slack, worst slack %.1f ps" \
+    $port_cells [llength $candidates] [expr {$margin + $headroom}] $before]
 
   # Swap them one at a time from the most slack down, each while its slack, as the swaps before it left
   # it, still keeps the headroom above the margin; then take back each swap on a path that now keeps

@@ -309,33 +309,54 @@ clock nets kept more than 25 ps of setup slack on the routed bank, where the
 worst path keeps +11.6 ps on the stage's own extraction (+14.0 ps at
 sign-off).
 
-After the timing repair on the routed bank, each SLVT cell off the clock nets
-now takes its LVT twin, which has the same outline and pins, so that no wire
-changes, where its paths keep 20 ps of setup slack after the swap
-(``flow/pb_bank/vt_recover.tcl``, called from the routed bank's repair step).
-The cells are tried one at a time from the most slack down, each only with
-5 ps more than the margin, and a swap is taken back where later swaps left
-its paths under the margin. The clock tree is not touched, so the bank's
-insertion and its views' clock arrivals stay as they were, and a slower data
-cell only adds to hold slack. In the clean ``make signoff`` of 3340e45 the
-step swapped 2,522 cells, took back 286 of 2,808 tries, and left the routed
-bank's worst setup slack at +11.6 ps on its own extraction.
+After the timing repair on the routed bank, an SLVT cell now takes its LVT
+twin, which has the same outline and pins, so that no wire changes, where its
+paths keep 20 ps of setup slack after the swap (``flow/pb_bank/vt_recover.tcl``,
+called from the routed bank's repair step). The cells are tried one at a time
+from the most slack down, each only with 5 ps more than the margin, and a swap
+is taken back where later swaps left its paths under the margin. Cells on the
+clock nets are left out, so that the bank's insertion stays as built, and a
+slower data cell only adds to hold slack.
+
+The first form of the step (3340e45) also swapped cells on the paths from the
+bank's data inputs and to its outputs. In its clean ``make signoff`` the bank
+swapped 2,522 cells and its power at sign-off fell from 56.42 to 56.37 mW with
+setup and hold unchanged (+14.0 and +7.5 ps), but its timing views then gave
+the slice's paths into the bank up to the slack that the swaps had taken. The
+slice's worst setup slack after its clock tree fell from -20.3 to -51.6 ps
+before repair, its clock tree stage inserted 1,968 hold buffers instead of
+1,348, and the top's power at sign-off rose from 18.11 to 19.27 mW, far more
+than the eight banks saved. The run was stopped during the slice's sign-off.
+
+The step now leaves out every cell on a path from a data input or to an
+output (the timing cones of the ports), so that the paths that the views give
+the slice keep their delays. On the routed bank of 13097f4 that leaves 2,745
+SLVT cells on port paths and 1,150 others with over 25 ps of slack, of which
+1,041 swap. A build of both levels on cf37a31 in a work tree, with sign-off's
+power and slack checks alone on its layouts, gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, bank sign-off
-     - 13097f4
-     - 3340e45
-   * - setup, hold
-     - +14.0 ps, +7.5 ps
-     - +14.0 ps, +7.5 ps
-   * - SLVT and LVT instances, fill and decaps included
-     - 8,200 and 8,965
-     - 3,872 and 13,293
-   * - logic: internal, switching, leakage
-     - 0.499, 1.217, 0.050 mW (1.766 mW)
-     - 0.472, 1.215, 0.026 mW (1.714 mW)
-   * - power (memories at their stated power)
+   * - figure
+     - 13097f4 (release run)
+     - cf37a31 (power and slack checks)
+   * - bank power (memories at their stated power)
      - 56.42 mW
-     - 56.37 mW
+     - 56.40 mW
+   * - the top's power
+     - 18.11 mW
+     - 17.81 mW
+   * - slice power, the top and eight banks
+     - 469.47 mW
+     - 469.05 mW
+   * - slice setup, hold
+     - +52.0 ps, +12.4 ps
+     - +29.3 ps, +11.7 ps
+
+The bank saves 0.02 mW, 0.14 mW over eight. The top's fall of 0.30 mW, most
+of it in its clock network, is not the step's doing: the views' port arcs
+changed by about 0.01 ps, since a swapped cell loads its driver differently,
+and the slice's own flow then built a different tree and repair on them. The
+slice's setup margin moved with it, from +52.0 to +29.3 ps, still above
+release 1.0's +16.4 ps.

@@ -29,11 +29,11 @@ pb_slice,core_area_um2,164984
 pb_slice,die_area_um2,165302
 pb_slice,excepted_endpoints,328
 pb_slice,exceptions,12
-pb_slice,hold_slack_ns,0.011685
+pb_slice,hold_slack_ns,0.011749
 pb_slice,max_delays_ns,0.943
 pb_slice,period_ns,0.943
 pb_slice,power_mw,469.425
-pb_slice,setup_slack_ns,0.02928
+pb_slice,setup_slack_ns,0.061449
 pb_slice,synth_cells,34226
 pb_slice,timed_endpoints,59726
 pb_slice,wire_length_um,606325

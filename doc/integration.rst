@@ -10,7 +10,7 @@ with it in its views: you place the slice, not the banks. Its outline is
 behaviour at the ports is specified in *Kelantan-PB interfaces*, and this
 guide does not repeat it except where the chip depends on it.
 
-This guide goes with release 1.1 (13097f4: the bank layout of 7df6ec1 and
+This guide goes with release 1.1 (5201fe4: the bank layout of 7df6ec1 and
 the slice layout of 2f7d191). Release 1.1 changes the clocks of both levels
 and nothing at the data ports: the slice's ``clk`` and ``cfg_clk`` pins stand
 between the fourth and fifth data lanes, a trunk carries each clock up the
@@ -28,14 +28,16 @@ Sources of the figures
 ----------------------
 
 Every figure in this guide that comes from a run comes from the release run:
-``make signoff`` on 13097f4, in a clean clone of that commit with a build
-folder of its own, started at 03:06:25 UTC on 2026-12-24. The run builds both
+``make signoff`` on 5201fe4, in a clean clone of that commit with a build
+folder of its own, started at 05:33:29 UTC on 2026-12-24. The run builds both
 levels from their RTL to GDS, signs each off at the release bars
 (``--release``), builds the hand-off views and reads them back, and runs the
 project's own checks of the final layouts, each as a step of its own. It took
-114 min 4 s and ended at 05:00:29 UTC. Every step passed but the target
-check, in which one target failed (section Clocks), so ``make signoff``
-ended with an error.
+127 min 16 s, ended at 07:40:45 UTC, and every step passed. 5201fe4 holds
+the design of 13097f4, whose clean run (03:06:25 to 05:00:29 UTC) built the
+same final layouts byte for byte and gave the same sign-off figures, and
+failed one row of the target check that the check no longer computes so
+(section Clocks).
 
 The bank's flow has not changed since 7df6ec1 but for a comment, and the
 release run's final bank layout database and DEF file are byte for byte those
@@ -122,8 +124,7 @@ are those of the build folder of the run in the third column.
      - ``build/flat_timing/feedthrough.log``
    * - target check
      - ``make targets`` on both sign-offs' final layouts, with the floorplan
-       check of the slice: 25 targets passed, 1 failed (section Clocks) and 1
-       is open
+       check of the slice: 26 targets passed and 1 is open
      - release run
      - ``build/targets/targets.txt``, ``cells.md``, ``floorplan.log``
    * - bus plan
@@ -612,12 +613,14 @@ and 3 saw the clock up to 55 ps after the top's registers, timed flat
 the release run's layouts stands 7.1 to 32.9 ps after the top's port
 registers at the slow corner (``u_bank_4`` the latest) and 16.3 to 32.1 ps
 after them at the fast corner, within the 47.2 ps of the target check. The
-check also estimates the same from each bank pin's arrival and the bank
-view's insertion of 187.3 ps, and by that estimate ``u_bank_4`` stands
-50.5 ps after the top's registers at the slow corner, so that target fails
-(41.1 ps at the fast corner, which passes). The estimate and the flat figure
-of ``u_bank_4`` differ by 17.6 ps at the slow corner, and the difference was
-not traced (target check).
+check also estimates the same from each bank pin's arrival and the bank's
+insertion behind its pin, timed with the edge that the slice gives that pin
+(163.4 to 169.7 ps at the slow corner), and reads 32.9 ps (slow) and 32.1 ps
+(fast), as the flat figure does (target check). Under the bank's own 2-drive
+driving cell the bank's insertion is 187.3 ps, which is why an estimate
+taken that way read 50.5 ps in the clean run of 13097f4: the slice drives
+the pins with its row buffers, and the bottom row's pins see a slower edge
+(about 100 ps) than the others (52 to 57 ps).
 
 The slice's clock tree
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1539,8 +1542,8 @@ Each item says what was left out and why.
   banks stood up to 54.7 ps (slow) and 60.3 ps (fast) after them (the target
   check on those layouts in the working build at 02:49 UTC). On the layouts
   of the release run they stand at most 32.9 ps (slow) and 32.1 ps (fast)
-  after them, timed flat, while the check's estimate from the bank pins
-  gives 50.5 ps at the slow corner and fails (target check, section Clocks).
+  after them, timed flat, and the check's estimate from the bank pins gives
+  the same (target check, section Clocks).
 
 Refreshing the figures
 ----------------------

@@ -360,3 +360,23 @@ changed by about 0.01 ps, since a swapped cell loads its driver differently,
 and the slice's own flow then built a different tree and repair on them. The
 slice's setup margin moved with it, from +52.0 to +29.3 ps, still above
 release 1.0's +16.4 ps.
+
+The rest of the release steps on that build (flat timing, budgets, the
+netlist simulations and the target check, on the layouts of sign-off's
+parasitics step) passed but one: the bank budget check found the top's
+``rebuffer3218`` delivering ``up_in_wr_data[171]`` to ``u_bank_4`` 1.38 ps
+after the bank's clock, against the bank's minimum budget of 3 ps (guard
+-1.62 ps), where the release layouts keep 6.22 ps. Flat hold stayed met at
+the fast corner (+7.5 ps inside the banks, +11.7 ps inside the top, +26.2 ps
+top to bank, worst of both modes), but the bank was built on that budget. The clean run of the same layouts (36a3f82)
+also failed the slice's sign-off on one slew: the scan-enable trunk buffer
+``scan_en_trunk_10`` sees a 339.6 ps edge at its input at the slow corner,
+against 320 ps. The slice's flow has no constraint that holds
+the bank's minimum budgets at its pins, only the hold checks of the bank's
+views, so the slice that a different tree and repair build can fall under
+them. The recovery was taken out again (dd9fac9, b10104a), and the slice's
+power at sign-off stays at 469.47 mW, 0.13 mW over release 1.0's, open in
+``signoff/pending``. What the next attempt needs: the bank's minimum budgets
+held by the slice's own flow at the bank pins, so that a bank change can
+land without the slice falling under them, and the slice then rebuilt on the
+recovered banks.

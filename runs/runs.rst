@@ -583,7 +583,7 @@ its own, named in the last column.
      - pass
      - 42,344 top cells without taps and tie cells, 2,068 hold buffers
      - ``clock_trees_1_1.rst``
-   * - release 1.1 (clean run)
+   * - release 1.1 candidate (clean run)
      - 13097f4
      - GDS and full sign-off of both levels at the release bars, every project step
      - slice +52.0, bank +14.0
@@ -592,6 +592,46 @@ its own, named in the last column.
      - 0
      - pass, 342 of 1,710 windows
      - chip 213,965 cells, 11,281 hold buffers; target check failed one row
+     - ``release_1_1.rst``
+   * - release 1.1 (clean run)
+     - 5201fe4
+     - GDS and full sign-off of both levels at the release bars, every project step, all passed
+     - slice +52.0, bank +14.0
+     - 0
+     - slice +12.4 (FF), bank +7.5 (FF)
+     - 0
+     - pass, 342 of 1,710 windows
+     - the layouts of 13097f4 byte for byte; target check 26 passed, 1 open
+     - ``release_1_1.rst``
+   * - bank leakage recovery with port paths (clean run, stopped)
+     - 3340e45
+     - bank GDS and full sign-off; slice sign-off stopped
+     - bank +14.0
+     - 0
+     - bank +7.5 (FF)
+     - 0
+     - bank pass
+     - 2,522 bank cells to LVT; bank 56.37 mW, the top 19.27 mW (was 18.11)
+     - ``clock_trees_1_1.rst``
+   * - bank leakage recovery without port paths (work tree)
+     - cf37a31
+     - GDS of both levels; sign-off's power and slack checks; flat timing, budgets, netlist simulations and target check on sign-off's parasitics
+     - slice +29.3, bank +14.0
+     - 0
+     - slice +11.7 (FF)
+     - 0
+     - not run
+     - 1,041 bank cells to LVT; slice 469.05 mW; bank budget check missed ``up_in`` by 1.62 ps
+     - ``clock_trees_1_1.rst``
+   * - the same (clean runs)
+     - cf37a31, 36a3f82
+     - cf37a31 stopped in the slice's sign-off (record not renewed); 36a3f82 to the slice's sign-off
+     - slice +29.3, bank +14.0
+     - 0
+     - slice +11.7 (FF), bank +7.5 (FF)
+     - 0
+     - bank pass; slice sign-off failed ``electrical`` (one slew, 339.6 ps against 320 ps)
+     - layouts those of the work tree byte for byte; recovery taken out in dd9fac9 and b10104a
      - ``release_1_1.rst``
 
 Bank trial placement

@@ -47,7 +47,10 @@ target fails if any row fails or could not be measured.
    * - top to bank registers, pin and insertion
      - the slice's arrival at each bank's clock pin, plus the bank's mean
        insertion from its own final layout, against the mean of the top's
-       registers, under the same limit
+       registers, under the same limit. In this run the bank was timed under
+       its own driving cell; since 5201fe4 each bank is timed without it and
+       with the edge that the slice gives its pin (*Clock trees of release
+       1.1*, section Skew estimate of the target check).
    * - top to bank registers, flat
      - the mean arrival at each bank's registers in the flat slice, where each
        bank's netlist and parasitics are read under its instance, against the

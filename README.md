@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_routed.png" width="200" alt="routed slice"> <img src="doc/images/pb_bank_routed.png" width="200" alt="routed bank">
 
-**Status: release 1.1, commit 13097f4** (release 1.0 was 6b92e9d). Release 1.1 gives both levels clock trees designed from the floorplan (*Kelantan-PB design plan*, section Clocking): a port buffer beside each slice clock pin, now between the fourth and fifth data lanes, trunks up the channel between the bank columns to the bank pins, a compact strip tree balanced against the banks at its root, a bank tree of SLVT buffers with its memories on branches beside the root, scan segments taken again in the order of the tree's leaves, and bank minimum budgets derived from the slice. One `make signoff` from a clean checkout of 13097f4 ran to its end in 1 h 54 min (114 min 4 s) on this machine ([runs/release_1_1.rst](runs/release_1_1.rst)). `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed but the target check, which failed one row: the estimate of the skew between the top's and the banks' registers from the bank pins' arrival and the bank's own insertion, +50.5 ps at the slow corner against 47.2 ps, while the flat slice measures the same skew at +32.9 ps and passes (see *Closed and open*). Every figure below comes from that run unless its row says otherwise.
+**Status: release 1.1, commit 5201fe4** (release 1.0 was 6b92e9d). Release 1.1 gives both levels clock trees designed from the floorplan (*Kelantan-PB design plan*, section Clocking): a port buffer beside each slice clock pin, now between the fourth and fifth data lanes, trunks up the channel between the bank columns to the bank pins, a compact strip tree balanced against the banks at its root, a bank tree of SLVT buffers with its memories on branches beside the root, scan segments taken again in the order of the tree's leaves, and bank minimum budgets derived from the slice. One `make signoff` from a clean checkout of 5201fe4 ran to its end in 2 h 7 min (127 min 16 s) on this machine ([runs/release_1_1.rst](runs/release_1_1.rst)). `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements, the target check (26 rows passed, the bank view's insertion open as `signoff/pending` lists it) and the bus plan. 5201fe4 holds the design of 13097f4, whose clean run failed one row of the target check, an estimate that timed the bank under its own driving cell; the check now times each bank with the edge that the slice gives its pin. Every figure below comes from the run of 5201fe4 unless its row says otherwise. The commits after 5201fe4 change documents, and a leakage recovery on the bank that was tried and taken out again (see *Closed and open*).
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 | utilization | starting 50%, held within 45 to 60% | bank 54.3%, slice 49.0% with the banks by their contents | same |
 | channels between banks | at most 10 um | 5.5 to 5.8 um | same |
 | clock skew at port registers | within 5% of the period of the mean | bank 6.0 ps, top 22.7 ps of `clk` at the slow corner | same |
-| clock skew, top to bank registers | the same | +7.1 to +32.9 ps of `clk` at the slow corner, +16.3 to +32.1 ps at the fast, in the flat slice; **+50.5 ps at the slow corner by the bank pins' arrival and the bank's own insertion, failed** | same |
+| clock skew, top to bank registers | the same | +7.1 to +32.9 ps of `clk` at the slow corner, +16.3 to +32.1 ps at the fast, in the flat slice; +32.9 and +32.1 ps by the bank pins' arrival and each bank's insertion behind its pin | same |
 | scan shift | every chain, clocks skewed both ways | 8 bank and 16 slice chains pass at 0 and +-300 ps | `make netlist-sim` |
 | hand-off views | every view built and read back | 31 files with a manifest; read-back 18 of 18 parts pass, 4 bad views fail as they must | `make handoff` |
 
@@ -46,13 +46,13 @@ The clock structure of release 1.1 was judged against these targets. Each releas
 | slice setup and hold slack at sign-off | +16.4 ps, +13.5 ps | met, setup no less than release 1.0 | +52.0 ps, +12.4 ps | slice sign-off |
 | slice `clk` insertion at sign-off, slow, typical, fast | 626.3, 470.2, 377.7 ps | | 370.8, 292.9, 252.7 ps | slice sign-off |
 | bank `clk` insertion at sign-off, slow, typical, fast | 231.7, 163.9, 125.9 ps | | 187.3, 143.3, 120.1 ps | bank sign-off |
-| slice power at sign-off (typical, workload) | 469.34 mW | must not rise | 469.47 mW, **+0.13 mW** | both sign-offs |
+| slice power at sign-off (typical, workload) | 469.34 mW | must not rise | 469.47 mW, **+0.13 mW, open** | both sign-offs |
 | the top's power: clock network, registers, logic, hold buffers | 4.43, 8.91, 3.89, 1.38 mW (18.60 mW) | | 4.58, 8.89, 4.24, 0.39 mW (18.11 mW) | `scripts/power_split.py` on the slice's power check |
 | each bank's power: clock network, registers, logic, hold buffers, memories | 0.96, 1.80, 1.70, 0.08, 20.81 mW (56.34 mW with the memories' stated power) | | 1.00, 1.81, 1.77, 0.04, 20.81 mW (56.42 mW) | same, on the bank's |
 
 ## Cells by role
 
-Placed cells of each level by role, from `make targets` in the clean `make signoff` of 13097f4, beside the cells of each level's synthesized netlist (copied from `build/targets/cells.md`, which `scripts/cells_by_role.py` writes; how each role is recognized is in *Target check*, section *Cells by role*). The chip counts the top and eight banks.
+Placed cells of each level by role, from `make targets` in the clean `make signoff` of 5201fe4, beside the cells of each level's synthesized netlist (copied from `build/targets/cells.md`, which `scripts/cells_by_role.py` writes; how each role is recognized is in *Target check*, section *Cells by role*). The chip counts the top and eight banks.
 
 | role | pb_bank placed | pb_bank synthesized | slice top placed | slice top synthesized | chip placed (top + 8 x bank) | chip synthesized |
 |---|---:|---:|---:|---:|---:|---:|
@@ -73,10 +73,11 @@ Placed cells of each level by role, from `make targets` in the clean `make signo
 
 Closed by release 1.1 (*Clock trees of release 1.1*, [runs/clock_trees_1_1.rst](runs/clock_trees_1_1.rst)): the slice's strip no longer reaches its registers through a path that climbs into the bank rows and comes back, the top's port registers see `clk` at 370.8 ps instead of 626.3 ps, the bank's tree is six levels of SLVT buffers with its memories on branches beside the root, the bank's `dn_out` minimum budget is 0 and mode shift's bus budgets are the functional ones, both derived from the slice, the scan segments of the strip follow the tree's leaves, and the chip holds 11,281 hold buffers instead of 26,204. The plan's new Clocking section was reviewed by a reviewer who had only the requirement and the plan; each finding, its fix and its covering run are in *Kelantan-PB design review* ([doc/design_review.rst](doc/design_review.rst)).
 
+Closed after the clean run of 13097f4: the target check's estimate of the skew between the top's and the banks' `clk` registers read +50.5 ps at `u_bank_4` (slow) against 47.2 ps, since it timed the bank's insertion under the bank's own 2-drive driving cell (187.3 ps behind the pin, where the flat slice gives 163.0 to 169.3 ps). It now times each bank without that cell and with the edge that the slice gives its pin (163.4 to 169.7 ps), and reads +32.9 ps, as the flat slice does (*Clock trees of release 1.1*, section Skew estimate of the target check).
+
 Open:
-- The target check's estimate of the skew between the top's and the banks' `clk` registers from the bank pins' arrival and the bank's own insertion reads +50.5 ps at `u_bank_4` at the slow corner, over the 47.2 ps limit, and failed the release run's target step. The estimate takes the bank's insertion from its own sign-off, which drives the clock pin with a 2-drive buffer over the pin's net (the root and the two memory branch buffers); in the slice a row buffer drives it, and the bank's clock tree stage put that net about 18 ps slower under the 2-drive buffer, which would account for the gap (not traced on the routed slice). The flat slice, which times the row buffers as built, puts every bank's registers +7.1 to +32.9 ps from the top's and passes. Listed in `signoff/pending`.
 - The bank's slow view gives its port registers 164.4 ps behind the pin, over the 160 ps target (listed in `signoff/pending`; `make targets` shows it as open). Clock gates of four and eight drives would meet it but cost 442 and 574 more hold buffers in each bank, and a scripted tree of four stages clocked the gated registers 40 to 60 ps late.
-- The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise.
+- The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise (listed in `signoff/pending`). Two attempts swapped the routed bank's SLVT cells with setup slack to spare for their LVT twins (*Clock trees of release 1.1*, section Leakage of the bank). With the port paths swapped too, the bank's views handed the slice less slack into the banks and the top rose by 1.16 mW. Without them each bank fell to 56.40 mW and a slice built on them read 469.05 mW, but its different tree and repair delivered one `up_in` bit of `u_bank_4` 1.38 ps after the bank's clock, under the bank's 3 ps minimum budget, which the slice's flow does not hold at the bank pins, and left one scan-enable trunk buffer with a 339.6 ps input edge against the 320 ps limit. The recovery was taken out again; the next attempt needs those budgets held by the slice's flow first.
 - The bank's setup margin fell from +17.4 to +14.0 ps (still met); the target on setup margin is the slice's, +52.0 ps against +16.4 ps.
 - The slice's clock pins moved between the fourth and fifth data lanes, which the interface now gives; a chip that placed release 1.0's pins must follow.
 - Four bank mutants and one slice mutant survive, argued in [tb/README.rst](tb/README.rst); sign-off's DRC samples 342 of the slice's 1,710 windows; the timer-agreement findings of release 1.0 stand (*Timer agreement*); the memory clock and feedthrough steps measure and do not judge (memory clock pins 30.4 to 45.7 ps ahead of the registers at the slow corner, inside the plan's window, and 8.5 to 22.9 ps at the fast, with the SRAM write hold at +15.1 ps; worst up-bus feedthrough 142.4 ps against 150 ps).

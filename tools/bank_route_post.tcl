@@ -12,15 +12,3 @@ repair_routed_timing -setup_margin $::env(BANK_ROUTE_SETUP_MARGIN) -hold_margin 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Leakage recovery on the repaired routes, timed on a fresh extraction of them, which the timer takes
-# only through a written and read SPEF
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set vt_spef $::env(RESULTS_DIR)/5_2_route_vt.spef
-write_spef $vt_spef
-read_spef $vt_spef
-report_worst_slack -max
-source $::env(BANK_VT_RECOVER)
-vt_recover $::env(BANK_VT_MARGIN) $::env(BANK_VT_HEADROOM)
-report_worst_slack -max
-report_worst_slack -min

@@ -79,14 +79,5 @@ export HOLD_SLACK_MARGIN = 3.7
 export BANK_ROUTE_SETUP_MARGIN = 10
 export BANK_ROUTE_HOLD_MARGIN = 3.7
 
-# Leakage recovery after that repair (vt_recover.tcl). An SLVT cell off the clock nets, off the
-# port paths and off the nets of the port paths takes its LVT twin where its paths keep 20 ps of setup slack after every swap, above the
-# bank's worst slack at sign-off of release 1.1 (+14.0 ps), so that the paths that set it stay as they
-# are; a cell is tried only with 5 ps more than that, about what one swap costs a path at the slow
-# corner.
-export BANK_VT_RECOVER = $(BANK_FLOW)/vt_recover.tcl
-export BANK_VT_MARGIN = 20
-export BANK_VT_HEADROOM = 5
-
 # Global routing, with design repair after the hold buffers
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt_post.tcl

@@ -374,9 +374,20 @@ also failed the slice's sign-off on one slew: the scan-enable trunk buffer
 against 320 ps. The slice's flow has no constraint that holds
 the bank's minimum budgets at its pins, only the hold checks of the bank's
 views, so the slice that a different tree and repair build can fall under
-them. The recovery was taken out again (dd9fac9, b10104a), and the slice's
-power at sign-off stays at 469.47 mW, 0.13 mW over release 1.0's, open in
-``signoff/pending``. What the next attempt needs: the bank's minimum budgets
+them. The recovery was taken out again (dd9fac9, b10104a).
+
+A third form (74cc0c2 and 82508e7, taken out in 8c7076e and 56a6c9e) also
+left out every cell that loads a net of the port paths, 8,274 cells, so that
+the port paths keep their loads. On the routed bank 659 cells then swap, the
+bank's views change by about 0.01 ps on some arcs and in their minimum
+period (906.9 to 922.9 ps at the slow corner), and the slice built on them in
+a work tree is byte for byte the release's layout (``6_final.def``), so that
+the top stays at 18.11 mW. Each bank's power at sign-off (power check alone)
+fell from 56.421 to 56.412 mW, which puts the slice at about 469.40 mW
+(arithmetic), 0.06 mW over release 1.0's. The recovery that keeps the
+slice as it is saves too little; the one that saves enough moves the slice.
+The slice's power at sign-off stays at 469.47 mW, 0.13 mW over release 1.0's,
+open in ``signoff/pending``. What the next attempt needs: the bank's minimum budgets
 held by the slice's own flow at the bank pins, so that a bank change can
 land without the slice falling under them, and the slice then rebuilt on the
 recovered banks.

@@ -136,9 +136,11 @@ record's tolerance; the record was renewed in 36a3f82. The run of 36a3f82
 of cf37a31, on which the bank budget check had found the ``up_in`` minimum
 budget missed by 1.62 ps, and its slice sign-off failed ``electrical``: the
 input of the scan-enable trunk buffer ``scan_en_trunk_10`` sees a 339.6 ps
-edge at the slow corner, against the 320 ps limit (325.0 ps at the fast). The
-recovery was taken out again (dd9fac9 and b10104a), and the design of the
-commits after 5201fe4 is again that of the release.
+edge at the slow corner, against the 320 ps limit (325.0 ps at the fast). It
+was stopped at the hand-off step. The recovery was taken out again (dd9fac9
+and b10104a), tried a third time in a work tree only (74cc0c2, taken out in
+56a6c9e), and the design of the commits after 5201fe4 is again that of the
+release.
 
 Sign-off excerpts
 -----------------

@@ -625,7 +625,7 @@ its own, named in the last column.
      - ``clock_trees_1_1.rst``
    * - the same (clean runs)
      - cf37a31, 36a3f82
-     - cf37a31 stopped in the slice's sign-off (record not renewed); 36a3f82 to the slice's sign-off
+     - cf37a31 stopped in the slice's sign-off (record not renewed); 36a3f82 stopped at the hand-off step, after the slice's sign-off failed
      - slice +29.3, bank +14.0
      - 0
      - slice +11.7 (FF), bank +7.5 (FF)
@@ -633,6 +633,16 @@ its own, named in the last column.
      - bank pass; slice sign-off failed ``electrical`` (one slew, 339.6 ps against 320 ps)
      - layouts those of the work tree byte for byte; recovery taken out in dd9fac9 and b10104a
      - ``release_1_1.rst``
+   * - bank leakage recovery without the port paths' nets (work tree)
+     - 74cc0c2, 82508e7
+     - bank GDS and sign-off's power check; slice GDS
+     - bank +11.6 (stage's own extraction)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 659 bank cells to LVT; bank 56.412 mW; slice layout that of the release byte for byte
+     - ``clock_trees_1_1.rst``
 
 Bank trial placement
 --------------------

@@ -77,7 +77,7 @@ Closed after the clean run of 13097f4: the target check's estimate of the skew b
 
 Open:
 - The bank's slow view gives its port registers 164.4 ps behind the pin, over the 160 ps target (listed in `signoff/pending`; `make targets` shows it as open). Clock gates of four and eight drives would meet it but cost 442 and 574 more hold buffers in each bank, and a scripted tree of four stages clocked the gated registers 40 to 60 ps late.
-- The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise (listed in `signoff/pending`). Two attempts swapped the routed bank's SLVT cells with setup slack to spare for their LVT twins (*Clock trees of release 1.1*, section Leakage of the bank). With the port paths swapped too, the bank's views handed the slice less slack into the banks and the top rose by 1.16 mW. Without them each bank fell to 56.40 mW and a slice built on them read 469.05 mW, but its different tree and repair delivered one `up_in` bit of `u_bank_4` 1.38 ps after the bank's clock, under the bank's 3 ps minimum budget, which the slice's flow does not hold at the bank pins, and left one scan-enable trunk buffer with a 339.6 ps input edge against the 320 ps limit. The recovery was taken out again; the next attempt needs those budgets held by the slice's flow first.
+- The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise (listed in `signoff/pending`). Two attempts swapped the routed bank's SLVT cells with setup slack to spare for their LVT twins (*Clock trees of release 1.1*, section Leakage of the bank). With the port paths swapped too, the bank's views handed the slice less slack into the banks and the top rose by 1.16 mW. Without them each bank fell to 56.40 mW and a slice built on them read 469.05 mW, but its different tree and repair delivered one `up_in` bit of `u_bank_4` 1.38 ps after the bank's clock, under the bank's 3 ps minimum budget, which the slice's flow does not hold at the bank pins, and left one scan-enable trunk buffer with a 339.6 ps input edge against the 320 ps limit. A third attempt left out every cell that loads a port path's net too: the slice then built the release's layout byte for byte, but the 659 swaps saved only 0.009 mW a bank (about 469.40 mW for the slice). The recovery was taken out again; the next attempt needs the bank's minimum budgets held by the slice's flow first.
 - The bank's setup margin fell from +17.4 to +14.0 ps (still met); the target on setup margin is the slice's, +52.0 ps against +16.4 ps.
 - The slice's clock pins moved between the fourth and fifth data lanes, which the interface now gives; a chip that placed release 1.0's pins must follow.
 - Four bank mutants and one slice mutant survive, argued in [tb/README.rst](tb/README.rst); sign-off's DRC samples 342 of the slice's 1,710 windows; the timer-agreement findings of release 1.0 stand (*Timer agreement*); the memory clock and feedthrough steps measure and do not judge (memory clock pins 30.4 to 45.7 ps ahead of the registers at the slow corner, inside the plan's window, and 8.5 to 22.9 ps at the fast, with the SRAM write hold at +15.1 ps; worst up-bus feedthrough 142.4 ps against 150 ps).

@@ -714,6 +714,117 @@ The scan flops have an inverting output only, so the data inverts at every
 register of a chain. The eight chains differ in length by two registers at
 most, and the flow prints their lengths as it stitches them.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a logic fix found after
+the base layers are made needs new metal masks only. A metal-only fix can use
+only cells that are already placed, so each register and logic cell must have
+a complete cluster close by, and the clusters must cost little leakage and no
+dynamic power while they wait.
+
+One cluster holds the twelve cells below and one tie cell. They cover the
+usual fixes of a block like this one: an inverted or swapped term (the
+inverters, NAND, NOR), a gated term or a changed condition (AOI, OAI), a
+parity or compare bit (XOR, with an inverter for XNOR), a select (the AND-OR
+with one inverter on its select makes a 2:1 mux, since the kit has no mux
+cell), a repeater or a delay (the buffer, or an inverter pair), and up to two
+added pipeline or state bits (the registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - leakage, typical corner
+   * - 2 inverters
+     - ``INVx2_ASAP7_75t_L``
+     - 503 pW each
+   * - 1 inverter
+     - ``INVx4_ASAP7_75t_L``
+     - 1,006 pW
+   * - 1 buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 1,174 pW
+   * - 1 NAND and 1 NOR
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 426 and 403 pW
+   * - 1 AOI and 1 OAI
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 830 and 822 pW
+   * - 1 XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1,134 pW
+   * - 1 AND-OR, the mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 527 pW
+   * - 2 registers
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1,111 pW each
+   * - 1 tie cell
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1 pW
+
+The cells are LVT. A spare that a fix takes usually sits on a path of the
+logic around it, which runs at the clock's full rate, where the slower RVT
+gates would leave less of the fix's slack. SLVT is not used, because an idle spare
+costs only leakage, and LVT keeps a cluster at about 9.6 nW (typical corner),
+about 2.4 uW for the chip, under 0.001% of the slice's power.
+
+Every input of a cluster, the registers' data and clock pins included, is
+tied low by the cluster's own tie cell, and every output is left open. No
+input floats, so no cell draws crowbar current, and no spare switches. A fix
+cuts the pins that it needs from the tie net and wires them on the metal
+layers.
+
+The spare registers' clock pins are tied low too. Clocked, each spare
+register would take about 1.3 uW at the typical corner (about 1 fJ of
+internal energy and 0.5 fF of pin in every cycle), and the chip's 510 would
+take about 0.7 mW, five times what the slice's power has to lose to get back
+under release 1.0. A fix that
+takes a spare register connects its clock pin to the output net of the
+nearest leaf buffer of its clock in the same cluster area. One register pin
+and a few microns of wire add about 1 fF to a leaf net of about 40 loads,
+which delays that leaf by about 1 ps at the slow corner, well inside the
+trees' skew bounds of 30 and 40 ps, and the fix's sign-off times it.
+
+Spare registers stay out of the scan chains. In a chain a register needs a
+scan flop with its scan input and enable wired and its output driving the
+next link, so it would no longer be idle and its output would be loaded, and
+a fix that took it would have to cut and restitch the chain in metal, with
+new shift timing. A tied register holds no fault that a scan test could find.
+A fix that uses a spare register makes it a non-scan register, which the
+fix's record lists against the test coverage.
+
+The clusters are placed where the logic is. After the first global placement
+and the scan stitching, the flow picks cluster places by a greedy cover: each
+new cluster goes where it serves the most register and logic cells that have
+no cluster within 21 um (Manhattan distance), until every such cell has one.
+The cover follows the density of the logic, so the bank's clusters gather
+around the ECC, the error counters, the free bitmaps and the ring node, and
+the strip's around the allocator, the chain builder and the read sequencer.
+The target is 25 um between the centre of every register or logic cell and
+every cell of its nearest complete cluster. The 4 um between the cover's
+radius and the target take the cluster's own size (four rows, about 2.5 um
+wide) and the moves of legalization. A cluster keeps 3 um from the core's
+edges, where the port buffers and pins stand, 1 um from the bank's memories
+and 3 um from the slice's banks, 1 um from the bus stations of the bus plan
+(``u_station.dn_out_*`` in the bank, ``u_column_bus.*`` and
+``u_allocator.message_*`` in the strip), and 2 um from the column channel,
+which holds the clock trunks' buffers.
+
+The flow places every cluster fixed, before timing repair and detailed
+placement, so that legalization places the other cells around them. Each
+spare is marked so that no repair removes or resizes it, and its tie net so
+that no repair buffers it. The flow writes the list of spares as it placed
+them, and the target check compares the final layout with that list.
+
+On the layouts of the release design the cover gives 27 clusters in the bank
+(324 spares, 2.1% of its 15,146 registers and logic cells) and 39 in the strip
+(468 spares, 1.4% of 34,052). The chip's limit of 215,000 placed cells applies
+to the cells without spares. The chip's spares, 8 x 324 + 468 = 3,060 cells
+and 255 tie cells, are counted beside it.
+
 Main figures
 ------------
 

@@ -379,6 +379,7 @@ proc check_scan {chain_count synchronizer_names expected_blocks} {
   set scan {}
   set plain {}
   set excepted 0
+  set spares 0
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
@@ -386,13 +387,15 @@ proc check_scan {chain_count synchronizer_names expected_blocks} {
     } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
       if {[is_synchronizer [$inst getName] $synchronizer_names]} {
         incr excepted
+      } elseif {[regexp {^spare_c[0-9]+_dff_[0-9]+$} [$inst getName]]} {
+        incr spares
       } else {
         lappend plain [$inst getName]
       }
     }
   }
   check "scan flops" [expr {[llength $scan] > 0}] \
-    "[llength $scan] scan, [llength $plain] plain, $excepted plain in synchronizers" [lmap name $plain { string cat "plain " $name }]
+    "[llength $scan] scan, [llength $plain] plain, $excepted plain in synchronizers, $spares spare registers outside the chains" [lmap name $plain { string cat "plain " $name }]
 
   # Trace each scan enable back to the scan_en port, naming the cell where a trace stops
   set enables [dict create]

@@ -74,6 +74,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export SLICE_BANK_INSERTION = $(SLICE_BANK_VIEWS)/pb_bank_slow.insertion
+# The bank's minimum input budgets, which the flow holds at the bank pins, and the view's insertion
+# at the fast corner that they count from
+export SLICE_BANK_SDCS = $(SLICE_ROOT)/constraints/pb_bank_func.sdc $(SLICE_ROOT)/constraints/pb_bank_shift.sdc
+export SLICE_BANK_HOLD_INSERTION = $(SLICE_BANK_VIEWS)/pb_bank_fast.insertion
 # How far each bank's cfg_clk pin trails its clk pin at the slow corner (ps): the centre of the -60 to
 # +120 ps window of the bank's shift-mode constraints
 export SLICE_CFG_CLK_LAG = 30

@@ -52,6 +52,15 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
+
+# Hold at the bank bus inputs, which carry the bank's minimum budgets
+foreach corner {slow fast} {
+  foreach pattern {up_in_* dn_in_*} {
+    set path [find_timing_paths -path_delay min -to [get_pins u_bank_*/$pattern] -corner $corner]
+    puts [format "report: %s hold at the bank pins %s, worst %.1f ps at %s" $corner $pattern \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout capacitance slew}

@@ -11,6 +11,14 @@ proc trunk_buffer {name x y input_net} {
   return $buffer
 }
 
+# Place a buffer for one bank pin, centred on a point in microns
+proc trunk_pin_buffer {name x y input_net} {
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set buffer [tree_buffer $master $name [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+  [$buffer findITerm A] connect $input_net
+  return $buffer
+}
+
 # Put one delay buffer in front of a buffer's input, beside it
 proc trunk_delay {buffer name} {
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
@@ -59,8 +67,19 @@ proc trunk_build {port banks} {
     set row_buffer [trunk_buffer ${port}_trunk_row_$row $channel_x [lindex $heights $row] [[$driver findITerm Y] getNet]]
     foreach index [list $row [expr {$row + 4}]] {
       set iterm [[dict get $banks $index] findITerm $port]
+      set load_net [[$row_buffer findITerm Y] getNet]
+
+      # Give each row 0 pin a buffer of its own under it. Along the strip's top the buses turn up
+      # into the bank pins, and the router took the row's shared wire 18 um down into the strip,
+      # which left the two pins about 100 ps edges against 52 to 57 ps at the other rows.
+      if {$row == 0} {
+        set box [$iterm getBBox]
+        set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_buffer [trunk_pin_buffer ${port}_trunk_pin_$index $pin_x [lindex $heights 0] $load_net]
+        set load_net [[$pin_buffer findITerm Y] getNet]
+      }
       $iterm disconnect
-      $iterm connect [[$row_buffer findITerm Y] getNet]
+      $iterm connect $load_net
     }
     lappend rows $row_buffer
   }

@@ -236,6 +236,48 @@ from the routed layouts named in *Clock trees of release 1.1*.
        match the body.
      - ``make targets``, SLVT share; slice sign-off, power
 
+Spare cells review
+------------------
+
+The section Spare cells was reviewed by a reviewer who had only the
+requirement and the plan, as the earlier sections were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The buffers in the 5.4 um channels between bank rows (the trunks' row
+       and spine buffers and the repair's buffers) can have no cluster within
+       25 um, since a cluster with its 3 um clearances from the banks needs
+       7.1 um of height, so a target over every cell would fail.
+     - moderate
+     - The section states that the cover and the target serve the registers
+       and logic as the target check counts them, which leaves out clock tree
+       buffers, repeaters and hold buffers, and that cells left over a macro
+       by the first global placement are judged at their final places.
+     - the spare cell check of ``make targets`` (not yet run on a release
+       layout)
+   * - The leakage, register and spare counts were called the chip's, while
+       the switch carries many slices, so the figures read 16 times too small.
+     - moderate
+     - The section speaks of the slice with its eight banks.
+     - none needed
+   * - The limit of 215,000 placed cells had no source.
+     - minor
+     - The section names it as a target of release 1.1.
+     - none needed
+   * - One tie cell drives 26 inputs, and its net is kept from repair, so a
+       fanout limit under 26 would fail sign-off.
+     - minor
+     - The section states that the tie cell's Liberty limits allow its 26
+       inputs. The limits set no fanout bound of their own.
+     - bank sign-off on a layout with spares, electrical check passed
+       (runs/spares_and_budgets.rst)
+
 Figures found sound
 -------------------
 

@@ -769,7 +769,7 @@ The cells are LVT. A spare that a fix takes usually sits on a path of the
 logic around it, which runs at the clock's full rate, where the slower RVT
 gates would leave less of the fix's slack. SLVT is not used, because an idle spare
 costs only leakage, and LVT keeps a cluster at about 9.6 nW (typical corner),
-about 2.4 uW for the chip, under 0.001% of the slice's power.
+about 2.4 uW for the slice with its eight banks, under 0.001% of its power.
 
 Every input of a cluster, the registers' data and clock pins included, is
 tied low by the cluster's own tie cell, and every output is left open. No
@@ -779,8 +779,8 @@ layers.
 
 The spare registers' clock pins are tied low too. Clocked, each spare
 register would take about 1.3 uW at the typical corner (about 1 fJ of
-internal energy and 0.5 fF of pin in every cycle), and the chip's 510 would
-take about 0.7 mW, five times what the slice's power has to lose to get back
+internal energy and 0.5 fF of pin in every cycle), and the 510 of the slice
+with its eight banks would take about 0.7 mW, five times what the slice's power has to lose to get back
 under release 1.0. A fix that
 takes a spare register connects its clock pin to the output net of the
 nearest leaf buffer of its clock in the same cluster area. One register pin
@@ -800,6 +800,13 @@ The clusters are placed where the logic is. After the first global placement
 and the scan stitching, the flow picks cluster places by a greedy cover: each
 new cluster goes where it serves the most register and logic cells that have
 no cluster within 21 um (Manhattan distance), until every such cell has one.
+The cells served are the registers and the logic as the target check counts
+them. Clock tree buffers, repeaters and hold buffers are not served, because
+a logic fix rewires logic, and the channels between bank rows, which are too
+narrow for a cluster with its clearances, hold only such buffers. Cells that
+the first global placement leaves over a macro are left out of the cover,
+because legalization moves them, and the target check judges their final
+places.
 The cover follows the density of the logic, so the bank's clusters gather
 around the ECC, the error counters, the free bitmaps and the ring node, and
 the strip's around the allocator, the chain builder and the read sequencer.
@@ -819,11 +826,12 @@ spare is marked so that no repair removes or resizes it, and its tie net so
 that no repair buffers it. The flow writes the list of spares as it placed
 them, and the target check compares the final layout with that list.
 
-On the layouts of the release design the cover gives 27 clusters in the bank
-(324 spares, 2.1% of its 15,146 registers and logic cells) and 39 in the strip
-(468 spares, 1.4% of 34,052). The chip's limit of 215,000 placed cells applies
-to the cells without spares. The chip's spares, 8 x 324 + 468 = 3,060 cells
-and 255 tie cells, are counted beside it.
+The cover gives 23 clusters in the bank (276 spares, 1.8% of its 15,146
+registers and logic cells) and 39 in the strip (468 spares, 1.4% of 34,052).
+The limit of 215,000 placed cells on the slice with its eight banks, a target
+of release 1.1, applies to the cells without spares, and its 8 x 276 + 468 = 2,676 spares and
+223 tie cells are counted beside it. One tie cell drives the 26 inputs of its
+cluster, which its Liberty limits allow, so its net needs no buffer.
 
 Main figures
 ------------

@@ -186,11 +186,9 @@ proc spare_clusters {radius pitch edge halo exclusions keepouts clearance list_f
   set row_height [expr {[lindex [dict get $rows [lindex $heights 0]] 0 4] - [lindex $heights 0]}]
 
   # Macros and their halo, and the cells to keep clear of
-  set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
       set exclusions [linsert $exclusions 0 [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
         [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]]
     }
@@ -236,22 +234,47 @@ proc spare_clusters {radius pitch edge halo exclusions keepouts clearance list_f
       if {$clear} { lappend candidates [list $x $y] }
     }
   }
-  # Global placement leaves some cells over the macros, which legalization moves out; serve the rest
+  # Global placement leaves some cells over macros or channels without rows, which legalization
+  # moves out; serve those at the nearest point of a row
   set cells {}
-  set over 0
+  set off_rows 0
+  set segments {}
+  dict for {height list} $rows {
+    foreach segment $list {
+      lassign $segment row_left row_right - - row_top
+      lappend segments [list [expr {double($row_left) / $dbu}] [expr {double($height) / $dbu}] \
+        [expr {double($row_right) / $dbu}] [expr {double($row_top) / $dbu}]]
+    }
+  }
   foreach cell [spare_served_cells $block] {
     lassign $cell x y
-    set inside 0
-    foreach box $macro_boxes {
-      lassign $box xl yl xh yh
-      if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
-        set inside 1
-        break
+    set at [lsearch -exact -integer -sorted -bisect $heights [expr {round($y * $dbu)}]]
+    set on_row 0
+    if {$at >= 0} {
+      foreach segment [dict get $rows [lindex $heights $at]] {
+        lassign $segment row_left row_right - - row_top
+        if {$x * $dbu >= $row_left && $x * $dbu <= $row_right && $y * $dbu < $row_top} {
+          set on_row 1
+          break
+        }
       }
     }
-    if {$inside} { incr over } else { lappend cells $cell }
+    if {$on_row} {
+      lappend cells $cell
+      continue
+    }
+    set best ""
+    foreach segment $segments {
+      lassign $segment xl yl xh yh
+      set px [expr {min(max($x, $xl), $xh)}]
+      set py [expr {min(max($y, $yl), $yh)}]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+    }
+    lappend cells [lrange $best 1 2]
+    incr off_rows
   }
-  puts "spares: [llength $cells] register and logic cells, $over over macros left out, [llength $candidates] candidate places"
+  puts "spares: [llength $cells] register and logic cells, $off_rows of them moved onto the nearest row, [llength $candidates] candidate places"
   set chosen [spare_centres $cells $candidates $radius]
 
   # Number the clusters from the bottom left, row by row

@@ -5,7 +5,8 @@ each level's synthesized netlist, with the chip total of the top and its eight b
 Each placed cell takes one role, from its master's class and name, the name that the flow gave the
 instance and the nets that it drives. A cell that no rule takes, or that two rules claim, fails the
 check, and so does a missing or unreadable input. The chip's hold buffers and its cells without taps,
-tie cells, fill, decap and macros are held to limits, which a count that cannot be trusted fails."""
+tie cells, fill, decap, macros and spares are held to limits, which a count that cannot be trusted
+fails."""
 
 import argparse
 import os
@@ -16,8 +17,27 @@ import sys
 CHIP_HOLD_BUFFERS_MAX = 13_000
 CHIP_CELLS_MAX = 215_000
 
+# One spare cell cluster, by the kind in each cell's name (spare_cNN_KIND) and its master. The spare
+# cell check holds the layouts to this table too.
+SPARE_CLUSTER = {
+    "inv2_0": "INVx2_ASAP7_75t_L",
+    "inv2_1": "INVx2_ASAP7_75t_L",
+    "inv4": "INVx4_ASAP7_75t_L",
+    "buf4": "BUFx4_ASAP7_75t_L",
+    "nand2": "NAND2x1_ASAP7_75t_L",
+    "nor2": "NOR2x1_ASAP7_75t_L",
+    "aoi22": "AOI22x1_ASAP7_75t_L",
+    "oai22": "OAI22x1_ASAP7_75t_L",
+    "xor2": "XOR2x1_ASAP7_75t_L",
+    "ao22": "AO22x1_ASAP7_75t_L",
+    "dff_0": "DFFHQNx1_ASAP7_75t_L",
+    "dff_1": "DFFHQNx1_ASAP7_75t_L",
+    "tielo": "TIELOx1_ASAP7_75t_L",
+}
+SPARE_NAME = re.compile(r"^spare_c(\d{2,})_(\w+)$")
+
 ROLES = ("registers", "logic", "port buffers", "repeaters", "clock tree", "hold buffers",
-         "taps and tie cells", "fill", "decap", "macros")
+         "taps and tie cells", "fill", "decap", "macros", "spares")
 
 # How each role is recognized, for the report
 HOW = {
@@ -36,15 +56,20 @@ HOW = {
     "fill": "FILLER* masters of class CORE SPACER",
     "decap": "DECAP* masters of class CORE SPACER",
     "macros": "masters of class BLOCK",
+    "spares": "instances named spare_cNN_KIND, with NN two or more digits and KIND one of the cluster's "
+              f"{len(SPARE_CLUSTER)} kinds ({', '.join(SPARE_CLUSTER)}), whatever their class and before "
+              "every other rule, tie cells included; any other spare_* name takes no role",
 }
 
 SEQUENTIAL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DLL|DHL|DLH)")
 BUFFERS = re.compile(r"^(BUF|INV|HB[0-9]|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNTHESIZED = re.compile(r"^(_\d+_|u_.*)$")
-ACTIVE = [role for role in ROLES if role not in ("fill", "decap", "macros", "taps and tie cells")]
+ACTIVE = [role for role in ROLES if role not in ("fill", "decap", "macros", "taps and tie cells", "spares")]
+ACTIVE_NAME = "cells without taps, tie cells, fill, decap, macros and spares"
+WITH_SPARES_NAME = "cells without taps, tie cells, fill, decap and macros, spares included"
 LIMITS = (("hold buffers, chip", CHIP_HOLD_BUFFERS_MAX),
-          ("cells without taps, tie cells, fill, decap and macros, chip", CHIP_CELLS_MAX))
+          (f"{ACTIVE_NAME}, chip", CHIP_CELLS_MAX))
 
 
 class Bad(Exception):
@@ -52,7 +77,7 @@ class Bad(Exception):
 
 
 def read_lefs(paths):
-    """Class and output pins of every master."""
+    """Class, size in microns and signal pins of every master."""
     masters = {}
     for path in paths:
         try:
@@ -67,15 +92,22 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     name, pin = words[1], None
-                    masters[name] = {"class": "", "outputs": set()}
+                    masters[name] = {"class": "", "outputs": set(), "inputs": set(), "size": None}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;").strip()
+                elif words[0] == "SIZE" and pin is None and len(words) >= 4 and words[2] == "BY":
+                    try:
+                        masters[name]["size"] = (float(words[1]), float(words[3].rstrip(";")))
+                    except ValueError:
+                        raise Bad(f"{path}: unread size of {name}: {line.strip()}")
                 elif words[0] == "PIN" and len(words) > 1:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None and words[1].upper().startswith("OUTPUT"):
                     masters[name]["outputs"].add(pin)
+                elif words[0] == "DIRECTION" and pin is not None and words[1].upper().startswith("INPUT"):
+                    masters[name]["inputs"].add(pin)
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
@@ -145,6 +177,9 @@ def read_def(path, masters):
 
 def role_of(instance, master, kind, clock_driver):
     """The one role of a placed cell, or None where no rule takes it."""
+    if instance.startswith("spare_"):
+        match = SPARE_NAME.match(instance)
+        return "spares" if match and match.group(2) in SPARE_CLUSTER else None
     if kind.startswith("BLOCK"):
         return "macros"
     if kind.startswith("CORE SPACER"):
@@ -186,6 +221,7 @@ def classify(path, masters):
     components, clock_drivers = read_def(path, masters)
     counts = dict.fromkeys(ROLES, 0)
     macros = {}
+    spares = dict.fromkeys(SPARE_CLUSTER, 0)
     unclassified = []
     for instance, master in components.items():
         kind = masters[master]["class"]
@@ -197,7 +233,9 @@ def classify(path, masters):
         counts[role] += 1
         if role == "macros":
             macros[master] = macros.get(master, 0) + 1
-    return counts, macros, unclassified, len(components)
+        elif role == "spares":
+            spares[SPARE_NAME.match(instance).group(2)] += 1
+    return counts, macros, spares, unclassified, len(components)
 
 
 def read_synth(path, masters):
@@ -264,9 +302,9 @@ def main():
     try:
         masters = read_lefs(options.lef)
         print(f"cells: reading {options.bank_def}", flush=True)
-        bank, bank_macros, bank_bad, bank_total = classify(options.bank_def, masters)
+        bank, bank_macros, bank_spares, bank_bad, bank_total = classify(options.bank_def, masters)
         print(f"cells: reading {options.slice_def}", flush=True)
-        top, top_macros, top_bad, top_total = classify(options.slice_def, masters)
+        top, top_macros, top_spares, top_bad, top_total = classify(options.slice_def, masters)
         bank_synth = read_synth(options.bank_synth, masters)
         top_synth = read_synth(options.slice_synth, masters)
     except Bad as error:
@@ -305,8 +343,11 @@ def main():
     rows = []
     for role in ROLES:
         rows.append([role, bank[role], bank_synth[role], top[role], top_synth[role], chip[role], chip_synth[role]])
-    rows.append(["cells without taps, tie cells, fill, decap and macros"] +
+    rows.append([ACTIVE_NAME] +
                 [sum(column[role] for role in ACTIVE) for column in (bank, bank_synth, top, top_synth, chip, chip_synth)])
+    rows.append([WITH_SPARES_NAME] +
+                [sum(column[role] for role in ACTIVE + ["spares"])
+                 for column in (bank, bank_synth, top, top_synth, chip, chip_synth)])
     rows.append(["all instances"] +
                 [sum(column.values()) for column in (bank, bank_synth, top, top_synth, chip, chip_synth)])
 
@@ -320,6 +361,19 @@ def main():
         print("  ".join([row[0].ljust(widths[0])] + [number(value).rjust(widths[i + 1]) for i, value in enumerate(row[1:])]))
     print(f"cells: macros of the bank: {', '.join(f'{count} {name}' for name, count in sorted(bank_macros.items()))}")
 
+    # Spares by kind
+    spare_header = ["spare kind", "master", "pb_bank placed", "slice top placed", f"chip placed (top + {copies} x bank)"]
+    spare_rows = [[kind, master, bank_spares[kind], top_spares[kind], top_spares[kind] + copies * bank_spares[kind]]
+                  for kind, master in SPARE_CLUSTER.items()]
+    spare_rows.append(["all spares", "", bank["spares"], top["spares"], chip["spares"]])
+    spare_widths = [max(len(str(row[column])) for row in spare_rows + [spare_header]) for column in range(2)]
+    spare_widths += [max(len(text), 10) for text in spare_header[2:]]
+    print()
+    print("  ".join(text.ljust(spare_widths[i]) for i, text in enumerate(spare_header)).rstrip())
+    for row in spare_rows:
+        print("  ".join([row[0].ljust(spare_widths[0]), row[1].ljust(spare_widths[1])] +
+                        [number(value).rjust(spare_widths[i + 2]) for i, value in enumerate(row[2:])]))
+
     # The Markdown table, generated
     lines = [f"<!-- Generated by scripts/cells_by_role.py (make targets); do not edit. -->",
              "",
@@ -330,6 +384,9 @@ def main():
              "|" + "|".join(["---"] + ["---:"] * 6) + "|"]
     for row in rows:
         lines.append("| " + " | ".join([row[0]] + [number(value) for value in row[1:]]) + " |")
+    lines += ["", "| " + " | ".join(spare_header) + " |", "|---|---|" + "---:|" * 3]
+    for row in spare_rows:
+        lines.append("| " + " | ".join(row[:2] + [number(value) for value in row[2:]]) + " |")
     lines += ["", "| role | how it is recognized |", "|---|---|"]
     lines += [f"| {role} | {HOW[role]} |" for role in ROLES]
     os.makedirs(os.path.dirname(os.path.abspath(options.markdown)), exist_ok=True)
@@ -341,6 +398,8 @@ def main():
     print()
     if check_limits((chip["hold buffers"], sum(chip[role] for role in ACTIVE)), reason):
         failed = True
+    if reason is None:
+        print(f"cells: {WITH_SPARES_NAME}, chip: {sum(chip[role] for role in ACTIVE + ['spares']):,} (no limit)")
     if failed:
         print("cells: FAIL")
         return 1

@@ -109,6 +109,10 @@ else
   edit_components "$bank_def" "$scratch/stray_name.def" name
   expect_failure stray_name "take no role, such as stray" --bank-def "$scratch/stray_name.def"
 
+  # A spare whose kind the cluster does not hold
+  add_components "$bank_def" "$scratch/stray_spare.def" 1 "spare_c01_foo" INVx2_ASAP7_75t_L
+  expect_failure stray_spare "take no role, such as spare_c01_foo" --bank-def "$scratch/stray_spare.def"
+
   # A master that no LEF gives
   edit_components "$bank_def" "$scratch/unknown_master.def" master
   expect_failure unknown_master "masters that no LEF gives, such as NOSUCH_ASAP7_75t_R" \
@@ -132,10 +136,10 @@ else
     add_components "$bank_def" "$scratch/more_hold.def" $((hold_limit / 8 + 1)) "hold%d" HB1xp67_ASAP7_75t_R
     expect_limit_failure more_hold "hold buffers, chip" --bank-def "$scratch/more_hold.def"
     add_components "$bank_def" "$scratch/more_logic.def" $((cells_limit / 8 + 1)) "_%d_" INVx1_ASAP7_75t_R
-    expect_limit_failure more_logic "cells without taps, tie cells, fill, decap and macros, chip" \
+    expect_limit_failure more_logic "cells without taps, tie cells, fill, decap, macros and spares, chip" \
       --bank-def "$scratch/more_logic.def"
   fi
-  rm -f "$scratch/stray_name.def" "$scratch/unknown_master.def" "$scratch/no_clock_nets.def" "$scratch/no_components.def" \
+  rm -f "$scratch/stray_name.def" "$scratch/stray_spare.def" "$scratch/unknown_master.def" "$scratch/no_clock_nets.def" "$scratch/no_components.def" \
     "$scratch/more_hold.def" "$scratch/more_logic.def"
 fi
 

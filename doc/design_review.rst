@@ -257,10 +257,12 @@ requirement and the plan, as the earlier sections were.
      - moderate
      - The section states that the cover and the target serve the registers
        and logic as the target check counts them, which leaves out clock tree
-       buffers, repeaters and hold buffers, and that cells left over a macro
-       by the first global placement are judged at their final places.
-     - the spare cell check of ``make targets`` (not yet run on a release
-       layout)
+       buffers, repeaters and hold buffers. Cells that the first global
+       placement leaves off the rows are served at the nearest point of a row,
+       since the check found registers that legalization took from over the
+       top banks to the north margin with no cluster within 500 um.
+     - the spare cell check of ``make targets``, run on working layouts
+       (runs/spares_and_budgets.rst), not yet on a release layout
    * - The leakage, register and spare counts were called the chip's, while
        the switch carries many slices, so the figures read 16 times too small.
      - moderate

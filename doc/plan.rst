@@ -799,26 +799,27 @@ fix's record lists against the test coverage.
 The clusters are placed where the logic is. After the first global placement
 and the scan stitching, the flow picks cluster places by a greedy cover: each
 new cluster goes where it serves the most register and logic cells that have
-no cluster within 21 um (Manhattan distance), until every such cell has one.
+no cluster within 20 um in the bank and 21 um in the strip (Manhattan
+distance), until every such cell has one.
 The cells served are the registers and the logic as the target check counts
 them. Clock tree buffers, repeaters and hold buffers are not served, because
 a logic fix rewires logic, and the channels between bank rows, which are too
-narrow for a cluster with its clearances, hold only such buffers. Cells that
-the first global placement leaves over a macro are left out of the cover,
-because legalization moves them, and the target check judges their final
-places.
+narrow for a cluster with its clearances, hold only such buffers. A cell
+that the first global placement leaves over a macro or a channel without rows
+is served at the nearest point of a row, where legalization will take it.
 The cover follows the density of the logic, so the bank's clusters gather
 around the ECC, the error counters, the free bitmaps and the ring node, and
 the strip's around the allocator, the chain builder and the read sequencer.
 The target is 25 um between the centre of every register or logic cell and
-every cell of its nearest complete cluster. The 4 um between the cover's
-radius and the target take the cluster's own size (four rows, about 2.5 um
+every cell of its nearest complete cluster. The 4 to 5 um between the
+cover's radius and the target take the cluster's own size (four rows, about 2.5 um
 wide) and the moves of legalization. A cluster keeps 3 um from the core's
 edges, where the port buffers and pins stand, 1 um from the bank's memories
-and 3 um from the slice's banks, 1 um from the bus stations of the bus plan
-(``u_station.dn_out_*`` in the bank, ``u_column_bus.*`` and
-``u_allocator.message_*`` in the strip), and 2 um from the column channel,
-which holds the clock trunks' buffers.
+and 3 um from the slice's banks, 1.5 um from the bank's bus stations
+(``u_station.dn_out_*``), off the strip's (``u_column_bus.*`` and
+``u_allocator.message_*``), which stand too densely along the strip's top for
+a clearance, and 2 um from the column channel, which holds the clock trunks'
+buffers.
 
 The flow places every cluster fixed, before timing repair and detailed
 placement, so that legalization places the other cells around them. Each
@@ -826,11 +827,12 @@ spare is marked so that no repair removes or resizes it, and its tie net so
 that no repair buffers it. The flow writes the list of spares as it placed
 them, and the target check compares the final layout with that list.
 
-The cover gives 23 clusters in the bank (276 spares, 1.8% of its 15,146
-registers and logic cells) and 39 in the strip (468 spares, 1.4% of 34,052).
+The cover gives 24 clusters in the bank (288 spares, 1.9% of its 15,146
+registers and logic cells) and 33 in the strip (396 spares, 1.2% of
+34,052).
 The limit of 215,000 placed cells on the slice with its eight banks, a target
-of release 1.1, applies to the cells without spares, and its 8 x 276 + 468 = 2,676 spares and
-223 tie cells are counted beside it. One tie cell drives the 26 inputs of its
+of release 1.1, applies to the cells without spares, and its 8 x 288 + 396 = 2,700 spares and
+225 tie cells are counted beside it. One tie cell drives the 26 inputs of its
 cluster, which its Liberty limits allow, so its net needs no buffer.
 
 Main figures

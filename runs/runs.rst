@@ -643,6 +643,46 @@ its own, named in the last column.
      - not run
      - 659 bank cells to LVT; bank 56.412 mW; slice layout that of the release byte for byte
      - ``clock_trees_1_1.rst``
+   * - bank with spare cells (work tree, earlier spare script)
+     - 2ddd58f, build/dev1
+     - bank GDS and full sign-off
+     - +7.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - pass
+     - 27 clusters, 351 cells; 766 hold buffers; 56.327 mW
+     - ``spares_and_budgets.rst``
+   * - bank with spare cells (committed spare script)
+     - 3b03564, build/dev2
+     - bank GDS and full sign-off
+     - +15.5
+     - 0
+     - +5.0 (FF)
+     - 0
+     - pass
+     - 23 clusters, 299 cells; 56.304 mW
+     - ``spares_and_budgets.rst``
+   * - slice with spare cells, row 0 pin buffers and the bank budgets held
+     - 1db49e0, build/dev1
+     - GDS; the flow's stage report; sign-off's slack, electrical and power checks
+     - +59.4
+     - 0
+     - +11.0
+     - 0
+     - not run
+     - 46,791 cells, 4,331 hold buffers, 39 clusters, 507 cells; slice 468.92 mW
+     - ``spares_and_budgets.rst``
+   * - bank and slice on the committed spare cell script
+     - c695130, build/dev3
+     - GDS of both levels; bank full sign-off; the spare cell check
+     - slice +17.8 (router's)
+     - 0
+     - slice +12.6 (FF, router's)
+     - 0
+     - BANK_DEV3_DRC
+     - 24 and 33 clusters; 5,029 hold buffers in the top, 870 in each bank; slice coverage fails on 2 cells
+     - ``spares_and_budgets.rst``
 
 Bank trial placement
 --------------------
@@ -713,3 +753,11 @@ The clean runs of ``make signoff`` meant to make release 1.0, on de1e421,
 described in *Release 1.0*, and the fixes
 between them in *Closure of clocks, budgets and port buffers*, section Release
 corrections.
+
+Spare cells and bank budgets
+----------------------------
+
+The working runs with spare cells at both levels, the bank's minimum budgets
+held by the slice's flow and a buffer under each row 0 bank clock pin are
+described in *Spare cells, bank budgets in the slice's flow and the row 0
+clock edge*. No clean ``make signoff`` was run on them.

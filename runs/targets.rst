@@ -324,6 +324,12 @@ instance, and whether it drives a net marked ``USE CLOCK``.
 
    * - role
      - how it is recognized
+   * - spares
+     - every instance named ``spare_cNN_KIND`` with a kind and master of the
+       plan's cluster, its tie cell included, taken before every other rule;
+       a ``spare_*`` name with another kind takes no role. The chip's limit
+       of 215,000 cells applies to the cells without spares, and the total
+       with them is given beside it (added after the run above)
    * - registers
      - flip-flops and latches (masters ``DFF*``, ``SDF*``, ``DLL*``,
        ``DHL*``, ``ASYNC_DFF*``); the 16 and 32 scan lockup latches of bank
@@ -397,6 +403,10 @@ targets`` after the target check's own:
    * - ``no_clock_nets``
      - the bank layout with every ``USE CLOCK`` net marked ``USE SIGNAL``
      - fails: 120 placed cells take no role, the tree's buffers first
+   * - ``stray_spare``
+     - the bank layout with one inverter named ``spare_c01_foo`` added, a
+       kind that the cluster does not have (added after the run above)
+     - fails: a placed cell takes no role
 
 What was not checked
 --------------------

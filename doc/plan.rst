@@ -806,7 +806,10 @@ them. Clock tree buffers, repeaters and hold buffers are not served, because
 a logic fix rewires logic, and the channels between bank rows, which are too
 narrow for a cluster with its clearances, hold only such buffers. A cell
 that the first global placement leaves over a macro or a channel without rows
-is served at the nearest point of a row, where legalization will take it.
+is served at the nearest point of a row, where legalization will take it. A
+cell that no cluster place can reach, such as a register taken to the slice's
+north margin, which is too low for a cluster, is left out of the cover and
+named in the flow's log, and the target check reports it.
 The cover follows the density of the logic, so the bank's clusters gather
 around the ECC, the error counters, the free bitmaps and the ring node, and
 the strip's around the allocator, the chain builder and the read sequencer.

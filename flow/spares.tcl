@@ -140,8 +140,20 @@ proc spare_centres {cells candidates radius} {
     foreach index $near { dict lappend cells_near $index $cell }
   }
 
+  # Leave out the cells that no cluster place can reach, for the target check to report
   set open [llength $cells]
   set covered [lrepeat $open 0]
+  set unreached {}
+  dict for {cell near} $near_cells {
+    if {[llength $near] == 0} {
+      lset covered $cell 1
+      incr open -1
+      lappend unreached [lmap value [lindex $cells $cell] { format %.1f $value }]
+    }
+  }
+  if {[llength $unreached]} {
+    puts "spares: [llength $unreached] cells out of reach of every place a cluster can take, at [lrange $unreached 0 9]"
+  }
   set chosen {}
   while {$open > 0} {
     set best -1

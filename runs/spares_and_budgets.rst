@@ -115,6 +115,14 @@ The cover now serves such cells at the nearest row and the bank's at 20 um.
 The two cells that the slice of ``build/dev3`` still leaves out are open, and
 why they lie 137 um from every cluster was not yet traced.
 
+The local run of ``bash .ci/run`` on c695130 failed at the slice's placement,
+which CI builds on the placed bank's views: eleven registers that the first
+global placement left over the top banks came to the north margin's row,
+which no cluster can take (2.7 um against the 3 um edge and bank clearances),
+and the cover stopped the flow. The cover now leaves such cells out and names
+them in the flow's log, and the spare cell check reports them on the final
+layout. The slice's coverage of these registers stays open.
+
 Row 0 clock edge
 ----------------
 

@@ -680,8 +680,8 @@ its own, named in the last column.
      - 0
      - slice +12.6 (FF, router's)
      - 0
-     - BANK_DEV3_DRC
-     - 24 and 33 clusters; 5,029 hold buffers in the top, 870 in each bank; slice coverage fails on 2 cells
+     - bank pass
+     - 24 and 33 clusters; bank sign-off +9.7 setup, +4.2 hold, 56.307 mW; 5,029 hold buffers in the top, 870 in each bank; slice coverage fails on 2 cells
      - ``spares_and_budgets.rst``
 
 Bank trial placement

@@ -76,7 +76,7 @@ Closed by release 1.1 (*Clock trees of release 1.1*, [runs/clock_trees_1_1.rst](
 Closed after the clean run of 13097f4: the target check's estimate of the skew between the top's and the banks' `clk` registers read +50.5 ps at `u_bank_4` (slow) against 47.2 ps, since it timed the bank's insertion under the bank's own 2-drive driving cell (187.3 ps behind the pin, where the flat slice gives 163.0 to 169.3 ps). It now times each bank without that cell and with the edge that the slice gives its pin (163.4 to 169.7 ps), and reads +32.9 ps, as the flat slice does (*Clock trees of release 1.1*, section Skew estimate of the target check).
 
 Open:
-- Release 1.2 is not made. Main adds spare cell clusters (*Kelantan-PB design plan*, section Spare cells: 24 in the bank and 33 in the strip on the last working run, each of twelve LVT spares and a tie cell, placed fixed after the first global placement), a hold data check at every bank bus input that holds the bank's minimum budget in the slice's flow, a buffer under each row 0 bank clock pin, and the spare cell check in `make targets` with seven fault cases. Working runs (runs/spares_and_budgets.rst) gave: banks with spares that passed their full sign-off with no exception added, and whose spares pass every spare cell check (worst cell 21.1 um from a complete cluster); a slice whose spare check still fails coverage on 2 cells (137 um); row 0 clock pin edges of 16 ps against about 100 ps; the budget check repairing an `up_in` bit that arrived 6.1 ps short of its 3 ps budget, at the cost of twice the top's hold buffers (4,331 to 5,029 against 2,177, with 11,989 for the slice and its banks); and, on one working slice, 468.92 mW at sign-off's power check, under release 1.0's 469.34 mW, by flow variation in the banks. Not yet done: the slice's full sign-off and `make budgets` on these layouts with the fault cases of a slice without the constraint and of a raised budget, the slice's spare coverage, the spare clusters in the layout pictures and a spare cell list in the hand-off views, the integration guide's section on spare cells, the metal-only ECO stage and its rehearsal, the levelling of row 0's routed clock arrival (about 30 ps later than the other rows), a fourth leakage attempt with the spares' power counted, and the clean run of release 1.2.
+- Release 1.2 is not made. Main adds spare cell clusters (*Kelantan-PB design plan*, section Spare cells: 24 in the bank and 33 in the strip on the last working run, each of twelve LVT spares and a tie cell, placed fixed after the first global placement), a hold data check at every bank bus input that holds the bank's minimum budget in the slice's flow, a buffer under each row 0 bank clock pin, and the spare cell check in `make targets` with seven fault cases. Working runs (runs/spares_and_budgets.rst) gave: banks with spares that passed their full sign-off with no exception added, and whose spares pass every spare cell check (worst cell 21.1 um from a complete cluster); a slice whose spare check still fails coverage on 2 cells (137 um), and a placed slice with eleven registers in the north margin, too low for a cluster, which the cover leaves out; row 0 clock pin edges of 16 ps against about 100 ps; the budget check repairing an `up_in` bit that arrived 6.1 ps short of its 3 ps budget, at the cost of twice the top's hold buffers (4,331 to 5,029 against 2,177, with 11,989 for the slice and its banks); and, on one working slice, 468.92 mW at sign-off's power check, under release 1.0's 469.34 mW, by flow variation in the banks. Not yet done: the slice's full sign-off and `make budgets` on these layouts with the fault cases of a slice without the constraint and of a raised budget, the slice's spare coverage, the spare clusters in the layout pictures and a spare cell list in the hand-off views, the integration guide's section on spare cells, the metal-only ECO stage and its rehearsal, the levelling of row 0's routed clock arrival (about 30 ps later than the other rows), a fourth leakage attempt with the spares' power counted, and the clean run of release 1.2.
 - The bank's slow view gives its port registers 164.4 ps behind the pin, over the 160 ps target (listed in `signoff/pending`; `make targets` shows it as open). Clock gates of four and eight drives would meet it but cost 442 and 574 more hold buffers in each bank, and a scripted tree of four stages clocked the gated registers 40 to 60 ps late.
 - The slice's power at sign-off rose by 0.13 mW (0.03%), to 469.47 mW: the top fell by 0.50 mW, chiefly in hold buffers, and each bank rose by 0.08 mW, in its SLVT clock buffers and logic. The target asked that it not rise (listed in `signoff/pending`). Two attempts swapped the routed bank's SLVT cells with setup slack to spare for their LVT twins (*Clock trees of release 1.1*, section Leakage of the bank). With the port paths swapped too, the bank's views handed the slice less slack into the banks and the top rose by 1.16 mW. Without them each bank fell to 56.40 mW and a slice built on them read 469.05 mW, but its different tree and repair delivered one `up_in` bit of `u_bank_4` 1.38 ps after the bank's clock, under the bank's 3 ps minimum budget, which the slice's flow does not hold at the bank pins, and left one scan-enable trunk buffer with a 339.6 ps input edge against the 320 ps limit. A third attempt left out every cell that loads a port path's net too: the slice then built the release's layout byte for byte, but the 659 swaps saved only 0.009 mW a bank (about 469.40 mW for the slice). The recovery was taken out again; the next attempt needs the bank's minimum budgets held by the slice's flow first.
 - The bank's setup margin fell from +17.4 to +14.0 ps (still met); the target on setup margin is the slice's, +52.0 ps against +16.4 ps.

@@ -682,6 +682,160 @@ module pb_slice_tb;
     end_run(1);
   endtask
 
+  // Discard ahead: reads that wait behind five long discards
+  // Each round resets the core at the default settings and writes ten packets at full rate. Once they are stored, a
+  // short read, five discards of long packets and four reads are requested on ten consecutive edges. Discards take no
+  // place in the read order, so the four reads wait ahead of the port, and a word must leave in every cycle from the
+  // first word of the first of them to the last word of the last. The short read follows an idle period and may leave
+  // a few idle cycles, so only the four reads are judged.
+  localparam int AHEAD_ROUNDS = 3;
+  localparam int AHEAD_PACKETS = 10;
+  localparam int AHEAD_FIRST_WAITING = 6;
+
+  task automatic test_discard_ahead();
+    int lengths[AHEAD_PACKETS] = '{1868, 16383, 16383, 16383, 16383, 16383, 7743, 8132, 7681, 7822};
+    bench.watchdog_cycles = 60000;
+
+    // Drive every port at full rate, with no random pauses, discards or order
+    bench.sched_auto = 0;
+    bench.pause_percent = 0;
+    bench.noise = 0;
+    bench.qm_percent = 100;
+    bench.qm_hold = 0;
+    bench.sched_pause_percent = 0;
+    bench.discard_percent = 0;
+    bench.random_order = 0;
+    service(SET_POOLS, "discard ahead", 32, 24, 31);
+
+    // Start with fixed lengths, then draw new ones in the same ranges
+    for (int round = 1; round <= AHEAD_ROUNDS; round++) begin
+      if (round > 1) begin
+        lengths[0] = bench.random.range(1024, 2048);
+        for (int index = 1; index < AHEAD_FIRST_WAITING; index++)
+          lengths[index] = bench.random.range(15360, MAX_LENGTH);
+        for (int index = AHEAD_FIRST_WAITING; index < AHEAD_PACKETS; index++)
+          lengths[index] = bench.random.range(7500, 8500);
+      end
+      ahead_round(round, lengths);
+    end
+    $display("cycle %0d: discard ahead: %0d rounds done", bench.cycle, AHEAD_ROUNDS);
+  endtask
+
+  // Run one round from a core reset, and check the read port from the first waiting read to the last
+  task automatic ahead_round(int round, int lengths[AHEAD_PACKETS]);
+    // Packets read, by place in the round
+    int read_packets[5] = '{0, 6, 7, 8, 9};
+    longint word_cycles[$];
+    int unsigned base;
+    int unsigned first_id;
+    int first_accept;
+    longint taken;
+    longint deadline;
+    longint request_edge;
+    longint first_idle_cycle;
+    int read_words;
+    int first;
+    int packet;
+    int words;
+    int idle;
+    int gap;
+    int first_idle_word;
+    int window_idle;
+    $display("cycle %0d: discard ahead round %0d: read %0d bytes, discard %0d, %0d, %0d, %0d and %0d, read %0d, %0d, %0d and %0d",
+             bench.cycle, round, lengths[0], lengths[1], lengths[2], lengths[3], lengths[4], lengths[5], lengths[6], lengths[7],
+             lengths[8], lengths[9]);
+
+    // Reset the core alone
+    rst_n = 0;
+    step(4);
+    rst_n = 1;
+    step(10);
+
+    // Write the ten packets back to back
+    bench.sched_auto = 0;
+    base = bench.model.descriptors;
+    first_id = bench.next_id;
+    foreach (lengths[index])
+      void'(bench.queue_packet(lengths[index]));
+    wait_until(DESCRIPTORS, base + AHEAD_PACKETS, "discard ahead");
+    step(100);
+
+    // Request the first packet, discard the next five and request the last four
+    first_accept = bench.model.accept_cycles.size();
+    for (int index = 0; index < AHEAD_PACKETS; index++)
+      bench.request(0, index > 0 && index < AHEAD_FIRST_WAITING);
+
+    // Note the cycle of every word read
+    read_words = 0;
+    foreach (read_packets[order])
+      read_words += words_of(lengths[read_packets[order]]);
+    deadline = bench.cycle + 5000;
+    while (word_cycles.size() < read_words) begin
+      taken = bench.model.words_read;
+      step();
+      if (bench.model.words_read != taken)
+        word_cycles.push_back(bench.cycle);
+      if (bench.cycle > deadline) begin
+        fatal($sformatf("discard ahead round %0d: %0d of %0d words read after 5000 cycles (%s)", round, word_cycles.size(),
+                        read_words, bench.state_text()));
+        return;
+      end
+    end
+
+    // Check that the ten requests were taken on consecutive edges, as ten of the 16 contexts leave sch_ready high
+    if (bench.model.accept_cycles.size() != first_accept + 5) begin
+      bench.fail($sformatf("discard ahead round %0d: %0d reads taken, expected 5", round,
+                           bench.model.accept_cycles.size() - first_accept));
+      return;
+    end
+    request_edge = bench.model.accept_cycles[first_accept];
+    if (bench.model.accept_cycles[first_accept + 4] != request_edge + AHEAD_PACKETS - 1)
+      bench.fail($sformatf("discard ahead round %0d: the ten requests took %0d edges, expected %0d", round,
+                           bench.model.accept_cycles[first_accept + 4] - request_edge + 1, AHEAD_PACKETS));
+    $display("cycle %0d: discard ahead round %0d: requests taken from edge E = cycle %0d", bench.cycle, round, request_edge);
+
+    // Print where each read left the port
+    first = 0;
+    foreach (read_packets[order]) begin
+      packet = read_packets[order];
+      words = words_of(lengths[packet]);
+      $display("cycle %0d: discard ahead round %0d: packet %0d, %0d words from E+%0d to E+%0d", bench.cycle, round, packet + 1,
+               words, word_cycles[first] - request_edge, word_cycles[first + words - 1] - request_edge);
+      first += words;
+    end
+
+    // Count the idle read cycles from the first word of packet 7 to the last word of packet 10
+    first = words_of(lengths[0]);
+    window_idle = 0;
+    for (int order = 1; order < 5; order++) begin
+      packet = read_packets[order];
+      words = words_of(lengths[packet]);
+      idle = 0;
+      first_idle_word = 0;
+      first_idle_cycle = 0;
+      for (int word = order == 1 ? 1 : 0; word < words; word++) begin
+        gap = int'(word_cycles[first + word] - word_cycles[first + word - 1]) - 1;
+        if (gap > 0 && idle == 0) begin
+          first_idle_word = word;
+          first_idle_cycle = word_cycles[first + word - 1] + 1;
+        end
+        idle += gap;
+      end
+      if (idle > 0)
+        bench.fail($sformatf("discard ahead round %0d: packet %0d (id %0d, %0d words) left with %0d idle read cycles, the first at E+%0d before word %0d, while reads waited ahead",
+                             round, packet + 1, first_id + packet, words, idle, first_idle_cycle - request_edge, first_idle_word));
+      window_idle += idle;
+      first += words;
+    end
+    first = words_of(lengths[0]);
+    $display("cycle %0d: discard ahead round %0d: packets 7 to 10, %0d words in %0d cycles, %0d idle", bench.cycle, round,
+             read_words - first, word_cycles[read_words - 1] - word_cycles[first] + 1, window_idle);
+
+    // Check that the discards freed their cells
+    drain("discard ahead");
+    service(CHECK_IDLE, $sformatf("discard ahead round %0d", round), 0);
+  endtask
+
   // Pools: clamps, borrow limits and the longest packet
   task automatic test_pools();
     int writes[8] = '{0, 200, 255, 10, 255, 255, 4, 57};
@@ -1609,6 +1763,7 @@ module pb_slice_tb;
       "pauses": test_pauses();
       "contexts": test_contexts();
       "discard": test_discard();
+      "discard_ahead": test_discard_ahead();
       "pools": test_pools();
       "ecc": test_ecc();
       "core_reset": test_core_reset();

@@ -71,7 +71,7 @@
       "+test=settling +then=lengths",
       "+test=pauses",
       "+test=contexts",
-      "+test=discard",
+      "+test=discard +then=discard_ahead",
       "+test=pools",
       "+test=ecc",
       "+test=core_reset",

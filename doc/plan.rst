@@ -297,10 +297,18 @@ L + 5 - r and returns to the sequencer's link-return register at L + 7. The
 sequencer then sends the next link read of the chain, and a round trip takes
 about eight cycles (estimate). Two link reads of one large cell give the next
 four cells, which are 16 words when they are large cells. The walk of one
-chain therefore runs at about two words per cycle, twice the read rate. Under
-sustained load the words of a packet follow each other without gaps. After an
-idle period the third and later cells of a packet can follow the first two
-after a few idle cycles, while their links are still being read.
+chain therefore runs at about two words per cycle, twice the read rate.
+
+Each column sends one link command per cycle. The commands of reads go ahead
+of those of discards, and within each kind the context whose request came
+first goes first. A read's link reads go ahead of its anchor frees, which let
+its walk move on to the next anchor, and a discard's link reads go ahead of its
+sweep frees. A read walk needs three commands for every 16 words that leave,
+so a discard that sweeps 64 cells never holds up the walk of a read, and the
+discards keep most of the slots and always end. Under sustained load the words
+of a packet follow each other without gaps. After an idle period the third and
+later cells of a packet can follow the first two after a few idle cycles, while
+their links are still being read.
 
 Offer bandwidth
 ~~~~~~~~~~~~~~~

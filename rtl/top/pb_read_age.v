@@ -1,4 +1,4 @@
-// Context age order
+// Context command order
 
 module pb_read_age #(
   parameter CONTEXTS = 16,
@@ -6,11 +6,15 @@ module pb_read_age #(
 ) (
   input clk,
   input [CONTEXTS-1:0] alloc_select,
+  input alloc_discard,
+  input [CONTEXTS-1:0] discard,
   input [VECTORS*CONTEXTS-1:0] request,
   output [VECTORS*CONTEXTS-1:0] grant
 );
 
-  // Bit j of older_than[i] is set while context j is older than context i.
+  // Bit j of older_than[i] is set while context j goes ahead of context i. Reads go ahead of discards,
+  // and contexts of one kind go in the order of their requests, so that the walk of a read waiting
+  // ahead never queues behind the sweep of an older discard.
   wire [CONTEXTS-1:0] older_than [0:CONTEXTS-1];
 
   genvar i;
@@ -24,12 +28,12 @@ module pb_read_age #(
       for (j = i + 1; j < CONTEXTS; j = j + 1) begin : gen_pair
         reg first_older;
 
-        // Make a new context youngest
+        // Put a new context behind its kind
         always @(posedge clk) begin
           if (alloc_select[j])
-            first_older <= 1'b1;
+            first_older <= alloc_discard || !discard[i];
           else if (alloc_select[i])
-            first_older <= 1'b0;
+            first_older <= !alloc_discard && discard[j];
         end
 
         assign older_than[j][i] = first_older;
@@ -38,7 +42,7 @@ module pb_read_age #(
     end
   endgenerate
 
-  // Grant the oldest request
+  // Grant the first request
   generate
     for (v = 0; v < VECTORS; v = v + 1) begin : gen_vector
       wire [CONTEXTS-1:0] vector_request = request[v*CONTEXTS +: CONTEXTS];

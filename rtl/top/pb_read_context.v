@@ -17,6 +17,7 @@ module pb_read_context #(
   input alloc_started,
   output reg busy,
   output done,
+  output reg discard,
 
   // cells for the schedule
   output reg [6:0] known,
@@ -47,7 +48,6 @@ module pb_read_context #(
 
   localparam integer COLUMN_BANKS = BANKS / 2;
 
-  reg discard;
   reg large_pool;
   reg [5:0] last_cell;
   reg [6:0] next_cell;

@@ -6,8 +6,10 @@ module pb_read_link #(
   input clk,
   input rst_n,
 
-  // requests of this column and the oldest of each kind
+  // requests of this column and the first of each kind
   input any_link,
+  input any_read_link,
+  input any_read_free,
   input [CONTEXTS-1:0] link_grant,
   input [CONTEXTS*11-1:0] link_ptr,
   input [CONTEXTS-1:0] link_pair,
@@ -37,10 +39,11 @@ module pb_read_link #(
   localparam INDEX = $clog2(CONTEXTS);
   localparam LINE = 7;
 
-  // Put link reads ahead of frees
+  // Order reads' links, reads' frees, discards' links, discards' frees
   wire any_free = |free_grant;
-  assign link_taken = link_grant;
-  assign free_taken = any_link ? {CONTEXTS{1'b0}} : free_grant;
+  wire take_link = any_read_link || (any_link && !any_read_free);
+  assign link_taken = take_link ? link_grant : {CONTEXTS{1'b0}};
+  assign free_taken = take_link ? {CONTEXTS{1'b0}} : free_grant;
 
   // Select the granted command
   reg [10:0] link_select;
@@ -69,7 +72,7 @@ module pb_read_link #(
     end
   end
 
-  wire [10:0] command_ptr = any_link ? link_select : free_select;
+  wire [10:0] command_ptr = take_link ? link_select : free_select;
   reg command_free;
 
   // Load the command register
@@ -83,10 +86,10 @@ module pb_read_link #(
       command_pool <= 1'b0;
     end else begin
       command_valid <= any_link || any_free;
-      command_free <= !any_link;
+      command_free <= !take_link;
       command_bank <= command_ptr[10:8];
       command_addr <= command_ptr[7:0];
-      command_pool <= !any_link && pool_select;
+      command_pool <= !take_link && pool_select;
     end
   end
 
@@ -102,7 +105,7 @@ module pb_read_link #(
     if (!rst_n)
       tag_read <= {(LINE + 1){1'b0}};
     else
-      tag_read <= {tag_read[LINE-1:0], any_link};
+      tag_read <= {tag_read[LINE-1:0], take_link};
   end
 
   always @(posedge clk) begin

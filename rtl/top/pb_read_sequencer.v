@@ -81,6 +81,7 @@ module pb_read_sequencer #(
   // The pick is registered with the acceptance, so that the load of a context starts at a flip-flop.
   wire [CONTEXTS-1:0] busy;
   wire [CONTEXTS-1:0] done;
+  wire [CONTEXTS-1:0] discard;
   wire [CONTEXTS-1:0] idle = ~busy | done;
   reg [CONTEXTS-1:0] alloc_select;
   wire [CONTEXTS-1:0] open = idle & ~alloc_select;
@@ -196,6 +197,7 @@ module pb_read_sequencer #(
         .alloc_started(bypass),
         .busy(busy[i]),
         .done(done[i]),
+        .discard(discard[i]),
         .known(known[i]),
         .anchor(anchor[i]),
         .read_ptr(read_ptr[i]),
@@ -283,7 +285,7 @@ module pb_read_sequencer #(
       feed_known <= known[feed_context];
   end
 
-  // Pick the oldest request of each column
+  // Pick the first request of each column
   wire [CONTEXTS-1:0] link_grant_0;
   wire [CONTEXTS-1:0] link_grant_1;
   wire [CONTEXTS-1:0] free_grant_0;
@@ -299,6 +301,8 @@ module pb_read_sequencer #(
   ) u_age (
     .clk(clk),
     .alloc_select(alloc_select),
+    .alloc_discard(request_discard),
+    .discard(discard),
     .request({free_request & free_column, free_request & ~free_column, link_request & link_column, link_request & ~link_column}),
     .grant({free_grant_1, free_grant_0, link_grant_1, link_grant_0})
   );
@@ -313,6 +317,8 @@ module pb_read_sequencer #(
     .clk(clk),
     .rst_n(rst_n),
     .any_link(|(link_request & ~link_column)),
+    .any_read_link(|(link_request & ~link_column & ~discard)),
+    .any_read_free(|(free_request & ~free_column & ~discard)),
     .link_grant(link_grant_0),
     .link_ptr(link_ptr),
     .link_pair(link_pair),
@@ -339,6 +345,8 @@ module pb_read_sequencer #(
     .clk(clk),
     .rst_n(rst_n),
     .any_link(|(link_request & link_column)),
+    .any_read_link(|(link_request & link_column & ~discard)),
+    .any_read_free(|(free_request & free_column & ~discard)),
     .link_grant(link_grant_1),
     .link_ptr(link_ptr),
     .link_pair(link_pair),

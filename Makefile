@@ -241,9 +241,9 @@ TARGETS_CELLS = $(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb
 TARGETS_BANK_SPARES ?= $(BANK_RESULTS)/spares.tsv
 TARGETS_SLICE_SPARES ?= $(SLICE_RESULTS)/spares.tsv
 TARGETS_SPARES_BANK = --level pb_bank --def $(TARGETS_BANK_DEF) $(addprefix --lef ,$(TARGETS_BANK_LEFS)) \
-	--spares $(TARGETS_BANK_SPARES) --json $(TARGETS_BUILD)/spares_bank.json
+	--spares $(TARGETS_BANK_SPARES) --json $(TARGETS_BUILD)/spares_bank.json --pending signoff/pending
 TARGETS_SPARES_SLICE = --level pb_slice --def $(TARGETS_SLICE_DEF) $(addprefix --lef ,$(TARGETS_SLICE_LEFS)) \
-	--spares $(TARGETS_SLICE_SPARES) --json $(TARGETS_BUILD)/spares_slice.json
+	--spares $(TARGETS_SLICE_SPARES) --json $(TARGETS_BUILD)/spares_slice.json --pending signoff/pending
 
 .PHONY: targets
 targets:

@@ -236,6 +236,47 @@ would hold 4,331 + 8 x 766 = 10,459 hold buffers, under the 13,000 of release
 cases that a slice without the constraint or with a raised budget must fail,
 are still to be run.
 
+Cells above the strip
+---------------------
+
+A later working slice (the bank of a clean run of 3083caf, the strip of the
+read command order fix) failed the coverage on eleven cells, worst
+``u_allocator.large_column[0][9]`` at 529.69 um. Eight are allocator
+registers whose data input is tied low and whose output loads nothing but the
+scan chain, so only their clock pulls them, and the first global placement
+left them in the north margin at x = 0.1 um. Their scan lock-up latch
+followed them, and the inverter that drives ``u_bank_3``'s ``cfg_core_rst_n``
+was moved by the router's timing repair after global routing from the strip
+(106.4, 48.9 um) to the bank's pin in the channel below row 3 (77.8,
+431.2 um).
+
+A step ahead of the scan stitch moved every placed cell above the strip into
+its top rows (553 cells at that point). Coverage then failed on the inverter
+alone (399.49 um), but the top's clk port registers came 10.7 ps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage report
+     - without the step
+     - with it
+   * - setup WNS slow, hold WNS fast
+     - +40.3, +8.1 ps
+     - +39.7, +11.3 ps
+   * - clk port registers, mean and spread
+     - 411.8, 28.1 ps
+     - 422.5, 16.0 ps
+   * - cells beyond 25 um of a complete cluster
+     - 11
+     - 1
+
+The step was taken out again, since it left the check failing and cost clock
+arrival against the top's 400 ps target. The slice's coverage stays open in
+``signoff/pending`` (``spares-pb-slice-coverage``), which the spare cell check
+now reads: a row keyed ``spares-LEVEL-CHECK`` leaves that failing check open,
+and a row whose check passes fails, which the fault case ``stale_pending``
+shows.
+
 Not run
 -------
 

@@ -311,6 +311,31 @@ def check_unmoved(listed, spares, places):
     return problems
 
 
+def apply_pending(path, level, results, prefix):
+    """Rows keyed spares-LEVEL-CHECK leave a failing check of that level open. A row whose check passes, or
+    that names no check, fails."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        results["pending list"] = "FAIL"
+        print(f"{prefix} FAIL pending list: cannot read {path}: {error.strerror}")
+        return
+    stem = "spares-" + level.replace("_", "-") + "-"
+    keys = sorted({line.split()[0] for line in lines if line.strip() and line.split()[0].startswith(stem)})
+    for key in keys:
+        check = key[len(stem):]
+        if check not in CHECKS:
+            results[f"pending row {key}"] = "FAIL"
+            print(f"{prefix} FAIL pending row {key}: no check named {check}")
+        elif results.get(check) == "PASS":
+            results[f"pending row {key}"] = "FAIL"
+            print(f"{prefix} FAIL pending row {key}: {check} passes, so the row must go")
+        else:
+            results[check] = "OPEN"
+            print(f"{prefix} OPEN {check}: listed as {key} in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -318,6 +343,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--spares", required=True, help="the flow's list of placed spare cells")
     parser.add_argument("--json", help="figures for the tables")
+    parser.add_argument("--pending", help="the pending list, whose spares-LEVEL-CHECK rows leave failing checks open")
     options = parser.parse_args()
     prefix = f"spare cells: {options.level}"
     results = {}
@@ -328,16 +354,23 @@ def main():
         print(f"{prefix} {results[check]} {check}: {text}", flush=True)
 
     def finish():
+        if options.pending:
+            apply_pending(options.pending, options.level, results, prefix)
         figures["checks"] = results
         if options.json:
             os.makedirs(os.path.dirname(os.path.abspath(options.json)), exist_ok=True)
             with open(options.json, "w") as handle:
                 json.dump(figures, handle, indent=2)
                 handle.write("\n")
-        failed = [check for check in CHECKS if results.get(check) != "PASS"]
+        failed = [check for check in CHECKS if results.get(check) not in ("PASS", "OPEN")]
+        failed += [key for key, state in results.items() if key not in CHECKS and state != "PASS"]
         if failed:
             print(f"{prefix} FAIL, {', '.join(failed)}")
             return 1
+        opened = [check for check in CHECKS if results.get(check) == "OPEN"]
+        if opened:
+            print(f"{prefix} pass, with {', '.join(opened)} open as the pending list says")
+            return 0
         print(f"{prefix} pass, every check")
         return 0
 

@@ -220,6 +220,32 @@ print(best if best is not None and sole[best] > 0 else "")' "$good_json")
     # The list cut short of its end line
     head -n $(( $(wc -l < "$list") / 2 )) "$list" > "$scratch/cut.tsv"
     expect_failure cut unmoved "has no end line" "$layout" "$scratch/cut.tsv"
+
+    # A pending row that leaves open a check that passes
+    echo "case: stale_pending"
+    level=$(option --level)
+    key=spares-${level//_/-}-kinds
+    printf '%s  a row for a check that passes\n' "$key" > "$scratch/stale_pending"
+    changed=()
+    for ((index = 0; index < ${#arguments[@]}; index++)); do
+      case ${arguments[index]} in
+        --pending | --json) index=$((index + 1)) ;;
+        *) changed+=("${arguments[index]}") ;;
+      esac
+    done
+    python3 "$root/scripts/spare_cells.py" "${changed[@]}" --json "$scratch/stale_pending.json" \
+      --pending "$scratch/stale_pending" > "$scratch/stale_pending.log" 2>&1
+    status=$?
+    line=$(grep -F " FAIL pending row $key: " "$scratch/stale_pending.log")
+    if [ $status -eq 0 ]; then
+      fail "stale_pending: the check exited 0, see $scratch/stale_pending.log"
+    elif ! grep -qF "kinds passes, so the row must go" <<< "$line"; then
+      fail "stale_pending: no complaint about the row $key, see $scratch/stale_pending.log"
+    else
+      echo "$line"
+      echo "pass: stale_pending, exit $status"
+      passed=$((passed + 1))
+    fi
   fi
   rm -f "$scratch"/*.def
 fi

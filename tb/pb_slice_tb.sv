@@ -683,11 +683,11 @@ module pb_slice_tb;
   endtask
 
   // Discard ahead: reads that wait behind five long discards
-  // Each round resets the core at the default settings and writes ten packets at full rate. Once they are stored, a
-  // short read, five discards of long packets and four reads are requested on ten consecutive edges. Discards take no
-  // place in the read order, so the four reads wait ahead of the port, and a word must leave in every cycle from the
-  // first word of the first of them to the last word of the last. The short read follows an idle period and may leave
-  // a few idle cycles, so only the four reads are judged.
+  // Each of the first three rounds resets the core at the default settings and writes ten packets at full rate. Once
+  // they are stored, a short read, five discards of long packets and four reads are requested on ten consecutive edges.
+  // Discards take no place in the read order, so the four reads wait ahead of the port, and a word must leave in every
+  // cycle from the first word of the first of them to the last word of the last. The short read follows an idle period
+  // and may leave a few idle cycles, so only the four reads are judged. A fourth round places discards beside reads.
   localparam int AHEAD_ROUNDS = 3;
   localparam int AHEAD_PACKETS = 10;
   localparam int AHEAD_FIRST_WAITING = 6;
@@ -718,7 +718,8 @@ module pb_slice_tb;
       end
       ahead_round(round, lengths);
     end
-    $display("cycle %0d: discard ahead: %0d rounds done", bench.cycle, AHEAD_ROUNDS);
+    placed_round(AHEAD_ROUNDS + 1);
+    $display("cycle %0d: discard ahead: %0d rounds done", bench.cycle, AHEAD_ROUNDS + 1);
   endtask
 
   // Run one round from a core reset, and check the read port from the first waiting read to the last
@@ -833,6 +834,142 @@ module pb_slice_tb;
 
     // Check that the discards freed their cells
     drain("discard ahead");
+    service(CHECK_IDLE, $sformatf("discard ahead round %0d", round), 0);
+  endtask
+
+  // Place discards beside waiting reads
+  // A context is taken lowest first, and while all 16 are in use a waiting request takes the context that ends next.
+  // Reads end in request order and long discards outlast them, so the first 16 requests fill contexts 0 to 15, two
+  // discards then take contexts 0 and 1 while the long discard in context 11 still runs, and the last discard takes
+  // context 12 while the long read in context 14, requested before it, is still being read. Each new discard thus meets
+  // older reads and discards in contexts above and below its own. The reads must leave without a gap from the second
+  // read on, and the idle counts show whether every discard freed its cells.
+  localparam int PLACED_PACKETS = 30;
+  localparam int PLACED_FILLED = 16;
+
+  task automatic placed_round(int round);
+    int lengths[PLACED_PACKETS] = '{2048, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 16383, 64, 4096, 16383, 8000,
+                                    16383, 16383, 64, 64, 64, 64, 64, 64, 64, 64, 64, 16383, 3000, 3000};
+    int discarded[4] = '{11, 16, 17, 27};
+    bit discard[PLACED_PACKETS];
+    int read_packets[$];
+    longint word_cycles[$];
+    longint request_cycles[$];
+    int unsigned base;
+    int unsigned first_id;
+    int unsigned requests;
+    longint taken;
+    longint deadline;
+    longint request_edge;
+    longint first_idle_cycle;
+    int read_words;
+    int first;
+    int packet;
+    int words;
+    int idle;
+    int gap;
+    int first_idle_word;
+    int window_idle;
+    $display("cycle %0d: discard ahead round %0d: %0d requests, discards of 16383 bytes in places %0d, %0d, %0d and %0d",
+             bench.cycle, round, PLACED_PACKETS, discarded[0] + 1, discarded[1] + 1, discarded[2] + 1, discarded[3] + 1);
+
+    // Reset the core alone
+    rst_n = 0;
+    step(4);
+    rst_n = 1;
+    step(10);
+
+    // Write the packets back to back
+    bench.sched_auto = 0;
+    base = bench.model.descriptors;
+    first_id = bench.next_id;
+    foreach (lengths[index])
+      void'(bench.queue_packet(lengths[index]));
+    wait_until(DESCRIPTORS, base + PLACED_PACKETS, "discard ahead placed");
+    step(100);
+
+    // Request every packet in order
+    foreach (discard[index])
+      discard[index] = 0;
+    foreach (discarded[index])
+      discard[discarded[index]] = 1;
+    read_words = 0;
+    requests = bench.model.requests;
+    foreach (lengths[index]) begin
+      bench.request(0, discard[index]);
+      if (!discard[index]) begin
+        read_packets.push_back(index);
+        read_words += words_of(lengths[index]);
+      end
+    end
+
+    // Note the cycle of every request taken and of every word read
+    deadline = bench.cycle + 5000;
+    while (word_cycles.size() < read_words) begin
+      taken = bench.model.words_read;
+      step();
+      if (bench.model.words_read != taken)
+        word_cycles.push_back(bench.cycle);
+      if (bench.model.requests != requests) begin
+        request_cycles.push_back(bench.cycle);
+        requests = bench.model.requests;
+      end
+      if (bench.cycle > deadline) begin
+        fatal($sformatf("discard ahead round %0d: %0d of %0d words read after 5000 cycles (%s)", round, word_cycles.size(),
+                        read_words, bench.state_text()));
+        return;
+      end
+    end
+
+    // Check that the first 16 requests found free contexts on consecutive edges
+    request_edge = request_cycles[0];
+    if (request_cycles[PLACED_FILLED - 1] != request_edge + PLACED_FILLED - 1)
+      bench.fail($sformatf("discard ahead round %0d: the first %0d requests took %0d edges", round, PLACED_FILLED,
+                           request_cycles[PLACED_FILLED - 1] - request_edge + 1));
+    $display("cycle %0d: discard ahead round %0d: requests 1 to %0d taken from edge E = cycle %0d, %0d at E+%0d, %0d at E+%0d",
+             bench.cycle, round, PLACED_FILLED, request_edge, PLACED_FILLED + 1, request_cycles[PLACED_FILLED] - request_edge,
+             discarded[3] + 1, request_cycles[discarded[3]] - request_edge);
+
+    // Print where each read of more than one word left the port
+    first = 0;
+    foreach (read_packets[order]) begin
+      packet = read_packets[order];
+      words = words_of(lengths[packet]);
+      if (words > 1)
+        $display("cycle %0d: discard ahead round %0d: packet %0d, %0d words from E+%0d to E+%0d", bench.cycle, round, packet + 1,
+                 words, word_cycles[first] - request_edge, word_cycles[first + words - 1] - request_edge);
+      first += words;
+    end
+
+    // Count the idle read cycles from the first word of the second read to the last word of the last
+    first = words_of(lengths[read_packets[0]]);
+    window_idle = 0;
+    for (int order = 1; order < read_packets.size(); order++) begin
+      packet = read_packets[order];
+      words = words_of(lengths[packet]);
+      idle = 0;
+      first_idle_word = 0;
+      first_idle_cycle = 0;
+      for (int word = order == 1 ? 1 : 0; word < words; word++) begin
+        gap = int'(word_cycles[first + word] - word_cycles[first + word - 1]) - 1;
+        if (gap > 0 && idle == 0) begin
+          first_idle_word = word;
+          first_idle_cycle = word_cycles[first + word - 1] + 1;
+        end
+        idle += gap;
+      end
+      if (idle > 0)
+        bench.fail($sformatf("discard ahead round %0d: packet %0d (id %0d, %0d words) left with %0d idle read cycles, the first at E+%0d before word %0d, while reads waited ahead",
+                             round, packet + 1, first_id + packet, words, idle, first_idle_cycle - request_edge, first_idle_word));
+      window_idle += idle;
+      first += words;
+    end
+    first = words_of(lengths[read_packets[0]]);
+    $display("cycle %0d: discard ahead round %0d: reads 2 to %0d, %0d words in %0d cycles, %0d idle", bench.cycle, round,
+             read_packets.size(), read_words - first, word_cycles[read_words - 1] - word_cycles[first] + 1, window_idle);
+
+    // Check that the discards freed their cells
+    drain("discard ahead placed");
     service(CHECK_IDLE, $sformatf("discard ahead round %0d", round), 0);
   endtask
 

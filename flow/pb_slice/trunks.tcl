@@ -96,12 +96,22 @@ proc trunk_row_arrival {port row} {
     [get_property [get_pins u_bank_[expr {$row + 4}]/$port] arrival_max_rise]]
 }
 
+# Row 0's pins each have a buffer of their own, and once routed they saw the clock later against the
+# other rows than the estimate had it: by 28.6 ps on clk and 17.7 ps on cfg_clk in a working slice,
+# which left row 0 about 30 ps late on clk and tripled the hold buffers on the down bus into it.
+# Row 0 is therefore levelled that much under the top row.
+set ::trunk_row0_routed_excess {clk 28.0 cfg_clk 18.0}
+
 proc trunk_level {port banks rows} {
   estimate_parasitics -placement
-  set target [trunk_row_arrival $port 3]
+  set top [trunk_row_arrival $port 3]
   set added 0
   for {set row 0} {$row < 3} {incr row} {
     set row_buffer [lindex $rows $row]
+    set target $top
+    if {$row == 0} {
+      set target [expr {$top - [dict get $::trunk_row0_routed_excess $port]}]
+    }
     for {set round 0} {$round < 12} {incr round} {
       if {$target - [trunk_row_arrival $port $row] < 8.0} break
       set row_buffer [trunk_delay $row_buffer ${port}_trunk_row_${row}_delay_$round]

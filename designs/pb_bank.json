@@ -70,7 +70,7 @@
       "+test=latency",
       "+test=settling +then=lengths",
       "+test=pauses",
-      "+test=contexts",
+      "+test=contexts +then=reads_ahead",
       "+test=discard +then=discard_ahead",
       "+test=pools",
       "+test=ecc",

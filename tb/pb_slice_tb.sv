@@ -973,6 +973,207 @@ module pb_slice_tb;
     service(CHECK_IDLE, $sformatf("discard ahead round %0d", round), 0);
   endtask
 
+  // Reads ahead: a long read that waits ahead while later reads walk in one column
+  // Each round requests a filler read of 9,216 bytes and a read of 16,383 bytes on consecutive edges, so that the long
+  // read waits ahead of the port. While it is read, 15 later reads of five cells are requested on consecutive edges. Their
+  // heads all lie in one column, so their link reads crowd the link commands of that column, which the long read needs for
+  // its own link reads and frees. Every read from the long one on is taken at least 16 cycles before its turn, and 28
+  // before its third cell is due, so it waits ahead, and a word must leave in every cycle from the first word of the long
+  // read to the last word of the last. The rounds take the two columns in turn, and their delays spread the later requests
+  // over the time in which the long read is read, from about E+164 to E+420 with its request at E.
+  localparam int LATER_READS = 15;
+  localparam int LATER_LENGTH = 1200;
+  localparam int FILLER_LENGTH = 9216;
+  localparam int LATER_BATCH = 8;
+  localparam int LATER_BATCHES = 6;
+  localparam int LEAD_AHEAD = 16;
+  localparam int LEAD_THIRD = 28;
+  localparam int LATER_ROUNDS = 4;
+
+  task automatic test_reads_ahead();
+    int delays[LATER_ROUNDS] = '{198, 214, 246, 342};
+    bench.watchdog_cycles = 30000;
+
+    // Drive every port at full rate, with no random pauses, discards or order
+    bench.sched_auto = 0;
+    bench.pause_percent = 0;
+    bench.noise = 0;
+    bench.qm_percent = 100;
+    bench.qm_hold = 0;
+    bench.sched_pause_percent = 0;
+    bench.discard_percent = 0;
+    bench.random_order = 0;
+
+    // Reset the core alone, so that every run places the cells alike
+    rst_n = 0;
+    step(4);
+    rst_n = 1;
+    step(10);
+
+    for (int round = 1; round <= LATER_ROUNDS; round++)
+      later_round(round, (round - 1) % 2, delays[round - 1]);
+    $display("cycle %0d: reads ahead: %0d rounds done", bench.cycle, LATER_ROUNDS);
+    end_run(0);
+  endtask
+
+  // Give the place of the first stored packet of a length, with its head in a column when column is 0 or 1
+  function automatic int find_stored(int length, int column);
+    foreach (bench.available[index])
+      if (bench.available[index][35:22] == length && (column < 0 || bench.available[index][10] == column))
+        return index;
+    return -1;
+  endfunction
+
+  // Count the stored later packets with their head in a column
+  function automatic int stored_in_column(int column);
+    int count;
+    count = 0;
+    foreach (bench.available[index])
+      if (bench.available[index][35:22] == LATER_LENGTH && bench.available[index][10] == column)
+        count++;
+    return count;
+  endfunction
+
+  // Run one round, with the later reads in a column requested delay edges after the long read
+  task automatic later_round(int round, int column, int delay);
+    int lengths[LATER_READS + 2];
+    int unsigned ids[LATER_READS + 2];
+    longint word_cycles[$];
+    longint accepts[LATER_READS + 2];
+    longint last_words[LATER_READS + 2];
+    int unsigned base;
+    int first_accept;
+    int index;
+    int batches;
+    int read_words;
+    int first;
+    int words;
+    int gap;
+    int idle;
+    int window_idle;
+    longint taken;
+    longint deadline;
+    longint request_edge;
+    longint turn;
+    bit requested;
+    $display("cycle %0d: reads ahead round %0d: read %0d and %0d bytes, then %0d reads of %0d bytes with heads in column %0d from E+%0d",
+             bench.cycle, round, FILLER_LENGTH, MAX_LENGTH, LATER_READS, LATER_LENGTH, column, delay);
+
+    // Store the filler and the long packet
+    bench.sched_auto = 0;
+    base = bench.model.descriptors;
+    void'(bench.queue_packet(FILLER_LENGTH));
+    void'(bench.queue_packet(MAX_LENGTH));
+    wait_until(DESCRIPTORS, base + 2, "reads ahead");
+
+    // Store later packets until enough heads lie in the column
+    batches = 0;
+    while (stored_in_column(column) < LATER_READS) begin
+      if (batches == LATER_BATCHES) begin
+        bench.fail($sformatf("reads ahead round %0d: only %0d stored packets of %0d bytes have their head in column %0d",
+                             round, stored_in_column(column), LATER_LENGTH, column));
+        return;
+      end
+      base = bench.model.descriptors;
+      repeat (LATER_BATCH)
+        void'(bench.queue_packet(LATER_LENGTH));
+      wait_until(DESCRIPTORS, base + LATER_BATCH, "reads ahead");
+      batches++;
+    end
+    step(100);
+
+    // Request the filler and the long packet
+    first_accept = bench.model.accept_cycles.size();
+    lengths[0] = FILLER_LENGTH;
+    lengths[1] = MAX_LENGTH;
+    for (int place = 0; place < 2; place++) begin
+      index = find_stored(lengths[place], -1);
+      ids[place] = bench.model.stored[bench.available[index][10:0]].packet.id;
+      bench.request(index, 0);
+    end
+    read_words = words_of(FILLER_LENGTH) + words_of(MAX_LENGTH) + LATER_READS * words_of(LATER_LENGTH);
+
+    // Note the cycle of every word read, and request the later reads delay edges after the long read
+    requested = 0;
+    deadline = bench.cycle + 4000;
+    while (word_cycles.size() < read_words) begin
+      taken = bench.model.words_read;
+      step();
+      if (bench.model.words_read != taken)
+        word_cycles.push_back(bench.cycle);
+      if (!requested && bench.model.accept_cycles.size() == first_accept + 2
+          && bench.cycle == bench.model.accept_cycles[first_accept + 1] + delay - 1) begin
+        for (int place = 2; place < LATER_READS + 2; place++) begin
+          index = find_stored(LATER_LENGTH, column);
+          lengths[place] = LATER_LENGTH;
+          ids[place] = bench.model.stored[bench.available[index][10:0]].packet.id;
+          bench.request(index, 0);
+        end
+        requested = 1;
+      end
+      if (bench.cycle > deadline) begin
+        fatal($sformatf("reads ahead round %0d: %0d of %0d words read after 4000 cycles (%s)", round, word_cycles.size(),
+                        read_words, bench.state_text()));
+        return;
+      end
+    end
+    if (bench.model.accept_cycles.size() != first_accept + LATER_READS + 2) begin
+      bench.fail($sformatf("reads ahead round %0d: %0d reads taken, expected %0d", round,
+                           bench.model.accept_cycles.size() - first_accept, LATER_READS + 2));
+      return;
+    end
+
+    // Find the request and the last word of every read
+    first = 0;
+    foreach (lengths[place]) begin
+      accepts[place] = bench.model.accept_cycles[first_accept + place];
+      first += words_of(lengths[place]);
+      last_words[place] = word_cycles[first - 1];
+    end
+    request_edge = accepts[1];
+    $display("cycle %0d: reads ahead round %0d: long read taken at edge E = cycle %0d, later reads from E+%0d to E+%0d", bench.cycle,
+             round, request_edge, accepts[2] - request_edge, accepts[LATER_READS + 1] - request_edge);
+    $display("cycle %0d: reads ahead round %0d: filler read from E+%0d to E+%0d, long read from E+%0d to E+%0d, later reads to E+%0d",
+             bench.cycle, round, word_cycles[0] - request_edge, last_words[0] - request_edge,
+             word_cycles[words_of(FILLER_LENGTH)] - request_edge, last_words[1] - request_edge,
+             last_words[LATER_READS + 1] - request_edge);
+
+    // Check that every read from the long one on waits ahead
+    // Its turn is the edge at which the egress would take its first word right after the last word of the read before it.
+    // A packet of three or more cells must also be taken 28 cycles before its third cell's first word would be on rd_*,
+    // which is the edge before the egress takes word 8.
+    for (int place = 1; place < LATER_READS + 2; place++) begin
+      turn = last_words[place - 1] + 1;
+      if (turn - accepts[place] < LEAD_AHEAD)
+        bench.fail($sformatf("reads ahead round %0d: read %0d (packet %0d) taken at E+%0d, %0d cycles before its turn, fewer than %0d",
+                             round, place + 1, ids[place], accepts[place] - request_edge, turn - accepts[place], LEAD_AHEAD));
+      if (turn + 7 - accepts[place] < LEAD_THIRD)
+        bench.fail($sformatf("reads ahead round %0d: read %0d (packet %0d) taken at E+%0d, %0d cycles before its third cell is due, fewer than %0d",
+                             round, place + 1, ids[place], accepts[place] - request_edge, turn + 7 - accepts[place], LEAD_THIRD));
+    end
+
+    // Count the idle read cycles from the first word of the long read to the last word of the last read
+    first = words_of(FILLER_LENGTH);
+    window_idle = 0;
+    for (int place = 1; place < LATER_READS + 2; place++) begin
+      words = words_of(lengths[place]);
+      idle = 0;
+      for (int word = place == 1 ? 1 : 0; word < words; word++) begin
+        gap = int'(word_cycles[first + word] - word_cycles[first + word - 1]) - 1;
+        if (gap > 0)
+          bench.fail($sformatf("reads ahead round %0d: read %0d (packet %0d, %0d words) left %0d idle read cycles before word %0d, from cycle %0d (E+%0d), while reads waited ahead",
+                               round, place + 1, ids[place], words, gap, word, word_cycles[first + word - 1] + 1,
+                               word_cycles[first + word - 1] + 1 - request_edge));
+        idle += gap;
+      end
+      window_idle += idle;
+      first += words;
+    end
+    first = words_of(FILLER_LENGTH);
+    $display("cycle %0d: reads ahead round %0d: long and later reads, %0d words in %0d cycles, %0d idle", bench.cycle, round,
+             read_words - first, word_cycles[read_words - 1] - word_cycles[first] + 1, window_idle);
+  endtask
+
   // Pools: clamps, borrow limits and the longest packet
   task automatic test_pools();
     int writes[8] = '{0, 200, 255, 10, 255, 255, 4, 57};
@@ -1901,6 +2102,7 @@ module pb_slice_tb;
       "contexts": test_contexts();
       "discard": test_discard();
       "discard_ahead": test_discard_ahead();
+      "reads_ahead": test_reads_ahead();
       "pools": test_pools();
       "ecc": test_ecc();
       "core_reset": test_core_reset();

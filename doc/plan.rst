@@ -301,11 +301,11 @@ chain therefore runs at about two words per cycle, twice the read rate.
 
 Each column sends one link command per cycle. The commands of reads go ahead
 of those of discards, and within each kind the context whose request came
-first goes first. A read's link reads go ahead of its anchor frees, which let
-its walk move on to the next anchor, and a discard's link reads go ahead of its
-sweep frees. A read walk needs three commands for every 16 words that leave,
-so a discard that sweeps 64 cells never holds up the walk of a read, and the
-discards keep most of the slots and always end. Under sustained load the words
+first goes first, with its link read ahead of its free. The walk of a read
+therefore never waits behind a later read or a discard, neither for its link
+reads nor for the anchor frees that let it move on to the next anchor. A read
+walk needs three commands for every 16 words that leave, so the discards keep
+most of the slots and always end. Under sustained load the words
 of a packet follow each other without gaps. After an idle period the third and
 later cells of a packet can follow the first two after a few idle cycles, while
 their links are still being read.

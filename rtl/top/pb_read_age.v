@@ -14,7 +14,7 @@ module pb_read_age #(
 
   // Bit j of older_than[i] is set while context j goes ahead of context i. Reads go ahead of discards,
   // and contexts of one kind go in the order of their requests, so that the walk of a read waiting
-  // ahead never queues behind the sweep of an older discard.
+  // ahead never queues behind the commands of a later read or of a discard.
   wire [CONTEXTS-1:0] older_than [0:CONTEXTS-1];
 
   genvar i;

@@ -6,14 +6,11 @@ module pb_read_link #(
   input clk,
   input rst_n,
 
-  // requests of this column and the first of each kind
-  input any_link,
-  input any_read_link,
-  input any_read_free,
-  input [CONTEXTS-1:0] link_grant,
+  // first context with a command for this column, and its link read
+  input [CONTEXTS-1:0] grant,
+  input [CONTEXTS-1:0] link_request,
   input [CONTEXTS*11-1:0] link_ptr,
   input [CONTEXTS-1:0] link_pair,
-  input [CONTEXTS-1:0] free_grant,
   input [CONTEXTS*11-1:0] free_ptr,
   input [CONTEXTS-1:0] free_pool,
 
@@ -39,40 +36,36 @@ module pb_read_link #(
   localparam INDEX = $clog2(CONTEXTS);
   localparam LINE = 7;
 
-  // Order reads' links, reads' frees, discards' links, discards' frees
-  wire any_free = |free_grant;
-  wire take_link = any_read_link || (any_link && !any_read_free);
-  assign link_taken = take_link ? link_grant : {CONTEXTS{1'b0}};
-  assign free_taken = take_link ? {CONTEXTS{1'b0}} : free_grant;
+  // Take the link read of the granted context ahead of its free
+  assign link_taken = grant & link_request;
+  assign free_taken = grant & ~link_request;
+  wire take_link = |link_taken;
 
   // Select the granted command
-  reg [10:0] link_select;
-  reg [10:0] free_select;
+  reg [10:0] command_ptr;
   reg pool_select;
   reg pair_select;
   reg [INDEX-1:0] context_select;
   integer n;
 
   always @* begin
-    link_select = 11'd0;
-    free_select = 11'd0;
+    command_ptr = 11'd0;
     pool_select = 1'b0;
     pair_select = 1'b0;
     context_select = {INDEX{1'b0}};
     for (n = 0; n < CONTEXTS; n = n + 1) begin
-      if (link_grant[n]) begin
-        link_select = link_select | link_ptr[n*11 +: 11];
+      if (link_taken[n]) begin
+        command_ptr = command_ptr | link_ptr[n*11 +: 11];
         pair_select = pair_select | link_pair[n];
         context_select = context_select | n[INDEX-1:0];
       end
-      if (free_grant[n]) begin
-        free_select = free_select | free_ptr[n*11 +: 11];
+      if (free_taken[n]) begin
+        command_ptr = command_ptr | free_ptr[n*11 +: 11];
         pool_select = pool_select | free_pool[n];
       end
     end
   end
 
-  wire [10:0] command_ptr = take_link ? link_select : free_select;
   reg command_free;
 
   // Load the command register
@@ -85,7 +78,7 @@ module pb_read_link #(
       command_addr <= 8'd0;
       command_pool <= 1'b0;
     end else begin
-      command_valid <= any_link || any_free;
+      command_valid <= |grant;
       command_free <= !take_link;
       command_bank <= command_ptr[10:8];
       command_addr <= command_ptr[7:0];

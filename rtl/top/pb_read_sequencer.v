@@ -285,11 +285,14 @@ module pb_read_sequencer #(
       feed_known <= known[feed_context];
   end
 
-  // Pick the first request of each column
-  wire [CONTEXTS-1:0] link_grant_0;
-  wire [CONTEXTS-1:0] link_grant_1;
-  wire [CONTEXTS-1:0] free_grant_0;
-  wire [CONTEXTS-1:0] free_grant_1;
+  // Pick the first context with a command for each column
+  // A context's link read and free can be for different columns.
+  wire [CONTEXTS-1:0] link_request_0 = link_request & ~link_column;
+  wire [CONTEXTS-1:0] link_request_1 = link_request & link_column;
+  wire [CONTEXTS-1:0] command_request_0 = link_request_0 | (free_request & ~free_column);
+  wire [CONTEXTS-1:0] command_request_1 = link_request_1 | (free_request & free_column);
+  wire [CONTEXTS-1:0] grant_0;
+  wire [CONTEXTS-1:0] grant_1;
   wire [CONTEXTS-1:0] link_taken_0;
   wire [CONTEXTS-1:0] link_taken_1;
   wire [CONTEXTS-1:0] free_taken_0;
@@ -297,14 +300,14 @@ module pb_read_sequencer #(
 
   pb_read_age #(
     .CONTEXTS(CONTEXTS),
-    .VECTORS(4)
+    .VECTORS(2)
   ) u_age (
     .clk(clk),
     .alloc_select(alloc_select),
     .alloc_discard(request_discard),
     .discard(discard),
-    .request({free_request & free_column, free_request & ~free_column, link_request & link_column, link_request & ~link_column}),
-    .grant({free_grant_1, free_grant_0, link_grant_1, link_grant_0})
+    .request({command_request_1, command_request_0}),
+    .grant({grant_1, grant_0})
   );
 
   assign link_grant = link_taken_0 | link_taken_1;
@@ -316,13 +319,10 @@ module pb_read_sequencer #(
   ) u_link_0 (
     .clk(clk),
     .rst_n(rst_n),
-    .any_link(|(link_request & ~link_column)),
-    .any_read_link(|(link_request & ~link_column & ~discard)),
-    .any_read_free(|(free_request & ~free_column & ~discard)),
-    .link_grant(link_grant_0),
+    .grant(grant_0),
+    .link_request(link_request_0),
     .link_ptr(link_ptr),
     .link_pair(link_pair),
-    .free_grant(free_grant_0),
     .free_ptr(free_ptr),
     .free_pool(free_pool),
     .link_taken(link_taken_0),
@@ -344,13 +344,10 @@ module pb_read_sequencer #(
   ) u_link_1 (
     .clk(clk),
     .rst_n(rst_n),
-    .any_link(|(link_request & link_column)),
-    .any_read_link(|(link_request & link_column & ~discard)),
-    .any_read_free(|(free_request & free_column & ~discard)),
-    .link_grant(link_grant_1),
+    .grant(grant_1),
+    .link_request(link_request_1),
     .link_ptr(link_ptr),
     .link_pair(link_pair),
-    .free_grant(free_grant_1),
     .free_ptr(free_ptr),
     .free_pool(free_pool),
     .link_taken(link_taken_1),
@@ -402,6 +399,6 @@ module pb_read_sequencer #(
 
   // Check allocation and columns
   context_check: assert property (@(posedge clk) disable iff (!rst_n) request_valid == ((alloc_select & ~busy) != {CONTEXTS{1'b0}}));
-  column_check: assert property (@(posedge clk) disable iff (!rst_n) (link_grant_0 & link_grant_1) == {CONTEXTS{1'b0}});
+  column_check: assert property (@(posedge clk) disable iff (!rst_n) (link_taken_0 & link_taken_1) == {CONTEXTS{1'b0}});
 
 endmodule

@@ -1070,9 +1070,11 @@ interface):
 - After a core reset, every descriptor issued before it is dropped, because
   its packet is lost.
 
-The queue manager can take descriptors at its own pace. When the slice's
-descriptor queue of four entries is full and ``qm_ready`` is low, the slice
-stops taking words on the write interface. A descriptor is sent only after
+The queue manager can take descriptors at its own pace. Only the last cell of
+a packet waits for an entry in the slice's descriptor queue of four entries, so
+while the queue is full and ``qm_ready`` is low, the slice takes the rest of a
+packet in progress and stops taking words on the write interface once its
+ingress buffer of eight words is full. A descriptor is sent only after
 its packet is wholly written, so the scheduler can return it in the next
 cycle. ``sch_ready`` is low while all 16 chain contexts are in use, and a
 request then waits on the port. ``wr_ready`` is a register output. The read

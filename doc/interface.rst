@@ -111,8 +111,8 @@ position of ``wr_eop`` and with ``wr_empty``. The slice takes the cell kind from
 undefined, although no other packet is affected. Its descriptor then carries
 a length that names exactly the cells written, and any further cells stay
 allocated. ``wr_ready`` can fall at any
-word, including inside a packet, when the ingress buffer is full or no bank can
-take the next cell. ``wr_ready`` is a register output. Once ``wr_valid`` is high,
+word, including inside a packet, when the ingress buffer of eight words is full
+or no bank can take the next cell. ``wr_ready`` is a register output. Once ``wr_valid`` is high,
 it and the other ``wr_*`` inputs must hold until the word is taken. With ``wr_ready`` and
 ``wr_valid`` high in every cycle, the slice takes one word per cycle,
 543 Gb/s at 1.06 GHz.
@@ -162,8 +162,11 @@ the bank in bits ``[7:0]``. A large cell is named by its first word, whose
 address is a multiple of four. Descriptors leave in the order in which the
 packets' last words were written. A descriptor is sent only after every data
 and link write of its packet has left the top level, so the scheduler can
-return it in the next cycle. When the descriptor queue (four entries) is full
-and ``qm_ready`` is low, the slice stops taking words.
+return it in the next cycle. ``qm_valid`` and ``qm_desc`` hold until the queue
+manager takes the descriptor. Only the last cell of a packet waits for an entry
+in the descriptor queue (four entries), so while the queue is full and
+``qm_ready`` is low, the slice takes the rest of a packet in progress and stops
+taking words once its ingress buffer of eight words is full.
 
 Scheduler interface
 -------------------
@@ -188,8 +191,30 @@ Each descriptor must be returned exactly once, unchanged, either as a read or
 as a discard. A request that names cells of no stored packet corrupts the free
 lists. ``sch_ready`` is high while a chain context is free and low while all
 16 are in use, and a request then waits on the port, with ``sch_valid`` and
-``sch_req`` held, until a context ends. A context ends within two cycles of
-the last read or free of its packet leaving the top level.
+``sch_req`` held, until a context ends. A read's context ends four to six
+cycles before the packet's last word is on ``rd_*``. A discard's context ends
+after the cycles in the table below, counted from the edge at which its
+request is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the discarded packet
+     - cycles to the end of its context
+   * - 1
+     - 4
+   * - 2
+     - 6
+   * - N = 3 to 5
+     - 2N + 11
+   * - N = 6 to 64, with N - 6 = 4q + r and r below 4
+     - 31 + 14q + 2r (231 for 64 cells)
+
+Each column of banks (banks 0 to 3, and banks 4 to 7) takes one link command
+per cycle. The link reads and free commands of reads go first, in the order of
+their requests, and then those of discards, in the order of theirs. The times
+above hold with no other context in the column, and each command that goes
+ahead of a context's own in the same column makes it end one cycle later.
 
 A cell is freed with its last read, except a cell whose link slots are still
 to be read, which is freed by a free command once its link reads have
@@ -232,11 +257,16 @@ Read interface
 Packets leave in the order of their read requests, and discards take no place
 in that order. Under sustained load, once read requests wait ahead of the
 reads, the words of a packet and the packets follow each other without gaps.
-A packet of three or more cells that is requested less than about 13 cycles
-before its third cell is due waits for its link read, as after an idle
-period. After an idle period, the third and later
-cells of a packet can follow the first two after a few idle cycles, because
-the links that name them are still being read.
+A read request waits ahead of the reads once it is taken at least 16 cycles
+before the edge at which the egress would take the packet's first word right
+after the previous packet's last word. One taken 15 cycles before can start one
+cycle late. A packet of three or more cells also needs its link reads, and it
+leaves without a gap if its request is taken at least 28 cycles before the edge
+at which its third cell's first word would be on ``rd_*`` without a gap. A
+packet requested later, or after an idle period, waits for its link reads and
+has up to seven idle cycles in all, five before its third cell and two before
+its sixth, and one more for each free command of an earlier read that its link
+reads wait behind in their column.
 
 Read latency
 ~~~~~~~~~~~~
@@ -318,8 +348,9 @@ dropped.
 A read of an address that a node does not have returns 0, and a write to it or
 to a read-only register is ignored; both still set the status bit. A register
 written over the ring is used by the core within five ``cfg_clk`` cycles of the
-data byte passing its node. Status registers are copied from the core at least
-once every eight ``cfg_clk`` cycles.
+data byte passing its node. Once the first copy of a status register after a
+ring reset has arrived, a read returns a value that the core held at most eight
+``cfg_clk`` cycles before the data byte passed the node.
 
 Bank node registers
 ~~~~~~~~~~~~~~~~~~~
@@ -384,12 +415,16 @@ Bank node registers
      - frames now in the small pool
 
 Register bits that the tables do not name read 0, and writes to them are
-ignored. The clamps apply at every write. A write of ``SMALL_FRAMES`` also lowers
+ignored. The clamps apply at every write and take the whole data byte (a write
+of 200 to ``SMALL_FRAMES`` sets 56). A write of ``SMALL_FRAMES`` also lowers
 ``SMALL_BORROW`` and ``LARGE_BORROW`` to their new bounds. With these bounds
 the small pool of a bank holds between 1 and 56 frames, so every bank keeps at
 least eight large frames and the longest packet (64 large cells) fits into an
 empty buffer. The counters ``CORRECTED`` and ``UNCORRECTABLE`` are cleared by
-the ring reset and kept by a core reset. A status register reads 0 until its
+the ring reset and kept by a core reset. They are reset at every rising edge of
+``clk`` from the first after ``cfg_rst_n`` falls to the second after it rises,
+so words read in that time are not counted, and a word read from the SRAMs
+before a core reset can be counted although it never reaches ``rd_*``. A status register reads 0 until its
 first copy after a ring reset arrives, and a core reset alone leaves the last
 copy in place until the next one.
 
@@ -476,7 +511,8 @@ when a bank reports a frame move. A cell that is offered counts as free.
 For the first word of each cell the allocator picks, among the banks that have
 an offered cell of the needed pool and whose SRAMs would not be read in any
 cycle in which one of the cell's words is written, the bank with the most free
-cells of that pool; the lower bank number wins a tie. The ingress holds the
+cells of that pool; the lower bank number wins a tie. It takes the oldest
+offered cell of the picked bank's queue. The ingress holds the
 words of a large cell until it has all four or the packet's last word, so a
 cell's words are written in consecutive cycles and a write never waits inside
 a cell. A scheduled read never moves.
@@ -522,7 +558,8 @@ the lend flag from its bitmaps as they stood in the cycle before its offer
 slot. Each offer and lend update carries the lend flag
 of its pool. The flag is set while the pool holds a frame whose cells are all
 free and at least one of them offered, such that rule 1 or rule 2 would move
-the frame out of the pool if none of its cells were offered.
+the frame out of the pool if none of its cells were offered. It is set even
+while another frame of the pool with no offered cell could serve the move.
 
 While the latest lend flag of a pool of a bank is set, the allocator hands the
 oldest offered cell of that queue back to the bank, with a link command that

@@ -123,6 +123,55 @@ puts [format "cts: top port registers at %.1f ps, cfg_clk registers at %.1f ps" 
 # Take each scan segment in the order of the strip tree's leaves
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# Move each scan enable cell that the tree stage took away from its leaf to the nearest leaf
+# The tree builder moves clock gates after the scan_en leaves were built around them, and the leaf
+# nets are kept from repair, so a gate moved 160 um from its leaf saw a 360 ps edge at sign-off.
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lappend scan_leaves [list $inst {*}[scan_centre $inst]]
+  }
+}
+set scan_far [ord::microns_to_dbu 20.0]
+set scan_moved 0
+foreach leaf $scan_leaves {
+  set leaf_net [[[lindex $leaf 0] findITerm Y] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [scan_centre [$iterm getInst]] x y
+    if {abs($x - [lindex $leaf 1]) + abs($y - [lindex $leaf 2]) <= $scan_far} {
+      continue
+    }
+    set nearest $leaf
+    set best [expr {abs($x - [lindex $leaf 1]) + abs($y - [lindex $leaf 2])}]
+    foreach other $scan_leaves {
+      set distance [expr {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2])}]
+      if {$distance < $best} {
+        set nearest $other
+        set best $distance
+      }
+    }
+    set nearest_net [[[lindex $nearest 0] findITerm Y] getNet]
+    $leaf_net setDoNotTouch 0
+    $nearest_net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $nearest_net
+    $leaf_net setDoNotTouch 1
+    $nearest_net setDoNotTouch 1
+    incr scan_moved
+    puts [format "cts: scan enable of %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [[lindex $nearest 0] getName] [ord::dbu_to_microns $best]]
+  }
+}
+puts "cts: $scan_moved scan enable loads moved to a nearer leaf"
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement

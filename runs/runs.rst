@@ -683,6 +683,76 @@ its own, named in the last column.
      - bank pass
      - 24 and 33 clusters; bank sign-off +9.7 setup, +4.2 hold, 56.307 mW; 5,029 hold buffers in the top, 870 in each bank; slice coverage fails on 2 cells
      - ``spares_and_budgets.rst``
+   * - clean run of main before the read command order (stopped)
+     - 3083caf
+     - bank GDS and full sign-off at the release bars; slice GDS; stopped in the slice's sign-off
+     - bank +9.7; slice +17.8 (router's)
+     - 0
+     - bank +4.2 (FF); slice +12.6 (FF, router's)
+     - 0
+     - bank pass
+     - bank 56.307 mW; its bank served the working slices below
+     - ``read_command_order.rst``
+   * - slice of the first command order (work tree)
+     - 36012c3, on the bank of 3083caf
+     - GDS; the flow's stage report; the spare cell and cell role checks
+     - +40.3 (router's)
+     - 0
+     - +8.1 (FF, router's)
+     - 0
+     - not run
+     - top 3,333 hold buffers; chip 10,293 hold buffers, 214,306 cells; 11 cells beyond every spare cluster
+     - ``spares_and_budgets.rst``
+   * - the same with the cells above the strip moved into it (work tree)
+     - 36012c3 and a hook not kept
+     - GDS; the flow's stage report; the spare cell check
+     - +39.7 (router's)
+     - 0
+     - +11.3 (FF, router's)
+     - 0
+     - not run
+     - 1 cell beyond every spare cluster; the top's clk port registers 10.7 ps later
+     - ``spares_and_budgets.rst``
+   * - slice of the second command order (work tree)
+     - 110cb01 before a50a3bb, on the bank of 3083caf
+     - GDS; the flow's stage report; the cell role check
+     - +17.8 (router's)
+     - 0
+     - +12.9 (FF, router's)
+     - 0
+     - not run
+     - row 0 clk 28 ps late; top 6,875 hold buffers; chip 13,835 hold buffers and 217,729 cells, both over their limits
+     - ``read_command_order.rst``
+   * - the same with row 0 levelled under the top row (work tree)
+     - 110cb01 and a50a3bb, on the bank of 3083caf
+     - GDS from the clock tree stage; sign-off's figure checks with ``--record``
+     - +30.4
+     - 0
+     - +13.0 (FF)
+     - 0
+     - not run
+     - top 4,164 hold buffers; chip 11,124 hold buffers and 214,951 cells; 468.69 mW
+     - ``read_command_order.rst``
+   * - clean run of the second command order (failed)
+     - 7187125
+     - GDS and full sign-off of both levels at the release bars; the later steps ran on after the slice's sign-off failed
+     - slice +30.4, bank +9.7
+     - 0
+     - slice +13.0 (FF), bank +4.2 (FF)
+     - 0
+     - bank pass; slice failed ``electrical`` (two clock gates' scan enables at 360.4 ps against 320 ps); its DRC was stopped by hand
+     - the slice layout of the work tree above byte for byte
+     - ``read_command_order.rst``
+   * - clean run of the read command order
+     - d16ef7a
+     - GDS and full sign-off of both levels at the release bars, every project step, all passed
+     - slice +25.5, bank +9.7
+     - 0
+     - slice +13.0 (FF), bank +4.2 (FF)
+     - 0
+     - pass, 342 of 1,710 windows
+     - chip 214,906 cells, 11,130 hold buffers; target check 26 passed, 1 open; slice 468.71 mW
+     - ``read_command_order.rst``
 
 Bank trial placement
 --------------------
@@ -753,6 +823,13 @@ The clean runs of ``make signoff`` meant to make release 1.0, on de1e421,
 described in *Release 1.0*, and the fixes
 between them in *Closure of clocks, budgets and port buffers*, section Release
 corrections.
+
+Read command order
+------------------
+
+The runs of the two changes to the read sequencer's command order, the
+levelling of row 0's clock pins and the clean run on them are described in
+*Read command order*.
 
 Spare cells and bank budgets
 ----------------------------

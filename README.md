@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_routed.png" width="200" alt="routed slice"> <img src="doc/images/pb_bank_routed.png" width="200" alt="routed bank">
 
-**Status: main at d16ef7a, built and signed off by one clean `make signoff` (not a numbered release).** The last release is 1.1, commit 5201fe4 (release 1.0 was 6b92e9d). Since release 1.1 the strip's read sequencer takes its link commands in a new order, so that reads waiting ahead no longer stall behind discards of long packets or behind later reads (*Read command order*, [runs/read_command_order.rst](runs/read_command_order.rst)), and the flow adds the first parts of the spare cell plan: spare cell clusters at both levels, a hold data check that holds the bank's minimum input budgets at every bank bus pin, a buffer under each row 0 bank clock pin with row 0 levelled against what routing adds to it, and scan enables of clock gates moved to their nearest leaf after the clock tree. One `make signoff` from a clean checkout of d16ef7a ran to its end in 2 h 31 min (150 min 39 s, started 02:29:36 UTC) on this machine ([runs/read_command_order.rst](runs/read_command_order.rst), section Clean run). `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements, the target check (26 rows passed, the bank view's insertion open as `signoff/pending` lists it, the spare cell check with the slice's coverage open there too) and the bus plan. Every figure below comes from that run unless its row says otherwise. Figures of paths through a memory are estimates: they rest on the memories' typical-only timing view with a 10% derate (*Kelantan-PB integration guide*, section What was not checked).
+**Status: main at d16ef7a, built and signed off by one clean `make signoff` (not a numbered release); the commits after d16ef7a change documents only.** The last release is 1.1, commit 5201fe4 (release 1.0 was 6b92e9d). Since release 1.1 the strip's read sequencer takes its link commands in a new order, so that reads waiting ahead no longer stall behind discards of long packets or behind later reads (*Read command order*, [runs/read_command_order.rst](runs/read_command_order.rst)), and the flow adds the first parts of the spare cell plan: spare cell clusters at both levels, a hold data check that holds the bank's minimum input budgets at every bank bus pin, a buffer under each row 0 bank clock pin with row 0 levelled against what routing adds to it, and scan enables of clock gates moved to their nearest leaf after the clock tree. One `make signoff` from a clean checkout of d16ef7a ran to its end in 2 h 31 min (150 min 39 s, started 02:29:36 UTC) on this machine ([runs/read_command_order.rst](runs/read_command_order.rst), section Clean run). `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements, the target check (26 rows passed, the bank view's insertion open as `signoff/pending` lists it, the spare cell check with the slice's coverage open there too) and the bus plan. Every figure below comes from that run unless its row says otherwise. Figures of paths through a memory are estimates: they rest on the memories' typical-only timing view with a 10% derate (*Kelantan-PB integration guide*, section What was not checked).
 
 | target | goal | measured | run |
 |---|---|---|---|

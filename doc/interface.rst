@@ -189,12 +189,12 @@ Scheduler interface
 
 Each descriptor must be returned exactly once, unchanged, either as a read or
 as a discard. A request that names cells of no stored packet corrupts the free
-lists. ``sch_ready`` is high while a chain context is free and low while all
-16 are in use, and a request then waits on the port, with ``sch_valid`` and
-``sch_req`` held, until a context ends. A read's context ends four to six
-cycles before the packet's last word is on ``rd_*``. A discard's context ends
-after the cycles in the table below, counted from the edge at which its
-request is taken.
+lists. ``sch_ready`` is high while a chain context is free and low while all 16
+are in use, and a request then waits on the port, with ``sch_valid`` and
+``sch_req`` held, until a context ends. A read's context ends five to seven
+cycles before the edge at which the egress takes the packet's last word. A
+discard's context ends after the cycles in the table below, counted from the
+edge at which its request is taken.
 
 .. list-table::
    :header-rows: 1
@@ -256,17 +256,22 @@ Read interface
 
 Packets leave in the order of their read requests, and discards take no place
 in that order. Under sustained load, once read requests wait ahead of the
-reads, the words of a packet and the packets follow each other without gaps.
-A read request waits ahead of the reads once it is taken at least 16 cycles
+reads, the words of a packet and the packets follow each other without gaps. A
+read request waits ahead of the reads once it is taken at least 16 cycles
 before the edge at which the egress would take the packet's first word right
 after the previous packet's last word. One taken 15 cycles before can start one
-cycle late. A packet of three or more cells also needs its link reads, and it
-leaves without a gap if its request is taken at least 28 cycles before the edge
-at which its third cell's first word would be on ``rd_*`` without a gap. A
-packet requested later, or after an idle period, waits for its link reads and
-has up to seven idle cycles in all, five before its third cell and two before
-its sixth, and one more for each free command of an earlier read that its link
-reads wait behind in their column.
+cycle late. A packet of three or more cells also needs its link reads. Let K be
+three for every four cells, or part of four, of each earlier read of three or
+more cells whose last word the egress has not taken at the edge at which the
+packet's request is taken: no earlier read can send more link commands after
+that edge. The packet leaves without a gap if its request is taken at least
+29 + K cycles before the edge at which the egress would take its third cell's
+first word without a gap. A packet requested later, or after an idle period,
+waits for its link reads and has at most 7 + K idle cycles: up to five before
+its third cell and two before its sixth, and one more for each link command of
+those earlier reads that goes ahead of one of its own in their column. K is a
+bound from the command order, not a count that traffic reaches: with no such
+earlier read, K is 0 and both figures are reached.
 
 Read latency
 ~~~~~~~~~~~~

@@ -361,18 +361,55 @@ def slug(target):
     return "targets-" + re.sub(r"[^a-z0-9]+", "-", target.lower()).strip("-")
 
 
+# A row that keeps a target open gives the best figure measured for it as "best FIGURE UNIT", and a
+# measurement gives its figure first
+BEST = re.compile(r"\bbest (-?[0-9][0-9,]*(?:\.[0-9]+)?) (ps|mW|um|%)(?![A-Za-z])")
+FIGURE = re.compile(r"^(-?[0-9][0-9,]*(?:\.[0-9]+)?) ?(ps|mW|um|%)(?![A-Za-z])")
+
+
+def number(text):
+    return float(text.replace(",", ""))
+
+
+def worse_than_listed(row_text, limit, measured):
+    """None where the measured figure is no worse than the row's best figure, else the reason."""
+    best = BEST.search(row_text)
+    if not best:
+        return "the row gives no best figure"
+    found = FIGURE.match(measured)
+    if not found:
+        return f"no figure measured to hold against the listed best {best.group(1)} {best.group(2)}"
+    if found.group(2) != best.group(2):
+        return f"measured in {found.group(2)}, listed in {best.group(2)}"
+    value, listed = number(found.group(1)), number(best.group(1))
+    if limit.startswith("at most"):
+        worse = value > listed
+    elif limit.startswith("at least"):
+        worse = value < listed
+    else:
+        return f"no direction in the limit '{limit}' to hold the listed best against"
+    if worse:
+        return f"{found.group(1)} {found.group(2)} is worse than the listed best {best.group(1)} {best.group(2)}"
+    return None
+
+
 def apply_pending(path):
-    """Rows of the pending list keyed targets-SLUG leave a failing target open. A row whose target passes
-    or is missing fails, as sign-off treats its own rows."""
+    """Rows of the pending list keyed targets-SLUG leave a failing target open while it measures no worse
+    than the best figure that the row gives. A row whose target passes or is missing fails, as sign-off
+    treats its own rows, and so does a row whose target measures worse than its best figure."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         record("pending list", "readable", f"cannot read {path}: {error.strerror}", False)
         return
-    keys = {line.split()[0] for line in lines if line.strip() and line.split()[0].startswith("targets-")}
+    texts = {}
+    for line in lines:
+        if line.strip() and line.split()[0].startswith("targets-"):
+            key = line.split()[0]
+            texts[key] = line[len(key):].strip()
     by_slug = {slug(row[0]): index for index, row in enumerate(rows)}
-    for key in sorted(keys):
+    for key in sorted(texts):
         if key not in by_slug:
             record(f"pending row {key}", "names a target", "no target of that name", False)
             continue
@@ -380,6 +417,10 @@ def apply_pending(path):
         target, limit, measured, state = rows[index]
         if state == "PASS":
             record(f"pending row {key}", "a target that fails", f"{target} passes, so the row must go", False)
+            continue
+        reason = worse_than_listed(texts[key], limit, measured)
+        if reason:
+            record(f"pending row {key}", "no worse than its best figure", reason, False)
         else:
             rows[index] = (target, limit, measured, "OPEN")
             print(f"targets: OPEN {target}: listed as {key} in {path}")
@@ -408,7 +449,8 @@ def main():
     parser.add_argument("--clock-dir", required=True)
     parser.add_argument("--bank-insertion", required=True)
     parser.add_argument("--latency-log", required=True)
-    parser.add_argument("--pending", help="the pending list, whose targets-* rows leave failing targets open")
+    parser.add_argument("--pending",
+                        help="the pending list, whose targets-* rows leave failing targets open at their best figures")
     args = parser.parse_args()
 
     periods, goals = read_limits(args.limits)

@@ -199,5 +199,39 @@ else
   passed=$((passed + 1))
 fi
 
+# A pending row that keeps a target open must give a best figure, and the target must measure no worse.
+# Both cases time the bank view made later by the limit, so that the target fails whatever the good run.
+pending_case() {
+  local name=$1 row=$2 message=$3 late=$scratch/insertion_late.insertion key
+  key=targets-clk-port-registers-pb-bank-slow-view-behind-the-pin
+  echo "case: $name"
+  if [ ! -r "$late" ]; then
+    fail "$name: no late insertion file '$late'"
+    return
+  fi
+  printf '%s  %s\n' "$key" "$row" > "$scratch/$name"
+  local changed=() index
+  for ((index = 0; index < ${#arguments[@]}; index++)); do
+    changed+=("${arguments[index]}")
+    if [ "${arguments[index]}" = "--bank-insertion" ]; then
+      changed+=("$late")
+      index=$((index + 1))
+    fi
+  done
+  python3 "$root/scripts/check_targets.py" "${changed[@]}" --pending "$scratch/$name" > "$scratch/$name.log" 2>&1
+  local status=$? line
+  line=$(grep -F "targets: FAIL pending row $key: " "$scratch/$name.log")
+  if [ $status -eq 0 ] || ! grep -qF -- "$message" <<< "$line"; then
+    fail "$name: the check did not fail on the row with '$message', see $scratch/$name.log"
+  else
+    echo "$line"
+    echo "pass: $name, exit $status"
+    passed=$((passed + 1))
+  fi
+}
+pending_case pending_worse "own script; best 160.0 ps: a listed figure that the late view is worse than" \
+  "is worse than the listed best 160.0 ps"
+pending_case pending_no_best "own script; a row that names no figure" "the row gives no best figure"
+
 echo "bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]

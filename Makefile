@@ -237,19 +237,10 @@ TARGETS_CELLS = $(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb
 	--slice-def $(TARGETS_SLICE_DEF) --bank-synth $(TARGETS_BANK_SYNTH) --slice-synth $(TARGETS_SLICE_SYNTH) \
 	--markdown $(TARGETS_BUILD)/cells.md --run "$(TARGETS_CELLS_RUN)"
 
-# Spare cells of both final layouts, against the lists that the flow writes as it places them
-TARGETS_BANK_SPARES ?= $(BANK_RESULTS)/spares.tsv
-TARGETS_SLICE_SPARES ?= $(SLICE_RESULTS)/spares.tsv
-TARGETS_SPARES_BANK = --level pb_bank --def $(TARGETS_BANK_DEF) $(addprefix --lef ,$(TARGETS_BANK_LEFS)) \
-	--spares $(TARGETS_BANK_SPARES) --json $(TARGETS_BUILD)/spares_bank.json --pending signoff/pending
-TARGETS_SPARES_SLICE = --level pb_slice --def $(TARGETS_SLICE_DEF) $(addprefix --lef ,$(TARGETS_SLICE_LEFS)) \
-	--spares $(TARGETS_SLICE_SPARES) --json $(TARGETS_BUILD)/spares_slice.json --pending signoff/pending
-
 .PHONY: targets
 targets:
 	mkdir -p $(TARGETS_BUILD)
-	rm -f $(TARGETS_BUILD)/floorplan.log $(TARGETS_BUILD)/targets.txt $(TARGETS_BUILD)/cells.txt \
-		$(foreach level,bank slice,$(TARGETS_BUILD)/spares_$(level).txt $(TARGETS_BUILD)/spares_$(level).json)
+	rm -f $(TARGETS_BUILD)/floorplan.log $(TARGETS_BUILD)/targets.txt $(TARGETS_BUILD)/cells.txt
 	-CHECK_LEVEL=pb_slice CHECK_DEF=$(TARGETS_SLICE_DEF) CHECK_LEFS="$(TARGETS_SLICE_LEFS)" \
 		$(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl > $(TARGETS_BUILD)/floorplan.log 2>&1
 	-$(MAKE) --no-print-directory targets-clock
@@ -259,11 +250,7 @@ targets:
 		scripts/check_targets_bad.sh $(TARGETS_CHECK) || status=1; \
 		python3 scripts/cells_by_role.py $(TARGETS_CELLS) | tee $(TARGETS_BUILD)/cells.txt || status=1; \
 		CELLS_GOOD=$(TARGETS_BUILD)/cells.txt CELLS_SCRATCH=$(TARGETS_FAULTS)/cells \
-		scripts/cells_by_role_bad.sh $(TARGETS_CELLS) || status=1; \
-		python3 scripts/spare_cells.py $(TARGETS_SPARES_BANK) | tee $(TARGETS_BUILD)/spares_bank.txt || status=1; \
-		python3 scripts/spare_cells.py $(TARGETS_SPARES_SLICE) | tee $(TARGETS_BUILD)/spares_slice.txt || status=1; \
-		SPARES_GOOD=$(TARGETS_BUILD)/spares_bank.json SPARES_SCRATCH=$(TARGETS_FAULTS)/spares \
-		scripts/spare_cells_bad.sh $(TARGETS_SPARES_BANK) || status=1; exit $$status
+		scripts/cells_by_role_bad.sh $(TARGETS_CELLS) || status=1; exit $$status
 # Bus plan from the routed layouts of both levels, as sign-off exported them
 BUS_SLICE_DEF ?= $(SIGNOFF_OUT)/pb_slice.full/layout/final.def
 BUS_BANK_DEF ?= $(SIGNOFF_OUT)/pb_bank.full/layout/final.def

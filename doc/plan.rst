@@ -725,11 +725,16 @@ most, and the flow prints their lengths as it stitches them.
 Spare cells
 -----------
 
-Both levels carry clusters of spare cells, so that a logic fix found after
-the base layers are made needs new metal masks only. A metal-only fix can use
-only cells that are already placed, so each register and logic cell must have
-a complete cluster close by, and the clusters must cost little leakage and no
-dynamic power while they wait.
+Spare cells are the plan of release 1.2, which is not made, and neither level
+carries them: clusters placed in the bank made its clock tree's port registers
+see clk 169.7 ps behind the pin, past the 164.4 ps listed for that missed
+target, so the flow places none at either level. The placing script and the
+spare cell check implement the plan below and stay in the tree, outside the
+build. With the plan, both levels carry clusters of spare cells, so that a
+logic fix found after the base layers are made needs new metal masks only. A
+metal-only fix can use only cells that are already placed, so each register
+and logic cell must have a complete cluster close by, and the clusters must
+cost little leakage and no dynamic power while they wait.
 
 One cluster holds the twelve cells below and one tie cell. They cover the
 usual fixes of a block like this one: an inverted or swapped term (the
@@ -805,7 +810,7 @@ A fix that uses a spare register makes it a non-scan register, which the
 fix's record lists against the test coverage.
 
 The clusters are placed where the logic is. After the first global placement
-and the scan stitching, the flow picks cluster places by a greedy cover: each
+and the scan stitching, the placing script picks cluster places by a greedy cover: each
 new cluster goes where it serves the most register and logic cells that have
 no cluster within 20 um in the bank and 21 um in the strip (Manhattan
 distance), until every such cell has one.
@@ -817,7 +822,7 @@ that the first global placement leaves over a macro or a channel without rows
 is served at the nearest point of a row, where legalization will take it. A
 cell that no cluster place can reach, such as a register taken to the slice's
 north margin, which is too low for a cluster, is left out of the cover and
-named in the flow's log, and the target check reports it.
+named in the script's log, and the spare cell check reports it.
 The cover follows the density of the logic, so the bank's clusters gather
 around the ECC, the error counters, the free bitmaps and the ring node, and
 the strip's around the allocator, the chain builder and the read sequencer.
@@ -832,18 +837,18 @@ and 3 um from the slice's banks, 1.5 um from the bank's bus stations
 a clearance, and 2 um from the column channel, which holds the clock trunks'
 buffers.
 
-The flow places every cluster fixed, before timing repair and detailed
-placement, so that legalization places the other cells around them. Each
+The placing script places every cluster fixed, before timing repair and
+detailed placement, so that legalization places the other cells around them. Each
 spare is marked so that no repair removes or resizes it, and its tie net so
-that no repair buffers it. The flow writes the list of spares as it placed
-them, and the target check compares the final layout with that list.
+that no repair buffers it. The script writes the list of spares as it placed
+them, and the spare cell check compares the final layout with that list.
 
-The cover gives 24 clusters in the bank (288 spares, 1.9% of its 15,146
-registers and logic cells) and 33 in the strip (396 spares, 1.2% of
-34,052).
+On the layouts of d16ef7a, the last that placed them, the cover gave 24
+clusters in the bank (312 cells with their tie cells) and 42 in the strip
+(546).
 The limit of 215,000 placed cells on the slice with its eight banks, a target
-of release 1.1, applies to the cells without spares, and its 8 x 288 + 396 = 2,700 spares and
-225 tie cells are counted beside it. One tie cell drives the 26 inputs of its
+of release 1.1, applies to the cells without spares, and the spares and
+their tie cells are counted beside it. One tie cell drives the 26 inputs of its
 cluster, which its Liberty limits allow, so its net needs no buffer.
 
 Main figures

@@ -1,4 +1,5 @@
-# Spare cell clusters
+# Spare cell clusters. No stage of the flow sources this file while release 1.2 is not made; the
+# placement hooks of both levels called spare_clusters at d16ef7a (Spare cells in the plan).
 
 # One cluster, in placing order: name, master. Every input is tied low and every output left open
 # (Spare cells in the plan).

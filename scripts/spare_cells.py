@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of one level"""
+"""Spare cells of one level. No make target runs this check while release 1.2 is not made; make targets
+ran it on both levels at d16ef7a (Spare cells in the plan)."""
 
 import argparse
 import json

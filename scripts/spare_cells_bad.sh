@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Spare cell check on bad inputs: each case builds a faulty layout or list from the good run's and
-# expects one check to fail with a given message. Takes the good run's arguments.
+# Spare cell check on bad inputs, outside the build like the check itself (Spare cells in the plan):
+# each case builds a faulty layout or list from the good run's and expects one check to fail with a
+# given message. Takes the good run's arguments.
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -50,7 +50,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement, with the scan chains stitched once the cells have places
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/scan_stitch.tcl
 
 # Clock tree and repair, with the budgets taken again once the tree stands. The skew bound keeps the
 # builder from spending skew on timing, since the slice balances its tree against the bank's view.

@@ -61,7 +61,7 @@ export PLACE_DENSITY = 0.65
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 
 # Scan chains, stitched by location once the global placement stands
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 
 # Clock trees, with the budgets taken again once they stand and hold repaired at the fast corner. The
 # tree builder makes the strip's own trees from SLVT cells, and the hooks add the trunks to the bank

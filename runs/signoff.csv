@@ -5,35 +5,35 @@ pb_bank,bench_read_latency_spread_cycles,0
 pb_bank,bench_window_end_ns,2661.62
 pb_bank,bench_window_start_ns,730.353
 pb_bank,bench_write_gbps,542.95
-pb_bank,cell_area_um2,2554.21
+pb_bank,cell_area_um2,2548.02
 pb_bank,core_area_um2,16987.3
 pb_bank,die_area_um2,17557
 pb_bank,excepted_endpoints,1293
 pb_bank,exceptions,8
-pb_bank,hold_slack_ns,0.004238
+pb_bank,hold_slack_ns,0.007542
 pb_bank,max_delays_ns,1.093
 pb_bank,period_ns,0.943
-pb_bank,power_mw,56.3072
-pb_bank,setup_slack_ns,0.009689
+pb_bank,power_mw,56.422
+pb_bank,setup_slack_ns,0.014021
 pb_bank,synth_cells,15225
 pb_bank,timed_endpoints,12374
-pb_bank,wire_length_um,266318
+pb_bank,wire_length_um,263535
 pb_slice,bench_read_gbps,542.95
 pb_slice,bench_read_latency_max_cycles,14
 pb_slice,bench_read_latency_spread_cycles,0
 pb_slice,bench_window_end_ns,2661.62
 pb_slice,bench_window_start_ns,730.353
 pb_slice,bench_write_gbps,542.95
-pb_slice,cell_area_um2,7181.99
+pb_slice,cell_area_um2,7047.07
 pb_slice,core_area_um2,164984
 pb_slice,die_area_um2,165302
 pb_slice,excepted_endpoints,328
 pb_slice,exceptions,12
-pb_slice,hold_slack_ns,0.013019
+pb_slice,hold_slack_ns,0.002492
 pb_slice,max_delays_ns,0.943
 pb_slice,period_ns,0.943
 pb_slice,power_mw,468.691
-pb_slice,setup_slack_ns,0.030449
+pb_slice,setup_slack_ns,0.049922
 pb_slice,synth_cells,34040
 pb_slice,timed_endpoints,59726
-pb_slice,wire_length_um,605259
+pb_slice,wire_length_um,637912

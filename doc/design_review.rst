@@ -261,8 +261,9 @@ requirement and the plan, as the earlier sections were.
        placement leaves off the rows are served at the nearest point of a row,
        since the check found registers that legalization took from over the
        top banks to the north margin with no cluster within 500 um.
-     - the spare cell check of ``make targets``, run on working layouts
-       (runs/spares_and_budgets.rst), not yet on a release layout
+     - the spare cell check, run on working layouts and on those of d16ef7a
+       (runs/spares_and_budgets.rst, runs/read_command_order.rst); neither
+       level places clusters now, and the check stays outside the build
    * - The leakage, register and spare counts were called the chip's, while
        the switch carries many slices, so the figures read 16 times too small.
      - moderate

@@ -753,6 +753,46 @@ its own, named in the last column.
      - pass, 342 of 1,710 windows
      - chip 214,906 cells, 11,130 hold buffers; target check 26 passed, 1 open; slice 468.71 mW
      - ``read_command_order.rst``
+   * - bank without spare clusters (work tree)
+     - 7f6d104 before it was committed
+     - GDS; its slow view; sign-off's slack and power checks
+     - +14.0
+     - 0
+     - +7.5
+     - 0
+     - not run
+     - port registers 164.4 ps behind the pin; 56.422 mW
+     - ``port_register_insertion.rst``
+   * - slices on that bank: strip clusters kept, none, setup margins of 20 and 15 ps, hold margin of 5 ps (work trees)
+     - 7f6d104 and the settings named
+     - GDS; sign-off's slack and power checks
+     - +42.7, +49.9, +33.8, +43.7, +31.9
+     - 0
+     - +11.4, +2.5, +9.8, +4.1, +7.7 (FF)
+     - 0
+     - not run
+     - top 18.780, 18.686, 18.452, 18.578, 18.398 mW; the second is the committed flow
+     - ``port_register_insertion.rst``
+   * - the committed slice with 15 ps more hold asked of its inputs (work tree)
+     - 4d1ba3e and a constraint not kept
+     - GDS
+     - +23.5 (router's)
+     - 0
+     - +10.1 (FF, router's)
+     - 0
+     - not run
+     - 3,208 hold buffers in the top; 678 more cells, about 215,382 in the chip
+     - ``port_register_insertion.rst``
+   * - clean run without spare clusters
+     - 4d1ba3e
+     - GDS and full sign-off of both levels at the release bars, every project step, all passed
+     - slice +49.9, bank +14.0
+     - 0
+     - slice +2.5 (FF), bank +7.5 (FF)
+     - 0
+     - pass, 342 of 1,710 windows
+     - bank port registers 164.4 ps; chip 214,704 cells, 11,683 hold buffers; target check 26 passed, 1 open; slice 470.06 mW
+     - ``port_register_insertion.rst``
 
 Bank trial placement
 --------------------

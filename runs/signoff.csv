@@ -32,8 +32,8 @@ pb_slice,exceptions,12
 pb_slice,hold_slack_ns,0.002492
 pb_slice,max_delays_ns,0.943
 pb_slice,period_ns,0.943
-pb_slice,power_mw,468.691
+pb_slice,power_mw,470.062
 pb_slice,setup_slack_ns,0.049922
-pb_slice,synth_cells,34040
+pb_slice,synth_cells,34099
 pb_slice,timed_endpoints,59726
 pb_slice,wire_length_um,637912

@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_routed.png" width="200" alt="routed slice"> <img src="doc/images/pb_bank_routed.png" width="200" alt="routed bank">
 
-**Status: main at 4d1ba3e, built and signed off by one clean `make signoff` (not a numbered release); the commits after 4d1ba3e change documents only.** The last release is 1.1, commit 5201fe4 (release 1.0 was 6b92e9d). Since release 1.1 the strip's read sequencer takes its link commands in a new order, so that reads waiting ahead no longer stall behind discards of long packets or behind later reads (*Read command order*, [runs/read_command_order.rst](runs/read_command_order.rst)), and the slice's flow holds the bank's minimum input budgets at every bank bus pin, levels row 0's bank clock pins under the top row against what routing adds to them, and moves clock gates' scan enables to their nearest leaf after the clock tree. Neither level places spare cell clusters: the bank's moved its clock tree so that its port registers saw `clk` 169.7 ps behind the pin, and without them the bank is release 1.1's bank byte for byte (*Bank port register insertion*, [runs/port_register_insertion.rst](runs/port_register_insertion.rst)). One `make signoff` from a clean checkout of 4d1ba3e ran to its end in 1 h 58 min (117 min 53 s, started 07:17:51 UTC on 2026-12-25) on this machine. `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements, the target check (26 rows passed, the bank view's insertion open at its best figure as `signoff/pending` lists it) and the bus plan. The slice's power at sign-off, 470.06 mW, misses the release 1.1 target of not rising above release 1.0's 469.34 mW (`signoff/pending`). Every figure below comes from that run unless its row says otherwise. Figures of paths through a memory are estimates: they rest on the memories' typical-only timing view with a 10% derate (*Kelantan-PB integration guide*, section What was not checked).
+**Status: main at 4d1ba3e, built and signed off by one clean `make signoff` (not a numbered release); the commits after 4d1ba3e change documents, the sign-off record and the pending list only.** The last release is 1.1, commit 5201fe4 (release 1.0 was 6b92e9d). Since release 1.1 the strip's read sequencer takes its link commands in a new order, so that reads waiting ahead no longer stall behind discards of long packets or behind later reads (*Read command order*, [runs/read_command_order.rst](runs/read_command_order.rst)), and the slice's flow holds the bank's minimum input budgets at every bank bus pin, levels row 0's bank clock pins under the top row against what routing adds to them, and moves clock gates' scan enables to their nearest leaf after the clock tree. Neither level places spare cell clusters: the bank's moved its clock tree so that its port registers saw `clk` 169.7 ps behind the pin, and without them the bank is release 1.1's bank byte for byte (*Bank port register insertion*, [runs/port_register_insertion.rst](runs/port_register_insertion.rst)). One `make signoff` from a clean checkout of 4d1ba3e ran to its end in 1 h 58 min (117 min 53 s, started 07:17:51 UTC on 2026-12-25) on this machine. `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements, the target check (26 rows passed, the bank view's insertion open at its best figure as `signoff/pending` lists it) and the bus plan. The slice's power at sign-off, 470.06 mW, misses the release 1.1 target of not rising above release 1.0's 469.34 mW (`signoff/pending`). Every figure below comes from that run unless its row says otherwise. Figures of paths through a memory are estimates: they rest on the memories' typical-only timing view with a 10% derate (*Kelantan-PB integration guide*, section What was not checked).
 
 | target | goal | measured | run |
 |---|---|---|---|

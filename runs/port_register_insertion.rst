@@ -189,3 +189,6 @@ After the run, sign-off's power and size checks of the slice were run again
 with ``--record`` on the run's build folder, which renewed the slice's power
 (470.062 mW) and synthesized cells (34,099, from 34,040, since the slice's
 synthesis reads the bank's slow view) in the record.
+
+The test command (``bash .ci/run``) on a clean clone of 9164139, with an empty
+home folder, passed its 9 steps in 13 min 37 s.

@@ -227,6 +227,7 @@ TARGETS_BANK_INSERTION ?= $(TARGETS_BANK_VIEWS)/pb_bank_slow.insertion
 TARGETS_CHECK = --limits signoff/pb_slice.limits.toml --bank-def $(TARGETS_BANK_DEF) --slice-def $(TARGETS_SLICE_DEF) \
 	$(addprefix --lef ,$(TARGETS_BANK_LEFS) $(TARGETS_BANK_VIEWS)/pb_bank.lef) --floorplan-log $(TARGETS_BUILD)/floorplan.log \
 	--clock-dir $(TARGETS_BUILD) --bank-insertion $(TARGETS_BANK_INSERTION) --latency-log $(TARGETS_LATENCY_LOG) \
+	--slice-report $(TARGETS_SLICE_OUT)/report.json \
 	--pending signoff/pending
 
 # Placed cells of both levels by role, beside their synthesized netlists, as a Markdown table

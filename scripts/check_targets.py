@@ -2,6 +2,7 @@
 # Targets beyond the sign-off command
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -18,6 +19,10 @@ CLOCKS = ("clk", "cfg_clk")
 # Release 1.1 clock limits, from Clocking in the design plan
 TOP_PORT_MAX_PS = 400.0
 BANK_PORT_INSERTION_MAX_PS = 160.0
+
+# Release 1.1 power limit: the slice's power at sign-off, with its eight banks, no higher than release
+# 1.0's (*Release 1.0*, section Sign-off excerpts)
+SLICE_POWER_MAX_MW = 469.34
 
 rows = []
 
@@ -357,6 +362,35 @@ def check_latency(args, goals):
     record(target, limit, measured, result.returncode == 0)
 
 
+def check_power(args):
+    """The slice's power at sign-off, with each bank counted by its own sign-off, from the slice's report."""
+    target = "power, pb_slice, at sign-off"
+    limit = f"at most {SLICE_POWER_MAX_MW:.2f} mW"
+    try:
+        with open(args.slice_report) as handle:
+            report = json.load(handle)
+        power = report["checks"]["power"]
+        status = power["status"]
+        value = power["figures"]["power_mw"]["value"]
+        notes = power.get("notes", [])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        unmeasured(target, limit, f"{args.slice_report}: no power figure ({error.__class__.__name__}: {error})")
+        return
+    if status != "pass":
+        unmeasured(target, limit, f"the power check of {args.slice_report} did not pass ({status})")
+        return
+    banks = [note for note in notes if re.match(r"each pb_bank counts with the [0-9.]+ mW of its own run$", note)]
+    if not banks:
+        unmeasured(target, limit, f"{args.slice_report} counts no bank power, so it holds the top alone")
+        return
+    if not isinstance(value, (int, float)):
+        unmeasured(target, limit, f"{args.slice_report}: power '{value}' is not a number")
+        return
+    bank_mw = re.search(r"([0-9.]+) mW", banks[0]).group(1)
+    record(target, limit, f"{value:.2f} mW at the typical corner on the workload, each bank at {bank_mw} mW",
+           value <= SLICE_POWER_MAX_MW)
+
+
 def slug(target):
     return "targets-" + re.sub(r"[^a-z0-9]+", "-", target.lower()).strip("-")
 
@@ -449,6 +483,7 @@ def main():
     parser.add_argument("--clock-dir", required=True)
     parser.add_argument("--bank-insertion", required=True)
     parser.add_argument("--latency-log", required=True)
+    parser.add_argument("--slice-report", required=True, help="report.json of the slice's full sign-off")
     parser.add_argument("--pending",
                         help="the pending list, whose targets-* rows leave failing targets open at their best figures")
     args = parser.parse_args()
@@ -462,6 +497,7 @@ def main():
     check_clocks(args, periods)
     check_insertion(args)
     check_latency(args, goals)
+    check_power(args)
     if args.pending:
         apply_pending(args.pending)
 

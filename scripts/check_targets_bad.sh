@@ -173,6 +173,28 @@ else
     fail "insertion_late: no insertion file '$insertion', or no BANK_PORT_INSERTION_MAX_PS in check_targets.py"
   fi
 
+  # The slice's sign-off report missing, and one whose power counts the top alone
+  slice_report=$(option --slice-report)
+  expect_failure power_missing "power, pb_slice, at sign-off" "not measured, " \
+    --slice-report "$scratch/no_such_run/report.json"
+  if [ -r "$slice_report" ]; then
+    python3 - "$slice_report" "$scratch/power_top_only.json" <<'PYTHON'
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    report = json.load(handle)
+power = report["checks"]["power"]
+power["notes"] = [note for note in power.get("notes", []) if not note.startswith("each pb_bank counts with")]
+with open(sys.argv[2], "w") as handle:
+    json.dump(report, handle)
+PYTHON
+    expect_failure power_top_only "power, pb_slice, at sign-off" "counts no bank power" \
+      --slice-report "$scratch/power_top_only.json"
+  else
+    fail "power_top_only: no slice report '$slice_report'"
+  fi
+
   bank_def=$(option --bank-def)
   if [ -r "$bank_def" ]; then
     to_slvt "$bank_def" "$scratch/bank_slvt.def"
@@ -200,21 +222,20 @@ else
 fi
 
 # A pending row that keeps a target open must give a best figure, and the target must measure no worse.
-# Both cases time the bank view made later by the limit, so that the target fails whatever the good run.
+# Each case gives the check one input that makes its target fail whatever the good run measured.
 pending_case() {
-  local name=$1 row=$2 message=$3 late=$scratch/insertion_late.insertion key
-  key=targets-clk-port-registers-pb-bank-slow-view-behind-the-pin
+  local name=$1 key=$2 row=$3 message=$4 name_of_option=$5 value=$6
   echo "case: $name"
-  if [ ! -r "$late" ]; then
-    fail "$name: no late insertion file '$late'"
+  if [ ! -r "$value" ]; then
+    fail "$name: no input '$value'"
     return
   fi
   printf '%s  %s\n' "$key" "$row" > "$scratch/$name"
   local changed=() index
   for ((index = 0; index < ${#arguments[@]}; index++)); do
     changed+=("${arguments[index]}")
-    if [ "${arguments[index]}" = "--bank-insertion" ]; then
-      changed+=("$late")
+    if [ "${arguments[index]}" = "$name_of_option" ]; then
+      changed+=("$value")
       index=$((index + 1))
     fi
   done
@@ -229,9 +250,33 @@ pending_case() {
     passed=$((passed + 1))
   fi
 }
-pending_case pending_worse "own script; best 160.0 ps: a listed figure that the late view is worse than" \
-  "is worse than the listed best 160.0 ps"
-pending_case pending_no_best "own script; a row that names no figure" "the row gives no best figure"
+# The bank view made later by the limit
+insertion_key=targets-clk-port-registers-pb-bank-slow-view-behind-the-pin
+pending_case pending_worse $insertion_key "own script; best 160.0 ps: a listed figure that the late view is worse than" \
+  "is worse than the listed best 160.0 ps" --bank-insertion "$scratch/insertion_late.insertion"
+pending_case pending_no_best $insertion_key "own script; a row that names no figure" "the row gives no best figure" \
+  --bank-insertion "$scratch/insertion_late.insertion"
+
+# The slice's power at sign-off set 1 mW above a row's best figure, itself 1 mW above the limit
+power_key=targets-power-pb-slice-at-sign-off
+power_limit=$(limit SLICE_POWER_MAX_MW)
+if [ -n "$power_limit" ] && [ -r "$(option --slice-report)" ]; then
+  power_best=$(awk -v limit="$power_limit" 'BEGIN { printf "%.2f", limit + 1 }')
+  python3 - "$(option --slice-report)" "$scratch/power_worse.json" "$power_best" <<'PYTHON'
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    report = json.load(handle)
+report["checks"]["power"]["figures"]["power_mw"]["value"] = float(sys.argv[3]) + 1.0
+with open(sys.argv[2], "w") as handle:
+    json.dump(report, handle)
+PYTHON
+  pending_case pending_power_worse $power_key "judged from the slice's sign-off; best $power_best mW: a figure that the raised power is worse than" \
+    "is worse than the listed best $power_best mW" --slice-report "$scratch/power_worse.json"
+else
+  fail "pending_power_worse: no SLICE_POWER_MAX_MW in check_targets.py, or no slice report '$(option --slice-report)'"
+fi
 
 echo "bad inputs: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -56,23 +56,56 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_FLOW_S
 pb_slice_floorplan: $(SLICE_RESULTS)/1_2_yosys.v
 	$(SLICE_LAYOUT) $(SLICE_KEEP) floorplan
 
-pb_slice_place: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_LAYOUT) $(SLICE_KEEP) place
+# Global placement draws (Strip placement in the plan): each seed of SLICE_PLACE_DRAWS is placed from
+# the same pin placement in a flow variant of its own, side by side, and its crowding read by
+# tools/slice_draw.tcl. The seed with the fewest tracks past 115%, the first of equals, goes into
+# SLICE_DRAWS/seed, and the flow's own placement then places that seed again from the same start.
+# A draw that fails or gives no reading fails the step.
+SLICE_PLACE_DRAWS ?= 1 2 3
+SLICE_DRAWS = $(SLICE_BUILD)/draws
+SLICE_DRAW_RESULTS = $(SLICE_BUILD)/results/asap7/pb_slice/draw_$$seed
+SLICE_SEEDED = SLICE_PLACE_SEED=$$(cat $(SLICE_DRAWS)/seed)
+
+$(SLICE_DRAWS)/seed: $(SLICE_RESULTS)/1_2_yosys.v tools/slice_draw.tcl flow/pb_slice/config.mk
+	$(SLICE_LAYOUT) $(SLICE_KEEP) $(abspath $(SLICE_RESULTS)/3_2_place_iop.odb)
+	rm -rf $(SLICE_DRAWS) $(SLICE_BUILD)/*/asap7/pb_slice/draw_*
+	mkdir -p $(SLICE_DRAWS)
+	pids=""; for seed in $(SLICE_PLACE_DRAWS); do \
+		mkdir -p $(SLICE_DRAW_RESULTS); \
+		cp -p $(SLICE_RESULTS)/3_2_place_iop.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_DRAW_RESULTS)/; \
+		( $(SLICE_LAYOUT) FLOW_VARIANT=draw_$$seed SLICE_PLACE_SEED=$$seed do-3_3_place_gp \
+			> $(SLICE_DRAWS)/place_$$seed.log 2>&1 && \
+		  SLICE_ROOT=$(CURDIR) SLICE_BANK_VIEWS=$(SLICE_BANK_VIEWS) SLICE_DRAW_SEED=$$seed \
+			SLICE_DRAW_DB=$(SLICE_DRAW_RESULTS)/3_3_place_gp.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+			$(LAYPNR) -exit -threads 4 tools/slice_draw.tcl > $(SLICE_DRAWS)/crowding_$$seed.log 2>&1 ) & \
+		pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(SLICE_PLACE_DRAWS); do grep -h "^draw: seed $$seed," $(SLICE_DRAWS)/crowding_$$seed.log \
+		|| { echo "draws: FAIL, no reading of seed $$seed, see $(SLICE_DRAWS)"; status=1; }; done; \
+	[ $$status -eq 0 ] && cat $(SLICE_DRAWS)/crowding_*.log | awk '/^draw: seed / { \
+		seed = $$3; sub(",", "", seed); if (best == "" || $$4 + 0 < least) { best = seed; least = $$4 + 0 } } \
+		END { if (best == "") exit 1; print "draws: seed " best " placed, " least " tracks past 115%" > "/dev/stderr"; print best }' \
+		> $(SLICE_DRAWS)/seed.new && mv $(SLICE_DRAWS)/seed.new $(SLICE_DRAWS)/seed
+	rm -rf $(SLICE_BUILD)/*/asap7/pb_slice/draw_*
+	test -s $(SLICE_DRAWS)/seed
+
+pb_slice_place: $(SLICE_DRAWS)/seed
+	$(SLICE_LAYOUT) $(SLICE_KEEP) $(SLICE_SEEDED) place
 
 # Clock trees, global route, detailed route, and the final stage with the bank's GDS merged in
 .PHONY: pb_slice_cts pb_slice_grt pb_slice_route pb_slice_final
-pb_slice_cts: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_LAYOUT) $(SLICE_KEEP) cts
+pb_slice_cts: $(SLICE_DRAWS)/seed
+	$(SLICE_LAYOUT) $(SLICE_KEEP) $(SLICE_SEEDED) cts
 
-pb_slice_grt: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_LAYOUT) $(SLICE_KEEP) grt
+pb_slice_grt: $(SLICE_DRAWS)/seed
+	$(SLICE_LAYOUT) $(SLICE_KEEP) $(SLICE_SEEDED) grt
 
-pb_slice_route: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_LAYOUT) $(SLICE_KEEP) route
+pb_slice_route: $(SLICE_DRAWS)/seed
+	$(SLICE_LAYOUT) $(SLICE_KEEP) $(SLICE_SEEDED) route
 
-pb_slice_final: $(SLICE_RESULTS)/1_2_yosys.v
+pb_slice_final: $(SLICE_DRAWS)/seed
 	test -s $(SLICE_BANK_GDS)
-	$(SLICE_LAYOUT) $(SLICE_KEEP) SLICE_BANK_GDS=$(abspath $(SLICE_BANK_GDS)) finish
+	$(SLICE_LAYOUT) $(SLICE_KEEP) $(SLICE_SEEDED) SLICE_BANK_GDS=$(abspath $(SLICE_BANK_GDS)) finish
 
 # Timing at both corners, clock trees, cell counts and picture of a later stage
 SLICE_STAGE ?= 5_1_grt

@@ -442,6 +442,24 @@ registers at the foot of each column and the egress registers beside their
 lanes. The ring and scan returns from the top of each column run on M7 over
 the banks.
 
+Strip placement
+~~~~~~~~~~~~~~~
+
+The crossing buses and the buses up to the banks leave the strip's horizontal
+layers crowded in its middle, along its top edge. The global
+placement therefore makes room for routes: it swells cells where its global
+routes would fill more than 85% of the tracks, which leaves room for what is
+added after it (the clock trees, about 1,400 repeaters and 2,000 to 3,000 hold
+buffers), and packs the other cells to a density of 70%, so that the
+registers and the strip's clock tree stay close where there is no crowding
+(the strip's cells fill about 42% of it). How many rounds of swelling a placement takes before it ends
+changes from draw to draw of its random choices, and a placement that ends
+early keeps the strip crowded: the global routes detour around the crowded
+places, the repairs buffer the longer wires, and the top's power rises.
+The flow therefore places three draws, reads each one's demand for tracks by
+one global routing pass without detours, and keeps the draw with the fewest
+tracks past 115% of what detailed routing fills.
+
 Feedthrough tracks
 ~~~~~~~~~~~~~~~~~~
 
@@ -725,16 +743,14 @@ most, and the flow prints their lengths as it stitches them.
 Spare cells
 -----------
 
-Spare cells are the plan of release 1.2, which is not made, and neither level
-carries them: clusters placed in the bank made its clock tree's port registers
-see clk 169.7 ps behind the pin, past the 164.4 ps listed for that missed
-target, so the flow places none at either level. The placing script and the
-spare cell check implement the plan below and stay in the tree, outside the
-build. With the plan, both levels carry clusters of spare cells, so that a
-logic fix found after the base layers are made needs new metal masks only. A
-metal-only fix can use only cells that are already placed, so each register
-and logic cell must have a complete cluster close by, and the clusters must
-cost little leakage and no dynamic power while they wait.
+Spare cells are the plan of release 1.2, which is not made. Neither level
+places them: the placing script and the spare cell check implement the plan
+below and stay in the tree, outside the build and the test command. With the
+plan, both levels carry clusters of spare cells, so that a logic fix found
+after the base layers are made needs new metal masks only. A metal-only fix
+can use only cells that are already placed, so each register and logic cell
+must have a complete cluster close by, and the clusters must cost little
+leakage and no dynamic power while they wait.
 
 One cluster holds the twelve cells below and one tie cell. They cover the
 usual fixes of a block like this one: an inverted or swapped term (the
@@ -792,9 +808,9 @@ layers.
 
 The spare registers' clock pins are tied low too. Clocked, each spare
 register would take about 1.3 uW at the typical corner (about 1 fJ of
-internal energy and 0.5 fF of pin in every cycle), and the 510 of the slice
-with its eight banks would take about 0.7 mW, five times what the slice's power has to lose to get back
-under release 1.0. A fix that
+internal energy and 0.5 fF of pin in every cycle), and the slice with its
+eight banks, with some 250 clusters, would take about 0.7 mW for their 500 or so registers, more than the margin that the
+release 1.1 power target leaves. A fix that
 takes a spare register connects its clock pin to the output net of the
 nearest leaf buffer of its clock in the same cluster area. One register pin
 and a few microns of wire add about 1 fF to a leaf net of about 40 loads,
@@ -843,9 +859,6 @@ spare is marked so that no repair removes or resizes it, and its tie net so
 that no repair buffers it. The script writes the list of spares as it placed
 them, and the spare cell check compares the final layout with that list.
 
-On the layouts of d16ef7a, the last that placed them, the cover gave 24
-clusters in the bank (312 cells with their tie cells) and 42 in the strip
-(546).
 The limit of 215,000 placed cells on the slice with its eight banks, a target
 of release 1.1, applies to the cells without spares, and the spares and
 their tie cells are counted beside it. One tie cell drives the 26 inputs of its

@@ -55,9 +55,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement, with halos that keep the global placer out of the channels between banks, and timing
-# repair once the cells stand
+# repair once the cells stand. The placement swells cells where the strip's global routes would fill
+# more than 85% of their tracks, which leaves room for the clock trees, repeaters and hold buffers
+# added after it, and packs the rest to 70%, which keeps the registers and their clock tree close.
+# How many rounds of swelling a placement takes changes from draw to draw, so the build places
+# several seeds and gives the least crowded as SLICE_PLACE_SEED (Strip placement in the plan).
 export MACRO_PLACE_HALO = 3 3
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.70
+SLICE_PLACE_SEED ?= 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85 -random_seed $(SLICE_PLACE_SEED)
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 
 # Scan chains, stitched by location once the global placement stands

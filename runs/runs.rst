@@ -793,6 +793,56 @@ its own, named in the last column.
      - pass, 342 of 1,710 windows
      - bank port registers 164.4 ps; chip 214,704 cells, 11,683 hold buffers; target check 26 passed, 1 open; slice 470.06 mW
      - ``port_register_insertion.rst``
+   * - release 1.1's slice rebuilt on the bank of 4d1ba3e (work tree)
+     - 5201fe4
+     - GDS; sign-off's power check
+     - +43.4 (router's)
+     - 0
+     - +12.7 (FF, router's)
+     - 83,347 at the first global routes
+     - not run
+     - routed wire 604,669 um; top 18.105 mW, as in release 1.1
+     - ``slice_power_placement.rst``
+   * - slices of 4d1ba3e with one change since release 1.1 taken out, and eight other seeds (work trees)
+     - 4d1ba3e and the change named there
+     - GDS; sign-off's power check on two
+     - not read
+     - not read
+     - not read
+     - 97,708 to 100,357 at the first global routes
+     - not run
+     - every placement stopped after five rounds; routed wire 626,624 to 637,503 um; top 18.429 and 18.569 mW
+     - ``slice_power_placement.rst``
+   * - placement settings over three seeds each (work trees)
+     - 1f49d0c and the settings named there
+     - global placement, most to GDS
+     - not read
+     - not read
+     - not read
+     - last estimates 0.964 to 1.401 of capacity
+     - not run
+     - an aim at 85% of the tracks went on swelling in two draws of three
+     - ``slice_power_placement.rst``
+   * - the mended placement at densities of 65, 70 and 75% (work trees)
+     - 1f49d0c with the flow of fc13df1 and the density named
+     - GDS; sign-off's power check
+     - +36.7, +48.9, +38.0 (router's)
+     - 0
+     - +11.4, +8.4, +14.6 (FF, router's)
+     - 40,397, 43,566, 42,442 at the first global routes
+     - not run
+     - routed wire 602,146, 604,522, 598,662 um; top 18.336, 18.117, 18.175 mW; the second is fc13df1's layout byte for byte
+     - ``slice_power_placement.rst``
+   * - attempts on the power target: margins, clock clusters, skew bound, power recovery (work trees)
+     - 1f49d0c and the settings named there
+     - GDS; sign-off's power check
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - top 18.239 to 18.697 mW
+     - ``slice_power_placement.rst``
 
 Bank trial placement
 --------------------
@@ -878,3 +928,10 @@ The working runs with spare cells at both levels, the bank's minimum budgets
 held by the slice's flow and a buffer under each row 0 bank clock pin are
 described in *Spare cells, bank budgets in the slice's flow and the row 0
 clock edge*. No clean ``make signoff`` was run on them.
+
+Slice power and the strip's placement
+-------------------------------------
+
+The runs that traced the top's rise in power to the global placement of the
+strip, mended its routes and tried the power target, and the clean run of the
+mended flow, are described in *Slice power and the strip's placement*.

@@ -24,16 +24,16 @@ pb_slice,bench_read_latency_spread_cycles,0
 pb_slice,bench_window_end_ns,2661.62
 pb_slice,bench_window_start_ns,730.353
 pb_slice,bench_write_gbps,542.95
-pb_slice,cell_area_um2,7047.07
+pb_slice,cell_area_um2,6958.36
 pb_slice,core_area_um2,164984
 pb_slice,die_area_um2,165302
 pb_slice,excepted_endpoints,328
 pb_slice,exceptions,12
-pb_slice,hold_slack_ns,0.002492
+pb_slice,hold_slack_ns,0.008221
 pb_slice,max_delays_ns,0.943
 pb_slice,period_ns,0.943
-pb_slice,power_mw,470.062
-pb_slice,setup_slack_ns,0.049922
+pb_slice,power_mw,469.493
+pb_slice,setup_slack_ns,0.045643
 pb_slice,synth_cells,34099
 pb_slice,timed_endpoints,59726
-pb_slice,wire_length_um,637912
+pb_slice,wire_length_um,604522

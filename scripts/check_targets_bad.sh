@@ -38,12 +38,18 @@ option() {
 }
 
 # Expect one target to fail with a given message, where the good run passes it, after one option
-# of the good run is replaced
+# of the good run is replaced. With MEASURED_ONLY=1 the good run need only have measured the target,
+# for cases whose message says that the bad input left it unmeasured.
 expect_failure() {
   local name=$1 target=$2 message=$3 name_of_option=$4 value=$5
   local log=$scratch/$name.log changed=() index
   echo "case: $name"
-  if ! grep -qF "targets: PASS $target: " "$good_log" && ! grep -qF "targets: OPEN $target: " "$good_log"; then
+  if [ "${MEASURED_ONLY:-0}" = 1 ]; then
+    if ! grep -E "^targets: (PASS|OPEN|FAIL) " "$good_log" | grep -F "$target: " | grep -qvF "not measured"; then
+      fail "$name: the good run did not measure '$target', see $good_log"
+      return
+    fi
+  elif ! grep -qF "targets: PASS $target: " "$good_log" && ! grep -qF "targets: OPEN $target: " "$good_log"; then
     fail "$name: the good run neither passes '$target' nor lists it as open, see $good_log"
     return
   fi
@@ -175,7 +181,7 @@ else
 
   # The slice's sign-off report missing, and one whose power counts the top alone
   slice_report=$(option --slice-report)
-  expect_failure power_missing "power, pb_slice, at sign-off" "not measured, " \
+  MEASURED_ONLY=1 expect_failure power_missing "power, pb_slice, at sign-off" "not measured, " \
     --slice-report "$scratch/no_such_run/report.json"
   if [ -r "$slice_report" ]; then
     python3 - "$slice_report" "$scratch/power_top_only.json" <<'PYTHON'
@@ -189,7 +195,7 @@ power["notes"] = [note for note in power.get("notes", []) if not note.startswith
 with open(sys.argv[2], "w") as handle:
     json.dump(report, handle)
 PYTHON
-    expect_failure power_top_only "power, pb_slice, at sign-off" "counts no bank power" \
+    MEASURED_ONLY=1 expect_failure power_top_only "power, pb_slice, at sign-off" "counts no bank power" \
       --slice-report "$scratch/power_top_only.json"
   else
     fail "power_top_only: no slice report '$slice_report'"

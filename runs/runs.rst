@@ -843,6 +843,16 @@ its own, named in the last column.
      - not run
      - top 18.239 to 18.697 mW
      - ``slice_power_placement.rst``
+   * - clean run of the mended placement
+     - 094df1b
+     - GDS and full sign-off of both levels at the release bars, every project step; the target check failed
+     - slice +45.6, bank +14.0
+     - 0
+     - slice +8.2 (FF), bank +7.5 (FF)
+     - 0
+     - pass, 342 of 1,710 windows
+     - chip 213,506 cells, 11,156 hold buffers; target check 26 passed, 1 open, 2 failed (slice 469.49 mW against 469.34, and its pending row's best 469.47)
+     - ``slice_power_placement.rst``
 
 Bank trial placement
 --------------------

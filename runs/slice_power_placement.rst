@@ -235,3 +235,80 @@ The margins did not order the power: the draw and the clock tree it brings
 move the top by up to 0.6 mW. The committed flow gives 18.117 mW, about
 469.49 mW for the slice, 0.02 mW over release 1.1's figure and 0.15 mW over
 release 1.0's.
+
+Record and clean run
+--------------------
+
+The sign-off record (``runs/signoff.csv``) was renewed before the clean run by
+sign-off's placement, routing, power and slack checks with ``--record`` on a
+work-tree build whose slice layout is fc13df1's byte for byte (``6_final.def``
+MD5 7e84ce51), with the bank's full sign-off of 4d1ba3e's clean run beside it
+(094df1b).
+
+``make signoff`` in a clean clone of 094df1b, with an empty home folder,
+started at 12:15:04 UTC on 2026-12-25 and ended at 14:41:53 (146 min 49 s;
+the test command ran on another clone during its first 18 minutes). The three
+draws read 1,197, 1,179 and 886 tracks past 115%, and seed 3 was placed. The
+slice's ``6_final.def`` is that of the work tree (MD5 7e84ce51), and the bank's
+that of 4d1ba3e (MD5 9e3c2b30). Every step passed but the target check:
+
+.. code-block:: text
+
+   SIGNOFF PASS pb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   handoff check: 18 passed, 0 failed, in 497 s
+   flat timing: pass in both modes at both corners
+   bank budgets: PASS, 14 checks
+   targets: FAIL power, pb_slice, at sign-off: 469.49 mW at the typical corner on the workload, each bank at 56.42 mW
+   targets: FAIL pending row targets-power-pb-slice-at-sign-off: 469.49 mW is worse than the listed best 469.47 mW
+   targets: 26 passed, 1 open, 2 failed
+   bad inputs: 15 passed, 2 failed
+   cells: PASS hold buffers, chip: 11,156 (at most 13,000)
+   cells: PASS cells without taps, tie cells, fill, decap, macros and spares, chip: 213,506 (at most 215,000)
+   signoff: step targets FAILED
+
+The two failed bad inputs were the power cases that read a missing report and
+a report of the top alone: they asked the good run to pass the power target,
+which it failed. 1359480 asks only that the good run measured the target, and
+``make targets`` run again on the clean run's outputs with it gave bad inputs
+17 passed, 0 failed, and the same rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4d1ba3e
+     - 094df1b
+   * - slice power at sign-off (top)
+     - 470.06 mW (18.69 mW)
+     - 469.49 mW (18.12 mW)
+   * - slice setup, hold at sign-off
+     - +49.9 ps, +2.5 ps
+     - +45.6 ps, +8.2 ps
+   * - routed wire of the slice
+     - 637,912 um
+     - 604,522 um
+   * - slice ``clk`` insertion at sign-off, slow, typical, fast
+     - 371.9, 294.9, 255.2 ps
+     - 363.1, 286.6, 246.5 ps
+   * - mean ``clk`` at the top's port registers, slow corner
+     - 376.5 ps
+     - 367.5 ps
+   * - chip hold buffers, placed cells
+     - 11,683, 214,704
+     - 11,156, 213,506
+   * - ``cfg_clk`` pin window, slow and fast
+     - -16.2 to +73.1, -19.0 to +51.7 ps
+     - -13.5 to +79.7, -15.6 to +58.9 ps
+   * - flat hold, fast: inside the top, top to bank, bank to top
+     - +10.3, +54.3, +21.1 ps
+     - +9.9, +45.1, +32.5 ps
+   * - bank port registers, slow view, behind the pin
+     - 164.4 ps
+     - 164.4 ps
+
+The test command (``bash .ci/run``) on a clean clone of 094df1b, with an empty
+home folder, passed its 9 steps in 17 min 55 s, beside the clean run. In it
+the slice is placed on the bank's placed views, whose draws read 274,531 to
+546,100 tracks past 115%; the choice of draw then serves only the placement
+checks of that step.

@@ -4,7 +4,7 @@ Kelantan-PB is one slice of a shared packet buffer for a data-center switch ASIC
 
 <img src="doc/images/pb_slice_routed.png" width="200" alt="routed slice"> <img src="doc/images/pb_bank_routed.png" width="200" alt="routed bank">
 
-**Status: main at 094df1b, built and signed off by one clean `make signoff` (not a numbered release), in which every step passed but the target check, which fails the slice's power at sign-off: 469.49 mW against the best figure of 469.47 mW that its pending row gives; the commits after 094df1b change documents only.** The last release is 1.1, commit 5201fe4 (release 1.0 was 6b92e9d). Since release 1.1 the strip's read sequencer takes its link commands in a new order, so that reads waiting ahead no longer stall behind discards of long packets or behind later reads (*Read command order*, [runs/read_command_order.rst](runs/read_command_order.rst)), and the slice's flow holds the bank's minimum input budgets at every bank bus pin, levels row 0's bank clock pins under the top row against what routing adds to them, and moves clock gates' scan enables to their nearest leaf after the clock tree. The slice's global placement now swells cells where the strip's routes would fill more than 85% of their tracks, packs the other cells to 70%, and places three draws side by side to keep the least crowded: the placements after release 1.1 had stopped making room for routes two rounds early, and the top took 0.58 mW more in detours and repair (*Slice power and the strip's placement*, [runs/slice_power_placement.rst](runs/slice_power_placement.rst)). Neither level places spare cell clusters, and the bank is release 1.1's bank byte for byte (*Bank port register insertion*, [runs/port_register_insertion.rst](runs/port_register_insertion.rst)). One `make signoff` from a clean checkout of 094df1b ran to its end in 2 h 27 min (146 min 49 s, started 12:15:04 UTC on 2026-12-25) on this machine. `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every other project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements and the bus plan. The target check gave 26 rows passed, the bank view's insertion open at its best figure as `signoff/pending` lists it, and two rows failed: the slice's power at sign-off, 469.49 mW, misses the release 1.1 target of not rising above release 1.0's 469.34 mW and is worse than release 1.1's 469.47 mW, the best figure that its pending row gives. Every figure below comes from that run unless its row says otherwise. Figures of paths through a memory are estimates: they rest on the memories' typical-only timing view with a 10% derate (*Kelantan-PB integration guide*, section What was not checked).
+**Status: main at 094df1b, built and signed off by one clean `make signoff` (not a numbered release), in which every step passed but the target check, which fails the slice's power at sign-off: 469.49 mW against the best figure of 469.47 mW that its pending row gives; the commits after 094df1b change documents and the target check's fault cases (1359480), which `make targets` ran again on that run's outputs.** The last release is 1.1, commit 5201fe4 (release 1.0 was 6b92e9d). Since release 1.1 the strip's read sequencer takes its link commands in a new order, so that reads waiting ahead no longer stall behind discards of long packets or behind later reads (*Read command order*, [runs/read_command_order.rst](runs/read_command_order.rst)), and the slice's flow holds the bank's minimum input budgets at every bank bus pin, levels row 0's bank clock pins under the top row against what routing adds to them, and moves clock gates' scan enables to their nearest leaf after the clock tree. The slice's global placement now swells cells where the strip's routes would fill more than 85% of their tracks, packs the other cells to 70%, and places three draws side by side to keep the least crowded: the placements after release 1.1 had stopped making room for routes two rounds early, and the top took 0.58 mW more in detours and repair (*Slice power and the strip's placement*, [runs/slice_power_placement.rst](runs/slice_power_placement.rst)). Neither level places spare cell clusters, and the bank is release 1.1's bank byte for byte (*Bank port register insertion*, [runs/port_register_insertion.rst](runs/port_register_insertion.rst)). One `make signoff` from a clean checkout of 094df1b ran to its end in 2 h 27 min (146 min 49 s, started 12:15:04 UTC on 2026-12-25) on this machine. `pb_bank` and `pb_slice` (with the bank's GDS merged in) both ended in SIGNOFF PASS at the release bars (`signoff run --release`), and every other project step passed: the routes, both sign-offs, the hand-off views with their read-back, the netlist simulations, flat timing, the bank budgets, the memory clock and feedthrough measurements and the bus plan. The target check gave 26 rows passed, the bank view's insertion open at its best figure as `signoff/pending` lists it, and two rows failed: the slice's power at sign-off, 469.49 mW, misses the release 1.1 target of not rising above release 1.0's 469.34 mW and is worse than release 1.1's 469.47 mW, the best figure that its pending row gives. Every figure below comes from that run unless its row says otherwise. Figures of paths through a memory are estimates: they rest on the memories' typical-only timing view with a 10% derate (*Kelantan-PB integration guide*, section What was not checked).
 
 | target | goal | measured | run |
 |---|---|---|---|
